@@ -1,0 +1,26 @@
+// Simulation model of the 64x28 single-port RAM
+//
+// A read (ce_in high, we_in low) updates rd_out after the edge. A write leaves
+// rd_out holding the last word read.
+module fakeram7_64x28 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [5:0]  addr_in,
+  input  logic [27:0] wd_in,
+  output logic [27:0] rd_out
+);
+
+  logic [27:0] memory [64];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
