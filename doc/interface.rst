@@ -381,9 +381,11 @@ being sent is cut short without ``rpt_tlast``; the receiver finds the cut
 because the next beat has ``rpt_tuser`` high, or because fewer beats came than
 the header announced. The register port keeps running: a ``CMD`` access that
 is waiting for the core when the reset is seen ends with status ``RESET``,
-``STATUS`` bit 8 is set, and ``ARG`` keeps its value. The response of a command
-that finished just before the reset is kept, and its access ends with
-``OK`` and the right data.
+``STATUS`` bit 8 is set, and ``ARG`` keeps its value. An access whose command
+had already finished in the core when the reset came ends either with ``OK``
+and the right data
+(the core keeps its response registers through the reset for this) or with
+``RESET``. It never ends with ``OK`` and wrong data.
 
 Management reset
 ~~~~~~~~~~~~~~~~
@@ -393,14 +395,17 @@ mgmt reset clears ``ARG``, ``RESULT``, ``CMD`` and ``STATUS`` bit 8, and leaves
 the core running: a command already handed to the core completes there, and
 its record is sent. After the reset ends, a ``CMD`` access waits until the
 status synchronizers have filled and the core is no longer busy with the old
-command, and then starts normally. Local registers answer from the first cycle
-after the reset ends.
+command, and then starts normally. The mgmt reset is synchronized inside, so
+requests sampled on the first two ``mgmt_clk`` edges after ``mgmt_rst_n``
+rises are ignored. The host may make its first request in the third cycle
+after the rise, and local registers answer it in the next cycle.
 
 Slice partition
 ---------------
 
-``urr_slice`` is the hardened partition, placed eight times as ``u_slice_0`` to
-``u_slice_7``. Its ports are timed against ``core_clk`` alone.
+``urr_slice`` is the hardened partition, placed eight times. Slice k is the
+instance ``g_slice[k].u_slice`` of ``urr_top``, called ``u_slice_k`` for short
+in the documents. Its ports are timed against ``core_clk`` alone.
 
 .. list-table:: urr_slice ports
    :header-rows: 1

@@ -1,0 +1,704 @@
+housefly-urr specification
+==========================
+
+Overview
+--------
+
+housefly-urr keeps the usage counters of 1,024 PDU sessions for one pair of
+packet pipelines. The uplink and the downlink pipeline each offer at most one
+usage event per cycle. An event adds its byte length and one packet to a flow
+counter, a rating-group counter and a session counter. When the host asks for a
+session's usage, the block freezes that session, reads its counters at all three
+levels and sends them out as one record on a 128-bit AXI4-Stream, while events
+keep arriving.
+
+The counters are held in eight identical slices of 128 sessions each. A spine
+along the middle of the block steers each event to the slice that owns its
+session. The west end of the block holds the register port, the snapshot
+controller and the formatter that writes the records. We build it on ASAP7 with
+the core clock at 1.35 GHz. Ports, formats, registers and commands are given in
+the housefly-urr interface and are not repeated here.
+
+.. list-table:: Size of the design (estimates until the first synthesis)
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - slices
+     - 8 (``NUM_SLICES``, which the RTL accepts from 4 to 8)
+   * - SRAMs per slice
+     - 12 ``fakeregfile_128x64`` (two-port) and 2 ``fakeram7_64x28``
+       (single-port), 112 in the block
+   * - cells
+     - about 30,000 per slice and 25,000 on the spine, 265,000 in all
+   * - outline
+     - about 710 by 178 um
+
+Levels and partitioning
+-----------------------
+
+The design has two levels. ``urr_slice`` is hardened once and placed eight
+times, as ``u_slice_0`` to ``u_slice_7`` (instances ``g_slice[0].u_slice`` to
+``g_slice[7].u_slice`` in the netlist). ``urr_top`` contains the spine, the
+west region and the eight slice instances. The slices of the south row are
+placed in R0 and those of the north row in MX, and both orientations use one
+layout and one set of timing views.
+
+The slice boundary lies at registers on both sides. Operations are registered
+at the slice's input pins (S0), responses leave from a register (S4), and on the
+top side a register at each column drives the operation pins and takes the
+responses. Spine-to-slice paths are short, and hold rather than setup
+limits them as clock skew grows. The clock plan below deals with that.
+
+.. list-table:: Where the units sit
+   :header-rows: 1
+
+   * - unit
+     - level
+     - place
+   * - ingress skid registers and steering
+     - top
+     - middle of the spine, under the event pins
+   * - event FIFOs (two per slice) and the slice arbiters
+     - top
+     - spine, beside the steering
+   * - column registers (operation out, response merge)
+     - top
+     - spine, at each column
+   * - reset synchronizers, register block, mailbox, snapshot controller,
+       formatter
+     - top
+     - west region
+   * - epoch bits, counter tables, descriptors, pipeline S0 to S4
+     - slice
+     -
+
+If the spine congests, the FIFOs and arbiters move out to the columns, so that
+only the two event buses leave the middle of the strip.
+
+At eight slices each level stays well below the size that the sign-off command
+takes in one run on ASAP7 (about 110,000 synthesized cells). A smaller
+``NUM_SLICES`` is only a fallback. At 4 the block holds 512 sessions, keeps its
+throughput and shrinks to about 145,000 cells.
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period
+     - runs
+   * - ``core_clk``
+     - 0.740 ns (1.35 GHz)
+     - ingress, steering, slices, snapshot controller, formatter, report stream
+   * - ``mgmt_clk``
+     - 4.0 ns (250 MHz)
+     - register block and the mgmt side of the mailbox
+
+Setup is closed at SS, 0.63 V and 100 C with OCV, and hold at FF as well. Setup
+uncertainty is 20 ps and hold uncertainty 8 ps.
+
+The two clocks are asynchronous. They meet only at the command mailbox and at
+two status levels (see Register port and mailbox). Paths into those
+synchronizers, and the held command and response buses beside them, are bounded
+at one core period (0.740 ns) instead of being cut. The held buses then settle
+well before the synchronized request or acknowledge is seen on the far side.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ``scan_en``
+   * - ``func``
+     - both at their normal periods
+     - low
+   * - ``shift``
+     - both at 10 ns (100 MHz)
+     - high
+
+Data flow and steering
+----------------------
+
+Each event stream enters through a skid register whose ready comes from a flop.
+In the next cycle the steering unit takes the owning slice (the session index
+modulo ``NUM_SLICES``, its three low bits at eight slices) and writes the event
+into that slice's FIFO for the stream. An empty FIFO is bypassed. Each slice has
+two 4-deep FIFOs, one per stream, and an arbiter that grants one operation per
+cycle. The arbiter serves the uplink FIFO, the downlink FIFO and the snapshot
+controller round robin. The granted operation is registered, travels along the
+spine to a register at the slice's column and enters the slice at S0.
+
+A stream stalls when the FIFO that its next event needs is full. Events of one
+stream stay in order.
+
+The throughput argument is about averages and collisions. With sessions drawn
+uniformly, each slice receives one eighth of each stream, which is a quarter of
+an event per cycle, against a service rate of one grant per cycle. A FIFO only
+fills when several events in a row pick the same slice. Because a full FIFO
+stalls the whole stream, those collisions are what the FIFO depth must absorb. A
+queue model of this arrangement gives 2.00 events per cycle at a depth of 4
+(estimate). The workload run measures the figure, and it must be at least 1.98.
+During a snapshot walk the controller takes one of the three round-robin turns
+at its slice, which still leaves that slice two grants in three for events.
+
+Slice pipeline
+--------------
+
+Each table is kept in two copies, A and B, and each local session has an epoch
+bit that names its live copy. The epoch bits are 128 flops in the slice. The
+tables are split over the macros as follows.
+
+.. list-table:: Tables in the SRAMs of one slice
+   :header-rows: 1
+
+   * - table
+     - entries
+     - macros per copy
+     - split
+   * - flow
+     - 256 of 64 bits
+     - 2 ``fakeregfile_128x64``
+     - by bit 7 of the flow index
+   * - rating group
+     - 128 of 128 bits
+     - 2 ``fakeregfile_128x64``
+     - uplink half and downlink half
+   * - session
+     - 128 of 128 bits
+     - 2 ``fakeregfile_128x64``
+     - uplink half and downlink half
+   * - descriptors
+     - 128 of 28 bits
+     - 2 ``fakeram7_64x28``, one copy only
+     - 64 sessions each
+
+An event reads and writes one macro of each counter table, in the copy
+that its session's epoch bit names.
+
+The slice takes one operation per cycle and does not stall.
+
+.. list-table:: Slice stages
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - S0
+     - operation register at the pins
+   * - S1
+     - epoch read (and toggle for a flip), copy select, SRAM read addresses
+   * - S2
+     - SRAM read (218 ps clock to output), data capture, forwarding compares
+   * - S3
+     - forward select, then the 40-bit and 24-bit adds, the clear or the merge
+   * - S4
+     - SRAM write, and the response register that drives the ``rsp_`` pins
+
+The SRAMs are read on the clock edge that starts S2 and written on the edge that
+ends S4. When operation X is read, the operation three ahead of it writes on
+that same edge, and we never rely on a read and a write of one row on the same
+edge. X misses the writes of the three operations ahead of it, and S3 selects
+between the SRAM data and those three results. An operation four ahead has
+written one edge earlier, and its result is already in the SRAM. The match is on
+table, copy, macro and row, and the newest matching result wins.
+
+The compares run in S2 and their results are registered. S3 then holds only the
+select and the add, which lets two events to one counter in consecutive cycles
+accumulate without a stall. The same forwarding serves all kinds of operation.
+A read-only snapshot (a merge) reads both copies of its entry and writes both in
+S4, the live one with the sum and the frozen one with zero. An event to the
+same entry in the next slot picks the sum up through forwarding and is counted
+once.
+
+A flip toggles the epoch bit in S1, and the next operation reads the new value
+there one cycle later.
+
+During the initialization sweep the slice writes zero to one row of every macro
+per cycle and clears the epoch bits. Operations are ignored until ``init_done``
+rises at the end of the sweep.
+
+Snapshots
+---------
+
+The snapshot controller runs one command at a time from the mailbox. For a
+snapshot it reads the session's descriptor from the owning slice and refuses
+the command if the descriptor is not valid. It then sends a flip, waits 11
+cycles after the flip's grant, and sends one entry operation per slot: the
+session entry, then each flow of the range in ascending order, then each rating
+group of the range in ascending order.
+
+Coverage is defined by grant order at the slice's arbiter. A snapshot reports
+exactly the events of its session that were granted before the flip. An event
+still waiting in a FIFO when the flip is granted charges the new live copy and
+appears in the next snapshot. The resulting rules seen at the ports are given in
+the housefly-urr interface, section Snapshots.
+
+The drain wait makes the first entry read safe. After its grant an event moves
+at a fixed pace, and without stages added it is written 7 cycles later (grant in
+cycle 2, write at the end of cycle 8 of the latency table). If layout adds
+stages, the 11-cycle bound from the port still holds it to 9 cycles after the
+grant. An event granted before the flip has therefore been written into the
+frozen copy before the 11-cycle wait ends. ``make latency`` checks the bound.
+
+Responses leave each slice on its ``rsp_`` pins, are merged by OR at each
+column, and travel west through one register per column to the formatter. A
+slice drives zero on ``rsp_`` when it has no response. Events have no response
+and a command talks to one slice only. At most one slice drives a response in
+any cycle, and the OR cannot mix two.
+
+The formatter has a buffer for record beats, and the controller holds one
+credit per free buffer entry. The header and each entry operation take a credit
+when sent, and a credit returns when a beat leaves on the report stream.
+Because the header takes a credit too, ``rpt_tready`` can stay low for any time
+and a second command cannot write its header into a full buffer. A stalled
+stream stops the walk, not the events. The header beat carries the entry count
+and has ``rpt_tuser`` high, and the last beat has ``rpt_tlast`` high.
+
+Latency
+-------
+
+.. list-table:: Event path without contention
+   :header-rows: 1
+
+   * - cycle
+     - the event is in
+   * - 0
+     - port handshake, ingress skid register
+   * - 1
+     - steering, FIFO write (bypassed when the FIFO is empty)
+   * - 2
+     - arbiter grant, operation register
+   * - 3
+     - spine register at the slice's column
+   * - 4 to 8
+     - slice S0 to S4, written into the SRAMs at the end of cycle 8
+
+The uncontended path takes 9 cycles. The bound is 11 cycles for each slice,
+including the one farthest from the ingress, and the drain wait relies on it.
+``make latency`` sends a single event into an idle block and watches the SRAM
+write pins of the farthest slice.
+
+Register port and mailbox
+-------------------------
+
+The register block runs on ``mgmt_clk`` and answers its local registers in the
+cycle after the request. A write to ``CMD`` goes through the mailbox to the
+snapshot controller with a four-phase handshake.
+
+#. If the mgmt side sees ``core_ready`` low, the access ends at once with
+   status ``RESET``. Otherwise the mgmt side waits until ``core_busy`` and the
+   acknowledge are low, and then raises the request with the opcode, session and
+   ``ARG`` held beside it.
+#. The core side synchronizes the request, runs the command, loads its response
+   registers (status and result data) and raises the acknowledge. ``core_busy``
+   is high from the moment it takes the request.
+#. The mgmt side synchronizes the acknowledge, copies the response into
+   ``RESULT``, ends the access with ``reg_ack`` and drops the request.
+#. The core side sees the request fall and drops the acknowledge. Only then
+   does ``core_busy`` fall.
+
+The command is held stable while the request is high, and the response while the
+acknowledge is high. Beside the handshake two levels cross from core to mgmt:
+``core_ready`` is low during reset and the initialization sweep, and
+``core_busy`` is high while a command is being handled. Their synchronizers
+reset to the values that hold the mgmt side off (not ready and busy).
+
+Resets
+------
+
+Each domain has its own active-low reset input, synchronized in its own domain.
+Every flop resets synchronously, because ASAP7 has no scan flop with an
+asynchronous reset. A register behind a clock gate has its reset in the gate's
+enable, so that it sees a clock edge during reset. The mailbox's core-side
+response registers are the one exception (see below).
+
+.. list-table:: Reset inputs
+   :header-rows: 1
+
+   * - input
+     - minimum low time
+     - inside the block
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles, clock running
+     - synchronized, stretched to at least 16 cycles, and sent to the spine and
+       to each slice through register pipelines of one depth
+   * - ``mgmt_rst_n``
+     - 4 ``mgmt_clk`` cycles, clock running
+     - synchronized
+
+Four cycles let the synchronizer catch the pulse whatever its phase, with a
+cycle to spare, and the registers behind it reset on the first edge that sees
+it. The core reset is stretched so that its length no longer depends on the
+input pulse. It lasts longer than any pipeline it must flush, and since the
+pipelines to the spine and to the slices have one depth, the whole core domain
+leaves reset in the same cycle. The spine cannot run ahead of a slice
+that is still in reset.
+
+After the core reset ends, each slice runs its sweep of 128 cycles and raises
+``init_done``. The event ports become ready, and the controller takes commands,
+only when all slices have raised ``init_done`` after that release. By our count
+this is about 150 cycles after ``core_rst_n`` rises (synchronizer, the rest of
+the stretch, one pipeline stage, the sweep and the ready register), inside the
+200 cycles that the interface promises.
+
+A core reset alone
+   The event ports and ``rpt_tvalid`` go low and stay low until the sweep ends.
+   Events in flight, counters, descriptors and epoch bits are lost. A record
+   being sent is cut without ``rpt_tlast``, and the next header beat shows the
+   cut with ``rpt_tuser``. The register port keeps running. When the mgmt side
+   sees ``core_ready`` fall, it sets ``STATUS`` bit 8 and ends a ``CMD`` access
+   that is waiting for the core with status ``RESET``. ``ARG`` keeps its value.
+
+A mgmt reset alone
+   ``reg_ack`` stays low and requests are ignored while ``mgmt_rst_n`` is low.
+   ``ARG``, ``RESULT``, ``CMD`` and ``STATUS`` bit 8 are cleared. The core goes
+   on running, and a command already handed to it completes there and sends its
+   record. Local registers answer from the first cycle after the reset.
+
+Both together
+   Each domain behaves as above. The mgmt side starts with its status
+   synchronizers at not ready and busy. No command reaches the core before the
+   sweep has ended.
+
+Two rules keep the mailbox correct across resets.
+
+After a mgmt reset, a ``CMD`` access waits until the status synchronizers have
+filled, since until then they show their reset values and not the core. If it
+then finds ``core_ready`` low, it completes at once with status ``RESET``. If
+the core is still busy with the command from before the reset, the access waits
+until ``core_busy`` falls, so it cannot receive the old command's response.
+An acknowledge that arrives while no request is outstanding is ignored.
+
+The core-side response registers and the enable that loads them are outside the
+core reset. A command that finished just before a core reset keeps
+its response, and the mgmt side takes it whenever it sees the acknowledge, even
+if ``core_ready`` falls in the same cycle. The access then ends with ``OK`` and
+the right data. These registers hold an unknown value from power-up until the
+first command loads them, which is harmless because the mgmt side reads them
+only on an acknowledge.
+
+The core stays not ready for at least 144 cycles after a reset (16 of reset and
+128 of sweep), which is about 107 ns. The mgmt side sees ``core_ready`` fall and
+drops a waiting request within a few ``mgmt_clk`` cycles, long before the core
+could take that request again. A command met by a core reset is therefore not
+repeated.
+
+Scan
+----
+
+The design has full scan. Every flop is a scan flop, and every clock gate is an
+ICG whose test enable (SE) is ``scan_en``. The chains are stitched into the
+netlist during layout, by placement.
+
+Each slice has 2 chains, balanced in length. The top has 9. Chains 0 to 7 hold
+the core domain, and chain k passes through a share of the spine and west-region
+core flops and then through both chains of ``u_slice_k`` in turn. Chain 8 holds
+the mgmt domain alone. No chain crosses from one clock to the other, and no
+lockup latch is needed. No chain ends on the first stage of a synchronizer,
+which would put a flop that can go metastable straight onto a scan output. The
+chain list, with the lengths from the stitched netlist, is in the housefly-urr
+integration notes.
+
+Floorplan
+---------
+
+The block is a strip between the uplink pipeline to the north and the downlink
+pipeline to the south. Those neighbours fix its height, and the outline is
+about 4 to 1. The slices sit in four columns of mirrored pairs along an
+east-west spine, with the even slices in the south row (R0) and the odd slices
+in the north row (MX). Column c, counted from the west, holds ``u_slice_2c`` and
+``u_slice_2c+1``. Each slice faces the spine with its pin edge and keeps its
+pin order in x.
+
+Slice
+~~~~~
+
+The twelve two-port macros stand in one row along the slice's far edge, away
+from the spine, grouped by table (flow, rating group, session) and by copy. The
+two macros of one copy face each other (one in R0, one in MY), because the
+macros' pins all lie on one edge (M4). The facing pin edges share a channel,
+and only the read capture registers and the write drivers sit in it. The
+forwarding and the adders of each table sit in the band between its macros and
+the pin edge. By our estimate S3 has about 250 ps to spare at the slow corner,
+which pays for the longer wires from the channels. The two descriptor macros sit
+near the pin edge.
+
+.. list-table:: Slice sizes (cell area is an estimate)
+   :header-rows: 1
+
+   * - figure
+     - arithmetic
+     - result
+   * - two-port macro
+     - 8.36 x 33.6 um
+     - 280.9 um2
+   * - descriptor macro
+     - 14.63 x 6.0 um
+     - 87.8 um2
+   * - macro area
+     - 12 x 280.9 + 2 x 87.8
+     - 3,546 um2
+   * - core
+     - 160 x 75 um
+     - 12,000 um2
+   * - cells and macros at 62%
+     - 0.62 x 12,000
+     - 7,440 um2
+   * - left for cells
+     - 7,440 - 3,546
+     - 3,894 um2, about 0.13 um2 for each of 30,000 cells
+   * - cell density in the free area
+     - 3,894 / (12,000 - 3,546)
+     - 46%
+   * - macro row width
+     - 12 x 8.36
+     - 100.3 um
+   * - channel per facing pair
+     - (160 - 100.3) / 6
+     - 9.95 um
+   * - logic band height
+     - 75 - 33.6
+     - 41.4 um
+
+The macro row sets the width. Six facing pairs with channels of about 10 um fill
+160 um. The adders cannot go in the channels, whose placeable rows come to about
+200 um2 each, against some 230 um2 for one 64-bit datapath. An average of 0.13
+um2 a cell fits the usual ASAP7 mix (a scan flop SDFHx1 is 0.36 um2, a two-input
+gate 0.06 to 0.13 um2). The free area is then filled to 46%, which leaves room
+for the scan flops, hold buffers and repair that layout adds. The first
+synthesis will confirm the cell area. The flow's tap insertion skips rows
+shorter than 14 um beside a macro. The floorplan script therefore gives the
+channel rows their taps.
+
+Top
+~~~
+
+.. list-table:: Top sizes
+   :header-rows: 1
+
+   * - figure
+     - arithmetic
+     - result
+   * - height
+     - 75 + 24 + 75 + 2 x 2 (edge margins)
+     - 178 um
+   * - width
+     - 2 + 20 + 10 + 4 x 160 + 3 x 12 + 2
+     - 710 um
+   * - aspect
+     - 710 / 178
+     - 3.99
+   * - spine tracks, M4 and M6
+     - 24 / 0.048 + 24 / 0.064
+     - 500 + 375
+
+The width adds up the west margin, the west region (20 um), a 10 um channel to
+the first column, the four columns, three channels of 12 um between them and the
+east margin. The channel limit of 12 um applies between neighbouring slices of a
+row. It does not apply to the spine, which is a region for the spine logic. Its
+24 um come from the roughly 400 wires that run west of the steering unit: four
+operation buses to the western columns, the response bus and the controller's
+operation bus. Of the 875 horizontal tracks on M4 and M6 we count on about half
+once the power straps and the local wiring of the spine logic are taken out,
+which leaves about 440 for those wires (estimate). At 12 um the band would hold
+about half of them. The top's global route confirms the width. The spine logic
+itself is small (about 25,000 cells, some 3,300 um2 by the slice's average, in
+about 20,000 um2 of spine and west region), so wires and not cells size the
+band.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layers
+   * - ``ul_evt_*``
+     - north, middle third (x from 237 to 473 um)
+     - M5 and M7
+   * - ``dl_evt_*``
+     - south, middle third
+     - M5 and M7
+   * - ``rpt_*``, ``reg_*``, ``core_clk``, ``core_rst_n``, ``mgmt_clk``,
+       ``mgmt_rst_n``, ``scan_*``
+     - west, ``core_clk`` at the spine's height
+     - M4 and M6
+   * - slice signal pins
+     - the slice's pin edge, facing the spine
+     - M5
+   * - slice supply pins
+     - over the slice
+     - M6
+
+The west edge carries 234 signal pins over 178 um and the north and south edges
+50 each over 236 um. Neither is crowded. A slice has 188 signal pins on its 160
+um pin edge.
+
+.. list-table:: Routing layers
+   :header-rows: 1
+
+   * - level
+     - signals
+     - power
+   * - ``urr_slice``
+     - M1 to M6
+     - M1 and M2 rails, M5 and M6 straps
+   * - ``urr_top``
+     - M1 to M7
+     - M7 straps, M8 and M9 mesh
+
+Clock tree
+----------
+
+``core_clk`` enters at the west edge at the spine's height. A trunk runs east
+along the spine to the middle of the strip, between columns 1 and 2. From there
+a balanced tree feeds the four columns, and each column feeds the clock pins of
+its two slices and the spine flops around it. The two inner columns lie 86 um
+from the tap and the outer ones 258 um, so the inner branches are padded to
+match. The west region is tapped at the same depth, because its registers talk
+to the spine. Trunk nets use double width and double spacing on M6 and M7.
+
+Spine leaves are delayed to match the slice's internal insertion. The spine
+flops that drive a slice's operation pins, or take its responses, are then
+clocked together with the slice's port registers. The skew on those short paths
+then stays small, and hold does not have to be paid for with setup.
+
+Inside the slice the SRAM clock pins hang on the register tree. The tree builder
+otherwise puts them on a separate macro tree that is clocked well ahead of the
+flops. Note that the two-port macros' clock pins carry a different internal
+delay from the flops. The arrival table lists each macro class separately.
+
+.. list-table:: Clock budget
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - plan (estimate)
+   * - insertion, west pin to any flop or macro clock pin, flat
+     - 650 ps
+     - 250 trunk + 150 column + 180 slice = 580
+   * - skew within a slice
+     - 60 ps
+     -
+   * - skew across the block
+     - 120 ps
+     -
+
+The measured figures come from the flat routed database, as a table of clock
+arrival at every slice's port registers and at each macro class, in all eight
+positions. That table is written by the routed run.
+
+Power
+-----
+
+Each level has a grid of its own. The slice has M1 and M2 rails and M5 and M6
+straps, and its supply pins are on M6. The M5 straps cross the macros' M4
+supply pins. At the top the spine and west region have rails and M5 and M6
+straps, M7 straps run over the whole die and land on the slices' M6 pins, and
+an M8 and M9 mesh is fed at bumps 50 um apart on each rail.
+
+The static drop limit of 2% is divided between the levels, because their drops
+add. The slice may drop 0.5% (3.5 mV of 0.7 V) and the top 1.5% (10.5 mV). The
+drop is computed at the workload's power, with 1.5 mW added for each
+``fakeregfile_128x64`` and 0.5 mW for each ``fakeram7_64x28``, on top of what
+their Liberty gives.
+
+Each SRAM clock pin is behind a clock gate in its wrapper, enabled by that
+port's read, write or chip enable. The reason is the macros' Liberty, which
+charges 1.345 pJ for each clock edge. An ungated pin at 1.35 GHz draws
+1.345 pJ x 2 edges x 1.35 GHz = 3.6 mW, so a two-port macro (two clock pins)
+draws 7.3 mW against its assumed 1.5 mW, and a slice's macros 94 mW against
+19 mW. Gated, a pin draws only in cycles in which its port is used. On the
+workload a slice sees a quarter event per cycle, and each event reads and writes
+one macro per table, so the slice's macro pins are enabled 1.5 times per cycle
+in all. That comes to about 5.4 mW for the twelve two-port macros of a slice,
+or 0.45 mW each (estimate). The power run of the slice breaks out the real
+macro figure.
+
+At the top the sign-off command loads each slice instance with the power
+measured in the slice's run, which is its default for a hardened block. The
+first full IR run at the top must show that its load contains all eight slices.
+
+Verification
+------------
+
+The reference model is written from the housefly-urr interface before the RTL.
+It keeps both copies of each table per session and follows the epoch bits. The
+place of a flip among the events of its slice is taken from the operations
+granted at that slice, which the testbench reads at the slice's operation pins.
+From the ports alone the model checks the prefix and 32-cycle rules of the
+interface. The self-checking testbench works at the top and tests each slice
+where it stands. It is written by someone other than the RTL's author.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - checks
+   * - ``test=workload``
+     - both streams valid every cycle, sessions uniform, at least 10,000 cycles
+       without a snapshot
+     - prints ``FIGURE events_per_cycle`` (at least 1.98), and gives the
+       activity for power
+   * - ``test=snapshots``
+     - both snapshot kinds over random descriptors, under traffic
+     - each record beat by beat, ``RESULT`` and the counters left behind
+   * - ``test=ordering``
+     - a FIFO backlog across a flip, back-to-back events to one counter,
+       overlapping ranges, moving a range from one session to another
+     - coverage by grant order, no event lost or counted twice
+   * - ``test=backpressure``
+     - ``rpt_tready`` low for long stretches and at random, two snapshots
+       back to back
+     - no beat lost or merged, events keep flowing
+   * - ``test=errors``
+     - descriptors past the end of a table, bad opcodes, out-of-range
+       sessions, snapshots without a valid descriptor
+     - ``REFUSED`` with nothing changed, ``DROP_COUNT``
+   * - ``test=wrap``
+     - counters driven close to the top of their fields
+     - byte and packet fields wrap without carrying
+   * - ``test=core_reset``
+     - a core reset alone in mid-traffic, during a walk and in each cycle of a
+       mailbox transfer, with commands pending across it
+     - ``RESET`` status, the sticky bit, ``ARG`` kept, a finished response kept,
+       the cut record, an access in the first cycle after
+   * - ``test=mgmt_reset``
+     - a mgmt reset alone in each cycle of a transfer
+     - no stale response, the core's command completes, an access in the first
+       cycle after
+   * - ``test=resets_min``
+     - both resets at their minimum length, alone and together, from a random
+       start state, in mid-traffic
+     - a clean restart, ready within 200 cycles
+   * - ``test=cut_record``
+     - a record cut so that the beat counts add up across two records
+     - the receiver drops the cut record at the next header
+
+The sign-off command runs the testbench on RTL and netlists, and its mutants
+check runs from the first landing whose testbench passes. Surviving mutants get
+better tests. Coverage is judged from RTL freeze on.
+
+Two small Murphi models (``make model``, outside CI) check the snapshot
+protocol and the slice pipeline cycle by cycle before their RTL is written. Each
+counterexample they find becomes a testbench case.
+
+Checks of our own cover what the sign-off command does not measure.
+
+* ``make latency`` holds the 11-cycle bound on the farthest slice.
+* ``make reset-x`` is a short four-state simulation in which no control output
+  is unknown after reset.
+* A scan shift simulation passes a pattern through every chain.
+* Flat timing across both levels at both corners, with extracted parasitics,
+  including hold on all spine-to-slice paths under one set of slice budgets.
+* The clock arrival table, insertion and skew, from the flat routed database.
+* Utilization, channel widths, the hold-buffer share (under 7% of cell area)
+  and the SLVT share (at most 35% of cells).
+* A CI script holds the placed design and the flow settings to the floorplan and
+  scan targets (utilization, keep-outs, pin sides, macro orientation, chains and
+  routing layers).
+
+Before a check of ours is relied on, it is run once on a bad input and seen to
+fail. A check that cannot run fails.
