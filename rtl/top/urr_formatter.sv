@@ -49,6 +49,7 @@ module urr_formatter
   logic               out_last_q;
   logic               out_user_q;
   logic [SLOT_W-1:0]  head_slot;
+  logic [SLOT_W-1:0]  read_table [2**PTR_W];
 
   // buffer write, header or entry
   assign write = header_valid || entry_valid;
@@ -127,7 +128,15 @@ module urr_formatter
     end
   end
 
-  assign head_slot = slot_q[read_ptr];
+  // read pointers past the last slot never occur; they read zero so that
+  // the mux has no unknown arms
+  always_comb begin
+    for (int i = 0; i < 2**PTR_W; i++) begin
+      read_table[i] = (i < DEPTH) ? slot_q[i] : '0;
+    end
+  end
+
+  assign head_slot = read_table[read_ptr];
 
   // data resets too, so that the port is never unknown
   urr_gated_reg #(

@@ -1,0 +1,126 @@
+# urr_top constraints, in ps and fF
+
+# mode: func or shift
+if {![info exists mode]} {
+  if {[info exists SIGNOFF_MODE]} {
+    set mode $SIGNOFF_MODE
+  } elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+  } else {
+    set mode func
+  }
+}
+if {$mode ni {func shift}} {
+  error "urr_top.sdc: unknown mode '$mode', expected func or shift"
+}
+
+# clocks
+set core_period [dict get {func 740 shift 10000} $mode]
+set mgmt_period [dict get {func 4000 shift 10000} $mode]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name mgmt_clk -period $mgmt_period [get_ports mgmt_clk]
+set_clock_uncertainty -setup 20 [get_clocks {core_clk mgmt_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk mgmt_clk}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs inside the slices have a typical view only, so in flat timing
+# their cells carry 10% each way in place of the 5% of the cell views.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x28}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x28}]
+
+# scan enable
+set scan_en_free [expr {[info exists scan_en_free] && $scan_en_free}]
+if {!$scan_en_free} {
+  # Hold scan_en at its mode's value, so that func times the functional
+  # paths and shift the chains. A layout flow that repairs both modes at
+  # once sets scan_en_free and times scan_en as a port instead.
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
+
+# drivers and loads
+# Timing views are written with port_drivers 0, because the driver's delay
+# would otherwise be counted into every arc of the view.
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set mgmt_outside [at_mean_arrival mgmt_clk]
+
+if {$mode eq "func"} {
+  set event_budget 300
+  set report_budget 370
+  set register_budget 2000
+} else {
+  # every port has half the shift period
+  set event_budget 5000
+  set report_budget 5000
+  set register_budget 5000
+}
+
+# event streams
+set event_inputs [get_ports {ul_evt_valid ul_evt_data[*] dl_evt_valid dl_evt_data[*]}]
+set_input_delay {*}$core_outside -max $event_budget $event_inputs
+set_input_delay {*}$core_outside -min 0 $event_inputs
+set_output_delay {*}$core_outside -max $event_budget [get_ports {ul_evt_ready dl_evt_ready}]
+set_output_delay {*}$core_outside -min 0 [get_ports {ul_evt_ready dl_evt_ready}]
+
+# report stream
+set report_outputs [get_ports {rpt_tvalid rpt_tdata[*] rpt_tlast rpt_tuser}]
+set_input_delay {*}$core_outside -max $report_budget [get_ports rpt_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports rpt_tready]
+set_output_delay {*}$core_outside -max $report_budget $report_outputs
+set_output_delay {*}$core_outside -min 0 $report_outputs
+
+# register port
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$mgmt_outside -max $register_budget $register_inputs
+set_input_delay {*}$mgmt_outside -min 0 $register_inputs
+set_output_delay {*}$mgmt_outside -max $register_budget $register_outputs
+set_output_delay {*}$mgmt_outside -min 0 $register_outputs
+
+# scan chains
+# Chains 0 to 7 run on core_clk and chain 8 on mgmt_clk. In func mode their
+# ports take the budget of the report stream or the register port.
+set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set mgmt_scan [get_ports {scan_in[8]}]
+if {$scan_en_free} {
+  lappend core_scan {*}[get_ports scan_en]
+}
+set_input_delay {*}$core_outside -max $report_budget $core_scan
+set_input_delay {*}$core_outside -min 0 $core_scan
+set_input_delay {*}$mgmt_outside -max $register_budget $mgmt_scan
+set_input_delay {*}$mgmt_outside -min 0 $mgmt_scan
+
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set mgmt_scan_out [get_ports {scan_out[8]}]
+set_output_delay {*}$core_outside -max $report_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_output_delay {*}$mgmt_outside -max $register_budget $mgmt_scan_out
+set_output_delay {*}$mgmt_outside -min 0 $mgmt_scan_out
+
+# asynchronous resets
+# core_rst_n and mgmt_rst_n are synchronized inside, each in its own domain,
+# so they are bounded like a crossing and have no hold check.
+set_max_delay 740 -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
+
+# clock domain crossings
+# core_clk and mgmt_clk are asynchronous. They meet only at the mailbox (its
+# request and acknowledge, and the command and response words held stable
+# while the request is up) and at the core_ready and core_busy synchronizers,
+# so every path between them is bounded by one core period, with no hold check.
+set_max_delay 740 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
+set_max_delay 740 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
+set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks core_clk]

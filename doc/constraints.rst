@@ -1,0 +1,210 @@
+Timing constraints
+==================
+
+housefly-urr runs on two asynchronous clocks. ``core_clk`` (740 ps) runs the
+event path, the slices, the snapshot controller and the report stream, and
+``mgmt_clk`` (4 ns) runs the register port. Each level has one constraint
+file, ``constraints/urr_top.sdc`` and ``constraints/urr_slice.sdc``, which
+covers both modes. Times are in ps and loads in fF, the units of the ASAP7
+Liberty files.
+
+Modes
+-----
+
+The mode is taken from the Tcl variable ``mode``, else from ``SIGNOFF_MODE``,
+and is ``func`` unless one of them says ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``core_clk``
+     - ``mgmt_clk``
+   * - func
+     - 0
+     - 740 ps
+     - 4000 ps
+   * - shift
+     - 1
+     - 10,000 ps
+     - 10,000 ps
+
+``scan_en`` is held by case analysis, so func times only the functional paths
+and shift only the chains. Every clock gate is an ICG whose test enable is
+``scan_en``, which opens all gates in shift.
+
+Clocks and variation
+--------------------
+
+Both clocks get the specification's uncertainty of 20 ps for setup and 8 ps
+for hold, in both modes. On-chip variation is a flat derate of 5% early and
+late on every cell and net, clock and data alike. The SRAM macros
+(``fakeregfile_128x64`` and ``fakeram7_64x28``) have a typical view only, so
+their cells are derated by 10% each way instead, to cover the slow and fast
+corners that their view lacks. Slack that rests on the SRAM view is an
+estimate for that reason.
+
+Port budgets of the top
+-----------------------
+
+A budget is the time spent outside the block, counted from the mean clock
+arrival at the port registers. The constraint files take the reference from
+``at_mean_arrival`` of the sign-off helper: before clock tree synthesis that
+is the clock itself, and after it a register clock pin near the mean arrival.
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, in and out
+     - shift, in and out
+   * - ``ul_evt_*``, ``dl_evt_*``
+     - core
+     - 300 ps
+     - 5000 ps
+   * - ``rpt_*``
+     - core
+     - 370 ps
+     - 5000 ps
+   * - ``reg_*``
+     - mgmt
+     - 2000 ps
+     - 5000 ps
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - core
+     - 370 ps
+     - 5000 ps
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - mgmt
+     - 2000 ps
+     - 5000 ps
+
+The minimum delay is 0 on every port. In shift every port has half of the
+10 ns period. The specification gives the scan ports no func budget, but
+their chains' flops keep running on the functional clocks in func, so we give
+them the budget of their domain's stream port (the report stream for chains 0
+to 7 and the register port for chain 8) rather than cut them.
+
+Port budgets of the slice
+-------------------------
+
+Every slice port faces a spine register at the slice's column: ``op_*`` and
+``rst_n`` come from one, and ``rsp_*`` and ``init_done`` go to one. Until the
+top is placed we take the spine register to sit within about 40 um of the
+slice's pin edge. The LVT cells give these delays at the slow and fast
+corners, for slews of about 20 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - SS
+     - FF
+   * - ``DFFHQNx2`` clock to QN
+     - 56 ps
+     - 29 ps
+   * - ``BUFx4`` driving 40 um of wire (8 fF)
+     - 46 ps
+     - 23 ps
+   * - ``OR3x2`` (response merge at the column)
+     - 40 ps
+     - 20 ps
+   * - flop setup at SS, hold at FF
+     - 8 ps
+     - 2 ps
+
+An operation leaves the spine register, is driven across the 40 um and
+reaches the slice pin after about 56 + 46 + 5 = 107 ps. A response leaves the
+slice pin, crosses the wire, is merged with its neighbor and the east column
+and must meet the column register's setup, about 5 + 40 + 8 = 53 ps. Both
+must also absorb the skew between the spine register and the slice's port
+registers, which the specification's limit of 120 ps on skew across the
+block bounds. We allow half of it,
+60 ps, because the spine leaves are delayed to match the slice's own
+insertion delay. The outside therefore needs about 170 ps for an operation
+and 115 ps for a response.
+
+The inside is short too. ``op_*`` land on the S0 registers at the pins and
+the responses leave from the S4 registers, so each side holds one buffer and
+one flop, about 80 to 100 ps. We split the period at the pin edge, 370 ps
+outside and 370 ps inside, so that the slice's budgets and the top's wires
+add up to exactly one period. That leaves about 200 ps for detours and
+repeaters at the top and about 250 ps inside the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - func, in and out
+     - shift, in and out
+   * - ``rst_n``, ``op_*``, ``scan_in``
+     - 370 ps
+     - 5000 ps
+   * - ``rsp_*``, ``init_done``, ``scan_out``
+     - 370 ps
+     - 5000 ps
+
+The minimum delay is 0. The earliest change that a spine register can send is
+its clock-to-output and driver at the fast corner, about 50 ps after the
+clock, so a minimum of 0 leaves that much for skew in which the spine
+register runs early. Hold across the pin edge is closed and signed off on the
+flat layout, where the real skew is known. Once the top is placed, these
+figures are measured again from its layout.
+
+Exceptions
+----------
+
+Each exception below also carries its reason in the constraint file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - level
+     - reason
+   * - ``set_case_analysis`` on ``scan_en``, 0 in func and 1 in shift
+     - both
+     - Each mode times its own paths, and the other mode's paths are timed
+       in that mode.
+   * - ``set_max_delay -ignore_clock_latency 740`` from ``core_rst_n`` and
+       ``mgmt_rst_n``, with ``set_false_path -hold``
+     - top
+     - Both resets are asynchronous inputs, synchronized inside in their own
+       domain. The bound keeps their wires to one core period, and a hold
+       check at a synchronizer's first stage protects nothing.
+   * - ``set_max_delay -ignore_clock_latency 740`` between ``core_clk`` and
+       ``mgmt_clk``, both ways, with ``set_false_path -hold``
+     - top
+     - The clocks are asynchronous and meet only at the mailbox and at the
+       ``core_ready`` and ``core_busy`` synchronizers. The request and
+       acknowledge go through two-flop synchronizers, and the command and
+       response words are held stable while the request is up, so they only
+       need to settle within the synchronizer's two cycles. One core period
+       bounds every such path.
+
+There are no clock groups and no false path for setup. A path between the
+clocks that does not belong to the mailbox or the status synchronizers is
+still bounded, and the sign-off crossing check finds it.
+
+Use in the layout flow
+----------------------
+
+The files hold sign-off constraints only. Wire models and other flow settings
+stay in the flow scripts. Three Tcl variables change what a file does, and
+sign-off sets none of them:
+
+* ``::clock_tree_built`` set to 1 makes every clock propagated, and the port
+  budgets then count from a register clock pin. The flow sources the file
+  again after clock tree synthesis with this variable set.
+* ``port_drivers`` set to 0 leaves out the input drivers. Timing views of the
+  slice are written that way, because the driver's delay would otherwise be
+  counted into every arc of the view.
+* ``scan_en_free`` set to 1 leaves ``scan_en`` free and gives it an input
+  budget, so that one flow run repairs the functional and the shift paths.
+
+Synthesis reads the func mode with two additions of its own: a late derate
+of 10%, to leave layout some room, and a clock latency of 0, so that the port
+budgets count from the port registers as they do at sign-off.
