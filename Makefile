@@ -11,6 +11,7 @@ LAYOUT_STEPS_DONE :=
 
 include $(sort $(wildcard tools/*.mk))
 -include tb/tb.mk
+include protocol/model.mk
 
 .PHONY: all $(LAYOUT_STEPS)
 all: synth equivalence $(LAYOUT_STEPS_DONE)

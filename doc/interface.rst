@@ -350,7 +350,7 @@ cleared by writing 1 to it or by a mgmt reset.
      - ``RESET``
      - the core was in reset or initialization when the command was issued,
        or a core reset met it; the command is not repeated and may have been
-       carried out in part
+       carried out in part or in full
 
 Commands run one at a time, in the order written. A descriptor write cannot
 meet a snapshot of the same session, because the second command starts only
