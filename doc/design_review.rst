@@ -88,7 +88,7 @@ First review
      - minor
      - Coverage is defined by grant order at the slice's arbiter, and the
        reference model places the flip in the slice's stream of grants.
-     - ``test=ordering``, a FIFO backlog across a flip, and ``make latency``
+     - ``test=hazards``, a FIFO backlog across a flip, and ``make latency``
        for the bound that the drain wait relies on
    * - R8
      - A descriptor with flow base 250 and 10 flows runs past flow 255 onto
@@ -169,7 +169,7 @@ A second review of the fixed plan found five more cases.
        from a session, the host stops that session's events, lets them drain
        and completes a read-and-reset snapshot under the old descriptor. Both
        copies of those entries are then zero.
-     - ``test=ordering``, reassignment case
+     - ``test=hazards``, reassignment case
    * - R14
      - A core reset clears the mailbox response after the acknowledge was
        raised but before mgmt has captured it. The access ends with wrong data,

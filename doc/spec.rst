@@ -645,7 +645,7 @@ where it stands. It is written by someone other than the RTL's author.
    * - ``test=snapshots``
      - both snapshot kinds over random descriptors, under traffic
      - each record beat by beat, ``RESULT`` and the counters left behind
-   * - ``test=ordering``
+   * - ``test=hazards``
      - a FIFO backlog across a flip, back-to-back events to one counter,
        overlapping ranges, moving a range from one session to another
      - coverage by grant order, no event lost or counted twice

@@ -1,0 +1,1858 @@
+// Self-checking top-level testbench of urr_top
+
+`timescale 1ns/1ps
+
+module urr_tb;
+
+  import urr_pkg::*;
+  import urr_model::*;
+
+  // Cycles that the bench allows a reset input to take effect after it falls.
+  // The interface gives no number for the synchronizers, so these are our own.
+  localparam int CORE_RESET_LATENCY = 8;
+  localparam int MGMT_RESET_LATENCY = 4;
+
+  localparam int NORMAL = 0;
+  localparam int RESET_ONLY = 1;
+  localparam int EITHER = 2;
+
+  // run options
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 0.740;
+  real mgmt_period_ns = 4.0;
+  real mgmt_phase_ns = 0.0;
+  bit trace = 1'b0;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic mgmt_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic mgmt_rst_n = 1'b0;
+
+  // The mgmt reset is synchronized inside, so the interface ignores requests
+  // sampled on the first two edges after the release. Every first access
+  // after a mgmt reset is made in the first cycle that it allows.
+  localparam int MGMT_RELEASE_CYCLES = 2;
+
+  // ports
+  logic [1:0] evt_valid = 2'b00;
+  logic [47:0] evt_data[2] = '{48'd0, 48'd0};
+  wire ul_evt_ready;
+  wire dl_evt_ready;
+  wire [1:0] evt_ready = {dl_evt_ready, ul_evt_ready};
+
+  logic rpt_tready = 1'b0;
+  wire rpt_tvalid;
+  wire [127:0] rpt_tdata;
+  wire rpt_tlast;
+  wire rpt_tuser;
+
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = 12'd0;
+  logic [31:0] reg_wdata = 32'd0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = 9'd0;
+  wire [8:0] scan_out;
+
+  urr_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .mgmt_clk(mgmt_clk),
+    .mgmt_rst_n(mgmt_rst_n),
+    .ul_evt_valid(evt_valid[0]),
+    .ul_evt_ready(ul_evt_ready),
+    .ul_evt_data(evt_data[0]),
+    .dl_evt_valid(evt_valid[1]),
+    .dl_evt_ready(dl_evt_ready),
+    .dl_evt_data(evt_data[1]),
+    .rpt_tvalid(rpt_tvalid),
+    .rpt_tready(rpt_tready),
+    .rpt_tdata(rpt_tdata),
+    .rpt_tlast(rpt_tlast),
+    .rpt_tuser(rpt_tuser),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  model_c model;
+  random_c test_rng;
+  random_c traffic_rng;
+  random_c junk_rng;
+
+  // clock generation
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    trace = $test$plusargs("trace");
+    test_rng = new(seed);
+    traffic_rng = new(seed * 7 + 3);
+    junk_rng = new(seed * 13 + 5);
+    mgmt_phase_ns = real'(test_rng.below(4000)) / 1000.0;
+    model = new(longint'(period_ns * 1000.0 + 0.5));
+  end
+
+  initial begin
+    #(0.001);
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // The mgmt clock starts at a seed-dependent phase, and 4.0 ns against
+  // 0.740 ns makes that phase drift over every core cycle.
+  initial begin
+    #(0.001);
+    #(mgmt_phase_ns);
+    forever #(mgmt_period_ns / 2.0) mgmt_clk = ~mgmt_clk;
+  end
+
+  // ------------------------------------------------------------------
+  // core domain state
+
+  longint core_cycle = 0;
+  int core_falls = 0;
+  int core_ups = 0;
+  int core_wipes = 0;
+  bit core_low = 1'b0;
+  bit core_reset_seen = 1'b0;
+  bit core_up = 1'b0;
+  bit wipe_pending = 1'b0;
+  longint core_fall_cycle = -1000;
+  longint core_rise_cycle = -1000;
+  longint core_change_cycle = 0;
+
+  // traffic generator
+  bit traffic_on[2] = '{1'b0, 1'b0};
+  int traffic_percent[2] = '{100, 100};
+  int traffic_pool[$];
+  logic [47:0] directed[2][$];
+  logic [47:0] repeat_event[2] = '{48'd0, 48'd0};
+  int repeat_left[2] = '{0, 0};
+  longint accepted[2] = '{0, 0};
+  longint accepted_slice[NUM_SLICES] = '{default: 0};
+
+  // report stream
+  int report_percent = 100;
+  bit report_hold = 1'b0;
+  int report_allow = 0;
+  bit report_last_valid = 1'b0;
+  bit report_last_ready = 1'b0;
+  logic [127:0] report_last_data = '0;
+  logic report_last_tlast = 1'b0;
+  logic report_last_tuser = 1'b0;
+  longint report_beats = 0;
+
+  // receiver
+  record_c open_record = null;
+  record_c last_record = null;
+  bit open_consumed = 1'b0;
+  record_c received[$];
+  expect_c expected[$];
+  int record_log_entries[$];
+  int record_log_announced[$];
+  bit record_log_cut[$];
+  int records_cut = 0;
+  int records_complete = 0;
+  int expect_serial = 0;
+
+  // ------------------------------------------------------------------
+  // mgmt domain state
+
+  longint mgmt_cycle = 0;
+  bit mgmt_low = 1'b0;
+  bit mgmt_reset_seen = 1'b0;
+  bit mgmt_drop_pending = 1'b0;
+  longint mgmt_fall_cycle = -1000;
+  longint mgmt_rise_cycle = -1000;
+  longint mgmt_prev_edge_ps = 0;
+
+  bit access_open = 1'b0;
+  bit access_acked = 1'b0;
+  bit access_dropped = 1'b0;
+  int access_serial = 0;
+  longint access_request_cycle = 0;
+  longint access_start_ps = 0;
+  longint access_end_ps = 0;
+  logic [31:0] access_data = '0;
+  int access_latency = 0;
+  int access_falls_start = 0;
+  int access_ups_start = 0;
+  bit access_up_start = 1'b0;
+  longint access_change_age = 0;
+  int access_falls_end = 0;
+  int access_ups_end = 0;
+  bit access_low_end = 1'b0;
+  int ignored_requests = 0;
+  int ignored_in_reset = 0;
+  expect_c access_expect = null;
+
+  // ------------------------------------------------------------------
+  // small helpers
+
+  function automatic longint time_ps();
+    real now;
+    now = $realtime;
+    now_ps = longint'(now * 1000.0 + 0.5);
+    return now_ps;
+  endfunction
+
+  function automatic logic [27:0] make_descriptor(int flow_base, int flow_number,
+                                                  int rg_base, int rg_number);
+    return {1'b1, 8'(flow_base), 6'(flow_number - 1), 7'(rg_base), 6'(rg_number - 1)};
+  endfunction
+
+  // two flows and one rating group of its own for every local session
+  function automatic logic [27:0] default_descriptor(int session);
+    int local_session;
+    local_session = session / NUM_SLICES;
+    return make_descriptor(2 * local_session, 2, local_session, 1);
+  endfunction
+
+  function automatic logic [21:0] random_length();
+    int pick;
+    pick = traffic_rng.below(100);
+    if (pick < 70)
+      return 22'(traffic_rng.between(40, 1500));
+    if (pick < 90)
+      return 22'(traffic_rng.next());
+    if (pick < 95)
+      return 22'h3F_FFFF;
+    return 22'd0;
+  endfunction
+
+  function automatic logic [47:0] random_event(int stream);
+    int session;
+    int local_session;
+    int flow;
+    int rg;
+    logic [27:0] descriptor;
+    if (traffic_pool.size() > 0)
+      session = traffic_pool[traffic_rng.below(traffic_pool.size())];
+    else
+      session = traffic_rng.below(NUM_SESSIONS);
+    local_session = session / NUM_SLICES;
+    descriptor = model.descriptor[session];
+    if (descriptor[27]) begin
+      flow = int'(descriptor[26:19]) + traffic_rng.below(int'(descriptor[18:13]) + 1);
+      rg = int'(descriptor[12:6]) + traffic_rng.below(int'(descriptor[5:0]) + 1);
+    end else begin
+      flow = 2 * local_session + traffic_rng.below(2);
+      rg = local_session;
+    end
+    return make_event(session, flow, rg, 1'(stream), random_length());
+  endfunction
+
+  function automatic bit header_matches(expect_c request, record_c record);
+    return record.beats[0][17:8] == 10'(request.session) &&
+           record.beats[0][18] == request.read_only;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // record matching
+
+  function automatic void match_records();
+    forever begin
+      expect_c request;
+      if (expected.size() == 0) begin
+        while (received.size() > 0) begin
+          fail($sformatf("record of session %0d with no snapshot command outstanding",
+                         received[0].beats[0][17:8]));
+          void'(received.pop_front());
+        end
+        return;
+      end
+      request = expected[0];
+      if (request.ended && request.status == STATUS_REFUSED) begin
+        void'(expected.pop_front());
+        continue;
+      end
+      if (request.ended && request.status == STATUS_RESET) begin
+        // a reset met the command: the flush at the reset release decides
+        if (core_low)
+          return;
+        void'(expected.pop_front());
+        continue;
+      end
+      if (!request.ended && !request.closed)
+        return;
+      if (received.size() == 0)
+        return;
+      if (header_matches(request, received[0])) begin
+        model.snapshot(request, received[0]);
+        void'(expected.pop_front());
+        void'(received.pop_front());
+      end else if (request.optional) begin
+        void'(expected.pop_front());
+      end else begin
+        fail($sformatf("record of session %0d kind %0d while session %0d kind %0d was expected",
+                       received[0].beats[0][17:8], received[0].beats[0][18],
+                       request.session, request.read_only));
+        void'(received.pop_front());
+      end
+    end
+  endfunction
+
+  // At the release of a core reset every record of an earlier command is in,
+  // so each outstanding command either has its record (whole or cut) or lost it.
+  function automatic void flush_at_core_reset();
+    if (open_record != null && !open_consumed) begin
+      open_record.cut = 1'b1;
+      received.push_back(open_record);
+      open_consumed = 1'b1;
+    end
+    while (expected.size() > 0) begin
+      expect_c request;
+      request = expected.pop_front();
+      if (received.size() > 0 && header_matches(request, received[0])) begin
+        model.snapshot(request, received[0]);
+        void'(received.pop_front());
+      end
+    end
+    while (received.size() > 0) begin
+      fail($sformatf("record of session %0d that no command before the core reset asked for",
+                     received[0].beats[0][17:8]));
+      void'(received.pop_front());
+    end
+    model.core_reset();
+  endfunction
+
+  function automatic void log_record(record_c record);
+    int announced;
+    announced = int'(record.beats[0][7:0]);
+    record_log_entries.push_back(record.beats.size() - 1);
+    record_log_announced.push_back(announced);
+    record_log_cut.push_back(record.cut);
+    if (record.cut)
+      records_cut++;
+    else
+      records_complete++;
+  endfunction
+
+  function automatic void close_record(bit cut);
+    if (cut) begin
+      open_record.cut = 1'b1;
+      check(open_record.core_resets != core_falls,
+            $sformatf("record of session %0d cut after %0d of %0d entries with no core reset",
+                      open_record.beats[0][17:8], open_record.beats.size() - 1,
+                      open_record.beats[0][7:0]));
+    end
+    log_record(open_record);
+    last_record = open_record;
+    if (!open_consumed)
+      received.push_back(open_record);
+    open_record = null;
+    open_consumed = 1'b0;
+    match_records();
+  endfunction
+
+  // ------------------------------------------------------------------
+  // core monitor and drivers
+
+  always @(posedge core_clk) begin
+    bit took[2];
+    longint now;
+    core_cycle++;
+    now = time_ps();
+
+    // reset tracking
+    if (core_rst_n === 1'b0) begin
+      if (!core_low) begin
+        core_low = 1'b1;
+        core_falls++;
+        core_fall_cycle = core_cycle;
+        core_change_cycle = core_cycle;
+        wipe_pending = 1'b1;
+      end
+      core_up = 1'b0;
+    end else if (core_low) begin
+      core_low = 1'b0;
+      core_rise_cycle = core_cycle;
+    end
+
+    // Once a reset has had its latency to act and has been released, every
+    // record of an earlier command is in and every earlier event is dropped.
+    if (wipe_pending && !core_low && core_cycle >= core_fall_cycle + CORE_RESET_LATENCY) begin
+      wipe_pending = 1'b0;
+      core_reset_seen = 1'b1;
+      flush_at_core_reset();
+      core_wipes++;
+    end
+
+    // event handshakes
+    for (int stream = 0; stream < 2; stream++) begin
+      took[stream] = 1'b0;
+      if (core_reset_seen && evt_ready[stream] !== 1'b0 && evt_ready[stream] !== 1'b1)
+        fail($sformatf("evt_ready of stream %0d is unknown", stream));
+      if (evt_valid[stream] && evt_ready[stream] === 1'b1) begin
+        took[stream] = 1'b1;
+        accepted[stream]++;
+        accepted_slice[int'(evt_data[stream][47:38]) % NUM_SLICES]++;
+        model.accept(stream, evt_data[stream], now);
+      end
+    end
+
+    // event ports during and after a core reset
+    if (core_reset_seen || core_low) begin
+      bit quiet;
+      quiet = core_cycle >= core_fall_cycle + CORE_RESET_LATENCY &&
+              (core_low || core_cycle < core_rise_cycle + 128 ||
+               core_cycle < core_fall_cycle + 16 + 128);
+      if (quiet && evt_ready !== 2'b00)
+        fail($sformatf("evt_ready high %0d cycles after core_rst_n rose (fell %0d cycles ago)",
+                       core_cycle - core_rise_cycle, core_cycle - core_fall_cycle));
+      if (quiet && rpt_tvalid !== 1'b0)
+        fail("rpt_tvalid high during core reset or initialization");
+      if (!core_low && !wipe_pending && !quiet && !core_up &&
+          (evt_ready[0] === 1'b1 || evt_ready[1] === 1'b1)) begin
+        core_up = 1'b1;
+        core_ups++;
+        core_change_cycle = core_cycle;
+        check(core_cycle <= core_rise_cycle + 200,
+              $sformatf("event ports ready %0d cycles after core_rst_n rose",
+                        core_cycle - core_rise_cycle));
+      end
+      if (!core_low && !core_up && core_cycle == core_rise_cycle + 201)
+        fail("event ports not ready 200 cycles after core_rst_n rose");
+    end
+
+    // report stream
+    if (core_reset_seen) begin
+      bit recent_reset;
+      recent_reset = core_low || core_cycle - core_fall_cycle <= CORE_RESET_LATENCY + 2;
+      if (rpt_tvalid !== 1'b0 && rpt_tvalid !== 1'b1)
+        fail("rpt_tvalid is unknown");
+      if (rpt_tvalid === 1'b1 && ($isunknown(rpt_tdata) || $isunknown(rpt_tlast) ||
+                                  $isunknown(rpt_tuser)))
+        fail("rpt_tdata, rpt_tlast or rpt_tuser unknown while rpt_tvalid is high");
+      if (report_last_valid && !report_last_ready && !recent_reset) begin
+        check(rpt_tvalid === 1'b1, "rpt_tvalid fell before the beat was taken");
+        check(rpt_tdata === report_last_data && rpt_tlast === report_last_tlast &&
+              rpt_tuser === report_last_tuser, "report beat changed while stalled");
+      end
+      if (rpt_tvalid === 1'b1 && rpt_tready) begin
+        report_beats++;
+        if (report_hold && report_allow > 0)
+          report_allow--;
+        if (rpt_tuser === 1'b1) begin
+          if (open_record != null)
+            close_record(1'b1);
+          open_record = new;
+          open_record.core_resets = core_falls;
+        end
+        if (open_record == null) begin
+          fail("report beat outside a record (no header with rpt_tuser before it)");
+        end else begin
+          open_record.beats.push_back(rpt_tdata);
+          open_record.beat_time_ps.push_back(now);
+          if (rpt_tuser === 1'b0 && open_record.beats.size() > 1 + int'(open_record.beats[0][7:0]))
+            fail("record runs past the entry count of its header");
+          if (rpt_tlast === 1'b1) begin
+            open_record.complete = 1'b1;
+            close_record(1'b0);
+          end
+        end
+      end
+      report_last_valid = rpt_tvalid === 1'b1;
+      report_last_ready = rpt_tready;
+      report_last_data = rpt_tdata;
+      report_last_tlast = rpt_tlast;
+      report_last_tuser = rpt_tuser;
+    end
+
+    // next events
+    for (int stream = 0; stream < 2; stream++) begin
+      if (!evt_valid[stream] || took[stream]) begin
+        if (directed[stream].size() > 0) begin
+          evt_valid[stream] <= 1'b1;
+          evt_data[stream] <= directed[stream].pop_front();
+        end else if (repeat_left[stream] > 0) begin
+          evt_valid[stream] <= 1'b1;
+          evt_data[stream] <= repeat_event[stream];
+          repeat_left[stream]--;
+        end else if (traffic_on[stream] && traffic_rng.below(100) < traffic_percent[stream]) begin
+          evt_valid[stream] <= 1'b1;
+          evt_data[stream] <= random_event(stream);
+        end else begin
+          evt_valid[stream] <= 1'b0;
+          evt_data[stream] <= 48'(junk_rng.next());
+        end
+      end
+    end
+
+    // next rpt_tready
+    if (report_hold)
+      rpt_tready <= report_allow > 0;
+    else
+      rpt_tready <= traffic_rng.below(100) < report_percent;
+  end
+
+  // ------------------------------------------------------------------
+  // mgmt monitor
+
+  always @(posedge mgmt_clk) begin
+    longint now;
+    bit acting;
+    mgmt_cycle++;
+    now = time_ps();
+
+    if (mgmt_rst_n === 1'b0) begin
+      if (!mgmt_low) begin
+        mgmt_low = 1'b1;
+        mgmt_fall_cycle = mgmt_cycle;
+        mgmt_drop_pending = 1'b1;
+        if (trace)
+          $display("%0d ps mgmt_rst_n sampled low", now);
+      end
+    end else if (mgmt_low) begin
+      mgmt_low = 1'b0;
+      mgmt_rise_cycle = mgmt_cycle;
+      if (trace)
+        $display("%0d ps mgmt_rst_n sampled high", now);
+    end
+    acting = mgmt_low && mgmt_cycle - mgmt_fall_cycle >= MGMT_RESET_LATENCY;
+
+    // By now the reset has acted, even if it is already released: an open access is gone.
+    if (mgmt_drop_pending && mgmt_cycle - mgmt_fall_cycle >= MGMT_RESET_LATENCY) begin
+      mgmt_drop_pending = 1'b0;
+      mgmt_reset_seen = 1'b1;
+      if (access_open) begin
+        access_open = 1'b0;
+        access_dropped = 1'b1;
+        access_falls_end = core_falls;
+        access_ups_end = core_ups;
+        access_low_end = core_low || !core_up;
+      end
+    end
+
+    if (mgmt_reset_seen) begin
+      if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
+        fail("reg_ack is unknown");
+      if (reg_ack === 1'b1) begin
+        if (acting)
+          fail("reg_ack high while mgmt_rst_n is low");
+        if (!access_open) begin
+          fail("reg_ack with no access in progress");
+        end else begin
+          access_open = 1'b0;
+          access_acked = 1'b1;
+          access_data = reg_rdata;
+          access_end_ps = now;
+          access_latency = int'(mgmt_cycle - access_request_cycle);
+          access_falls_end = core_falls;
+          access_ups_end = core_ups;
+          access_low_end = core_low || !core_up;
+          if ($isunknown(reg_rdata))
+            fail("reg_rdata unknown in the acknowledge cycle");
+        end
+      end
+    end
+
+    if (reg_req === 1'b1) begin
+      if (mgmt_low) begin
+        ignored_in_reset++;
+      end else if (access_open) begin
+        ignored_requests++;
+      end else begin
+        access_open = 1'b1;
+        access_acked = 1'b0;
+        access_dropped = 1'b0;
+        access_serial++;
+        access_request_cycle = mgmt_cycle;
+        access_start_ps = mgmt_prev_edge_ps;
+        access_falls_start = core_falls;
+        access_ups_start = core_ups;
+        access_up_start = core_up;
+        access_change_age = core_cycle - core_change_cycle;
+        if (trace)
+          $display("%0d ps request sampled: write %0d address %h", now, reg_write, reg_addr);
+        if (access_expect != null) begin
+          access_expect.start_ps = mgmt_prev_edge_ps;
+          access_expect = null;
+        end
+      end
+    end
+    mgmt_prev_edge_ps = now;
+  end
+
+  task automatic finish_run();
+    $display("BENCH checks %0d, snapshots checked %0d, records %0d complete and %0d cut, events %0d",
+             checks, model.snapshots_checked, records_complete, records_cut,
+             accepted[0] + accepted[1]);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (errors > 0 || checks == 0)
+      $display("BENCH FAIL test=%s seed=%0d: %0d errors", test_name, seed, errors);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  longint mgmt_negedge_ps = -1;
+
+  always @(negedge mgmt_clk)
+    mgmt_negedge_ps = time_ps();
+
+  // ------------------------------------------------------------------
+  // watchdog
+
+  longint watchdog_cycles = 2_000_000;
+
+  always @(posedge core_clk)
+    if (core_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name,
+                     core_cycle));
+      finish_run();
+    end
+
+  // ------------------------------------------------------------------
+  // register access
+
+  typedef struct {
+    bit acked;
+    bit dropped;
+    bit ignored;
+    logic [31:0] data;
+    int latency;
+    longint start_ps;
+    longint end_ps;
+    int outcome;
+    bit reset_met;
+  } access_t;
+
+  int access_limit = 1500;
+
+  // Classifies an access by what the core did while it ran: up all along,
+  // down all along, or changing (either answer is then allowed).
+  function automatic int access_outcome();
+    if (access_falls_end != access_falls_start || access_ups_end != access_ups_start)
+      return EITHER;
+    if (access_change_age < 60)
+      return EITHER;
+    return access_up_start ? NORMAL : RESET_ONLY;
+  endfunction
+
+  // One process makes every register access, so that the callers stay small.
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+  } request_t;
+
+  request_t agent_requests[$];
+  access_t agent_results[$];
+  int agent_taken = 0;
+  int agent_done = 0;
+
+  initial begin : register_agent
+    forever begin
+      request_t request;
+      access_t result;
+      int serial;
+      int waited;
+      wait (agent_requests.size() > 0);
+      request = agent_requests.pop_front();
+      result = '{default: '0};
+      serial = access_serial;
+
+      // drive at once when called at a falling edge, so an access can follow a reset release
+      if (time_ps() != mgmt_negedge_ps)
+        @(negedge mgmt_clk);
+      reg_req = 1'b1;
+      reg_write = request.write;
+      reg_addr = request.address;
+      reg_wdata = request.wdata;
+      @(negedge mgmt_clk);
+      reg_req = 1'b0;
+      reg_write = 1'(junk_rng.next());
+      reg_addr = 12'(junk_rng.next());
+      reg_wdata = 32'(junk_rng.next());
+      if (access_serial == serial) begin
+        result.ignored = 1'b1;
+        access_expect = null;
+      end else begin
+        serial = access_serial;
+        waited = 0;
+        while (access_open && access_serial == serial) begin
+          @(negedge mgmt_clk);
+          waited++;
+          if (waited > access_limit) begin
+            fail($sformatf("register access to %h not acknowledged after %0d mgmt cycles",
+                           request.address, waited));
+            access_open = 1'b0;
+            access_falls_end = core_falls;
+            access_ups_end = core_ups;
+          end
+        end
+        result.acked = access_acked;
+        result.dropped = access_dropped;
+        result.data = access_data;
+        result.latency = access_latency;
+        result.start_ps = access_start_ps;
+        result.end_ps = access_end_ps;
+        result.outcome = access_outcome();
+        result.reset_met = access_falls_end != access_falls_start || access_low_end;
+        if (result.acked && request.write)
+          check(result.data == 32'd0, $sformatf("write to %h acknowledged with rdata %h",
+                                                request.address, result.data));
+        if (result.acked && !(request.write && request.address[11:2] == REG_CMD[11:2]))
+          check(result.latency == 1, $sformatf("local access to %h ended after %0d cycles",
+                                               request.address, result.latency));
+      end
+      if (trace)
+        $display("%0d ps access %s %h %h: acked %0d dropped %0d ignored %0d latency %0d data %h",
+                 now_ps, request.write ? "write" : "read", request.address, request.wdata,
+                 result.acked, result.dropped, result.ignored, result.latency, result.data);
+      agent_results.push_back(result);
+      agent_done++;
+    end
+  end
+
+  // Sequencing lives in a class, whose methods the simulators never inline.
+  class bench_c;
+
+  task access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                        output access_t result);
+    int ticket;
+    agent_requests.push_back('{write, address, wdata});
+    ticket = ++agent_taken;
+    wait (agent_done >= ticket);
+    result = agent_results.pop_front();
+  endtask
+
+  task reg_read(input logic [11:0] address, output logic [31:0] data);
+    access_t result;
+    access(1'b0, address, 32'd0, result);
+    check(result.acked, $sformatf("read of %h not acknowledged", address));
+    data = result.data;
+  endtask
+
+  task reg_write_value(input logic [11:0] address, input logic [31:0] data);
+    access_t result;
+    access(1'b1, address, data, result);
+    check(result.acked, $sformatf("write of %h not acknowledged", address));
+  endtask
+
+  task expect_register(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    reg_read(address, data);
+    check(data === value, $sformatf("register %h reads %h, expected %h", address, data, value));
+  endtask
+
+  // command through CMD and RESULT
+  typedef struct {
+    bit acked;
+    logic [1:0] status;
+    logic [27:0] data;
+    int outcome;
+    int latency;
+    longint end_ps;
+    bit reset_met;
+  } command_t;
+
+  logic [31:0] last_command = 32'd0;
+
+  task command(input logic [2:0] opcode, input int session, output command_t outcome);
+    access_t result;
+    logic [31:0] value;
+    logic [31:0] data;
+    outcome = '{default: '0};
+    value = {6'd0, 10'(session), 13'd0, opcode};
+    access(1'b1, REG_CMD, value, result);
+    outcome.acked = result.acked;
+    outcome.outcome = result.outcome;
+    outcome.latency = result.latency;
+    outcome.end_ps = result.end_ps;
+    outcome.reset_met = result.reset_met;
+    if (!result.acked)
+      return;
+    last_command = value;
+    reg_read(REG_RESULT, data);
+    check(data[31:30] == 2'b00, $sformatf("RESULT bits 31:30 set: %h", data));
+    outcome.status = data[29:28];
+    outcome.data = data[27:0];
+    if (result.outcome == RESET_ONLY && mgmt_cycle - mgmt_rise_cycle > 16)
+      check(result.latency <= 2,
+            $sformatf("command with the core not ready ended after %0d cycles", result.latency));
+  endtask
+
+  function void check_status(command_t outcome, logic [1:0] normal, string what);
+    case (outcome.outcome)
+      NORMAL: check(outcome.status == normal,
+                    $sformatf("%s: status %0d, expected %0d", what, outcome.status, normal));
+      RESET_ONLY: check(outcome.status == STATUS_RESET,
+                        $sformatf("%s with the core not ready: status %0d, expected RESET",
+                                  what, outcome.status));
+      default: check(outcome.status == normal || outcome.status == STATUS_RESET,
+                     $sformatf("%s across a core reset: status %0d", what, outcome.status));
+    endcase
+  endfunction
+
+  task descriptor_write(input int session, input logic [27:0] value,
+                                  output logic [1:0] status);
+    command_t outcome;
+    logic [1:0] normal;
+    reg_write_value(REG_ARG, {4'd0, value});
+    command(CMD_DESC_WRITE, session, outcome);
+    status = outcome.status;
+    if (!outcome.acked)
+      return;
+    normal = descriptor_fits(value) ? STATUS_OK : STATUS_REFUSED;
+    check_status(outcome, normal, $sformatf("DESC_WRITE %h to session %0d", value, session));
+    if (outcome.status == STATUS_OK)
+      check(outcome.data == 28'd0, $sformatf("DESC_WRITE result data %h", outcome.data));
+    if (outcome.status == STATUS_OK && !outcome.reset_met)
+      void'(model.descriptor_write(session, value));
+  endtask
+
+  task set_descriptor(input int session, input logic [27:0] value);
+    logic [1:0] status;
+    descriptor_write(session, value, status);
+  endtask
+
+  task descriptor_read(input int session, output command_t outcome);
+    command(CMD_DESC_READ, session, outcome);
+    if (!outcome.acked)
+      return;
+    check_status(outcome, STATUS_OK, $sformatf("DESC_READ of session %0d", session));
+  endtask
+
+  task expect_descriptor(input int session);
+    command_t outcome;
+    descriptor_read(session, outcome);
+    if (outcome.acked && outcome.status == STATUS_OK)
+      check(outcome.data == model.descriptor[session],
+            $sformatf("DESC_READ of session %0d gives %h, expected %h", session, outcome.data,
+                      model.descriptor[session]));
+  endtask
+
+  task snapshot(input int session, input bit read_only, output command_t outcome);
+    expect_c request;
+    bit refused;
+    logic [27:0] used;
+    refused = model.snapshot_refused(session);
+    used = model.descriptor[session];
+    request = null;
+    if (!refused) begin
+      request = new;
+      request.session = session;
+      request.read_only = read_only;
+      request.descriptor = model.descriptor[session];
+      request.id = expect_serial++;
+      expected.push_back(request);
+      access_expect = request;
+    end
+    command(read_only ? CMD_SNAP_READ : CMD_SNAP_RESET, session, outcome);
+    if (request != null) begin
+      if (outcome.acked) begin
+        request.ended = 1'b1;
+        request.end_ps = outcome.end_ps;
+        request.status = outcome.status;
+      end else begin
+        request.closed = 1'b1;
+        request.optional = 1'b1;
+      end
+    end
+    if (outcome.acked) begin
+      check_status(outcome, refused ? STATUS_REFUSED : STATUS_OK,
+                   $sformatf("snapshot of session %0d", session));
+      if (outcome.status == STATUS_OK && !refused)
+        check(outcome.data == 28'(entry_count(used)),
+              $sformatf("snapshot of session %0d: result %0d, expected %0d entries", session,
+                        outcome.data, entry_count(used)));
+    end
+    match_records();
+  endtask
+
+  task snap(input int session, input bit read_only);
+    command_t outcome;
+    snapshot(session, read_only, outcome);
+  endtask
+
+  // ------------------------------------------------------------------
+  // sequences shared by the tests
+
+  task core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task mgmt_cycles(input int count);
+    repeat (count) @(posedge mgmt_clk);
+  endtask
+
+  // STATUS levels come through synchronizers, so give them a few reads to settle
+  task expect_status(input logic [31:0] value);
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      tries++;
+    end while (data !== value && tries < 6);
+    check(data === value, $sformatf("STATUS reads %h, expected %h", data, value));
+  endtask
+
+  task wait_core_ready();
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    while (!core_up) begin
+      @(posedge core_clk);
+      tries++;
+      if (tries > 400) begin
+        fail("core not ready 400 cycles after waiting began");
+        finish_run();
+      end
+    end
+    tries = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      tries++;
+      if (tries > 40) begin
+        fail($sformatf("STATUS bit 0 still clear with the event ports ready (STATUS %h)",
+                       status));
+        finish_run();
+      end
+    end while (status[0] !== 1'b1);
+  endtask
+
+  task start_up();
+    core_rst_n = 1'b0;
+    mgmt_rst_n = 1'b0;
+    core_cycles(24);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    mgmt_cycles(6);
+    @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b1;
+
+    // The reset tests make the first access right at the release; here we leave room.
+    mgmt_cycles(8);
+    expect_register(REG_ID, 32'h5552_0100 + NUM_SLICES);
+    wait_core_ready();
+    expect_status(32'h0000_0001);
+  endtask
+
+  task set_default_descriptors(input int first, input int last);
+    for (int session = first; session <= last; session++)
+      set_descriptor(session, default_descriptor(session));
+  endtask
+
+  task quiet_streams();
+    traffic_on[0] = 1'b0;
+    traffic_on[1] = 1'b0;
+    while (evt_valid != 2'b00 || directed[0].size() > 0 || directed[1].size() > 0 ||
+           repeat_left[0] > 0 || repeat_left[1] > 0)
+      @(posedge core_clk);
+    core_cycles(40);
+  endtask
+
+  task drain();
+    int waited;
+    quiet_streams();
+    report_hold = 1'b0;
+    report_percent = 100;
+    waited = 0;
+    while ((expected.size() > 0 || received.size() > 0) && waited < 20000) begin
+      @(posedge core_clk);
+      match_records();
+      waited++;
+      if (expected.size() > 0 && expected[0].optional && received.size() == 0 && waited > 2000)
+        void'(expected.pop_front());
+    end
+    check(expected.size() == 0,
+          $sformatf("%0d snapshot records never arrived (first: session %0d)", expected.size(),
+                    expected.size() > 0 ? expected[0].session : -1));
+    check(open_record == null || open_record.core_resets != core_falls,
+          "a record was left unfinished with no core reset");
+  endtask
+
+  // all sessions of the pool snapshot in turn, with the kind given
+  task snapshot_all(input int sessions[$], input bit read_only);
+    foreach (sessions[index])
+      snap(sessions[index], read_only);
+  endtask
+
+  // Gives every session of one slice a disjoint range, with sizes drawn
+  // between one and the most that still fits.
+  task layout_slice(input int sessions[$]);
+    int flow_next;
+    int rg_next;
+    int count;
+    count = sessions.size();
+    flow_next = test_rng.below(8);
+    rg_next = test_rng.below(4);
+    foreach (sessions[index]) begin
+      int flow_room;
+      int rg_room;
+      int flows;
+      int rgs;
+      flow_room = (256 - flow_next) / (count - index);
+      rg_room = (128 - rg_next) / (count - index);
+      flows = test_rng.between(1, flow_room > 64 ? 64 : flow_room);
+      rgs = test_rng.between(1, rg_room > 64 ? 64 : rg_room);
+      set_descriptor(sessions[index], make_descriptor(flow_next, flows, rg_next, rgs));
+      flow_next += flows;
+      rg_next += rgs;
+    end
+  endtask
+
+
+  // ------------------------------------------------------------------
+  // workload
+
+  task test_workload();
+    int all[$];
+    int some[$];
+    longint start_cycle;
+    longint start_count;
+    longint cycles;
+    longint count;
+    real rate;
+    command_t outcome;
+
+    start_up();
+    set_default_descriptors(0, NUM_SESSIONS - 1);
+    $display("phase descriptors done at cycle %0d", core_cycle);
+    for (int session = 0; session < NUM_SESSIONS; session++)
+      all.push_back(session);
+
+    // throughput with no snapshot in progress
+    traffic_pool.delete();
+    traffic_percent = '{100, 100};
+    traffic_on = '{1'b1, 1'b1};
+    core_cycles(300);
+    start_cycle = core_cycle;
+    start_count = accepted[0] + accepted[1];
+    core_cycles(12000);
+    cycles = core_cycle - start_cycle;
+    count = accepted[0] + accepted[1] - start_count;
+    rate = real'(count) / real'(cycles);
+    $display("FIGURE events_per_cycle %0.3f", rate);
+    check(rate >= 1.98, $sformatf("%0d events in %0d cycles is below 1.98 per cycle", count,
+                                  cycles));
+
+    // snapshots of both kinds against live traffic
+    traffic_percent = '{60, 60};
+    report_percent = 80;
+    for (int index = 0; index < 96; index++)
+      some.push_back(test_rng.below(NUM_SESSIONS));
+    snapshot_all(some, 1'b1);
+    $display("phase read-only done at cycle %0d", core_cycle);
+    for (int index = 0; index < 48; index++)
+      snap(some[index], 1'b0);
+
+    // every counter
+    quiet_streams();
+    snapshot_all(all, 1'b0);
+    $display("phase all done at cycle %0d", core_cycle);
+    command(CMD_DROP_COUNT, 0, outcome);
+    check_status(outcome, STATUS_OK, "DROP_COUNT");
+    check(outcome.data == 28'(model.drop_count),
+          $sformatf("DROP_COUNT %0d, expected %0d", outcome.data, model.drop_count));
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
+  // snapshots against live traffic
+
+  task test_snapshots();
+    int pool[$];
+    start_up();
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      int sessions[$];
+      int count;
+      count = 2 + test_rng.below(3);
+      for (int index = 0; index < count; index++)
+        sessions.push_back((test_rng.below(128 / count) + index * (128 / count)) * NUM_SLICES
+                           + slice);
+      layout_slice(sessions);
+      foreach (sessions[index])
+        pool.push_back(sessions[index]);
+    end
+
+    traffic_pool = pool;
+    traffic_on = '{1'b1, 1'b1};
+    for (int round = 0; round < 70; round++) begin
+      traffic_percent[0] = test_rng.between(20, 100);
+      traffic_percent[1] = test_rng.between(20, 100);
+      report_percent = test_rng.between(40, 100);
+      snap(pool[test_rng.below(pool.size())], test_rng.chance(50));
+      core_cycles(test_rng.below(150));
+    end
+
+    // a session changes its ranges the way the host must
+    begin
+      int session;
+      logic [27:0] old_value;
+      session = pool[0];
+      old_value = model.descriptor[session];
+      traffic_pool = pool[1:$];
+      core_cycles(60);
+      snap(session, 1'b0);
+      set_descriptor(session, make_descriptor(int'(old_value[26:19]), 1, int'(old_value[12:6]),
+                                              1));
+      traffic_pool.push_back(session);
+      core_cycles(400);
+      snap(session, 1'b1);
+      snap(session, 1'b0);
+    end
+
+    quiet_streams();
+    snapshot_all(pool, 1'b0);
+    snapshot_all(pool, 1'b1);
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
+  // forwarding, one slice for both streams, backlog across a flip, merge
+
+  task test_hazards();
+    int session;
+    int pool[$];
+    longint start_cycle;
+    longint start_count;
+    start_up();
+
+    // back-to-back events to one counter, both streams
+    session = 5 * NUM_SLICES + 3;
+    set_descriptor(session, make_descriptor(20, 4, 9, 3));
+    for (int index = 0; index < 300; index++) begin
+      directed[0].push_back(make_event(session, 21, 10, 1'b0, 22'(index * 37 + 1)));
+      directed[1].push_back(make_event(session, 21, 10, 1'b1, 22'(index * 53 + 2)));
+    end
+    for (int index = 0; index < 60; index++)
+      directed[0].push_back(make_event(session, 20 + index % 4, 9 + index % 3, 1'b0,
+                                       22'(index + 100)));
+    quiet_streams();
+    snap(session, 1'b0);
+
+    // both streams into one slice
+    for (int local_session = 0; local_session < 128; local_session++)
+      pool.push_back(local_session * NUM_SLICES + 6);
+    foreach (pool[index])
+      set_descriptor(pool[index], default_descriptor(pool[index]));
+    traffic_pool = pool;
+    traffic_percent = '{100, 100};
+    traffic_on = '{1'b1, 1'b1};
+    core_cycles(100);
+    start_cycle = core_cycle;
+    start_count = accepted_slice[6];
+    core_cycles(3000);
+    check(accepted_slice[6] - start_count <= core_cycle - start_cycle + 8,
+          $sformatf("%0d events accepted for one slice in %0d cycles",
+                    accepted_slice[6] - start_count, core_cycle - start_cycle));
+    $display("one slice, both streams: %0d events in %0d cycles", accepted_slice[6] - start_count,
+             core_cycle - start_cycle);
+
+    // A few sessions fill both FIFOs of the slice, so their events queue across each flip.
+    traffic_pool = pool[0:3];
+    core_cycles(50);
+    for (int round = 0; round < 24; round++)
+      snap(pool[test_rng.below(4)], round % 2);
+
+    // read-only merge against live events to the same entries
+    traffic_pool = pool[0:1];
+    for (int round = 0; round < 16; round++)
+      snap(pool[round % 2], 1'b1);
+    quiet_streams();
+    snapshot_all(pool, 1'b0);
+
+    // events do not read descriptors, and each copy keeps what it was given
+    session = 9 * NUM_SLICES + 1;
+    for (int index = 0; index < 20; index++) begin
+      directed[0].push_back(make_event(session, 100, 50, 1'b0, 22'(1000 + index)));
+      directed[1].push_back(make_event(session, 101, 51, 1'b1, 22'(3000 + index)));
+      directed[1].push_back(make_event(session, 120, 60, 1'b0, 22'(5000 + index)));
+    end
+    quiet_streams();
+    snap(session, 1'b0);
+    set_descriptor(session, make_descriptor(100, 2, 50, 2));
+    snap(session, 1'b0);
+    for (int index = 0; index < 10; index++)
+      directed[0].push_back(make_event(session, 100, 50, 1'b1, 22'(7000 + index)));
+    quiet_streams();
+    snap(session, 1'b1);
+    set_descriptor(session, make_descriptor(100, 21, 50, 11));
+    for (int index = 0; index < 10; index++)
+      directed[1].push_back(make_event(session, 120, 60, 1'b0, 22'(9000 + index)));
+    quiet_streams();
+    snap(session, 1'b1);
+    snap(session, 1'b0);
+    snap(session, 1'b0);
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
+  // report back-pressure
+
+  task snapshot_pair(input int first, input int second, input int stall_cycles);
+    fork
+      begin
+        report_hold = 1'b1;
+        report_allow = 0;
+        core_cycles(stall_cycles);
+        report_hold = 1'b0;
+        report_percent = 100;
+      end
+      begin
+        snap(first, test_rng.chance(50));
+        snap(second, test_rng.chance(50));
+      end
+    join
+  endtask
+
+  task test_backpressure();
+    int short_session;
+    int middle_session;
+    int long_session;
+    int pool[$];
+    start_up();
+    short_session = 3 * NUM_SLICES + 2;
+    middle_session = 40 * NUM_SLICES + 2;
+    long_session = 90 * NUM_SLICES + 2;
+    set_descriptor(short_session, make_descriptor(0, 1, 0, 1));
+    set_descriptor(middle_session, make_descriptor(1, 5, 1, 3));
+    set_descriptor(long_session, make_descriptor(192, 64, 64, 64));
+    pool = '{short_session, middle_session, long_session};
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      if (slice != 2) begin
+        pool.push_back(slice + 8);
+        set_descriptor(slice + 8, default_descriptor(slice + 8));
+      end
+    traffic_pool = pool;
+    traffic_percent = '{50, 50};
+    traffic_on = '{1'b1, 1'b1};
+    core_cycles(300);
+
+    snapshot_pair(short_session, short_session, 1500);
+    snapshot_pair(middle_session, middle_session, 1500);
+    snapshot_pair(long_session, short_session, 2500);
+    snapshot_pair(short_session, long_session, 2500);
+    snapshot_pair(long_session, long_session, 3000);
+
+    for (int round = 0; round < 30; round++) begin
+      report_percent = test_rng.between(5, 70);
+      snap(pool[test_rng.below(pool.size())], test_rng.chance(50));
+    end
+    report_percent = 100;
+    quiet_streams();
+    snapshot_all(pool, 1'b0);
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
+  // errors and the register map
+
+  task test_errors();
+    int session;
+    logic [27:0] good;
+    logic [31:0] data;
+    logic [1:0] status;
+    command_t outcome;
+    logic [11:0] unused[$];
+    start_up();
+
+    // local registers and address aliases
+    for (int offset = 0; offset < 4; offset++)
+      expect_register(REG_ID | 12'(offset), 32'h5552_0100 + NUM_SLICES);
+    expect_register(REG_ARG, 32'd0);
+    expect_register(REG_CMD, 32'd0);
+    expect_register(REG_RESULT, 32'd0);
+    reg_write_value(REG_ARG, 32'h0ABC_DEF1);
+    expect_register(REG_ARG, 32'h0ABC_DEF1);
+    reg_write_value(REG_ARG | 12'd3, 32'h0123_4567);
+    expect_register(REG_ARG | 12'd2, 32'h0123_4567);
+    reg_write_value(REG_ID, 32'hFFFF_FFFF);
+    reg_write_value(REG_RESULT, 32'hFFFF_FFFF);
+    reg_write_value(REG_STATUS, 32'hFFFF_FEFF);
+    expect_register(REG_ID, 32'h5552_0100 + NUM_SLICES);
+    expect_register(REG_RESULT, 32'd0);
+    expect_register(REG_STATUS, 32'h0000_0001);
+    reg_read(REG_ARG, data);
+    check(data[27:0] == 28'h123_4567, $sformatf("ARG changed by other writes: %h", data));
+
+    unused = '{12'h014, 12'h018, 12'h01C, 12'h020, 12'h040, 12'h080, 12'h100, 12'h200,
+               12'h400, 12'h800, 12'hFFC, 12'h017};
+    for (int index = 0; index < 8; index++)
+      unused.push_back(12'h014 + 12'(test_rng.below(1019) * 4));
+    foreach (unused[index]) begin
+      reg_write_value(unused[index], 32'(test_rng.next()) | 32'h1);
+      expect_register(unused[index], 32'd0);
+    end
+    expect_register(REG_ARG, 32'h0123_4567);
+    expect_register(REG_CMD, 32'd0);
+    expect_register(REG_RESULT, 32'd0);
+    expect_register(REG_STATUS, 32'h0000_0001);
+
+    // descriptor ranges at and past the end of their tables
+    session = 77;
+    good = make_descriptor(10, 8, 20, 5);
+    set_descriptor(session, good);
+    expect_descriptor(session);
+    expect_register(REG_CMD, {6'd0, 10'(session), 13'd0, CMD_DESC_READ});
+    descriptor_write(session, make_descriptor(193, 64, 0, 1), status);
+    check(status == STATUS_REFUSED, "flow range ending at 256 not refused");
+    descriptor_write(session, make_descriptor(250, 10, 0, 1), status);
+    check(status == STATUS_REFUSED, "flow range ending at 259 not refused");
+    descriptor_write(session, make_descriptor(0, 1, 65, 64), status);
+    check(status == STATUS_REFUSED, "rating-group range ending at 128 not refused");
+    descriptor_write(session, make_descriptor(255, 2, 127, 2), status);
+    check(status == STATUS_REFUSED, "both ranges past the end not refused");
+    expect_descriptor(session);
+    expect_register(REG_ARG, {4'd0, make_descriptor(255, 2, 127, 2)});
+    directed[0].push_back(make_event(session, 12, 21, 1'b0, 22'd999));
+    quiet_streams();
+    snap(session, 1'b0);
+
+    session = 78;
+    descriptor_write(session, make_descriptor(192, 64, 64, 64), status);
+    check(status == STATUS_OK, "ranges ending exactly at 255 and 127 refused");
+    expect_descriptor(session);
+    descriptor_write(session, make_descriptor(255, 1, 127, 1), status);
+    check(status == STATUS_OK, "one-entry ranges at the table ends refused");
+    expect_descriptor(session);
+    snap(session, 1'b0);
+
+    // descriptor with the valid bit clear
+    session = 79;
+    descriptor_write(session, 28'h7FF_FFFF, status);
+    check(status == STATUS_OK, "descriptor write with the valid bit clear refused");
+    expect_descriptor(session);
+    snapshot(session, 1'b0, outcome);
+    check(outcome.status == STATUS_REFUSED, "snapshot of an invalid descriptor not refused");
+    snapshot(session, 1'b1, outcome);
+    check(outcome.status == STATUS_REFUSED, "read-only snapshot of an invalid descriptor not refused");
+    snapshot(501, 1'b0, outcome);
+    check(outcome.status == STATUS_REFUSED, "snapshot of a session never described not refused");
+    session = 77;
+    set_descriptor(session, 28'd0);
+    snapshot(session, 1'b1, outcome);
+    check(outcome.status == STATUS_REFUSED, "snapshot after the descriptor was cleared not refused");
+    set_descriptor(session, good);
+
+    // unknown opcodes change nothing
+    for (int index = 0; index < 3; index++) begin
+      logic [2:0] opcode;
+      opcode = index == 0 ? 3'd0 : index == 1 ? 3'd6 : 3'd7;
+      reg_write_value(REG_ARG, {4'd0, make_descriptor(1, 1, 1, 1)});
+      command(opcode, session, outcome);
+      check(outcome.status == STATUS_REFUSED, $sformatf("opcode %0d not refused", opcode));
+      expect_register(REG_CMD, {6'd0, 10'(session), 13'd0, opcode});
+      expect_descriptor(session);
+    end
+
+    // drop counter
+    command(CMD_DROP_COUNT, 0, outcome);
+    check_status(outcome, STATUS_OK, "DROP_COUNT");
+    check(outcome.data == 28'd0, $sformatf("DROP_COUNT %0d with every session in range",
+                                           outcome.data));
+
+    // a request while an access is in progress is ignored
+    set_descriptor(200, make_descriptor(192, 64, 64, 64));
+    reg_write_value(REG_ARG, 32'h0000_0055);
+    report_hold = 1'b1;
+    report_allow = 0;
+    fork
+      snap(200, 1'b0);
+      begin
+        mgmt_cycles(3);
+        @(negedge mgmt_clk);
+        check(access_open, "snapshot access already over three cycles after its request");
+        reg_req = 1'b1;
+        reg_write = 1'b1;
+        reg_addr = REG_ARG;
+        reg_wdata = 32'h0BAD_BEEF;
+        @(negedge mgmt_clk);
+        reg_req = 1'b0;
+        mgmt_cycles(40);
+        report_hold = 1'b0;
+      end
+    join
+    check(ignored_requests == 1, $sformatf("%0d ignored requests counted, expected 1",
+                                           ignored_requests));
+    expect_register(REG_ARG, 32'h0000_0055);
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
+  // counter wrap
+
+  task test_wrap();
+    int session;
+    start_up();
+    session = 33 * NUM_SLICES + 6;
+    set_descriptor(session, make_descriptor(10, 1, 3, 1));
+
+    // 262,145 events of the longest length take the 40-bit bytes field of the flow past 2^40
+    repeat_event[0] = make_event(session, 10, 3, 1'b0, 22'h3F_FFFF);
+    repeat_event[1] = make_event(session, 10, 3, 1'b1, 22'h3F_FFFF);
+    repeat_left = '{131073, 131072};
+    watchdog_cycles = 1_500_000;
+    while (accepted[0] + accepted[1] < 150000)
+      core_cycles(1000);
+    snap(session, 1'b1);
+    quiet_streams();
+    check(accepted[0] + accepted[1] == 262145, "wrap stream not fully accepted");
+    snap(session, 1'b0);
+    drain();
+    check(last_record != null && last_record.beats.size() == 4 &&
+          last_record.beats[2] == {64'd0, 40'd3932159, 24'd262145},
+          "flow entry after the wrap is not 3,932,159 bytes and 262,145 packets");
+  endtask
+
+  // ------------------------------------------------------------------
+  // core reset alone
+
+  task test_core_reset();
+    int pool[$];
+    int long_session;
+    command_t outcome;
+    logic [31:0] data;
+    bit waiting;
+    start_up();
+    long_session = 127 * NUM_SLICES + 2;
+    set_descriptor(long_session, make_descriptor(192, 64, 64, 64));
+    for (int index = 0; index < 12; index++)
+      pool.push_back(index * NUM_SLICES + index % NUM_SLICES);
+    foreach (pool[index])
+      set_descriptor(pool[index], default_descriptor(pool[index]));
+    traffic_pool = pool;
+    traffic_pool.push_back(long_session);
+    traffic_percent = '{100, 100};
+    traffic_on = '{1'b1, 1'b1};
+    core_cycles(200);
+    snap(pool[0], 1'b1);
+    reg_write_value(REG_ARG, 32'h0765_4321);
+
+    // A record is in flight and its command waits on the full buffer when the
+    // reset comes. The walk of 129 entries has had far more than its time.
+    report_hold = 1'b1;
+    report_allow = 6;
+    waiting = 1'b0;
+    fork
+      snapshot(long_session, 1'b0, outcome);
+      begin
+        while (report_allow > 0)
+          @(posedge core_clk);
+        core_cycles(300);
+        @(negedge core_clk);
+        waiting = access_open;
+        core_rst_n = 1'b0;
+        core_cycles(20);
+        @(negedge core_clk);
+        traffic_pool = '{pool[1], pool[2]};
+        core_rst_n = 1'b1;
+      end
+    join
+    check(waiting, "snapshot of 129 entries finished with rpt_tready held low");
+    check(outcome.acked && outcome.status == STATUS_RESET,
+          $sformatf("command waiting at the core reset ended with status %0d", outcome.status));
+    report_hold = 1'b0;
+    reg_read(REG_STATUS, data);
+    check(data[8] == 1'b1, $sformatf("STATUS %h after a core reset, bit 8 clear", data));
+    expect_register(REG_ARG, 32'h0765_4321);
+    wait_core_ready();
+    expect_status(32'h0000_0101);
+    reg_write_value(REG_STATUS, 32'h0000_0100);
+    expect_register(REG_STATUS, 32'h0000_0001);
+
+    // everything was cleared, and the events offered from the release were counted
+    expect_descriptor(long_session);
+    snapshot(pool[1], 1'b0, outcome);
+    check(outcome.status == STATUS_REFUSED, "descriptor survived the core reset");
+    foreach (pool[index])
+      set_descriptor(pool[index], default_descriptor(pool[index]));
+    traffic_pool = pool;
+    core_cycles(500);
+    for (int round = 0; round < 8; round++)
+      snap(pool[test_rng.below(pool.size())], round % 2);
+    quiet_streams();
+    snapshot_all(pool, 1'b0);
+    command(CMD_DROP_COUNT, 0, outcome);
+    check(outcome.status == STATUS_OK && outcome.data == 28'd0, "DROP_COUNT after core reset");
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
+  // mgmt reset alone
+
+  task test_mgmt_reset();
+    int pool[$];
+    int long_session;
+    command_t outcome;
+    access_t result;
+    logic [31:0] data;
+    bit waited;
+    expect_c stalled;
+    start_up();
+    long_session = 127 * NUM_SLICES + 4;
+    set_descriptor(long_session, make_descriptor(192, 64, 64, 64));
+    for (int index = 0; index < 12; index++)
+      pool.push_back(index * NUM_SLICES + (index + 3) % NUM_SLICES);
+    foreach (pool[index])
+      set_descriptor(pool[index], default_descriptor(pool[index]));
+    traffic_pool = pool;
+    traffic_pool.push_back(long_session);
+    traffic_on = '{1'b1, 1'b1};
+    traffic_percent = '{80, 80};
+    core_cycles(300);
+    reg_write_value(REG_ARG, 32'h0111_2222);
+
+    // the record has started when the mgmt reset comes, so it must finish
+    report_hold = 1'b1;
+    report_allow = 2;
+    fork
+      snapshot(long_session, 1'b1, outcome);
+      begin
+        while (report_allow > 0)
+          @(posedge core_clk);
+        mgmt_cycles(20);
+        @(negedge mgmt_clk);
+        mgmt_rst_n = 1'b0;
+        mgmt_cycles(6);
+        access(1'b1, REG_ARG, 32'h0333_4444, result);
+        check(result.ignored, "write during mgmt reset was taken");
+        mgmt_cycles(2);
+        @(negedge mgmt_clk);
+        mgmt_rst_n = 1'b1;
+        mgmt_cycles(MGMT_RELEASE_CYCLES);
+      end
+    join
+    check(!outcome.acked, "snapshot access survived the mgmt reset");
+    stalled = expected[expected.size() - 1];
+    stalled.optional = 1'b0;
+
+    // first cycle that the interface allows after the release
+    access(1'b0, REG_ARG, 32'd0, result);
+    check(result.acked && result.latency == 1 && result.data == 32'd0,
+          $sformatf("first access after mgmt reset: acked %0d latency %0d ARG %h", result.acked,
+                    result.latency, result.data));
+    expect_register(REG_RESULT, 32'd0);
+    expect_register(REG_CMD, 32'd0);
+    expect_status(32'h0000_0003);
+
+    // a new command waits for the old one
+    waited = 1'b0;
+    fork
+      expect_descriptor(pool[3]);
+      begin
+        core_cycles(600);
+        waited = access_open;
+        report_hold = 1'b0;
+      end
+    join
+    check(waited, "command after mgmt reset did not wait for the stalled one");
+    expect_status(32'h0000_0001);
+    snap(long_session, 1'b0);
+
+    // events kept counting through the reset
+    quiet_streams();
+    snapshot_all(pool, 1'b0);
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets at their minimum length, and swept over a mailbox transfer
+
+  task core_reset_pulse(input int cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_cycles(cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  task mgmt_reset_pulse(input int cycles);
+    @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b0;
+    mgmt_cycles(cycles);
+    @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b1;
+    mgmt_cycles(MGMT_RELEASE_CYCLES);
+  endtask
+
+  task after_core_reset();
+    logic [31:0] data;
+    wait_core_ready();
+    reg_read(REG_STATUS, data);
+    check(data[8] == 1'b1, $sformatf("STATUS %h after a core reset, bit 8 clear", data));
+    reg_write_value(REG_STATUS, 32'h0000_0100);
+    expect_register(REG_STATUS, 32'h0000_0001);
+  endtask
+
+  // A snapshot whose access a mgmt reset dropped may or may not have run:
+  // once later commands have passed, its record is either in or never comes.
+  task settle_optional();
+    core_cycles(400);
+    match_records();
+    while (expected.size() > 0 && expected[0].optional && received.size() == 0 &&
+           open_record == null)
+      void'(expected.pop_front());
+  endtask
+
+  task test_resets_min();
+    int pool[$];
+    int session;
+    command_t outcome;
+    access_t result;
+    longint request_cycle;
+    int transfer_cycles;
+    int transfer_mgmt;
+    logic [27:0] old_value;
+    logic [27:0] new_value;
+    start_up();
+    for (int index = 0; index < 16; index++)
+      pool.push_back(index * 64 + index % NUM_SLICES);
+    foreach (pool[index])
+      set_descriptor(pool[index], default_descriptor(pool[index]));
+    traffic_pool = pool;
+    traffic_percent = '{70, 70};
+    traffic_on = '{1'b1, 1'b1};
+    core_cycles(300);
+
+    // core reset alone, 4 cycles; bit 8 stays set for the mgmt reset to clear
+    snap(pool[2], 1'b1);
+    core_reset_pulse(4);
+    wait_core_ready();
+    expect_status(32'h0000_0101);
+    foreach (pool[index])
+      set_descriptor(pool[index], default_descriptor(pool[index]));
+    core_cycles(300);
+    snapshot_all(pool[0:3], 1'b0);
+
+    // mgmt reset alone, 4 cycles, with the core counting on
+    reg_write_value(REG_ARG, 32'h0222_3333);
+    mgmt_reset_pulse(4);
+    access(1'b0, REG_ARG, 32'd0, result);
+    check(result.acked && result.latency == 1 && result.data == 32'd0,
+          "ARG not cleared, or not answered, right after a 4-cycle mgmt reset");
+    expect_status(32'h0000_0001);
+    expect_register(REG_RESULT, 32'd0);
+    expect_register(REG_CMD, 32'd0);
+    snapshot_all(pool[4:7], 1'b1);
+
+    // both together
+    reg_write_value(REG_ARG, 32'h0444_5555);
+    fork
+      core_reset_pulse(4);
+      mgmt_reset_pulse(4);
+    join
+    access(1'b0, REG_ARG, 32'd0, result);
+    check(result.acked && result.latency == 1 && result.data == 32'd0,
+          "ARG not cleared, or not answered, right after both resets");
+    wait_core_ready();
+    expect_status(32'h0000_0001);
+    foreach (pool[index])
+      set_descriptor(pool[index], default_descriptor(pool[index]));
+    core_cycles(200);
+    snapshot_all(pool[0:5], 1'b0);
+
+    // length of an undisturbed transfer
+    session = pool[5];
+    reg_write_value(REG_ARG, {4'd0, make_descriptor(40, 3, 20, 2)});
+    request_cycle = core_cycle;
+    command(CMD_DESC_WRITE, session, outcome);
+    transfer_cycles = int'(core_cycle - request_cycle);
+    transfer_mgmt = outcome.latency;
+    void'(model.descriptor_write(session, make_descriptor(40, 3, 20, 2)));
+    $display("undisturbed DESC_WRITE: %0d core cycles, %0d mgmt cycles", transfer_cycles,
+             transfer_mgmt);
+
+    // core reset swept over the transfer, alternating descriptor writes and snapshots
+    for (int start = 0; start <= transfer_cycles + 4; start++) begin
+      session = pool[start % 8];
+      if (model.descriptor[session] == 28'd0)
+        set_descriptor(session, default_descriptor(session));
+      if (start % 2 == 0)
+        reg_write_value(REG_ARG, {4'd0, make_descriptor(start, 1, start, 1)});
+      fork
+        begin
+          if (start % 2 == 0) begin
+            command(CMD_DESC_WRITE, session, outcome);
+            check(outcome.status == STATUS_OK || outcome.status == STATUS_RESET,
+                  $sformatf("DESC_WRITE met by a core reset: status %0d", outcome.status));
+          end else begin
+            snapshot(session, start % 4 == 1, outcome);
+          end
+        end
+        begin
+          @(posedge mgmt_clk);
+          core_cycles(start + 1);
+          core_reset_pulse(4);
+        end
+      join
+      after_core_reset();
+      expect_descriptor(session);
+    end
+
+    // mgmt reset swept over the transfer
+    foreach (pool[index])
+      set_descriptor(pool[index], default_descriptor(pool[index]));
+    for (int start = 0; start <= transfer_mgmt + 2; start++) begin
+      expect_c request;
+      session = pool[8 + start % 8];
+      old_value = model.descriptor[session];
+      new_value = make_descriptor(2 * (session / NUM_SLICES), old_value[18:13] == 6'd0 ? 2 : 1,
+                                  session / NUM_SLICES, 1);
+      request = null;
+      if (start % 3 != 2) begin
+        reg_write_value(REG_ARG, {4'd0, new_value});
+      end else begin
+        request = new;
+        request.session = session;
+        request.read_only = 1'b1;
+        request.descriptor = old_value;
+        request.optional = 1'b1;
+        expected.push_back(request);
+      end
+      fork
+        begin
+          access_expect = request;
+          access(1'b1, REG_CMD, {6'd0, 10'(session), 13'd0,
+                                 request == null ? CMD_DESC_WRITE : CMD_SNAP_READ}, result);
+          if (request != null) begin
+            request.closed = 1'b1;
+            if (result.acked) begin
+              request.ended = 1'b1;
+              request.end_ps = result.end_ps;
+              request.status = STATUS_OK;
+            end
+          end
+        end
+        begin
+          @(posedge mgmt_clk);
+          mgmt_cycles(start + 1);
+          mgmt_reset_pulse(4);
+        end
+      join
+      if (start % 2 == 0) begin
+        access(1'b0, REG_ARG, 32'd0, result);
+        check(result.acked && result.latency == 1 && result.data == 32'd0,
+              $sformatf("ARG after mgmt reset at cycle %0d of a transfer", start));
+      end
+      descriptor_read(session, outcome);
+      check(outcome.acked && outcome.status == STATUS_OK &&
+            (outcome.data == old_value || outcome.data == new_value),
+            $sformatf("descriptor of session %0d after mgmt reset at cycle %0d: %h, neither %h nor %h",
+                      session, start, outcome.data, old_value, new_value));
+      if (request == null)
+        model.descriptor[session] = outcome.data;
+      settle_optional();
+    end
+
+    // a descriptor write and a snapshot pending across a core reset
+    session = pool[1];
+    set_descriptor(session, default_descriptor(session));
+    reg_write_value(REG_ARG, {4'd0, make_descriptor(3, 3, 3, 3)});
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_cycles(30);
+    command(CMD_DESC_WRITE, session, outcome);
+    check(outcome.status == STATUS_RESET, "DESC_WRITE during core reset not answered RESET");
+    command(CMD_SNAP_RESET, session, outcome);
+    check(outcome.status == STATUS_RESET, "snapshot during core reset not answered RESET");
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_cycles(20);
+    command(CMD_DESC_WRITE, session, outcome);
+    check(outcome.status == STATUS_RESET, "DESC_WRITE during initialization not answered RESET");
+    after_core_reset();
+    expect_descriptor(session);
+    snapshot(session, 1'b0, outcome);
+    check(outcome.status == STATUS_REFUSED, "a command from the reset was carried out later");
+
+    foreach (pool[index])
+      set_descriptor(pool[index], default_descriptor(pool[index]));
+    core_cycles(300);
+    quiet_streams();
+    snapshot_all(pool, 1'b0);
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
+  // a record cut by a core reset, found by the receiver
+
+  task test_cut_record();
+    int first;
+    int second;
+    int log_start;
+    command_t outcome;
+    start_up();
+    first = 20 * NUM_SLICES + 1;
+    second = 30 * NUM_SLICES + 5;
+    set_descriptor(first, make_descriptor(40, 5, 40, 4));
+    for (int index = 0; index < 50; index++)
+      directed[index % 2].push_back(make_event(first, 40 + index % 5, 40 + index % 4,
+                                               1'(index % 2), 22'(index * 11 + 3)));
+    quiet_streams();
+    log_start = record_log_entries.size();
+
+    report_hold = 1'b1;
+    report_allow = 5;
+    snapshot(first, 1'b0, outcome);
+    while (report_allow > 0)
+      @(posedge core_clk);
+    core_cycles(100);
+    core_reset_pulse(6);
+    report_hold = 1'b0;
+    after_core_reset();
+
+    set_descriptor(second, make_descriptor(60, 2, 60, 2));
+    for (int index = 0; index < 30; index++)
+      directed[index % 2].push_back(make_event(second, 60 + index % 2, 60 + index % 2,
+                                               1'(index % 2), 22'(index * 7 + 1)));
+    quiet_streams();
+    snap(second, 1'b0);
+    drain();
+
+    check(record_log_entries.size() == log_start + 2,
+          $sformatf("%0d records seen, expected 2", record_log_entries.size() - log_start));
+    if (record_log_entries.size() == log_start + 2) begin
+      check(record_log_announced[log_start] == 10 && record_log_entries[log_start] == 4 &&
+            record_log_cut[log_start], $sformatf("first record: %0d of %0d entries, cut %0d",
+            record_log_entries[log_start], record_log_announced[log_start],
+            record_log_cut[log_start]));
+      check(record_log_announced[log_start + 1] == 5 && record_log_entries[log_start + 1] == 5 &&
+            !record_log_cut[log_start + 1], "second record not 5 of 5 entries");
+    end
+  endtask
+
+  endclass
+
+  bench_c bench;
+
+  // ------------------------------------------------------------------
+  // run
+
+  initial begin
+    #(0.002);
+    $display("test %s seed %0d core period %0.3f ns mgmt phase %0.3f ns", test_name, seed,
+             period_ns, mgmt_phase_ns);
+    bench = new;
+    case (test_name)
+      "workload": bench.test_workload();
+      "snapshots": bench.test_snapshots();
+      "hazards": bench.test_hazards();
+      "backpressure": bench.test_backpressure();
+      "errors": bench.test_errors();
+      "wrap": bench.test_wrap();
+      "core_reset": bench.test_core_reset();
+      "mgmt_reset": bench.test_mgmt_reset();
+      "resets_min": bench.test_resets_min();
+      "cut_record": bench.test_cut_record();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
