@@ -90,10 +90,11 @@ set_output_delay {*}$mgmt_outside -max $register_budget $register_outputs
 set_output_delay {*}$mgmt_outside -min 0 $register_outputs
 
 # scan chains
-# Chains 0 to 7 run on core_clk and chain 8 on mgmt_clk. In func mode their
-# ports take the budget of the report stream or the register port.
+# Chains 0 to 7 run on core_clk and chain 8 on mgmt_clk.
 set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set mgmt_scan [get_ports {scan_in[8]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set mgmt_scan_out [get_ports {scan_out[8]}]
 if {$scan_en_free} {
   lappend core_scan {*}[get_ports scan_en]
 }
@@ -101,13 +102,19 @@ set_input_delay {*}$core_outside -max $report_budget $core_scan
 set_input_delay {*}$core_outside -min 0 $core_scan
 set_input_delay {*}$mgmt_outside -max $register_budget $mgmt_scan
 set_input_delay {*}$mgmt_outside -min 0 $mgmt_scan
-
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set mgmt_scan_out [get_ports {scan_out[8]}]
 set_output_delay {*}$core_outside -max $report_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_output_delay {*}$mgmt_outside -max $register_budget $mgmt_scan_out
 set_output_delay {*}$mgmt_outside -min 0 $mgmt_scan_out
+
+if {$mode eq "func"} {
+  # In func mode scan_en is 0, so no register captures its scan input and
+  # scan_out carries no function; the chains cross up to 600 um of the strip
+  # and are timed in shift mode alone. The equivalence proof with scan_en
+  # held at 0 shows that scan_in reaches no register in this mode.
+  set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
+}
 
 # asynchronous resets
 # core_rst_n and mgmt_rst_n are synchronized inside, each in its own domain,

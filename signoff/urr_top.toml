@@ -30,20 +30,6 @@ name = "shift"
 sdc = ["constraints/urr_top.sdc"]
 vars = { mode = "shift" }
 
-# scan ports in func mode take their own domain's budget: chain 8 runs on
-# mgmt_clk, the others on core_clk
-[[timing.port]]
-name = ["scan_in[8]", "scan_out[8]"]
-modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.370]
-output_ns = [0.0, 0.370]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,128 @@
+# urr_top floorplan: strip outline, slice columns, spine, west region, pins and taps
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan/scan_swap.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# Size
+# Four columns of mirrored slice pairs, 10 um channels between columns, a
+# 24 um spine between the rows and a 20 um west region. Slice origins sit on
+# a 0.432 um grid, a whole number of sites and of M5 tracks, so that the
+# slices' M5 pins land on the top's tracks.
+set slice [$db findMaster urr_slice]
+set slice_width [expr {[$slice getWidth] / double($dbu)}]
+set slice_height [expr {[$slice getHeight] / double($dbu)}]
+set channel 10.0
+set spine 24.0
+set west 20.0
+set margin_x 1.08
+set margin_y 2.16
+
+set column_pitch [snap [expr {$slice_width + $channel}] 0.432]
+set first_column [snap [expr {$margin_x + $west}] 0.432]
+set core_width [expr {$first_column - $margin_x + 3 * $column_pitch + $slice_width}]
+set core_width [expr {ceil($core_width / 0.054) * 0.054}]
+set spine_height [expr {ceil($spine / 2.16) * 2.16}]
+set core_height [expr {2 * ceil($slice_height / 2.16) * 2.16 + $spine_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "top size: die %.2f x %.2f um, slices %.2f x %.2f um, spine %.2f um" \
+  $die_width $die_height $slice_width $slice_height $spine_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+swap_scan_flops
+
+# Slices
+# Even slices in the south row in R0, odd slices in the north row in MX, so
+# that every slice faces the spine with its pin edge.
+set south_y $margin_y
+set north_y [expr {$margin_y + $core_height - ceil($slice_height / 2.16) * 2.16}]
+set spine_bottom [expr {$south_y + $slice_height}]
+set spine_top $north_y
+for {set k 0} {$k < 8} {incr k} {
+  set column [expr {$k / 2}]
+  set x [expr {$first_column + $column * $column_pitch}]
+  if {$k % 2 == 0} {
+    place_macro -macro_name "g_slice\[$k\].u_slice" -location [list $x $south_y] -orientation R0 -exact
+  } else {
+    place_macro -macro_name "g_slice\[$k\].u_slice" -location [list $x $north_y] -orientation MX -exact
+  }
+  [$block findInst "g_slice\[$k\].u_slice"] setPlacementStatus FIRM
+}
+
+# Regions
+# The west-end units are held in the west region and the ingress, steering
+# and arbiters in the middle of the spine, under the event pins.
+proc fence {name box patterns} {
+  global block dbu
+  set region [odb::dbRegion_create $block $name]
+  lassign $box x1 y1 x2 y2
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "region $name: $count cells"
+}
+
+fence west_region [list $margin_x $margin_y [expr {$first_column - 1.0}] [expr {$margin_y + $core_height}]] {
+  u_core_reset.* u_west_reset_pipe.* u_mgmt_reset_sync.* u_reg_block.* u_mailbox_core.*
+  u_mailbox_mgmt.* u_snapshot_ctrl.* u_formatter.* u_drop_count_stage.*
+}
+# The middle channel between columns 1 and 2 lies in the middle third of
+# the strip. The event pins sit at its ends, so their wires reach the spine
+# without crossing a slice, and the steering unit sits at its foot.
+set middle [expr {$first_column + 2 * $column_pitch - $channel / 2}]
+set steering_half_width 60.0
+fence steering [list [expr {$middle - $steering_half_width}] $spine_bottom \
+  [expr {$middle + $steering_half_width}] $spine_top] {
+  u_ul_ingress.* u_dl_ingress.* u_steering.* g_slice\[*\].u_arbiter.* u_ctrl_fifo.* u_drop_counter.*
+}
+
+# Taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 2 -halo_width_y 2
+
+# Pins
+# Event ports at the two ends of the middle channel, uplink north and
+# downlink south, on M5 and M7; everything else on the west edge. The core
+# clock enters at the spine's height.
+set third [expr {$die_width / 3}]
+if {$middle - $channel / 2 < $third || $middle + $channel / 2 > 2 * $third} {
+  error "the middle channel is not in the middle third of the strip"
+}
+set event_span "[format %.3f [expr {$middle - $channel / 2 + 0.5}]]-[format %.3f [expr {$middle + $channel / 2 - 0.5}]]"
+set_io_pin_constraint -pin_names [get_ports ul_evt_*] -region top:$event_span
+set_io_pin_constraint -pin_names [get_ports dl_evt_*] -region bottom:$event_span
+set west_pins [get_ports {rpt_* reg_* core_rst_n mgmt_clk mgmt_rst_n scan_*}]
+set_io_pin_constraint -pin_names $west_pins -region left:*
+foreach bus {ul_evt_data dl_evt_data rpt_tdata reg_addr reg_wdata reg_rdata scan_in scan_out} {
+  set_io_pin_constraint -pin_names [get_ports $bus*] -group -order
+}
+place_pin -pin_name core_clk -layer M4 -location [list 0 [expr {($spine_bottom + $spine_top) / 2}]] \
+  -force_to_die_boundary
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -exclude right:*
+
+save_stage 1_floorplan

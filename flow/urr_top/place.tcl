@@ -1,0 +1,103 @@
+# urr_top placement: first placement, scan stitching, timing-driven placement and repair
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan/scan_stitch.tcl
+
+set block [ord::get_db_block]
+set density 0.60
+
+# First placement, only to order the scan chains
+global_placement -density $density
+
+# Scan chains
+# Chain k (0 to 7) runs from scan_in[k] through the core flops nearest to
+# slice k and then through the slice's two chains to scan_out[k]. Chain 8
+# holds the mgmt flops. No chain crosses clocks, and none ends on the first
+# stage of a synchronizer.
+proc avoid_first_stage_end {flops clock} {
+  for {set i [expr {[llength $flops] - 1}]} {$i >= 0} {incr i -1} {
+    if {![first_stage [lindex $flops $i] $clock]} {
+      set last [lindex $flops $i]
+      return [concat [lreplace $flops $i $i] [list $last]]
+    }
+  }
+  error "every flop of the chain is a synchronizer's first stage"
+}
+
+set core_flops {}
+set mgmt_flops {}
+set unclocked {}
+foreach flop [scan_flops] {
+  switch [clock_root $flop] {
+    core_clk { lappend core_flops $flop }
+    mgmt_clk { lappend mgmt_flops $flop }
+    default { lappend unclocked [$flop getName] }
+  }
+}
+if {[llength $unclocked] > 0} {
+  error "[llength $unclocked] flops reach neither clock port, first [lindex $unclocked 0]"
+}
+
+# Each core flop joins the slice whose pin-edge middle is nearest, while that
+# slice's share is under a tenth above an even split, so that no chain is
+# much longer than the others. The flops nearest their slice choose first.
+set pin_points {}
+for {set k 0} {$k < 8} {incr k} {
+  set box [[$block findInst "g_slice\[$k\].u_slice"] getBBox]
+  set y [expr {$k % 2 == 0 ? [$box yMax] : [$box yMin]}]
+  lappend pin_points [list [expr {([$box xMin] + [$box xMax]) / 2}] $y]
+}
+set choices {}
+foreach flop $core_flops {
+  lassign [$flop getLocation] x y
+  set distances {}
+  for {set k 0} {$k < 8} {incr k} {
+    lassign [lindex $pin_points $k] px py
+    lappend distances [list $k [expr {abs($x - $px) + abs($y - $py)}]]
+  }
+  set distances [lsort -integer -index 1 $distances]
+  lappend choices [list $flop [lindex $distances 0 1] [lmap entry $distances {lindex $entry 0}]]
+}
+set share [expr {int(ceil(1.1 * [llength $core_flops] / 8.0))}]
+for {set k 0} {$k < 8} {incr k} {
+  set segment($k) {}
+}
+foreach choice [lsort -integer -index 1 $choices] {
+  lassign $choice flop distance order
+  foreach k $order {
+    if {[llength $segment($k)] < $share} {
+      lappend segment($k) $flop
+      break
+    }
+  }
+}
+
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $chain_file "# each chain k < 8 continues through u_slice_k: scan_in\[0\] -> slice chain 0 -> scan_out\[0\] -> scan_in\[1\] -> slice chain 1 -> scan_out\[k\]"
+for {set k 0} {$k < 8} {incr k} {
+  set ordered [avoid_first_stage_end [order_by_columns $segment($k)] core_clk]
+  set sink [[$block findInst "g_slice\[$k\].u_slice"] findITerm scan_in\[0\]]
+  stitch_chain $k [port_net scan_in\[$k\]] $sink $ordered $chain_file
+}
+set ordered [avoid_first_stage_end [order_by_columns $mgmt_flops] mgmt_clk]
+stitch_chain 8 [port_net scan_in\[8\]] [$block findBTerm scan_out\[8\]] $ordered $chain_file
+close $chain_file
+
+# Timing-driven placement from the first one
+global_placement -timing_driven -density $density -skip_initial_place
+
+# Repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+
+# Reports
+report_placement_timing $::env(RESULTS_DIR)/3_place_timing.rpt
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+save_stage 3_place
