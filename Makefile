@@ -19,3 +19,8 @@ all: synth equivalence $(LAYOUT_STEPS_DONE)
 $(LAYOUT_STEPS):
 	@if [ -z "$(filter $@,$(LAYOUT_STEPS_DONE))" ]; then \
 	  echo "make $@: no rules for this layout step are included yet" >&2; exit 1; fi
+
+# landing checks, as CI runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

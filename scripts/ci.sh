@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Landing checks: function at both levels, the flow at full size as far as it
+# goes, early sign-off on each placed level, equivalence of the placed
+# netlists, and the floorplan, scan and slack targets.
+set -u
+cd "$(dirname "$0")/.."
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -25 "$out/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# function checks run beside the flow
+function_checks() {
+  step function_slice signoff run signoff/urr_slice.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_slice"
+  step function_top signoff run signoff/urr_top.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_top"
+  echo "$passed $failed" > "$out/function.counts"
+}
+function_checks > "$out/function.txt" 2>&1 &
+function_pid=$!
+
+step synthesis make synth equivalence
+step layout make place views check-floorplan
+step layout_equivalence make equivalence-layout
+step placed_slack python3 scripts/placed_slack.py signoff/pending \
+  urr_slice=build/pnr/urr_slice/3_place_timing.rpt urr_top=build/pnr/urr_top/3_place_timing.rpt
+step early_slice signoff run signoff/urr_slice.toml --early build/pnr/urr_slice/3_place.def --out "$out/early_slice"
+step early_top signoff run signoff/urr_top.toml --early build/pnr/urr_top/3_place.def --out "$out/early_top"
+
+wait "$function_pid"
+cat "$out/function.txt"
+if [ -f "$out/function.counts" ]; then
+  read -r function_passed function_failed < "$out/function.counts"
+  passed=$((passed + function_passed))
+  failed=$((failed + function_failed))
+else
+  failed=$((failed + 1))
+  echo "FAIL function checks: no result"
+fi
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
