@@ -35,3 +35,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched into the placed netlist"
+
+[[coverage.exclude]]
+module = "urr_drop_counter"
+text = ["sum > COUNT_MAX"]
+reason = "With eight slices every 10-bit session index is in range, so no event is dropped and the count stays at zero. With fewer slices the saturation would still need 2^28 drops, at least 2^27 cycles, which no bench run can afford."
+
+[[coverage.exclude]]
+module = "urr_snapshot_ctrl"
+text = ["if (have_op_credit) begin"]
+reason = "The descriptor operation and the flip are only issued with all eight operation credits back. A credit returns 2 cycles after its grant, while the response that ends the previous operation or record reaches the controller at least 7 cycles after the grant, so neither wait can see zero credits."
+
+[[coverage.exclude]]
+module = "urr_snapshot_ctrl"
+text = ["default: begin"]
+reason = "The state register leaves reset as IDLE and is only loaded from the named states, so the six unused codes of the 4-bit state never occur."

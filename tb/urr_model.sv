@@ -116,6 +116,8 @@ package urr_model;
     bit optional;
     logic [1:0] status;
     int id;
+    // the test checks this record itself, where the model has no rule for it
+    bit by_test;
   endclass
 
   class model_c;

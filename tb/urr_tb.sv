@@ -166,6 +166,11 @@ module urr_tb;
   int records_complete = 0;
   int expect_serial = 0;
 
+  // records that a test checks itself, and the events of one watched session
+  record_c test_records[$];
+  int watch_session = -1;
+  logic [47:0] watched[2][$];
+
   // ------------------------------------------------------------------
   // mgmt domain state
 
@@ -289,7 +294,10 @@ module urr_tb;
       if (received.size() == 0)
         return;
       if (header_matches(request, received[0])) begin
-        model.snapshot(request, received[0]);
+        if (request.by_test)
+          test_records.push_back(received[0]);
+        else
+          model.snapshot(request, received[0]);
         void'(expected.pop_front());
         void'(received.pop_front());
       end else if (request.optional) begin
@@ -315,7 +323,10 @@ module urr_tb;
       expect_c request;
       request = expected.pop_front();
       if (received.size() > 0 && header_matches(request, received[0])) begin
-        model.snapshot(request, received[0]);
+        if (request.by_test)
+          test_records.push_back(received[0]);
+        else
+          model.snapshot(request, received[0]);
         void'(received.pop_front());
       end
     end
@@ -399,6 +410,8 @@ module urr_tb;
         accepted[stream]++;
         accepted_slice[int'(evt_data[stream][47:38]) % NUM_SLICES]++;
         model.accept(stream, evt_data[stream], now);
+        if (int'(evt_data[stream][47:38]) == watch_session)
+          watched[stream].push_back(evt_data[stream]);
       end
     end
 
@@ -835,6 +848,8 @@ module urr_tb;
                       model.descriptor[session]));
   endtask
 
+  bit checked_by_test = 1'b0;
+
   task snapshot(input int session, input bit read_only, output command_t outcome);
     expect_c request;
     bit refused;
@@ -848,6 +863,7 @@ module urr_tb;
       request.read_only = read_only;
       request.descriptor = model.descriptor[session];
       request.id = expect_serial++;
+      request.by_test = checked_by_test;
       expected.push_back(request);
       access_expect = request;
     end
@@ -1189,6 +1205,7 @@ module urr_tb;
     snap(session, 1'b1);
     snap(session, 1'b0);
     snap(session, 1'b0);
+    shared_rating_group();
     drain();
   endtask
 
@@ -1209,6 +1226,25 @@ module urr_tb;
         snap(second, test_rng.chance(50));
       end
     join
+  endtask
+
+  // A record of 21 beats fills the 20 buffer slots and the output register,
+  // so the header of the next command waits for the stream.
+  task full_buffer();
+    int walker;
+    int filler;
+    walker = 45 * NUM_SLICES + 3;
+    filler = 46 * NUM_SLICES + 4;
+    set_descriptor(walker, make_descriptor(30, 10, 30, 9));
+    set_descriptor(filler, make_descriptor(0, 1, 0, 1));
+    traffic_pool = '{walker, filler};
+    traffic_percent = '{50, 50};
+    traffic_on = '{1'b1, 1'b1};
+    core_cycles(200);
+    snapshot_pair(walker, filler, 1500);
+    snapshot_pair(walker, walker, 1500);
+    quiet_streams();
+    snapshot_all('{walker, filler}, 1'b0);
   endtask
 
   task test_backpressure();
@@ -1245,6 +1281,7 @@ module urr_tb;
       snap(pool[test_rng.below(pool.size())], test_rng.chance(50));
     end
     report_percent = 100;
+    full_buffer();
     quiet_streams();
     snapshot_all(pool, 1'b0);
     drain();
@@ -1387,6 +1424,23 @@ module urr_tb;
   // ------------------------------------------------------------------
   // counter wrap
 
+  // byte counts past 2^32 in both halves of a session of slice 0, in both copies
+  task large_counts();
+    int session;
+    session = 12 * NUM_SLICES;
+    set_descriptor(session, make_descriptor(200, 2, 100, 2));
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 1600; index++) begin
+        directed[0].push_back(make_event(session, 200 + index % 2, 100 + index % 2, 1'b0,
+                                         22'h3F_FFFF - 22'(index % 5)));
+        directed[1].push_back(make_event(session, 201 - index % 2, 101 - index % 2, 1'b1,
+                                         22'h3F_FFF0 + 22'(index % 7)));
+      end
+      quiet_streams();
+      snap(session, round == 1);
+    end
+  endtask
+
   task test_wrap();
     int session;
     start_up();
@@ -1408,6 +1462,8 @@ module urr_tb;
     check(last_record != null && last_record.beats.size() == 4 &&
           last_record.beats[2] == {64'd0, 40'd3932159, 24'd262145},
           "flow entry after the wrap is not 3,932,159 bytes and 262,145 packets");
+    large_counts();
+    drain();
   endtask
 
   // ------------------------------------------------------------------
@@ -1825,6 +1881,155 @@ module urr_tb;
       check(record_log_announced[log_start + 1] == 5 && record_log_entries[log_start + 1] == 5 &&
             !record_log_cut[log_start + 1], "second record not 5 of 5 entries");
     end
+  endtask
+
+
+  // ------------------------------------------------------------------
+  // one rating group charged by two sessions of a slice
+
+  bit shared_epoch = 1'b0;
+  logic [63:0] shared_reported = '0;
+  int shared_up[$];
+  int shared_down[$];
+  logic [39:0] watched_bytes[2][$];
+
+  // bytes of the first count watched events of a stream
+  function logic [39:0] watched_prefix(int stream, int count);
+    if (watched_bytes[stream].size() == 0)
+      watched_bytes[stream].push_back(40'd0);
+    while (watched_bytes[stream].size() <= count) begin
+      int next;
+      next = watched_bytes[stream].size() - 1;
+      watched_bytes[stream].push_back(watched_bytes[stream][next] +
+                                      40'(watched[stream][next][21:0]));
+    end
+    return watched_bytes[stream][count];
+  endfunction
+
+  // Keeps the prefix pairs of both streams whose sum gives the reported
+  // total and that extend a pair kept before.
+  function bit match_shared_prefix();
+    int total;
+    int keep_up[$];
+    int keep_down[$];
+    total = int'(shared_reported[23:0]);
+    for (int up = 0; up <= watched[0].size() && up <= total; up++) begin
+      int down;
+      bit grows;
+      down = total - up;
+      if (down > watched[1].size())
+        continue;
+      grows = 1'b0;
+      foreach (shared_up[index])
+        if (up >= shared_up[index] && down >= shared_down[index])
+          grows = 1'b1;
+      if (grows && watched_prefix(0, up) + watched_prefix(1, down) == shared_reported[63:24]) begin
+        keep_up.push_back(up);
+        keep_down.push_back(down);
+      end
+    end
+    if (keep_up.size() == 0)
+      return 1'b0;
+    shared_up = keep_up;
+    shared_down = keep_down;
+    return 1'b1;
+  endfunction
+
+  // Snapshot of the owner session, whose shared rating group holds whatever
+  // the other session has charged to the frozen copy since the last clear.
+  task shared_snapshot(input int owner, input logic [27:0] descriptor, input int shared_beat);
+    command_t outcome;
+    record_c record;
+    bit frozen;
+    int waited;
+    frozen = shared_epoch;
+    checked_by_test = 1'b1;
+    snapshot(owner, 1'b0, outcome);
+    checked_by_test = 1'b0;
+    check(outcome.acked && outcome.status == STATUS_OK,
+          $sformatf("snapshot of session %0d: status %0d", owner, outcome.status));
+    shared_epoch = !shared_epoch;
+    waited = 0;
+    while (test_records.size() == 0 && waited < 2000) begin
+      @(posedge core_clk);
+      match_records();
+      waited++;
+    end
+    if (test_records.size() == 0) begin
+      fail($sformatf("record of session %0d never arrived", owner));
+      return;
+    end
+    record = test_records.pop_front();
+    check(record.complete && record.beats.size() == 1 + entry_count(descriptor),
+          $sformatf("record of session %0d: %0d beats", owner, record.beats.size()));
+    check(record.beats[0] === header_beat(owner, 1'b0, descriptor),
+          $sformatf("record header of session %0d: %h", owner, record.beats[0]));
+    for (int beat = 1; beat < record.beats.size(); beat++)
+      if (beat != shared_beat || frozen)
+        check(record.beats[beat] === '0,
+              $sformatf("record of session %0d beat %0d from copy %0d: %h, expected zero", owner,
+                        beat, frozen, record.beats[beat]));
+    if (!frozen && record.beats.size() > shared_beat) begin
+      beat_t value;
+      value = record.beats[shared_beat];
+      check(value[127:64] === '0, $sformatf("shared rating group, uplink half %h", value[127:64]));
+      shared_reported = add_half(shared_reported, value[63:0]);
+      check(match_shared_prefix(),
+            $sformatf("shared rating group reports %h in all, which no prefix of the %0d+%0d events gives",
+                      shared_reported, watched[0].size(), watched[1].size()));
+    end
+  endtask
+
+
+
+  // The other session charges rating group 44 of the owner's range in its
+  // live copy A, while the owner's snapshots alternate between A and B as
+  // their frozen copy. Both streams keep the slice busy, so the owner's
+  // entry operation often follows an event to the same entry.
+  task shared_rating_group();
+    int owner;
+    int other;
+    int rounds;
+    logic [27:0] owner_descriptor;
+    bit cleared;
+    bit complete;
+    owner = 10 * NUM_SLICES + 7;
+    other = 20 * NUM_SLICES + 7;
+    owner_descriptor = make_descriptor(100, 4, 40, 8);
+    set_descriptor(owner, owner_descriptor);
+    set_descriptor(other, make_descriptor(110, 2, 50, 1));
+    quiet_streams();
+    report_percent = 100;
+    watch_session = other;
+    shared_up = '{0};
+    shared_down = '{0};
+    for (int index = 0; index < 2500; index++)
+      for (int stream = 0; stream < 2; stream++)
+        directed[stream].push_back(make_event(other, 110 + (index + stream) % 2, 44, 1'b1,
+                                              22'(traffic_rng.between(1, 4000))));
+    rounds = 0;
+    while (directed[0].size() > 300) begin
+      shared_snapshot(owner, owner_descriptor, 10);
+      rounds++;
+    end
+    $display("%0d snapshots of the owner session with the other session's events in flight",
+             rounds);
+
+    // the last clear of copy A takes the rest
+    quiet_streams();
+    cleared = 1'b0;
+    while (!cleared) begin
+      cleared = !shared_epoch;
+      shared_snapshot(owner, owner_descriptor, 10);
+    end
+    complete = 1'b0;
+    foreach (shared_up[index])
+      if (shared_up[index] == watched[0].size() && shared_down[index] == watched[1].size())
+        complete = 1'b1;
+    check(complete,
+          $sformatf("shared rating group reported %0d packets in all, %0d+%0d were sent",
+                    shared_reported[23:0], watched[0].size(), watched[1].size()));
+    snap(other, 1'b0);
   endtask
 
   endclass
