@@ -40,8 +40,8 @@ equivalence proof at both levels, floorplan, power grid, scan swap and stitch
 and placement at both levels, the equivalence proof of both placed netlists,
 the floorplan and scan check, and `signoff run --early` on both placed levels.
 
-Open: the slice's mutant bar (25 of 30 caught, listed in signoff/pending),
-coverage, clock trees, hold, routing, GDS, views of a routed slice, the whole
+Open: the slice's mutant bar is met with no margin (26 of 30),
+clock trees, hold, routing, GDS, views of a routed slice, the whole
 sign-off runs, flat timing and the clock arrival table. The die outline is
 701.89 x 155.52 um, smaller than the plan's 710 x 178 um because the slice
 synthesized to 12,629 cells rather than 30,000.
