@@ -6,13 +6,21 @@ LAYPNR_THREADS := 8
 LAYPNR_VERSION := $(shell $(LAYPNR) -version 2>&1)
 PNR := build/pnr
 
-urr_slice_STAGES := 1_floorplan 2_pdn 3_place
-urr_top_STAGES := 1_floorplan 2_pdn 3_place
+urr_slice_STAGES := 1_floorplan 2_pdn 3_place 4_cts 5_route 6_finish
+urr_top_STAGES := 1_floorplan 2_pdn 3_place 4_cts 5_route
 
 # script of each stage
 STAGE_SCRIPT_1_floorplan := floorplan
 STAGE_SCRIPT_2_pdn := pdn
 STAGE_SCRIPT_3_place := place
+STAGE_SCRIPT_4_cts := clock
+STAGE_SCRIPT_5_route := route
+STAGE_SCRIPT_6_finish := finish
+
+# shared scripts that only the later stages read
+STAGE_SHARED_4_cts := flow/common/closing.tcl
+STAGE_SHARED_5_route := flow/common/closing.tcl
+STAGE_SHARED_6_finish := flow/common/closing.tcl
 
 # The top starts from views of the placed slice.
 SLICE_VIEWS := $(PNR)/urr_slice/views/urr_slice.lef $(PNR)/urr_slice/views/urr_slice_slow.lib \
@@ -33,7 +41,7 @@ endef
 # $(call pnr_stage,LEVEL,STAGE,INPUT)
 define pnr_stage
 $(PNR)/$(1)/stamps/$(2).sha256: FORCE $(3) $$($(1)_VIEWS)
-	$$(call pnr_stamp,$$@,flow/common/platform.tcl flow/$(1)/setup.tcl flow/$(1)/$$(STAGE_SCRIPT_$(2)).tcl \
+	$$(call pnr_stamp,$$@,flow/common/platform.tcl $$(STAGE_SHARED_$(2)) flow/$(1)/setup.tcl flow/$(1)/$$(STAGE_SCRIPT_$(2)).tcl \
 	  $$($(1)_SCAN) constraints/$(1).sdc $(3) $$($(1)_VIEWS),$$(LAYPNR_VERSION) threads $$(LAYPNR_THREADS))
 
 $(PNR)/$(1)/$(2).odb: $(PNR)/$(1)/stamps/$(2).sha256
@@ -56,22 +64,66 @@ $(eval $(call pnr_stage,urr_slice,3_place,$(PNR)/urr_slice/2_pdn.odb))
 $(eval $(call pnr_stage,urr_top,1_floorplan,build/urr_top/synth/urr_top.v))
 $(eval $(call pnr_stage,urr_top,2_pdn,$(PNR)/urr_top/1_floorplan.odb))
 $(eval $(call pnr_stage,urr_top,3_place,$(PNR)/urr_top/2_pdn.odb))
+$(eval $(call pnr_stage,urr_slice,4_cts,$(PNR)/urr_slice/3_place.odb))
+$(eval $(call pnr_stage,urr_slice,5_route,$(PNR)/urr_slice/4_cts.odb))
+$(eval $(call pnr_stage,urr_slice,6_finish,$(PNR)/urr_slice/5_route.odb))
+$(eval $(call pnr_stage,urr_top,4_cts,$(PNR)/urr_top/3_place.odb))
+$(eval $(call pnr_stage,urr_top,5_route,$(PNR)/urr_top/4_cts.odb))
 
 # Slice views: the abstract, and one timing view per corner, each written in a
-# session of its own from the SDC without driving cells.
-$(PNR)/urr_slice/stamps/views.sha256: FORCE $(PNR)/urr_slice/3_place.odb
-	$(call pnr_stamp,$@,flow/common/platform.tcl flow/urr_slice/setup.tcl flow/urr_slice/views.tcl \
-	  constraints/urr_slice.sdc $(PNR)/urr_slice/3_place.odb,$(LAYPNR_VERSION))
+# session of its own from the routed slice and the SDC without driving cells.
+SLICE_VIEW_SOURCE := $(PNR)/urr_slice/6_finish.odb
+SLICE_TYPICAL_VIEW := $(PNR)/urr_slice/views/urr_slice_typical.lib
 
-$(SLICE_VIEWS) &: $(PNR)/urr_slice/stamps/views.sha256
+$(PNR)/urr_slice/stamps/views.sha256: FORCE $(SLICE_VIEW_SOURCE)
+	$(call pnr_stamp,$@,flow/common/platform.tcl flow/common/closing.tcl flow/urr_slice/setup.tcl \
+	  flow/common/routed_views.tcl constraints/urr_slice.sdc $(SLICE_VIEW_SOURCE),$(LAYPNR_VERSION))
+
+$(SLICE_VIEWS) $(SLICE_TYPICAL_VIEW) &: $(PNR)/urr_slice/stamps/views.sha256
 	@mkdir -p $(PNR)/urr_slice/views
-	@for corner in slow fast; do \
-	  RESULTS_DIR=$(PNR)/urr_slice/views STAGE_INPUT=$(PNR)/urr_slice/3_place.odb SDC=constraints/urr_slice.sdc \
-	    VIEW_CORNER=$$corner $(LAYPNR) -threads $(LAYPNR_THREADS) -no_splash -exit \
-	    -log $(PNR)/urr_slice/views/$$corner.log flow/urr_slice/views.tcl > /dev/null 2>&1 \
+	@for corner in slow fast typical; do \
+	  RESULTS_DIR=$(PNR)/urr_slice/views STAGE_INPUT=$(SLICE_VIEW_SOURCE) SDC=constraints/urr_slice.sdc \
+	    VIEW_CORNER=$$corner LEVEL_SETUP=flow/urr_slice/setup.tcl $(LAYPNR) -threads $(LAYPNR_THREADS) -no_splash -exit \
+	    -log $(PNR)/urr_slice/views/$$corner.log flow/common/routed_views.tcl > /dev/null 2>&1 \
 	    || { grep -E "ERROR|Error" $(PNR)/urr_slice/views/$$corner.log | tail -5; exit 1; }; \
 	done
 	@echo "views of urr_slice written"
+
+# GDS
+# KLayout merges the cells' layouts into the DEF with the platform's layer
+# map, and keeps the cells as instances. Its technology file is written at run
+# time, with the LEF files this level reads. The SRAM stand-ins have no layout.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KLAYOUT ?= klayout
+PLATFORM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram7_64x28.lef
+PLATFORM_GDS := $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+urr_slice_BLOCK_LEFS :=
+urr_slice_BLOCK_GDS :=
+urr_top_BLOCK_LEFS := $(PNR)/urr_slice/views/urr_slice.lef
+urr_top_BLOCK_GDS := build/urr_slice/final/urr_slice.gds
+
+# $(call pnr_gds,LEVEL)
+define pnr_gds
+$(PNR)/$(1)/6_finish.gds: $(PNR)/$(1)/6_finish.odb $($(1)_BLOCK_GDS)
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(abspath $(PLATFORM_LEFS) $($(1)_BLOCK_LEFS)),<lef-files>$(lef)</lef-files>)|' \
+	  $(PLATFORM)/KLayout/asap7.lyt > $(PNR)/$(1)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(PNR)/$(1)/6_finish.def \
+	  -rd in_files="$(PLATFORM_GDS) $($(1)_BLOCK_GDS)" -rd seal_file= -rd out_file=$(PNR)/$(1)/6_finish_new.gds \
+	  -rd tech_file=$(PNR)/$(1)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(PNR)/$(1)/6_finish_gds.log 2>&1 || { tail -20 $(PNR)/$(1)/6_finish_gds.log; exit 1; }
+	mv $(PNR)/$(1)/6_finish_new.gds $$@
+
+# the files that sign-off reads
+build/$(1)/final/$(1).gds: $(PNR)/$(1)/6_finish.gds
+	@mkdir -p build/$(1)/final
+	cp $(PNR)/$(1)/6_finish.def build/$(1)/final/$(1).def
+	cp $(PNR)/$(1)/6_finish.v build/$(1)/final/$(1).v
+	cp $$< $$@
+endef
+
+$(eval $(call pnr_gds,urr_slice))
 
 # Pictures and the floorplan check read the DEF in OpenROAD, which cannot
 # read the databases that the layout tool writes.
@@ -89,17 +141,26 @@ $(PNR)/%/check_floorplan.txt: $(PNR)/%/3_place.odb scripts/check_floorplan.tcl
 	@cat $@
 
 .PHONY: floorplan-slice floorplan-top place-slice place-top views-slice pictures check-floorplan
+.PHONY: cts-slice cts-top route-slice route-top finish-slice
+cts-slice: $(PNR)/urr_slice/4_cts.odb
+cts-top: $(PNR)/urr_top/4_cts.odb
+route-slice: $(PNR)/urr_slice/5_route.odb
+route-top: $(PNR)/urr_top/5_route.odb
+finish-slice: build/urr_slice/final/urr_slice.gds
 floorplan-slice: $(PNR)/urr_slice/2_pdn.odb
 floorplan-top: $(PNR)/urr_top/2_pdn.odb
 place-slice: $(PNR)/urr_slice/3_place.odb
 place-top: $(PNR)/urr_top/3_place.odb
-views-slice: $(SLICE_VIEWS)
+views-slice: $(SLICE_VIEWS) $(SLICE_TYPICAL_VIEW)
 pictures: $(PNR)/urr_slice/3_place.png $(PNR)/urr_top/3_place.png
 check-floorplan: $(PNR)/urr_slice/check_floorplan.txt $(PNR)/urr_top/check_floorplan.txt
 
 floorplan: floorplan-slice floorplan-top
 place: place-slice place-top check-floorplan
 views: views-slice
-LAYOUT_STEPS_DONE += floorplan place views
+cts: cts-slice cts-top
+route: route-slice route-top
+finish: finish-slice
+LAYOUT_STEPS_DONE += floorplan place views cts route finish
 
 FORCE:
