@@ -238,7 +238,11 @@ if {$level eq "urr_slice"} {
   set spine [um [expr {[lindex [dict get $rows 1] 0 2] - [lindex [dict get $rows 0] 0 3]}]]
   result slice_orientation [expr {[llength $problems] == 0}] "even slices R0 south, odd MX north [lrange $problems 0 3]"
   result slice_channels [expr {$widest <= 12.0}] [format "widest channel in a row %.2f um (at most 12)" $widest]
-  result spine_band [expr {$spine >= 20.0 && $spine <= 30.0}] [format "spine %.2f um (about 24)" $spine]
+  # The neighbours fix the strip's height at 178 um, and the spine takes
+  # what the slice rows leave, at least the 24 um that its wires need.
+  set height [um [$::die dy]]
+  result strip_height [expr {abs($height - 178.0) < 0.001}] [format "die height %.2f um (178)" $height]
+  result spine_band [expr {$spine >= 24.0}] [format "spine %.2f um (at least 24)" $spine]
 }
 
 # Pin sides and layers

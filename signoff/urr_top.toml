@@ -8,9 +8,9 @@ gds = "build/urr_top/final/urr_top.gds"
 
 [[macro]]
 name = "urr_slice"
-lef = "build/urr_slice/views/urr_slice.lef"
+lef = "build/pnr/urr_slice/views/urr_slice.lef"
 gds = "build/urr_slice/final/urr_slice.gds"
-lib = { slow = "build/urr_slice/views/urr_slice_slow.lib", typical = "build/urr_slice/views/urr_slice_typical.lib", fast = "build/urr_slice/views/urr_slice_fast.lib" }
+lib = { slow = "build/pnr/urr_slice/views/urr_slice_slow.lib", typical = "build/pnr/urr_slice/views/urr_slice_typical.lib", fast = "build/pnr/urr_slice/views/urr_slice_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -8,18 +8,64 @@ proc order_by_columns {flops {column_width 5.0}} {
   if {[llength $flops] == 0} {
     return {}
   }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set points {}
   foreach flop $flops {
     lassign [$flop getLocation] x y
     lappend points [list $flop $x $y]
   }
+  return [order_points $points $column_width]
+}
+
+# Flops behind one clock gate share a branch of the tree, while neighbours
+# on other branches can be clocked 50 ps apart, which a bare QN-to-SI link
+# cannot hold. Each gate's flops are therefore kept together in the chain,
+# walked in columns, and the groups follow each other in columns of their
+# middles. Only the links between groups then need hold buffers.
+proc clock_group {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return none
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+proc order_by_gates {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [clock_group $flop] $flop
+  }
+  set block [ord::get_db_block]
+  set leaders {}
+  dict for {group members} $groups {
+    set x 0
+    set y 0
+    foreach flop $members {
+      lassign [$flop getLocation] fx fy
+      incr x $fx
+      incr y $fy
+    }
+    lappend leaders [list $group [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+  set ordered {}
+  foreach leader [order_points $leaders 5.0] {
+    lappend ordered {*}[order_by_columns [dict get $groups $leader]]
+  }
+  return $ordered
+}
+
+# The same walk over {name x y} points, giving the names
+proc order_points {points column_width} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set xs [lsort -integer [lmap point $points {lindex $point 1}]]
   set x0 [lindex $xs 0]
   set span [expr {([lindex $xs end] - $x0) / double($dbu)}]
   set columns [expr {max(2, 2 * int(round($span / (2 * $column_width))))}]
   set step [expr {max(1.0, ($span * $dbu + 1) / $columns)}]
-
   set ordered {}
   for {set column 0} {$column < $columns} {incr column} {
     set members {}

@@ -15,8 +15,8 @@ set half [expr {[llength $flops] / 2}]
 set west [lmap entry [lrange $flops 0 [expr {$half - 1}]] {lindex $entry 0}]
 set east [lmap entry [lrange $flops $half end] {lindex $entry 0}]
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
-stitch_chain 0 [port_net scan_in\[0\]] [[ord::get_db_block] findBTerm scan_out\[0\]] [order_by_columns $west] $chain_file
-stitch_chain 1 [port_net scan_in\[1\]] [[ord::get_db_block] findBTerm scan_out\[1\]] [order_by_columns $east] $chain_file
+stitch_chain 0 [port_net scan_in\[0\]] [[ord::get_db_block] findBTerm scan_out\[0\]] [order_by_gates $west] $chain_file
+stitch_chain 1 [port_net scan_in\[1\]] [[ord::get_db_block] findBTerm scan_out\[1\]] [order_by_gates $east] $chain_file
 close $chain_file
 
 # Timing-driven placement from the first one

@@ -75,11 +75,11 @@ foreach choice [lsort -integer -index 1 $choices] {
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $chain_file "# each chain k < 8 continues through u_slice_k: scan_in\[0\] -> slice chain 0 -> scan_out\[0\] -> scan_in\[1\] -> slice chain 1 -> scan_out\[k\]"
 for {set k 0} {$k < 8} {incr k} {
-  set ordered [avoid_first_stage_end [order_by_columns $segment($k)] core_clk]
+  set ordered [avoid_first_stage_end [order_by_gates $segment($k)] core_clk]
   set sink [[$block findInst "g_slice\[$k\].u_slice"] findITerm scan_in\[0\]]
   stitch_chain $k [port_net scan_in\[$k\]] $sink $ordered $chain_file
 }
-set ordered [avoid_first_stage_end [order_by_columns $mgmt_flops] mgmt_clk]
+set ordered [avoid_first_stage_end [order_by_gates $mgmt_flops] mgmt_clk]
 stitch_chain 8 [port_net scan_in\[8\]] [$block findBTerm scan_out\[8\]] $ordered $chain_file
 close $chain_file
 

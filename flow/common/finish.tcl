@@ -1,0 +1,18 @@
+# Filler cells, final checks and the netlist of a routed level
+
+source [file join [file dirname [info script]] closing.tcl]
+
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+set report $::env(RESULTS_DIR)/6_finish_drc.rpt
+drt::check_drc -output_file $report
+set violations [count_markers $report]
+save_stage 6_finish
+write_verilog $::env(RESULTS_DIR)/6_finish.v
+
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+record_stage 6_finish [concat [list "drc $violations"] [clock_figures]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
