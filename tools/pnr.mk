@@ -7,7 +7,7 @@ LAYPNR_VERSION := $(shell $(LAYPNR) -version 2>&1)
 PNR := build/pnr
 
 urr_slice_STAGES := 1_floorplan 2_pdn 3_place 4_cts 5_route 6_finish
-urr_top_STAGES := 1_floorplan 2_pdn 3_place 4_cts 5_route
+urr_top_STAGES := 1_floorplan 2_pdn 3_place 4_cts 5_route 6_finish
 
 # script of each stage
 STAGE_SCRIPT_1_floorplan := floorplan
@@ -20,7 +20,7 @@ STAGE_SCRIPT_6_finish := finish
 # shared scripts that only the later stages read
 STAGE_SHARED_4_cts := flow/common/closing.tcl
 STAGE_SHARED_5_route := flow/common/closing.tcl
-STAGE_SHARED_6_finish := flow/common/closing.tcl
+STAGE_SHARED_6_finish := flow/common/closing.tcl flow/common/finish.tcl
 
 # The top starts from views of the placed slice.
 SLICE_VIEWS := $(PNR)/urr_slice/views/urr_slice.lef $(PNR)/urr_slice/views/urr_slice_slow.lib \
@@ -69,6 +69,7 @@ $(eval $(call pnr_stage,urr_slice,5_route,$(PNR)/urr_slice/4_cts.odb))
 $(eval $(call pnr_stage,urr_slice,6_finish,$(PNR)/urr_slice/5_route.odb))
 $(eval $(call pnr_stage,urr_top,4_cts,$(PNR)/urr_top/3_place.odb))
 $(eval $(call pnr_stage,urr_top,5_route,$(PNR)/urr_top/4_cts.odb))
+$(eval $(call pnr_stage,urr_top,6_finish,$(PNR)/urr_top/5_route.odb))
 
 # Slice views: the abstract, and one timing view per corner, each written in a
 # session of its own from the routed slice and the SDC without driving cells.
@@ -124,13 +125,14 @@ build/$(1)/final/$(1).gds: $(PNR)/$(1)/6_finish.gds
 endef
 
 $(eval $(call pnr_gds,urr_slice))
+$(eval $(call pnr_gds,urr_top))
 
 # Pictures and the floorplan check read the DEF in OpenROAD, which cannot
 # read the databases that the layout tool writes.
-$(PNR)/%/3_place.png: $(PNR)/%/3_place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR)/$*/3_place.def PICTURE=$@ \
-	  BLOCK_LEFS="$(if $(filter urr_top,$*),$(PNR)/urr_slice/views/urr_slice.lef)" \
-	  timeout 300 $(OPENROAD) -gui -no_splash flow/common/picture.tcl > $(PNR)/$*/picture.log 2>&1
+$(PNR)/%.png: $(PNR)/%.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR)/$*.def PICTURE=$@ \
+	  BLOCK_LEFS="$(if $(filter urr_top/%,$*),$(PNR)/urr_slice/views/urr_slice.lef)" \
+	  timeout 300 $(OPENROAD) -gui -no_splash flow/common/picture.tcl > $(PNR)/$*_picture.log 2>&1
 
 $(PNR)/%/check_floorplan.txt: $(PNR)/%/3_place.odb scripts/check_floorplan.tcl
 	LEVEL=$* CHECK_DEF=$(PNR)/$*/3_place.def FLOORPLAN_DEF=$(PNR)/$*/1_floorplan.def CHECK_REPORT=$@.new \
@@ -141,18 +143,19 @@ $(PNR)/%/check_floorplan.txt: $(PNR)/%/3_place.odb scripts/check_floorplan.tcl
 	@cat $@
 
 .PHONY: floorplan-slice floorplan-top place-slice place-top views-slice pictures check-floorplan
-.PHONY: cts-slice cts-top route-slice route-top finish-slice
+.PHONY: cts-slice cts-top route-slice route-top finish-slice finish-top
 cts-slice: $(PNR)/urr_slice/4_cts.odb
 cts-top: $(PNR)/urr_top/4_cts.odb
 route-slice: $(PNR)/urr_slice/5_route.odb
 route-top: $(PNR)/urr_top/5_route.odb
 finish-slice: build/urr_slice/final/urr_slice.gds
+finish-top: build/urr_top/final/urr_top.gds
 floorplan-slice: $(PNR)/urr_slice/2_pdn.odb
 floorplan-top: $(PNR)/urr_top/2_pdn.odb
 place-slice: $(PNR)/urr_slice/3_place.odb
 place-top: $(PNR)/urr_top/3_place.odb
 views-slice: $(SLICE_VIEWS) $(SLICE_TYPICAL_VIEW)
-pictures: $(PNR)/urr_slice/3_place.png $(PNR)/urr_top/3_place.png
+pictures: $(foreach level,urr_slice urr_top,$(PNR)/$(level)/3_place.png $(PNR)/$(level)/6_finish.png)
 check-floorplan: $(PNR)/urr_slice/check_floorplan.txt $(PNR)/urr_top/check_floorplan.txt
 
 floorplan: floorplan-slice floorplan-top
@@ -160,7 +163,7 @@ place: place-slice place-top check-floorplan
 views: views-slice
 cts: cts-slice cts-top
 route: route-slice route-top
-finish: finish-slice
+finish: finish-slice finish-top
 LAYOUT_STEPS_DONE += floorplan place views cts route finish
 
 FORCE:
