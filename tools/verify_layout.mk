@@ -1,19 +1,19 @@
-# Equivalence of each placed netlist with its RTL (laypnr writes the netlist, gatesyn the reference, eqcheck proves)
+# Equivalence of each routed netlist with its RTL (laypnr writes the netlist, gatesyn the reference, eqcheck proves)
 
 # $(call layout_equivalence,LEVEL)
 define layout_equivalence
-build/$(1)/stamps/eqcheck_layout.sha256: FORCE build/pnr/$(1)/3_place.odb
-	$$(call content_stamp,$$@,tools/eqcheck/job.yaml.in tools/eqcheck/drop_ports.py tools/eqcheck/cut_box_scan.py build/pnr/$(1)/3_place.odb $$($(1)_RTL),$$(GATESYN_VERSION) $$(EQCHECK_VERSION) $$(LAYPNR_VERSION) $$($(1)_CLOCKS) $$($(1)_EQCHECK_KEYS))
+build/$(1)/stamps/eqcheck_layout.sha256: FORCE build/pnr/$(1)/6_finish.odb
+	$$(call content_stamp,$$@,tools/eqcheck/job.yaml.in tools/eqcheck/drop_ports.py tools/eqcheck/cut_box_scan.py build/pnr/$(1)/6_finish.odb $$($(1)_RTL),$$(GATESYN_VERSION) $$(EQCHECK_VERSION) $$(LAYPNR_VERSION) $$($(1)_CLOCKS) $$($(1)_EQCHECK_KEYS))
 
 build/$(1)/eqcheck_layout/PASS: build/$(1)/stamps/eqcheck_layout.sha256
 	rm -rf build/$(1)/eqcheck_layout
 	mkdir -p build/$(1)/eqcheck_layout/in
-	@echo "netlist of the placed $(1)"
-	@DB=build/pnr/$(1)/3_place.odb OUT=build/$(1)/eqcheck_layout/placed.v \
+	@echo "netlist of the routed $(1)"
+	@DB=build/pnr/$(1)/6_finish.odb OUT=build/$(1)/eqcheck_layout/routed.v \
 	  $$(LAYPNR) -no_splash -exit tools/eqcheck/netlist_from_db.tcl > build/$(1)/eqcheck_layout/netlist.log 2>&1 \
 	  || { tail -5 build/$(1)/eqcheck_layout/netlist.log; exit 1; }
 	@# scan outputs are tied low in the RTL and driven by the chains in the layout
-	python3 tools/eqcheck/drop_ports.py build/$(1)/eqcheck_layout/placed.v build/$(1)/eqcheck_layout/in/$(1).v scan_out
+	python3 tools/eqcheck/drop_ports.py build/$(1)/eqcheck_layout/routed.v build/$(1)/eqcheck_layout/in/$(1).v scan_out
 	@echo "reference of $(1) without its scan outputs"
 	@$$(GATESYN) ref --top $(1) $$(addprefix --lib ,$$(shell cat build/$(1)/synth/libraries.txt)) \
 	  $$(addprefix --blackbox ,$$($(1)_BOXES)) --remove-port scan_out -o build/$(1)/eqcheck_layout/in/ref.v \
@@ -30,10 +30,10 @@ build/$(1)/eqcheck_layout/PASS: build/$(1)/stamps/eqcheck_layout.sha256
 	    tools/eqcheck/job.yaml.in > build/$(1)/eqcheck_layout/job.yaml
 	@# scan_en is held low: the functional mode is compared, and shift is simulated apart
 	@echo "constants: {scan_en: 0}" >> build/$(1)/eqcheck_layout/job.yaml
-	@echo "equivalence of the placed $(1)"
+	@echo "equivalence of the routed $(1)"
 	@cd "$$$$(realpath build/$(1)/eqcheck_layout)" && $$(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$$$?; tail -3 run.log; \
-	  if [ $$$$status -ne 0 ]; then echo "$(1): eqcheck exit $$$$status, placed netlist not proved equal" >&2; exit 1; fi
+	  if [ $$$$status -ne 0 ]; then echo "$(1): eqcheck exit $$$$status, routed netlist not proved equal" >&2; exit 1; fi
 	touch $$@
 endef
 
