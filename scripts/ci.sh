@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: function at both levels, the flow at full size as far as it
-# goes, early sign-off on each placed level, equivalence of the placed
-# netlists, and the floorplan, scan and slack targets.
+# Landing checks: function at both levels, the flow at full size through
+# detailed routing and GDS, early sign-off on each placed level, equivalence
+# of the routed netlists, and the floorplan, scan and slack targets.
 set -u
 cd "$(dirname "$0")/.."
 out=build/ci
@@ -34,10 +34,12 @@ function_checks > "$out/function.txt" 2>&1 &
 function_pid=$!
 
 step synthesis make synth equivalence
-step layout make place views check-floorplan
+step layout make finish views check-floorplan
 step layout_equivalence make equivalence-layout
 step placed_slack python3 scripts/placed_slack.py signoff/pending \
   urr_slice=build/pnr/urr_slice/3_place_timing.rpt urr_top=build/pnr/urr_top/3_place_timing.rpt
+step routed_figures python3 scripts/routed_figures.py signoff/pending \
+  urr_slice=build/pnr/urr_slice/stage_figures.txt urr_top=build/pnr/urr_top/stage_figures.txt
 step early_slice signoff run signoff/urr_slice.toml --early build/pnr/urr_slice/3_place.def --out "$out/early_slice"
 step early_top signoff run signoff/urr_top.toml --early build/pnr/urr_top/3_place.def --out "$out/early_top"
 
