@@ -24,3 +24,8 @@ $(LAYOUT_STEPS):
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# full sign-off of both levels and the own measurements, outside CI
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

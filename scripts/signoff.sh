@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Full sign-off: both levels rebuilt to GDS, a whole sign-off run at each
+# level, and the project's own measurements. Failures are listed, not fatal,
+# so that one run shows every miss.
+set -u
+cd "$(dirname "$0")/.."
+out=build/signoff_all
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -25 "$out/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# layout of both levels
+step build make synth equivalence finish views pictures check-floorplan equivalence-layout
+step routed_figures python3 scripts/routed_figures.py signoff/pending \
+  urr_slice=build/pnr/urr_slice/stage_figures.txt urr_top=build/pnr/urr_top/stage_figures.txt
+
+# One whole sign-off run at a time, since each takes most of the memory.
+step signoff_slice signoff run signoff/urr_slice.toml -j 4 --out build/signoff/urr_slice
+step signoff_top signoff run signoff/urr_top.toml -j 4 --out build/signoff/urr_top
+
+# own measurements
+step scan_shift make scan-shift-slice scan-shift-top
+step reset_x make reset-x
+step measure_slice make measure-slice
+step measure_top make measure-top
+
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
