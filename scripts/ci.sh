@@ -36,6 +36,7 @@ function_pid=$!
 step synthesis make synth equivalence
 step layout make finish views check-floorplan
 step layout_equivalence make equivalence-layout
+step scan_shift make scan-shift
 step placed_slack python3 scripts/placed_slack.py signoff/pending \
   urr_slice=build/pnr/urr_slice/3_place_timing.rpt urr_top=build/pnr/urr_top/3_place_timing.rpt
 step routed_figures python3 scripts/routed_figures.py signoff/pending \
