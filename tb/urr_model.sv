@@ -191,6 +191,26 @@ package urr_model;
           add_event_entry(session_count[slice][copy][local_session], data);
     endfunction
 
+    // Events of the other sessions of a slice can charge entries that a
+    // snapshot reads, when a range was moved or overlaps. Those accepted early
+    // enough to have been granted before the command started go to their own
+    // session's live copy now. Later ones stay pending.
+    function void settle_others(int session, longint start_ps);
+      int slice;
+      event_t item;
+      slice = session % NUM_SLICES;
+      for (int other = slice; other < NUM_SESSIONS; other += NUM_SLICES) begin
+        if (other == session)
+          continue;
+        for (int stream = 0; stream < 2; stream++)
+          while (pending[stream][other].size() > 0 &&
+                 pending[stream][other][0].time_ps + COVER_CYCLES * period_ps <= start_ps) begin
+            item = pending[stream][other].pop_front();
+            charge(epoch[other], item.data);
+          end
+      end
+    endfunction
+
     function int pending_count(int session);
       return pending[UPLINK][session].size() + pending[DOWNLINK][session].size();
     endfunction
@@ -245,6 +265,7 @@ package urr_model;
       rg_base = int'(used[12:6]);
       rg_number = int'(used[5:0]) + 1;
       snapshots_checked++;
+      settle_others(session, request.start_ps);
 
       // header
       beats = record.beats.size();

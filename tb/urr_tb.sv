@@ -1130,7 +1130,7 @@ module urr_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // forwarding, one slice for both streams, backlog across a flip, merge
+  // forwarding, one slice for both streams, backlog across a flip, merge, moved entries
 
   task test_hazards();
     int session;
@@ -1206,6 +1206,12 @@ module urr_tb;
     snap(session, 1'b0);
     snap(session, 1'b0);
     shared_rating_group();
+
+    // entries moved between sessions, with and without the host rule
+    move_entry(0, 1'b0, 1'b1);
+    move_entry(2, 1'b1, 1'b1);
+    move_entry(4, 1'b0, 1'b0);
+    move_entry(5, 1'b1, 1'b0);
     drain();
   endtask
 
@@ -2030,6 +2036,154 @@ module urr_tb;
           $sformatf("shared rating group reported %0d packets in all, %0d+%0d were sent",
                     shared_reported[23:0], watched[0].size(), watched[1].size()));
     snap(other, 1'b0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // flow or rating group moved from one session of a slice to another
+
+  function beat_t flow_usage(int bytes, int packets);
+    return {64'd0, 40'(bytes), 24'(packets)};
+  endfunction
+
+  function beat_t usage(int up_bytes, int up_packets, int down_bytes, int down_packets);
+    return {40'(up_bytes), 24'(up_packets), 40'(down_bytes), 24'(down_packets)};
+  endfunction
+
+  // position of a flow or rating-group entry in a record
+  function int entry_beat(logic [27:0] descriptor, bit rating_group, int index);
+    if (rating_group)
+      return 2 + int'(descriptor[18:13]) + 1 + index - int'(descriptor[12:6]);
+    return 2 + index - int'(descriptor[26:19]);
+  endfunction
+
+  // Read-and-reset snapshot that the model checks as usual. The record is
+  // also handed back, so that the caller can check entries against its own
+  // numbers.
+  task snap_record(input int session, output record_c record);
+    int count;
+    count = records_complete;
+    snap(session, 1'b0);
+    drain();
+    record = last_record;
+    if (records_complete != count + 1 || record == null ||
+        record.beats[0][17:8] != 10'(session)) begin
+      fail($sformatf("no record of session %0d to check", session));
+      record = null;
+    end
+  endtask
+
+  function void expect_beat(record_c record, int beat, beat_t value, string what);
+    if (record == null)
+      return;
+    if (beat >= record.beats.size())
+      fail($sformatf("%s: record has no beat %0d", what, beat));
+    else
+      check(record.beats[beat] === value,
+            $sformatf("%s: beat %0d is %h, expected %h", what, beat, record.beats[beat], value));
+  endfunction
+
+  // The old owner has charged flow 10 and rating group 5 in copy B, and the
+  // new owner's live copy is still A. The host then moves flow 10 or rating
+  // group 5 to the new owner, with or without the read-and-reset snapshot
+  // that the host rule asks for.
+  task move_entry(input int slice, input bit rating_group, input bit follow_rule);
+    int old_owner;
+    int new_owner;
+    int own_flow;
+    int own_rg;
+    logic [27:0] old_before;
+    logic [27:0] old_after;
+    logic [27:0] new_before;
+    logic [27:0] new_after;
+    beat_t old_usage;
+    beat_t new_usage;
+    beat_t moved_old;
+    beat_t moved_new;
+    beat_t moved_both;
+    int moved;
+    record_c record;
+    string what;
+
+    old_owner = slice;
+    new_owner = slice + NUM_SLICES;
+    moved = rating_group ? 5 : 10;
+    what = rating_group ? "rating group" : "flow";
+    what = $sformatf("%s %0d moved from session %0d to %0d", what, moved, old_owner, new_owner);
+    what = {what, follow_rule ? " after" : " without", " the old owner's snapshot"};
+
+    // ranges before and after, never overlapping
+    old_before = make_descriptor(8, 4, 4, 2);
+    new_before = make_descriptor(12, 2, 6, 1);
+    if (rating_group) begin
+      old_after = make_descriptor(8, 4, 4, 1);
+      new_after = make_descriptor(12, 2, 5, 2);
+      own_flow = 12;
+      own_rg = 5;
+    end else begin
+      old_after = make_descriptor(8, 2, 4, 2);
+      new_after = make_descriptor(10, 4, 6, 1);
+      own_flow = 10;
+      own_rg = 6;
+    end
+    set_descriptor(old_owner, old_before);
+    set_descriptor(new_owner, new_before);
+
+    // one snapshot turns the old owner's live copy to B
+    snap(old_owner, 1'b0);
+    drain();
+    check(model.epoch[old_owner] == 1'b1 && model.epoch[new_owner] == 1'b0,
+          $sformatf("%s: live copies %0d and %0d, expected B and A", what,
+                    model.epoch[old_owner], model.epoch[new_owner]));
+
+    // old owner's usage, then its events stop
+    directed[0].push_back(make_event(old_owner, 10, 5, 1'b0, 22'd200));
+    directed[0].push_back(make_event(old_owner, 10, 5, 1'b0, 22'd150));
+    directed[1].push_back(make_event(old_owner, 10, 5, 1'b1, 22'd120));
+    directed[1].push_back(make_event(old_owner, 10, 5, 1'b1, 22'd30));
+    quiet_streams();
+    old_usage = usage(350, 2, 150, 2);
+    new_usage = usage(60, 1, 40, 1);
+    moved_old = rating_group ? old_usage : flow_usage(500, 4);
+    moved_new = rating_group ? new_usage : flow_usage(100, 2);
+    moved_both = rating_group ? usage(410, 3, 190, 3) : flow_usage(600, 6);
+
+    if (follow_rule) begin
+      snap_record(old_owner, record);
+      expect_beat(record, entry_beat(old_before, rating_group, moved), moved_old,
+                  $sformatf("%s, old owner's last record", what));
+    end
+
+    set_descriptor(old_owner, old_after);
+    set_descriptor(new_owner, new_after);
+
+    // The new owner's first snapshot freezes its copy A, so it reports zero
+    // even when copy B still holds the old owner's usage.
+    snap_record(new_owner, record);
+    expect_beat(record, entry_beat(new_after, rating_group, moved), '0,
+                $sformatf("%s, new owner's first record", what));
+
+    directed[0].push_back(make_event(new_owner, own_flow, own_rg, 1'b0, 22'd60));
+    directed[1].push_back(make_event(new_owner, own_flow, own_rg, 1'b1, 22'd40));
+    quiet_streams();
+
+    // Without the old owner's snapshot, copy B keeps its usage and the new
+    // owner's second snapshot reports both.
+    snap_record(new_owner, record);
+    expect_beat(record, 1, new_usage, $sformatf("%s, new owner's session entry", what));
+    expect_beat(record, entry_beat(new_after, rating_group, moved),
+                follow_rule ? moved_new : moved_both,
+                $sformatf("%s, new owner's second record", what));
+    if (record != null && record.beats.size() > entry_beat(new_after, rating_group, moved)) begin
+      beat_t value;
+      value = record.beats[entry_beat(new_after, rating_group, moved)];
+      $display("%s: the new owner reports %0d bytes and %0d packets", what,
+               value[127:88] + value[63:24], value[87:64] + value[23:0]);
+    end
+
+    // the old owner's session entry still holds its usage when nothing cleared it
+    snap_record(old_owner, record);
+    expect_beat(record, 1, follow_rule ? beat_t'(0) : old_usage,
+                $sformatf("%s, old owner's session entry", what));
   endtask
 
   endclass
