@@ -1,0 +1,166 @@
+# Report helpers, and the flat design of a level from its routed netlists and extracted parasitics
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+source $root/flow/common/platform.tcl
+
+set level $::env(MEASURE_LEVEL)
+if {$level ni {urr_slice urr_top}} {
+  error "unknown level '$level', expected urr_slice or urr_top"
+}
+set slice_count [expr {$level eq "urr_top" ? 8 : 1}]
+
+proc required_file {path} {
+  if {![file readable $path]} {
+    error "missing file $path"
+  }
+  return $path
+}
+
+# Report
+set report_file $::env(REPORT)
+file mkdir [file dirname $report_file]
+set report [open $report_file.new w]
+set failures {}
+set checks 0
+
+proc say {text} {
+  puts $::report $text
+  puts $text
+}
+
+proc verdict {name ok detail} {
+  say [format "%-4s %-30s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  incr ::checks
+  if {!$ok} {
+    lappend ::failures $name
+  }
+}
+
+# The report takes its own name only once it is complete.
+proc finish {} {
+  global report report_file failures checks
+  if {[llength $failures] > 0} {
+    say "failed: [join $failures {, }]"
+  } elseif {$checks == 0} {
+    say "no limit applies"
+  } else {
+    say "all checks passed"
+  }
+  close $report
+  file rename -force $report_file.new $report_file
+  exit [expr {[llength $failures] > 0}]
+}
+
+# Final database of the level
+proc read_level_db {} {
+  set database [required_file $::env(MEASURE_DB)]
+  read_db $database
+  set block [ord::get_db_block]
+  if {[$block getName] ne $::level} {
+    error "$database holds [$block getName], not $::level"
+  }
+  return $block
+}
+
+# Slice copies
+# The hierarchical name of each copy, with a slash, or nothing at the slice
+# level itself.
+proc slice_prefix {k} {
+  if {$::level eq "urr_slice"} {
+    return ""
+  }
+  return "g_slice\[$k\].u_slice/"
+}
+
+proc slice_label {k} {
+  if {$::level eq "urr_slice"} {
+    return "urr_slice"
+  }
+  return "slice $k"
+}
+
+# Design
+# The netlists link from Liberty alone. Parasitics are read before the SDC,
+# whose port budgets count from the clock's arrival, and the level's own file
+# again after it, since set_load on the ports would otherwise not be timed.
+proc read_flat_design {corners mode} {
+  global root level slice_count
+  set slice_dir $::env(SLICE_EXTRACTED)
+  read_timing_views {} $corners
+  read_verilog [required_file $slice_dir/urr_slice.v]
+  set own_spef {}
+  if {$level eq "urr_top"} {
+    set top_dir $::env(TOP_EXTRACTED)
+    read_verilog [required_file $top_dir/urr_top.v]
+  }
+  if {![link_design -no_black_boxes $level]} {
+    error "$level does not link from the timing views"
+  }
+
+  foreach corner $corners {
+    set slice_spef [required_file $slice_dir/urr_slice_$corner.spef]
+    if {$level eq "urr_top"} {
+      for {set k 0} {$k < $slice_count} {incr k} {
+        read_spef -corner $corner -path "g_slice\[$k\].u_slice" $slice_spef
+      }
+      lappend own_spef $corner [required_file $top_dir/urr_top_$corner.spef]
+    } else {
+      lappend own_spef $corner $slice_spef
+    }
+  }
+  foreach {corner spef} $own_spef {
+    read_spef -corner $corner $spef
+  }
+
+  # MEASURE_SDC puts other constraints in place of the level's own.
+  set sdc $root/constraints/$level.sdc
+  if {[info exists ::env(MEASURE_SDC)]} {
+    set sdc $::env(MEASURE_SDC)
+  }
+  set ::env(SDC) [required_file $sdc]
+  set ::clock_tree_built 1
+  read_constraints $mode
+  foreach {corner spef} $own_spef {
+    read_spef -corner $corner $spef
+  }
+  check_annotation
+}
+
+# Every driver with a load must have parasitics. Drivers whose net has no
+# load (open carry outputs of adders) are left out.
+proc check_annotation {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.} $text -> count names partial]} {
+    error "unparsed annotation report: [string range $text 0 200]"
+  }
+  set missing {}
+  foreach name [string trim $names] {
+    if {[llength [get_ports -quiet $name]] == 1} {
+      set net [get_nets -of_objects [get_ports $name]]
+    } else {
+      set net [get_nets -of_objects [get_pins $name]]
+    }
+    if {$net in {"" NULL}} {
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] > 0 || [llength [get_ports -of_objects $net -filter "direction == output"]] > 0} {
+      lappend missing $name
+    }
+  }
+  verdict parasitics [expr {[llength $missing] == 0 && $partial == 0}] \
+    "[llength $missing] loaded drivers without parasitics, $partial in part, $count drivers without any"
+  if {[llength $missing] > 0 || $partial > 0} {
+    say "first without: [lrange $missing 0 4]"
+  }
+}
+
+# Clock arrival at a pin as {early late}, in ps, or nothing if the clock
+# does not reach it
+proc clock_arrival {pin scene {clock core_clk}} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return {}
+  }
+  return [list $early $late]
+}
