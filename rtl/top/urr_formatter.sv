@@ -48,6 +48,7 @@ module urr_formatter
   logic               out_valid_q;
   logic               out_last_q;
   logic               out_user_q;
+  logic [BEAT_W-1:0]  out_data_q;
   logic [SLOT_W-1:0]  head_slot;
   logic [SLOT_W-1:0]  read_table [2**PTR_W];
 
@@ -138,19 +139,19 @@ module urr_formatter
 
   assign head_slot = read_table[read_ptr];
 
-  // data resets too, so that the port is never unknown
-  urr_gated_reg #(
-    .WIDTH(BEAT_W),
-    .HAS_RESET(1'b1)
-  ) u_output_data (
-    .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .load(pop),
-    .d(head_slot[BEAT_W-1:0]),
-    .q(rpt_tdata)
-  );
+  // Data resets too, so that the port is never unknown. The word loads on
+  // rpt_tready in the same cycle, so it has no clock gate: the gate would be
+  // clocked a whole gated branch ahead of its flops and leave the port path
+  // no time.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_data_q <= '0;
+    end else if (pop) begin
+      out_data_q <= head_slot[BEAT_W-1:0];
+    end
+  end
 
+  assign rpt_tdata = out_data_q;
   assign rpt_tvalid = out_valid_q;
   assign rpt_tuser = out_user_q;
   assign rpt_tlast = out_last_q;
