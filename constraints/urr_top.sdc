@@ -107,13 +107,19 @@ set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_output_delay {*}$mgmt_outside -max $register_budget $mgmt_scan_out
 set_output_delay {*}$mgmt_outside -min 0 $mgmt_scan_out
 
-if {$mode eq "func"} {
+if {$mode eq "func" && !$scan_en_free} {
   # In func mode scan_en is 0, so no register captures its scan input and
   # scan_out carries no function; the chains cross up to 600 um of the strip
   # and are timed in shift mode alone. The equivalence proof with scan_en
   # held at 0 shows that scan_in reaches no register in this mode.
   set_false_path -from [get_ports {scan_in[*]}]
   set_false_path -to [get_ports {scan_out[*]}]
+} elseif {$mode eq "func"} {
+  # With scan_en free the layout flow repairs hold on the scan ports at the
+  # core period, which covers shift. Their setup belongs to the shift period
+  # and is not judged at 740 ps, and scan_en is steady in func mode.
+  set_false_path -setup -from [get_ports {scan_in[*] scan_en}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
 # asynchronous resets

@@ -87,6 +87,7 @@ close $chain_file
 global_placement -timing_driven -density $density -skip_initial_place
 
 # Repair and legalization
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement
