@@ -29,12 +29,12 @@ report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
 
 # Detailed route
-# Only a global route within a few tracks of clean, with setup within 10 ps,
+# Only a global route within a few tracks of clean, with setup within 50 ps,
 # goes on; otherwise the database keeps the global routes, so that the next
 # try starts from them.
 set worst [expr {[sta::worst_slack_scene [scene_of slow] max] * 1e12}]
 set tracks [lindex $overflow 1]
-if {$tracks > 50 || $worst < -10.0} {
+if {$tracks > 50 || $worst < -50.0} {
   puts "detailed route skipped: $overflow, slow setup [format %.1f $worst] ps"
   save_stage 5_route
 } else {
