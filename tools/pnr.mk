@@ -7,7 +7,7 @@ LAYPNR_VERSION := $(shell $(LAYPNR) -version 2>&1)
 PNR := build/pnr
 
 urr_slice_STAGES := 1_floorplan 2_pdn 3_place 4_cts 5_route 6_finish
-urr_top_STAGES := 1_floorplan 2_pdn 3_place 4_cts 5_route 6_finish
+urr_top_STAGES := 1_floorplan 2_pdn 3_place 4_cts 5_route 5_eco 6_finish
 
 # script of each stage
 STAGE_SCRIPT_1_floorplan := floorplan
@@ -15,11 +15,13 @@ STAGE_SCRIPT_2_pdn := pdn
 STAGE_SCRIPT_3_place := place
 STAGE_SCRIPT_4_cts := clock
 STAGE_SCRIPT_5_route := route
+STAGE_SCRIPT_5_eco := eco
 STAGE_SCRIPT_6_finish := finish
 
 # shared scripts that only the later stages read
 STAGE_SHARED_4_cts := flow/common/closing.tcl
 STAGE_SHARED_5_route := flow/common/closing.tcl
+STAGE_SHARED_5_eco := flow/common/closing.tcl
 STAGE_SHARED_6_finish := flow/common/closing.tcl flow/common/finish.tcl
 
 # The top starts from views of the placed slice.
@@ -69,7 +71,8 @@ $(eval $(call pnr_stage,urr_slice,5_route,$(PNR)/urr_slice/4_cts.odb))
 $(eval $(call pnr_stage,urr_slice,6_finish,$(PNR)/urr_slice/5_route.odb))
 $(eval $(call pnr_stage,urr_top,4_cts,$(PNR)/urr_top/3_place.odb))
 $(eval $(call pnr_stage,urr_top,5_route,$(PNR)/urr_top/4_cts.odb))
-$(eval $(call pnr_stage,urr_top,6_finish,$(PNR)/urr_top/5_route.odb))
+$(eval $(call pnr_stage,urr_top,5_eco,$(PNR)/urr_top/5_route.odb))
+$(eval $(call pnr_stage,urr_top,6_finish,$(PNR)/urr_top/5_eco.odb))
 
 # Slice views: the abstract, and one timing view per corner, each written in a
 # session of its own from the routed slice and the SDC without driving cells.
