@@ -120,9 +120,10 @@ First review
        400 wires.
      - minor
      - The 12 um limit applies between neighbouring slices of a row. The spine
-       band (about 24 um) is sized from its global route, and the FIFOs and
-       arbiters move to the columns if it congests.
-     - the top's global route, overflow and congestion map
+       takes what the slice rows leave of the fixed 178 um height (48 um), and
+       its global route has one track of overflow, so the FIFOs and arbiters
+       stay in the middle.
+     - the top's global route (stage figures of the route stage)
 
 Several parts of the plan were worked through and held. In function, these
 were the forwarding distance of three operations, events to one counter in
@@ -162,14 +163,18 @@ A second review of the fixed plan found five more cases.
      - ``test=cut_record``, with exactly these lengths
    * - R13
      - A flow or rating group is moved from one session to another by a
-       descriptor write while the old session still has counts in it. The new
-       owner's next snapshot reports the old owner's usage.
+       descriptor write while the old session still has counts in it. The
+       counts stay in the copy that the old owner's epoch named. When the new
+       owner's epoch names the other copy, its first read-and-reset snapshot
+       reads zero and flips it onto the old counts, so the snapshot after that
+       reports the old owner's usage with its own.
      - serious
      - Specified as a host rule. Before a descriptor write takes entries away
        from a session, the host stops that session's events, lets them drain
        and completes a read-and-reset snapshot under the old descriptor. Both
        copies of those entries are then zero.
-     - ``test=hazards``, reassignment case
+     - ``test=hazards``, a flow and a rating group moved between sessions with
+       different epochs, with and without the rule
    * - R14
      - A core reset clears the mailbox response after the acknowledge was
        raised but before mgmt has captured it. The access ends with wrong data,

@@ -482,31 +482,50 @@ Top
      - arithmetic
      - result
    * - height
-     - 75 + 24 + 75 + 2 x 2 (edge margins)
+     - fixed by the uplink and downlink pipelines on either side
      - 178 um
+   * - slice rows
+     - 2 x 61.29 (slice height), each rounded up to 2.16 um
+     - 125.28 um
+   * - spine
+     - 178 - 2 x 2.16 (edge margins) - 125.28, rounded to rows
+     - 48.33 um
+   * - west region
+     - 1.3 x 1,216 um2 / 0.45 / 173.6 um, rounded up
+     - 21 um
    * - width
-     - 2 + 20 + 10 + 4 x 160 + 3 x 12 + 2
-     - 710 um
+     - 22.03 (first column) + 3 x 172.37 (column pitch) + 162.54 + 1.08
+     - 702.76 um
    * - aspect
-     - 710 / 178
-     - 3.99
-   * - spine tracks, M4 and M6
-     - 24 / 0.048 + 24 / 0.064
-     - 500 + 375
+     - 702.76 / 178
+     - 3.95
+   * - die area
+     - 702.76 x 178
+     - 125,091 um2
 
-The width adds up the west margin, the west region (20 um), a 10 um channel to
-the first column, the four columns, three channels of 12 um between them and the
-east margin. The channel limit of 12 um applies between neighbouring slices of a
-row. It does not apply to the spine, which is a region for the spine logic. Its
-24 um come from the roughly 400 wires that run west of the steering unit: four
-operation buses to the western columns, the response bus and the controller's
-operation bus. Of the 875 horizontal tracks on M4 and M6 we count on about half
-once the power straps and the local wiring of the spine logic are taken out,
-which leaves about 440 for those wires (estimate). At 12 um the band would hold
-about half of them. The top's global route confirms the width. The spine logic
-itself is small (about 25,000 cells, some 3,300 um2 by the slice's average, in
-about 20,000 um2 of spine and west region), so wires and not cells size the
-band.
+The height is not ours to choose, because the pipelines to the north and
+south fix it at 178 um. The slice came out of synthesis at 12,629 cells and
+is only 61.29 um tall at 62% utilization, so the two slice rows leave 48 um
+for the spine, twice the 24 um that its east-west wires were estimated to
+need. We keep the slice at its utilization and give the difference to the
+spine, where it doubles the horizontal tracks on M2, M4 and M6 between the
+slice rows.
+
+The west region holds the reset synchronizers, register block, mailbox,
+snapshot controller and formatter, 1,216 um2 of cells at synthesis (the
+formatter's 20 slots of 129 bits are most of it). We size it for 30% more
+area after scan and repair, at 45% density over the full height, which gives
+21 um. Because synthesis flattens the design, only registers and kept cells
+carry their unit's name. The floorplan script lets each unnamed gate join the
+region of most of its named neighbours, so that a unit's logic is fenced with
+its registers. Without that, the formatter's read multiplexers were placed
+just east of the fence, 4,600 nets crossed into the spine and the top's global
+route overflowed by 119,000 tracks.
+
+The column pitch is the slice width plus a 10 um channel, rounded down to
+0.432 um so that every slice sits on the M5 track grid, which leaves 9.83 um
+channels. The channel limit of 12 um applies between neighbouring slices of a
+row. It does not apply to the spine, which is a region for the spine logic.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -624,11 +643,13 @@ Verification
 ------------
 
 The reference model is written from the housefly-urr interface before the RTL.
-It keeps both copies of each table per session and follows the epoch bits. The
-place of a flip among the events of its slice is taken from the operations
-granted at that slice, which the testbench reads at the slice's operation pins.
-From the ports alone the model checks the prefix and 32-cycle rules of the
-interface. The self-checking testbench works at the top and tests each slice
+It keeps both copies of each table per slice, as the slices do, and follows
+the epoch bits. It works from the block's ports alone, because the sign-off
+command runs the testbench without reaching inside the design. A snapshot is
+checked against the prefix and 32-cycle rules of the interface, and events of
+other sessions that were accepted 32 cycles or more before the access began
+are booked into their own live copies first, so that a range moved between
+sessions is predicted too. The self-checking testbench works at the top and tests each slice
 where it stands. It is written by someone other than the RTL's author.
 
 .. list-table:: Testbench runs
@@ -647,8 +668,12 @@ where it stands. It is written by someone other than the RTL's author.
      - each record beat by beat, ``RESULT`` and the counters left behind
    * - ``test=hazards``
      - a FIFO backlog across a flip, back-to-back events to one counter,
-       overlapping ranges, moving a range from one session to another
-     - coverage by grant order, no event lost or counted twice
+       overlapping ranges, a flow and a rating group moved between two sessions
+       of one slice whose live copies differ, with and without the old owner's
+       snapshot
+     - coverage by grant order, no event lost or counted twice while the host
+       rule for moving entries is kept, and the old owner's usage in the new
+       owner's record when it is broken
    * - ``test=backpressure``
      - ``rpt_tready`` low for long stretches and at random, two snapshots
        back to back
