@@ -199,6 +199,9 @@ enough, since commands run after every event granted before them) and complete
 a read-and-reset snapshot of the session under its old descriptor. Both copies
 of its entries are then zero and the entry can be given to another session. A
 read-only snapshot is not enough, because it leaves the counts in the live copy.
+A descriptor write changes no counter. A host that breaks the rule leaves the
+old owner's counts in the entry, and the new owner's records report them once
+its epoch names the copy that holds them.
 
 Snapshots
 ---------
