@@ -5,7 +5,6 @@ module urr_ingress #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             enable,
   input  logic             in_valid,
   output logic             in_ready,
@@ -62,28 +61,18 @@ module urr_ingress #(
     end
   end
 
-  // data banks
-  urr_gated_reg #(
-    .WIDTH(WIDTH)
-  ) u_main_data (
-    .clk(clk),
-    .rst_n(1'b1),
-    .scan_en(scan_en),
-    .load(main_load),
-    .d(skid_valid_q ? skid_data_q : in_data),
-    .q(main_data_q)
-  );
-
-  urr_gated_reg #(
-    .WIDTH(WIDTH)
-  ) u_skid_data (
-    .clk(clk),
-    .rst_n(1'b1),
-    .scan_en(scan_en),
-    .load(skid_load),
-    .d(in_data),
-    .q(skid_data_q)
-  );
+  // Data registers
+  // Both load on in_valid in the same cycle, so they have no clock gate. A
+  // gate would be clocked a whole gated branch ahead of its flops and leave
+  // the port path short.
+  always_ff @(posedge clk) begin
+    if (main_load) begin
+      main_data_q <= skid_valid_q ? skid_data_q : in_data;
+    end
+    if (skid_load) begin
+      skid_data_q <= in_data;
+    end
+  end
 
   assign in_ready = ready_q;
   assign out_valid = main_valid_q;

@@ -211,7 +211,6 @@ module urr_top
   ) u_ul_ingress (
     .clk(core_clk),
     .rst_n(spine_rst_n),
-    .scan_en(scan_en),
     .enable(events_ready),
     .in_valid(ul_evt_valid),
     .in_ready(ul_evt_ready),
@@ -226,7 +225,6 @@ module urr_top
   ) u_dl_ingress (
     .clk(core_clk),
     .rst_n(spine_rst_n),
-    .scan_en(scan_en),
     .enable(events_ready),
     .in_valid(dl_evt_valid),
     .in_ready(dl_evt_ready),
