@@ -119,7 +119,7 @@ proc read_flat_design {corners mode} {
   }
   set ::env(SDC) [required_file $sdc]
   set ::clock_tree_built 1
-  read_constraints $mode
+  read_constraints $mode 1 0
   foreach {corner spef} $own_spef {
     read_spef -corner $corner $spef
   }

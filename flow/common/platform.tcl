@@ -59,11 +59,12 @@ proc apply_tool_settings {} {
 # Views of a block are written without driving cells on its inputs, whose
 # delay would otherwise be counted into every arc.
 # The flow times scan_en as a port in func mode, so that repair buffers it
-# and closes the shift paths too. Sign-off holds it by case analysis.
-proc read_constraints {mode {port_drivers 1}} {
+# and closes the shift paths too. Sign-off, and the own measurements, hold it
+# by case analysis.
+proc read_constraints {mode {port_drivers 1} {scan_en_free 1}} {
   set ::mode $mode
   set ::port_drivers $port_drivers
-  set ::scan_en_free 1
+  set ::scan_en_free $scan_en_free
   read_sdc $::env(SDC)
 }
 

@@ -13,9 +13,11 @@ record_stage 4_0_placed
 # the spine and west-region leaves to match it.
 # Clusters of up to 32 sinks within 50 um, and only strong buffers, keep the
 # tree shallow: the builder's defaults made it 12 levels deep, with the
-# spine's registers 130 ps apart and the latest past 700 ps.
-clock_tree_synthesis -apply_ndr none -max_skew 60 -sink_clustering_size 32 -sink_clustering_max_diameter 50 \
-  -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+# spine's registers 130 ps apart and the latest past 700 ps. Sign-off allows
+# 60 ps of clock slew at the typical corner, about 80 ps at the slow one
+# where the builder aims, so it gets 60.
+clock_tree_synthesis -apply_ndr none -max_skew 60 -max_slew 60 -sink_clustering_size 32 \
+  -sink_clustering_max_diameter 50 -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 report_clock_latency -digits 1
 
 # Trunk nets
