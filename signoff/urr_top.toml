@@ -6,6 +6,12 @@ synth = "build/urr_top/synth/urr_top.v"
 def = "build/urr_top/final/urr_top.def"
 gds = "build/urr_top/final/urr_top.gds"
 
+# Each slice draws what its own sign-off run reports, its SRAMs at the
+# specification's 1.5 mW and 0.5 mW included. The slice's timing view carries
+# no power, so without this the top's drop would leave the slices out.
+[power]
+macro_mw = { urr_slice = 23.0 }
+
 [[macro]]
 name = "urr_slice"
 lef = "build/pnr/urr_slice/views/urr_slice.lef"
@@ -31,10 +37,33 @@ sdc = ["constraints/urr_top.sdc"]
 vars = { mode = "shift" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "urr_slice/scan_in[0]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched into the placed netlist"
+reason = "scan chains are stitched into the placed netlist, through the top flops of each chain into its slice's first scan input, which the RTL ties low; with scan_en low no slice register takes it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mailbox_core.ack_q", "u_mailbox_core.busy_q", "u_ready_stage.stage_q[1]", "u_mailbox_mgmt.request_q"]
+reason = "The mailbox request and acknowledge and the core_ready and core_busy levels each enter a two-flop synchronizer of the other domain."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mailbox_core.u_response.q", "u_mailbox_mgmt.u_hold.q"]
+to = ["u_reg_block.u_result.q", "u_mailbox_core.u_command.q"]
+reason = "The command and response words are held stable while the request is up, and each is loaded by an enable that follows the synchronized request or acknowledge."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mgmt_rst_n"]
+to = ["u_core_reset.u_sync.meta_q", "u_mgmt_reset_sync.meta_q"]
+modes = ["func"]
+reason = "Each asynchronous reset input enters its own domain's reset synchronizer."
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "Register addresses are byte addresses whose bits 1:0 are ignored, and no writable register has bits above 27 (ARG holds 27:0, CMD 25:16 and 2:0, STATUS bit 8), as the interface's register map gives."
 
 [[coverage.exclude]]
 module = "urr_drop_counter"
