@@ -60,8 +60,21 @@ if {$mode eq "func"} {
   set event_budget 300
   set report_budget 370
   set register_budget 2000
+
+  # The layout flow times both corners in one session, where the reference
+  # register suits both. Sign-off times one corner at a time and takes one
+  # whose late arrival lies up to 56 ps later at the slow corner, and whose
+  # early arrival lies about 10 ps earlier at the fast one, so the flow asks
+  # that much more of the core ports' setup and hold.
+  set port_hold 0
+  if {[info exists flow_port_margin]} {
+    set event_budget [expr {$event_budget + $flow_port_margin}]
+    set report_budget [expr {$report_budget + $flow_port_margin}]
+    set port_hold [expr {-$flow_port_margin / 4.0}]
+  }
 } else {
   # every port has half the shift period
+  set port_hold 0
   set event_budget 5000
   set report_budget 5000
   set register_budget 5000
@@ -70,14 +83,14 @@ if {$mode eq "func"} {
 # event streams
 set event_inputs [get_ports {ul_evt_valid ul_evt_data[*] dl_evt_valid dl_evt_data[*]}]
 set_input_delay {*}$core_outside -max $event_budget $event_inputs
-set_input_delay {*}$core_outside -min 0 $event_inputs
+set_input_delay {*}$core_outside -min $port_hold $event_inputs
 set_output_delay {*}$core_outside -max $event_budget [get_ports {ul_evt_ready dl_evt_ready}]
 set_output_delay {*}$core_outside -min 0 [get_ports {ul_evt_ready dl_evt_ready}]
 
 # report stream
 set report_outputs [get_ports {rpt_tvalid rpt_tdata[*] rpt_tlast rpt_tuser}]
 set_input_delay {*}$core_outside -max $report_budget [get_ports rpt_tready]
-set_input_delay {*}$core_outside -min 0 [get_ports rpt_tready]
+set_input_delay {*}$core_outside -min $port_hold [get_ports rpt_tready]
 set_output_delay {*}$core_outside -max $report_budget $report_outputs
 set_output_delay {*}$core_outside -min 0 $report_outputs
 

@@ -12,6 +12,9 @@ set violations [count_markers $report]
 save_stage 6_finish
 write_verilog $::env(RESULTS_DIR)/6_finish.v
 
+# Final figures under sign-off's constraints: scan_en held by case analysis
+# and the port budgets without the flow's margin.
+read_constraints func 1 0
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 record_stage 6_finish [concat [list "drc $violations"] [clock_figures]]

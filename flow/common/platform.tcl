@@ -65,6 +65,11 @@ proc read_constraints {mode {port_drivers 1} {scan_en_free 1}} {
   set ::mode $mode
   set ::port_drivers $port_drivers
   set ::scan_en_free $scan_en_free
+  if {$scan_en_free} {
+    set ::flow_port_margin 60
+  } else {
+    unset -nocomplain ::flow_port_margin
+  }
   read_sdc $::env(SDC)
 }
 

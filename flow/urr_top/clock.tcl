@@ -11,13 +11,13 @@ record_stage 4_0_placed
 # Trees
 # The slices' views carry their own insertion delay, so the builder delays
 # the spine and west-region leaves to match it.
-# Clusters of up to 32 sinks within 50 um, and only strong buffers, keep the
+# Clusters of up to 24 sinks within 30 um, and only strong buffers, keep the
 # tree shallow: the builder's defaults made it 12 levels deep, with the
-# spine's registers 130 ps apart and the latest past 700 ps. Sign-off allows
-# 60 ps of clock slew at the typical corner, about 80 ps at the slow one
-# where the builder aims, so it gets 60.
-clock_tree_synthesis -apply_ndr none -max_skew 60 -max_slew 60 -sink_clustering_size 32 \
-  -sink_clustering_max_diameter 50 -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+# spine's registers 130 ps apart and the latest past 700 ps. Clusters 50 um
+# across in the narrow west region gave 97 ps of slew at the slow corner,
+# against sign-off's 60 ps at the typical one.
+clock_tree_synthesis -apply_ndr none -max_skew 60 -max_slew 50 -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 30 -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 report_clock_latency -digits 1
 
 # Trunk nets
@@ -96,7 +96,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   set index 0
   dict for {net pins} $early_pins {
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins \
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -load_pins $pins \
       -buffer_name port_clock_delay_${round}_$index -net_name port_clock_${round}_$index
     incr index
   }

@@ -11,7 +11,21 @@ extract_parasitics -for_timing
 record_stage 5_eco_0_routed [clock_figures]
 
 # Each round resizes and buffers on extracted wires, routes the changed nets
-# again and extracts, and is undone if it loses.
+# again and extracts, and is undone if it loses. Timed flat, the port budgets
+# count from a mean that includes the slices' flops, about 20 ps earlier than
+# the top's own, so setup aims 15 ps above zero.
+repair_routed_timing -setup_margin 15 -hold_margin 5 -extract_args {-for_timing}
+
+# Clock slew
+# Sign-off allows 60 ps at the typical corner. A few leaves of the gated
+# branches in the west region still reach it, so the routed tree is evened
+# out against 45 ps at the slow corner.
+repair_clock_tree -max_slew 45 -route_args {-verbose 0} -extract_args {-for_timing}
+
+# A second round under sign-off's own budgets catches the inner paths that
+# the ports' margin hid from the first.
+read_constraints func 1 0
+extract_parasitics -for_timing
 repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args {-for_timing}
 save_stage 5_eco
 
