@@ -350,9 +350,11 @@ if {$level eq "urr_slice"} {
 # Loads of a net, seen through the buffers and inverters that repair adds:
 # each entry is an instance pin or a block terminal with the inversions on
 # the way.
+# A slice's last scan output crosses the strip to its port through up to
+# about 40 repeaters, so the walk goes deep.
 proc loads_through {net {inversions 0} {depth 0}} {
   set loads {}
-  if {$net eq "NULL" || $depth > 30} {
+  if {$net eq "NULL" || $depth > 200} {
     return $loads
   }
   foreach bterm [$net getBTerms] {
