@@ -349,9 +349,8 @@ if {$level eq "urr_slice"} {
 # to its end, and every scan flop must be on exactly one chain.
 # Loads of a net, seen through the buffers and inverters that repair adds:
 # each entry is an instance pin or a block terminal with the inversions on
-# the way.
-# A slice's last scan output crosses the strip to its port through up to
-# about 40 repeaters, so the walk goes deep.
+# the way. A slice's last scan output crosses the strip to its port through
+# dozens of repeaters, so the walk goes deep.
 proc loads_through {net {inversions 0} {depth 0}} {
   set loads {}
   if {$net eq "NULL" || $depth > 200} {
