@@ -187,11 +187,12 @@ A second review of the fixed plan found five more cases.
    * - R15
      - The top's IR check states no load for the slices, so it could pass
        with the eight slices drawing nothing.
-     - minor
-     - No change. The sign-off command loads a hardened block with its own
-       run's power by default. The first full IR run at the top must show that
-       its load contains all eight slices.
-     - sign-off's ir check at the top, first full run
+     - serious
+     - Held. The first whole run at the top gave each slice 0 mW. The top's
+       sign-off settings now load each slice with its own run's 23.0 mW, and
+       the drop rose from 1.76% to 3.18%, which is open.
+     - sign-off's power and ir checks at the top, whose power figure of
+       188 mW contains the slices' 184 mW
    * - R16
      - A register access while the core is in reset or in its sweep may wait
        or may fail, since the plan said neither. The testbench and the RTL can

@@ -635,9 +635,11 @@ in all. That comes to about 5.4 mW for the twelve two-port macros of a slice,
 or 0.45 mW each (estimate). The power run of the slice breaks out the real
 macro figure.
 
-At the top the sign-off command loads each slice instance with the power
-measured in the slice's run, which is its default for a hardened block. The
-first full IR run at the top must show that its load contains all eight slices.
+The slice's timing view carries no power, and the first whole sign-off run at
+the top gave every slice instance 0 mW, so its drop saw only the spine. The
+top's sign-off settings therefore load each slice with the 23.0 mW of the
+slice's own run, its SRAMs at 1.5 mW and 0.5 mW included, 184 mW for the
+eight.
 
 Verification
 ------------
