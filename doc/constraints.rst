@@ -185,15 +185,24 @@ Each exception below also carries its reason in the constraint file.
        need to settle within the synchronizer's two cycles. One core period
        bounds every such path.
 
-There are no clock groups and no false path for setup. A path between the
-clocks that does not belong to the mailbox or the status synchronizers is
-still bounded, and the sign-off crossing check finds it.
+   * - ``set_false_path`` from ``scan_in[*]`` and to ``scan_out[*]`` in func
+       mode
+     - top
+     - With ``scan_en`` at 0 no register takes its scan input and
+       ``scan_out`` carries no function. The chains cross up to 600 um of the
+       strip and are timed at the shift period. The equivalence proof of the
+       routed netlist with ``scan_en`` held at 0 shows that ``scan_in``
+       reaches no register.
+
+There are no clock groups. A path between the clocks that does not belong to
+the mailbox or the status synchronizers is still bounded, and the sign-off
+crossing check finds it.
 
 Use in the layout flow
 ----------------------
 
 The files hold sign-off constraints only. Wire models and other flow settings
-stay in the flow scripts. Three Tcl variables change what a file does, and
+stay in the flow scripts. Four Tcl variables change what a file does, and
 sign-off sets none of them:
 
 * ``::clock_tree_built`` set to 1 makes every clock propagated, and the port
@@ -203,7 +212,17 @@ sign-off sets none of them:
   slice are written that way, because the driver's delay would otherwise be
   counted into every arc of the view.
 * ``scan_en_free`` set to 1 leaves ``scan_en`` free and gives it an input
-  budget, so that one flow run repairs the functional and the shift paths.
+  budget, so that one flow run buffers it and repairs the functional and the
+  shift paths. At the top the scan ports and ``scan_en`` then keep their hold
+  checks in func mode but lose their setup checks, which belong to the shift
+  period, in place of the full false paths above.
+* ``flow_port_margin`` (60 ps in the flow) asks that much more of the core
+  ports' setup at the top, and a quarter of it more of their hold. The flow
+  times both corners in one session, and the helper that places port budgets
+  at the mean clock arrival then picks a reference register that suits both.
+  Sign-off times one corner at a time and picked one whose late arrival lay
+  56 ps later at the slow corner. The flow's finish stage records its figures
+  without the margin.
 
 Synthesis reads the func mode with two additions of its own: a late derate
 of 10%, to leave layout some room, and a clock latency of 0, so that the port

@@ -2,8 +2,10 @@ Runs
 ====
 
 One line for each run that decided something. Times are at the slow corner
-with 5% OCV and 20 ps setup uncertainty, before the clock tree (ideal clocks),
-in func mode. Hold is not analysed before the clock tree. Area is standard-cell
+with 5% OCV and 20 ps setup uncertainty, in func mode, with ideal clocks up to
+placement and propagated clocks after the clock tree. Hold is at the fast
+corner, and only after the clock tree. Route runs give the layout flow's own
+figures on extracted wires, and route-4 also sign-off's. Area is standard-cell
 area from the placer, macros excluded. The slice's timing view at the top is
 taken from the placed slice and its SRAMs have a typical view only, so the
 top's figures are estimates.
@@ -89,5 +91,53 @@ top's figures are estimates.
      - 84,913 (with the slices)
      - first placement
 
-Every figure above comes from commit ``8c84435`` or its parents, except
-place-3, which is the landing check's run on the commit that added it.
+   * - route-1
+     - urr_top
+     - global route
+     - -108.5 (on detours)
+     - -3262
+     - -3.8
+     - 119,248 tracks
+     -
+     -
+     - 5,542
+     - first route
+   * - route-2
+     - urr_top
+     - GDS
+     - +2.0
+     - 0
+     - +6.1
+     - 1 track
+     - 0
+     - 25,415
+     - 4,736
+     - first route
+   * - route-4
+     - urr_slice
+     - GDS, whole sign-off
+     - +23.5 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 93 tracks
+     - 0
+     - 15,462
+     - 2,359
+     - first route
+   * - route-4
+     - urr_top
+     - GDS, whole sign-off
+     - +5.7 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 2 tracks
+     - 0
+     - 26,323
+     - 4,865
+     - first route
+
+Every figure up to place-3 comes from commit ``8c84435`` or its parents,
+except place-3, which is the landing check's run on the commit that added it.
+route-1 and route-2 come from the layout scripts of commits ``f625bd1`` and
+``85a970e``, route-4 from the layout of ``a649902`` and the sign-off
+configuration of ``1f9a76d``.
