@@ -491,17 +491,17 @@ Top
      - 178 - 2 x 2.16 (edge margins) - 125.28, rounded to rows
      - 48.33 um
    * - west region
-     - 1.3 x 1,216 um2 / 0.45 / 173.6 um, rounded up
-     - 21 um
+     - 1.3 x 1,275 um2 / 0.45 / 173.6 um, rounded up
+     - 22 um
    * - width
-     - 22.03 (first column) + 3 x 172.37 (column pitch) + 162.54 + 1.08
-     - 702.76 um
+     - 22.90 (first column) + 3 x 172.37 (column pitch) + 162.54 + 1.08
+     - 703.62 um
    * - aspect
-     - 702.76 / 178
+     - 703.62 / 178
      - 3.95
    * - die area
-     - 702.76 x 178
-     - 125,091 um2
+     - 703.62 x 178
+     - 125,244 um2
 
 The height is not ours to choose, because the pipelines to the north and
 south fix it at 178 um. The slice came out of synthesis at 12,629 cells and
@@ -512,10 +512,10 @@ spine, where it doubles the horizontal tracks on M2, M4 and M6 between the
 slice rows.
 
 The west region holds the reset synchronizers, register block, mailbox,
-snapshot controller and formatter, 1,216 um2 of cells at synthesis (the
+snapshot controller and formatter, 1,275 um2 of cells at synthesis (the
 formatter's 20 slots of 129 bits are most of it). We size it for 30% more
 area after scan and repair, at 45% density over the full height, which gives
-21 um. Because synthesis flattens the design, only registers and kept cells
+22 um. Because synthesis flattens the design, only registers and kept cells
 carry their unit's name. The floorplan script lets each unnamed gate join the
 region of most of its named neighbours, so that a unit's logic is fenced with
 its registers. Without that, the formatter's read multiplexers were placed

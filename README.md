@@ -9,42 +9,54 @@ time on a 128-bit AXI4-Stream. It is built on ASAP7 with the core clock at
 1.35 GHz (0.740 ns), in two levels: the hardened slice `urr_slice` and the
 top `urr_top`.
 
-![urr_slice placed](runs/images/urr_slice_placed.png)
+![urr_top routed](runs/images/urr_top_routed.png)
 
 ## Targets and results
 
-Figures come from commit `8c84435` and the landing check's run on the commit
-that added `make ci` (runs/runs.rst names each run). Nothing is signed off yet:
-the design has been placed at both levels, but no clock tree, routing or whole
-sign-off run exists.
+The layout figures come from commit `a649902` and the sign-off runs on its
+layout with the configuration of commit `1f9a76d` (runs/route-1.rst). Nothing
+is signed off yet: the slice fails one check (ir) and the top three (ir,
+clocks, and levels, which follows the slice).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 0.740 ns at SS, 5% OCV, 20 ps setup uncertainty | placed WNS +33.4 ps (slice), +36.9 ps (top), ideal clocks | place-2, place-3 |
-| hold at FF, 8 ps uncertainty | closed | not run (no clock tree yet) | |
+| core clock | 0.740 ns at SS, 5% OCV, 20 ps setup uncertainty | sign-off setup +23.5 ps (slice), +5.7 ps (top) | route-4 |
+| hold at FF, 8 ps uncertainty | closed | sign-off hold +8.7 ps (slice), +3.3 ps (top); flat -3.3 and -5.1 ps at three endpoints | route-4 |
 | throughput | at least 1.98 events per cycle | 2.000 | bench, test=workload |
 | event to charge, farthest slice | at most 11 cycles | 9 cycles | make latency |
-| slice starting utilization | 62% | 61.9% at floorplan, 63.7% placed | place-2 |
-| channels between slices | at most 12 um | 9.83 um | place-2 |
-| clock insertion, skew | 650 ps; 60 ps in a slice, 120 ps across | not run | |
-| hold buffers, SLVT | under 7% of area; at most 35% of cells | hold not run; SLVT 12.0% (slice), 0.8% (top) at synthesis | syn-1 |
-| static IR drop | 2% (0.5% slice, 1.5% top) | not run | |
-| cells | about 265,000 planned | 117,743 (8 x 12,629 + 16,711) at synthesis | syn-1 |
+| slice starting utilization | 62% | 61.9% at floorplan, 65.3% routed | route-4 |
+| channels between slices | at most 12 um | 9.83 um | route-4 |
+| clock insertion, skew (flat) | 650 ps; 60 ps in a slice, 120 ps across | 610 ps; 27 ps; 107 ps | route-4 |
+| clock-pin slew at TT | 60 ps | slice passes, top 67.5 ps on 15 pins | route-4 |
+| hold buffers, SLVT | under 7% of area; at most 35% | 3.3% and 13.1% (slice), 2.7% and 6.3% (top) | route-4 |
+| static IR drop | 0.5% slice, 1.5% top | 0.511% slice, 3.18% top | route-4 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | route-4 |
+| mutants caught | 85% (control 70%) | slice 86.7% (95%), top 100% (95%) | route-4 |
+| cells | about 265,000 planned | 117,743 at synthesis (8 x 12,629 + 16,711) | syn-1 |
+
+The die outlines are 162.54 x 61.29 um for the slice and 703.62 x 178.00 um
+(125,244 um2) for the top. The specification's section on the floorplan
+derives them.
 
 ## Status
 
-Closed: the specification (doc/), the RTL of both levels, the reference model
-and a ten-run self-checking testbench that passes in the sign-off bench check,
-two Murphi protocol models (`make model`, outside CI), synthesis and its
-equivalence proof at both levels, floorplan, power grid, scan swap and stitch
-and placement at both levels, the equivalence proof of both placed netlists,
-the floorplan and scan check, and `signoff run --early` on both placed levels.
+Closed: the specification, interface and review table (doc/), the RTL of both
+levels, the reference model and a ten-run self-checking testbench, two Murphi
+protocol models (`make model`, outside CI), synthesis and its equivalence
+proof, and at both levels the floorplan, power grid, scan swap and stitch,
+placement, clock tree, routing with 0 router markers, GDS, the equivalence
+proof of the routed netlist, the scan shift simulation of every chain, and the
+own measurements of timing, clocks, utilization and cell shares. Both levels
+have had a whole `signoff run` in both modes.
 
-Open: the slice's mutant bar is met with no margin (26 of 30),
-clock trees, hold, routing, GDS, views of a routed slice, the whole
-sign-off runs, flat timing and the clock arrival table. The die outline is
-701.89 x 155.52 um, smaller than the plan's 710 x 178 um because the slice
-synthesized to 12,629 cells rather than 30,000.
+Open, as signoff/pending lists them: the top's static drop (3.18% against
+1.5%, with the slices' 184 mW counted), the slice's drop (0.011 points over),
+15 clock pins of the top over the typical-corner slew limit, and flat hold at
+the top at three endpoints (-3.3 and -5.1 ps) where sign-off's hierarchical
+timing passes.
+
+RTL freeze: the RTL is frozen at commit `f5cd852`. From here an RTL change
+needs a reason from a report, a review finding or a failing test.
 
 ## Use
 
@@ -53,11 +65,17 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off function checks (lock, design, bench, mutants) at both
-levels beside the flow at full size to placement, then the equivalence proof
-of each placed netlist, the floorplan and scan check, the placed slack check
-and `signoff run --early` on each placed level, and ends with
-`ci: N passed, N failed`. Other targets: `make synth`, `make place`,
-`make bench` (both simulators), `make latency`, `make reset-x`, `make model`.
+levels beside the flow at full size to GDS, then the equivalence proof of each
+routed netlist, the scan shift simulation, the floorplan and scan check, the
+placed and routed slack checks and `signoff run --early` on each placed level,
+and ends with `ci: N passed, N failed`. It takes about 15 minutes.
+
+`make signoff`, outside CI, rebuilds both levels to GDS, runs a whole
+`signoff run` at each level in turn (the top's takes about two hours, most of
+it DRC) and then the own measurements: `make scan-shift`, `make reset-x`,
+`make measure-slice` and `make measure-top`. Other targets: `make synth`,
+`make place`, `make finish`, `make bench` (both simulators), `make latency`,
+`make model`.
 
 The project needs the installed sign-off command `signoff`, OpenROAD, KLayout,
 Verilator, Python 3, rumur for `make model`, and the four tools that
