@@ -7,17 +7,7 @@ report or an unreadable line fails.
 import re
 import sys
 
-
-def pending_keys(path):
-    keys = set()
-    try:
-        for line in open(path):
-            line = line.strip()
-            if line and not line.startswith("#"):
-                keys.add(line.split()[0])
-    except FileNotFoundError:
-        pass
-    return keys
+from pending import pending_keys
 
 
 def main():

@@ -6,19 +6,12 @@ writes it. A missing file, a missing line or an unreadable figure fails.
 import re
 import sys
 
+from pending import pending_keys
+
+
 CORNER = re.compile(r"(slow|fast) setup (-?[0-9.]+)/-?[0-9.]+ hold (-?[0-9.]+)/-?[0-9.]+")
 
 
-def pending_keys(path):
-    keys = set()
-    try:
-        for line in open(path):
-            line = line.strip()
-            if line and not line.startswith("#"):
-                keys.add(line.split()[0])
-    except FileNotFoundError:
-        pass
-    return keys
 
 
 def check_level(level, path, listed):

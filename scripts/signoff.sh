@@ -7,22 +7,7 @@ cd "$(dirname "$0")/.."
 out=build/signoff_all
 rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s)"
-    tail -25 "$out/$name.log" | sed 's/^/    /'
-  fi
-}
+source scripts/steps.sh
 
 # layout of both levels
 step build make synth equivalence finish views pictures check-floorplan equivalence-layout
