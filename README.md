@@ -68,7 +68,7 @@ It runs the sign-off function checks (lock, design, bench, mutants) at both
 levels beside the flow at full size to GDS, then the equivalence proof of each
 routed netlist, the scan shift simulation, the floorplan and scan check, the
 placed and routed slack checks and `signoff run --early` on each placed level,
-and ends with `ci: N passed, N failed`. It takes about 15 minutes.
+and ends with `ci: N passed, N failed`. It takes about 10 minutes.
 
 `make signoff`, outside CI, rebuilds both levels to GDS, runs a whole
 `signoff run` at each level in turn (the top's takes about two hours, most of
