@@ -184,7 +184,8 @@ What is open
 
 The top's drop is twice its share, the slice's is 0.011 points over, 15 clock
 pins at the top are over the typical-corner slew limit, and flat hold misses
-by 3 to 5 ps at three endpoints. signoff/pending lists each with its figure.
+by 3 to 5 ps at three endpoints. signoff/pending lists the sign-off misses
+with their figures.
 The grid at the top (M7 straps of 0.544 um every 10.8 um, M8 and M9 straps of
 1.6 um every 25 um) was sized before the slices' current was counted, and is
 the next change.

@@ -50,10 +50,10 @@ own measurements of timing, clocks, utilization and cell shares. Both levels
 have had a whole `signoff run` in both modes.
 
 Open, as signoff/pending lists them: the top's static drop (3.18% against
-1.5%, with the slices' 184 mW counted), the slice's drop (0.011 points over),
-15 clock pins of the top over the typical-corner slew limit, and flat hold at
-the top at three endpoints (-3.3 and -5.1 ps) where sign-off's hierarchical
-timing passes.
+1.5%, with the slices' 184 mW counted), the slice's drop (0.011 points over)
+and 15 clock pins of the top over the typical-corner slew limit. Our own flat
+timing of the top also misses hold at three endpoints (-3.3 and -5.1 ps),
+where sign-off's timing with the slice's views passes.
 
 RTL freeze: the RTL is frozen at commit `f5cd852`. From here an RTL change
 needs a reason from a report, a review finding or a failing test.
