@@ -35,3 +35,9 @@ uncertainty_ns = [0.008, 0.020]
 [[goal]]
 figure = "macro_area_um2"
 min = 3546.0
+
+# slice outline at RTL freeze: 162.54 x 61.29 um, the core sized for 62%
+# starting utilization of the synthesized cells (scan flops counted) and SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 9963.0

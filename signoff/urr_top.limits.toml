@@ -76,3 +76,9 @@ load_ff = 4
 [[goal]]
 figure = "bench_events_per_cycle"
 min = 1.98
+
+# strip outline at RTL freeze: 703.62 x 178.00 um, the height fixed by the
+# neighbouring pipelines, the width by the slice columns at 62% and their channels
+[[goal]]
+figure = "die_area_um2"
+max = 125245.0
