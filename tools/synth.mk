@@ -72,17 +72,18 @@ build/$(1)/eqcheck/PASS: build/$(1)/stamps/eqcheck.sha256
 	  || { tail -20 build/$(1)/eqcheck/ref.log; exit 1; }
 	cp build/$(1)/synth/$(1).v build/$(1)/eqcheck/in/
 	cp -r build/$(1)/synth/stages build/$(1)/eqcheck/in/stages
-	@# Where the RTL leaves a value open (x, undriven, full_case, parallel_case),
-	@# the reference holds an x that the netlist may fill with any value, so
-	@# the job then takes golden_x: dont_care, as the reference's findings ask.
+	@# The job takes golden_x: free, so an x in the reference may never be
+	@# filled to suit the netlist. The top's reference holds x constants only
+	@# as the default of a register's next-value multiplexer where its enable
+	@# masks it (an if/else-if chain with no final else), and proves without
+	@# the dont_care allowance.
 	@sed -e "s|@TOP@|$(1)|g" \
 	    -e "s|@LIBS@|$$(shell sed "s/.*/'&'/" build/$(1)/synth/libraries.txt | paste -sd, -)|" \
 	    -e "s|@CLOCKS@|$$($(1)_CLOCKS)|" \
-	    -e "s|@GOLDEN_X@|$$$$(grep -qE '^(x|undriven|full_case|parallel_case) ' build/$(1)/eqcheck/in/ref.findings && echo dont_care || echo free)|" \
 	    -e "s|@EXTRA@|$$($(1)_EQCHECK_KEYS)|" \
 	    tools/eqcheck/job.yaml.in > build/$(1)/eqcheck/job.yaml
 	@grep -E '^(x|undriven|full_case|parallel_case) ' build/$(1)/eqcheck/in/ref.findings \
-	  | sed 's/^/RTL leaves a value free, so the check takes golden_x: dont_care: /' || true
+	  | sed 's/^/reference finding, compared with golden_x: free: /' || true
 	@echo "equivalence of $(1)"
 	@cd "$$$$(realpath build/$(1)/eqcheck)" && $$(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$$$?; tail -3 run.log; \

@@ -24,7 +24,6 @@ build/$(1)/eqcheck_layout/PASS: build/$(1)/stamps/eqcheck_layout.sha256
 	@sed -e "s|@TOP@|$(1)|g" \
 	    -e "s|@LIBS@|$$(shell sed "s/.*/'&'/" build/$(1)/synth/libraries.txt | paste -sd, -)|" \
 	    -e "s|@CLOCKS@|$$($(1)_CLOCKS)|" \
-	    -e "s|@GOLDEN_X@|$$$$(grep -qE '^(x|undriven|full_case|parallel_case) ' build/$(1)/eqcheck_layout/in/ref.findings && echo dont_care || echo free)|" \
 	    -e "s|@EXTRA@|$$($(1)_EQCHECK_KEYS)|" \
 	    -e "/^hints:/d" \
 	    tools/eqcheck/job.yaml.in > build/$(1)/eqcheck_layout/job.yaml
