@@ -2,46 +2,69 @@ housefly-urr integration notes
 ==============================
 
 housefly-urr is delivered as a hardened block, ``urr_top``, that contains eight
-placed copies of the hardened slice ``urr_slice``. It sits in a strip of about
-710 by 178 um between the uplink pipeline to the north and the downlink
-pipeline to the south, with its host-facing pins on the west edge. Its ports and
-their behaviour are given in the housefly-urr interface.
+placed copies of the hardened slice ``urr_slice``. It fills a strip of 703.62
+by 178.00 um between the uplink pipeline to the north and the downlink pipeline
+to the south, with its host-facing pins on the west edge. Its ports and their
+behaviour are given in the housefly-urr interface.
 
 Hand-off
 --------
 
-Nothing below exists yet. Each item is written by the run named beside it, and
-make builds the views from the routed databases into ``build/``, which is not
-committed.
+``make handoff`` writes the views of both levels from their final routed
+databases into ``build/handoff/urr_slice/`` and ``build/handoff/urr_top/``,
+which are not committed. At the top the final database is the one after the
+routed repair stage. Each view of a timing corner or mode is written in a
+session of its own, so that no file carries another corner's delays. The
+views described here were built from the layout of run route-4 (see the table
+of runs in ``runs/`` and its record, First route and sign-off). The whole
+target takes about a minute at four threads once the layout is finished. A
+``manifest.txt`` beside the views gives the size and checksum of each file and
+of the database it came from.
 
-.. list-table::
+.. list-table:: Views of each level (``LEVEL`` is ``urr_slice`` or ``urr_top``)
    :header-rows: 1
 
-   * - item
-     - contents
-     - comes from
-   * - routed slice
-     - ``urr_slice``: GDS, LEF, Liberty for the slow and fast corners,
-       netlist, SPEF per corner, SDC for ``func`` and ``shift``
-     - the slice's routed run, not produced yet
-   * - routed top
-     - ``urr_top`` with the slices merged: GDS, LEF, Liberty per corner,
-       netlist, SPEF per corner, SDC for ``func`` and ``shift``
-     - the top's routed run, not produced yet
-   * - slice port budgets
-     - input and output delays of the slice's pins
-     - written from the top's placement, not produced yet
-   * - pin order for the neighbours
-     - order and position of the north, south and west pins
-     - written by the top's pin placement, not produced yet
-   * - flat timing reports
-     - setup and hold across both levels at both corners, with extracted
-       parasitics
-     - our flat timing run on the routed top, not produced yet
-   * - clock reports
-     - insertion, skew, and clock arrival at each slice's port registers and
-       at each macro class in all eight positions
-     - the same flat run, not produced yet
+   * - view
+     - files
+     - notes
+   * - layout
+     - ``LEVEL.gds``
+     - the stream that the finish stage writes, with the slices merged at the
+       top
+   * - abstract
+     - ``LEVEL.lef``
+     - every layer that the level uses is blocked over the whole outline
+       (M1 to M6 in the slice, M1 to M9 at the top), beside its pins
+   * - timing
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - written in ``func`` mode with ``scan_en`` timed as a port, from the
+       constraints without driving cells, whose delay would otherwise be
+       counted into every arc; exceptions with ``-to`` (the scan outputs'
+       false paths) are not carried into the model, which may therefore be
+       tighter than the constraints there
+   * - parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - the PDK's extraction rules hold one RC model, so the three files
+       carry the same wires and differ only in rounding
+   * - netlist
+     - ``LEVEL.v``, ``LEVEL_physical.v``
+     - the first without fillers, taps and decaps (the layout has no decaps),
+       the second with them and with the supply connections
+   * - constraints
+     - ``LEVEL_func_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``
+     - as sign-off reads them, with ``scan_en`` held by case analysis and the
+       driving cells in place; one file per corner, because the port budgets
+       count from the register nearest that corner's mean clock arrival
+   * - pin order
+     - ``pin_order.txt`` (top only)
+     - see Pin order below
+
+The slice's abstract and timing views are the ones that the top is built
+from, copied from the layout's own views. Two views cannot be written with the
+tools we have. The SRAM stand-ins (``fakeregfile_128x64`` and
+``fakeram7_64x28``) have no layout, so both GDS files contain them as empty
+cells and the SRAMs' layout must be merged by the integrator. The timing views
+carry no power, so the supply current is given below as a figure.
 
 Clocks and resets
 -----------------
@@ -55,18 +78,20 @@ Clocks and resets
      - 0.740 ns (1.35 GHz) in ``func``, 10 ns in ``shift``, entering at the
        west edge at the spine's height
    * - ``mgmt_clk``
-     - 4.0 ns (250 MHz) in ``func``, 10 ns in ``shift``, asynchronous to
-       ``core_clk``
+     - 4.0 ns (250 MHz) in ``func``, 10 ns in ``shift``
    * - ``core_rst_n``
      - low for at least 4 ``core_clk`` cycles with the clock running
    * - ``mgmt_rst_n``
      - low for at least 4 ``mgmt_clk`` cycles with the clock running
 
-Both resets are active low and may change at any time relative to either clock,
-since each is synchronized inside the block. Either may be applied alone. The
-event ports become ready within 200 ``core_clk`` cycles of ``core_rst_n``
-rising. The block's clock tree may take up to 650 ps from the west pin to
-any flop or macro clock pin.
+The two clocks are asynchronous, and no phase or frequency relation between
+them is assumed. Both resets are active low and may be asserted and released
+at any time relative to either clock, because each is synchronized inside the
+block in its own domain. Either may be applied alone. The event ports become
+ready within 200 ``core_clk`` cycles of ``core_rst_n`` rising. The views
+assume 20 ps of setup and 8 ps of hold uncertainty on both clocks. The block's
+own clock tree may take up to 650 ps from the west pin to any flop or macro
+clock pin, and took 610 ps in route-4.
 
 Port budgets
 ------------
@@ -94,14 +119,100 @@ directions, counted from the mean clock arrival at the port registers.
      - 5 ns
 
 Each input is assumed driven by a ``BUFx4_ASAP7_75t_R`` and each output loaded
-with 4 fF.
+with 4 fF. In ``func`` mode the scan ports carry no function and are not
+timed.
+
+Slice port budgets
+------------------
+
+**Placeholder: the table below is not filled in yet.** The slice's port budgets
+are derived in the housefly-urr specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - mode
+     - input budget
+     - output budget
+   * - (to be filled)
+     -
+     -
+     -
+
+Pin order
+---------
+
+``make pin-order`` finds every pin of the routed top by query and writes its
+order along each edge, with name, direction, layer and centre position, and the
+supply straps on M9. It fails, and writes nothing, if a pin is missing, lies on
+the wrong edge or has the wrong direction, or if an event port lies outside the
+middle third of its edge. ``doc/pin_order.txt`` is the generated file for the
+route-4 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - span along the edge
+   * - north (uplink pipeline)
+     - 50, ``ul_evt_*``
+     - M5 (data), M7 (valid and ready)
+     - x from 358.16 to 362.70 um
+   * - south (downlink pipeline)
+     - 50, ``dl_evt_*``
+     - M5 (data), M7 (valid and ready)
+     - x from 358.16 to 362.70 um
+   * - west (host)
+     - 234, ``rpt_*``, ``reg_*``, clocks, resets and scan
+     - M4 and M6
+     - y from 55.06 to 116.50 um, ``core_clk`` at 88.28 um
+
+The middle third of the north and south edges runs from x = 234.54 to
+469.08 um. The east edge has no pins.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. Its
+supply pins are the M9 straps of the top's mesh, 28 for each rail, 1.6 um wide
+and 25 um apart, alternating between ``VDD`` (first at x = 5.28 um) and
+``VSS`` (first at x = 17.78 um) and running from y = 2.15 to 175.78 um. The chip
+feeds them from bumps 50 um apart on each rail, over the whole block. Signals
+route up to M7, and M8 and M9 carry only the supply mesh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``urr_top``
+     - ``urr_slice``
+   * - power at the typical corner on the workload (route-4)
+     - 188 mW, of which 184 mW is the eight slices
+     - 23.0 mW
+   * - current into ``VDD`` and out of ``VSS`` at 0.7 V
+     - 269 mA
+     - 32.9 mA
+   * - static drop share (of 0.7 V)
+     - 1.5% (10.5 mV)
+     - 0.5% (3.5 mV)
+   * - static drop in route-4
+     - 3.18%
+     - 0.511%
+
+The two shares add up to the block's 2%, counted from the bumps. Any drop ahead
+of the bumps belongs to the chip. Neither share is met in route-4, and the
+top's grid will change, so the drop figures will too.
 
 Scan chains
 -----------
 
-Scan shifts at 100 MHz with ``scan_en`` high and both clocks at 10 ns. Chain
-lengths are written by the routed run from the stitched netlist and are not
-known yet.
+Scan shifts at 100 MHz with ``scan_en`` high and both clocks at 10 ns. Every
+chain runs from QN to SI, so it inverts at each flop. The layout's scan stitch
+writes the chains into ``build/pnr/LEVEL/scan_chains.txt``, and the lengths
+below are those of route-4.
 
 .. list-table::
    :header-rows: 1
@@ -109,28 +220,43 @@ known yet.
    * - chain
      - domain
      - contents
-   * - 0 to 7 (chain k)
+     - length (flops)
+   * - 0 to 5
      - core
-     - a share of the spine and west-region core flops, then both chains of
-       ``u_slice_k``
+     - 1,124 spine and west-region flops, then both chains of ``u_slice_k``
+     - 4,142
+   * - 6
+     - core
+     - 753 top flops, then both chains of ``u_slice_6``
+     - 3,771
+   * - 7
+     - core
+     - 674 top flops, then both chains of ``u_slice_7``
+     - 3,692
    * - 8
      - mgmt
      - the register block and the mgmt side of the mailbox
+     - 161
+   * - slice chains 0 and 1
+     - core
+     - ``urr_slice`` alone
+     - 1,509 each
 
-Power
------
+Estimates
+---------
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. Setup is
-timed at SS, 0.63 V and 100 C, and hold at FF as well. Signals route up to M7,
-and M8 and M9 carry only the supply mesh. The chip feeds that mesh from bumps 50
-um apart on each rail, over the whole block. The block's static drop of 2% is
-counted from the bumps (1.5% in the top's grid and 0.5% inside a slice). Any
-drop ahead of the bumps belongs to the chip.
+Some figures rest on models that are not the real parts, and are estimates for
+that reason.
 
-Figures
--------
-
-Each figure above that is not a requirement comes from a run. ``runs/`` keeps a
-table of the runs (stage reached, WNS, TNS, hold, overflow, DRC count, area)
-and a short record of each run that decided something. No run has been
-recorded yet.
+* The SRAMs have a typical timing view only, derated by 10% each way at the
+  slow and fast corners. Every slack on a path into or out of an SRAM, and the
+  slice's timing views and the top's views that contain them, are estimates.
+* The SRAMs' power is an assumed 1.5 mW for each ``fakeregfile_128x64`` and
+  0.5 mW for each ``fakeram7_64x28``, on top of their Liberty. The power,
+  current and drop figures above are estimates.
+* The SRAMs are abstracts without layout, so DRC and LVS of both GDS files
+  stop at their outlines.
+* At the top, sign-off times each slice by its timing view and loads it with
+  the slice's own 23.0 mW. Our flat timing of route-4 across both levels misses
+  hold by 3.3 and 5.1 ps at three endpoints where the timing with the views
+  passes.
