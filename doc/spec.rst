@@ -19,20 +19,40 @@ controller and the formatter that writes the records. We build it on ASAP7 with
 the core clock at 1.35 GHz. Ports, formats, registers and commands are given in
 the housefly-urr interface and are not repeated here.
 
-.. list-table:: Size of the design (estimates until the first synthesis)
+.. list-table:: Size of the design
    :header-rows: 1
 
    * - item
-     - figure
+     - planned
+     - synthesized (frozen RTL)
    * - slices
      - 8 (``NUM_SLICES``, which the RTL accepts from 4 to 8)
+     - 8
    * - SRAMs per slice
      - 12 ``fakeregfile_128x64`` (two-port) and 2 ``fakeram7_64x28``
        (single-port), 112 in the block
+     - 112, as placed
    * - cells
      - about 30,000 per slice and 25,000 on the spine, 265,000 in all
+     - 12,629 per slice and 17,388 at the top, 118,420 in all
    * - outline
      - about 710 by 178 um
+     - 703.62 by 178.00 um
+
+The planned cell count was an area budget rather than a count of the
+function. It took the area that a 160 by 75 um slice leaves for cells at 62%
+utilization (3,894 um2) and divided it by an average ASAP7 cell of 0.13 um2.
+The full function needs less. The counters and descriptors are held in the
+SRAMs, so a slice's logic is its five-stage pipeline with three 64-bit adders
+and their forwarding: 3,018 flops, 69 clock gates and about 9,540 gates, or
+1,800 um2 of cells. The top outside the slices holds 8,332 flops, most of
+them in the event FIFOs and the formatter's slots, and about 8,900 gates.
+Nothing was left out to reach these figures and nothing was added to fill
+the budget. The bench, the mutants and the equivalence proofs run on this
+netlist at eight slices, the top of the RTL's range. The corrected planned
+size is about 120,000 synthesized cells, and about 150,000 routed cells once
+scan, clock trees and repair are in (15,500 per slice and 26,000 at the
+top). The slice outline was redrawn from its real cell area (see Floorplan).
 
 Levels and partitioning
 -----------------------
