@@ -24,6 +24,10 @@ step signoff_slice signoff run signoff/urr_slice.toml -j 4 --record "${bars[@]}"
 step signoff_top signoff run signoff/urr_top.toml -j 4 --record "${bars[@]}" --out build/signoff/urr_top
 grep -h "^SIGNOFF" "$out/signoff_slice.log" "$out/signoff_top.log"
 
+# hand-off views, and the committed pin order against the one just written
+step handoff make handoff
+step pin_order cmp doc/pin_order.txt build/handoff/urr_top/pin_order.txt
+
 # own measurements
 step scan_shift make scan-shift-slice scan-shift-top
 step reset_x make reset-x
