@@ -48,3 +48,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched into the placed netlist"
+
+# directed cases at the slice's own pins, in orders the top never issues
+[[extra_bench]]
+top = "urr_slice_tb"
+files = ["tests/urr_slice_tb.sv"]
+plusargs = ["+test=slice_directed"]
+timescale = "1ns/1ps"
