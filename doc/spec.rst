@@ -492,6 +492,46 @@ synthesis will confirm the cell area. The flow's tap insertion skips rows
 shorter than 14 um beside a macro. The floorplan script therefore gives the
 channel rows their taps.
 
+The macros are placed on the routing tracks. A two-port macro's pins are
+24 nm squares on M4 at its pin edge, 24 nm from its M4 supply bars. Where an
+M5 track lay 12 nm or less inside a pin edge, or an M3 track 11 nm or less, the
+router reached the pins from that track and could not keep the spacing to the
+bars (260 to 420 markers at each such edge, which no routing round removed).
+We found these limits in six trial routes, 72 pin edges in all.
+Every pin edge therefore lies halfway between two M5 tracks (pitch 48 nm,
+offset 12 nm), and the M3 track inside it (pitch 36 nm, offset 9 nm) is 27 nm
+in for the west macro of a pair and 21 nm in for the east one. Both patterns
+repeat every 144 nm, so every pair is placed alike when the pair pitch is a
+multiple of 144 nm.
+
+.. list-table:: Macro row on the track grid
+   :header-rows: 1
+
+   * - figure
+     - arithmetic
+     - result
+   * - core width
+     - 6 x (2 x 8.36 + 10), in whole sites of 54 nm
+     - 160.38 um
+   * - pair pitch
+     - 160.38 / 6, down to 144 nm
+     - 26.64 um
+   * - channel
+     - 26.64 - 2 x 8.36, down to the next width that keeps both pin edges in
+       place (96 nm above a multiple of 144 nm)
+     - 9.888 um
+   * - gap between pairs
+     - 26.64 - 2 x 8.36 - 9.888
+     - 0.032 um
+   * - macro row
+     - 5 x 26.64 + 2 x 8.36 + 9.888
+     - 159.808 um
+   * - first pin edge
+     - row centred in the core, to the nearest 144 nm
+     - 9.684 um (first macro at 1.324 um)
+
+The core and the die keep their size (162.54 x 61.29 um).
+
 Top
 ~~~
 
@@ -636,6 +676,50 @@ straps, and its supply pins are on M6. The M5 straps cross the macros' M4
 supply pins. At the top the spine and west region have rails and M5 and M6
 straps, M7 straps run over the whole die and land on the slices' M6 pins, and
 an M8 and M9 mesh is fed at bumps 50 um apart on each rail.
+
+In the slice the M6 straps (0.288 um every 5.4 um) are the supply pins. M5
+straps of 0.12 um, a VDD and a VSS strap 0.192 um apart, carry the current
+down to the M1 and M2 rails through a via stack at every crossing. The rows in
+a channel are cut to about 5.9 um by the macros' 2 um halos, so only the M5
+straps that cross the channel feed them. The clock tree's leaf buffers sit in
+those rows, next to the capture registers and the macro clock pins that they
+drive. With M5 straps every 5.4 um a channel held one strap pair, in the first
+channel 0.9 um from the west end of its rows. Two leaf buffers 2 to 3 um east
+of it drew 25 uW, 37 uA through one via stack, and sign-off found a drop of
+3.58 mV (0.51%) there. Of that, 0.8 mV was in the via stack (about 20 ohm) and
+2.6 mV along the rail, whose M1 and M2 in parallel have 28 ohm/um. The scan
+enable's buffer tree does not toggle in functional mode and draws 6 uW over all
+of its 250 buffers, so it adds nothing to the drop.
+
+The M5 pitch is therefore a fifth of the pair pitch, 26.64 / 5 = 5.328 um,
+and the strap pairs lie 2.664 um either side of each channel's middle. Every
+channel row then has two via stacks on each net, at most 2.7 um from any cell
+and within 0.4 um of its ends. For the same 37 uA midway between them, the rail
+gives 2.664 x 28 / 2 = 37 ohm, where the two buffers had 60 to 90 ohm of rail
+to their one via stack before. The two via stacks share the current, and the
+estimate comes to about 1.8 mV (0.25%) in all. The straps take about as much
+of M5 as at 5.4 um. A sixth of the pair pitch (4.44 um) dropped about as
+little, but took 22% more of M5, and the global route of that layout was 506
+tracks over, against 8 now.
+
+.. list-table:: Static drop of the slice at 23.0 mW
+   :header-rows: 1
+
+   * - M5 straps
+     - VDD
+     - VSS
+     - worst place
+   * - every 5.4 um
+     - 2.21 mV (0.32%)
+     - 3.58 mV (0.51%)
+     - leaf buffers in the first channel
+   * - every 5.328 um, two pairs in each channel
+     - 1.47 mV (0.21%)
+     - 1.40 mV (0.20%)
+     - the descriptor macros
+
+The cells in the channels now drop at most 0.14 mV, and the two-port macros
+1.39 mV.
 
 The static drop limit of 2% is divided between the levels, because their drops
 add. The slice may drop 0.5% (3.5 mV of 0.7 V) and the top 1.5% (10.5 mV). The

@@ -41,12 +41,11 @@ if {[llength $regfiles] != 12 || [llength $desc_rams] != 2} {
 
 # Size
 # The width is the macro row: six facing pairs, each two macros and a 10 um
-# channel between their pin edges. The height gives 62% of the core to
-# standard cells and macros, with every flop counted as its scan twin.
+# channel between their pin edges, in whole sites. The height gives 62% of the
+# core to standard cells and macros, with every flop counted as its scan twin.
 set macro_width 8.36
 set macro_height 33.6
-set pair_pitch [snap [expr {2 * $macro_width + 10.0}] $site_width]
-set core_width [expr {6 * $pair_pitch}]
+set core_width [expr {6 * [snap [expr {2 * $macro_width + 10.0}] $site_width]}]
 
 set cell_area 0.0
 set macro_area 0.0
@@ -86,11 +85,31 @@ swap_scan_flops
 # Macro row
 # Each pair puts its pin edges face to face: the west macro is mirrored (MY)
 # so that its pins are on its east edge, the east macro stays R0.
+# A regfile pin is a 24 nm square on M4 at the macro's edge, 24 nm from the
+# macro's M4 supply bars. Where an M5 track lies 12 nm or less inside that
+# edge, or an M3 track 11 nm or less, the router reaches the pins from there
+# and cannot keep the spacing to the bars. Every pin edge therefore lies
+# halfway between two M5 tracks, with the M3 track inside it 27 nm (west
+# macro) or 21 nm (east macro) in. The M3 and M5 tracks repeat every 144 nm,
+# so the pair pitch is a multiple of 144 nm and the row is centred in the core
+# to the nearest period.
+set track_period 0.144
+set west_edge_phase 0.036
+set east_edge_phase 0.132
+set pair_pitch [expr {floor($core_width / 6 / $track_period) * $track_period}]
+set channel [expr {floor(($pair_pitch - 2 * $macro_width - $east_edge_phase + $west_edge_phase) \
+  / $track_period) * $track_period + $east_edge_phase - $west_edge_phase}]
+set row_width [expr {5 * $pair_pitch + 2 * $macro_width + $channel}]
+set first_edge [expr {$margin_x + ($core_width - $row_width) / 2 + $macro_width - $west_edge_phase}]
+set first_edge [expr {$west_edge_phase + round($first_edge / $track_period) * $track_period}]
+puts [format "macro row: pair pitch %.3f um, channel %.3f um, first pin edge at %.3f um" \
+  $pair_pitch $channel $first_edge]
+
 set row_y $margin_y
 set channels {}
 for {set pair 0} {$pair < 6} {incr pair} {
-  set west_x [expr {$margin_x + $pair * $pair_pitch}]
-  set east_x [expr {$west_x + $pair_pitch - $macro_width}]
+  set west_x [format %.3f [expr {$first_edge - $macro_width + $pair * $pair_pitch}]]
+  set east_x [format %.3f [expr {$west_x + $macro_width + $channel}]]
   place_macro -macro_name [[lindex $regfiles [expr {2 * $pair}]] getName] \
     -location [list $west_x $row_y] -orientation MY -exact
   place_macro -macro_name [[lindex $regfiles [expr {2 * $pair + 1}]] getName] \
