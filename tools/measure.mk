@@ -2,11 +2,13 @@
 
 MEASURE := build/measure
 MEASURE_THREADS := 4
-MEASURE_CORNERS := slow fast
+MEASURE_CORNERS := slow fast typical
 MEASURE_MODES := func shift
 MEASURE_SLICE_DB ?= build/pnr/urr_slice/6_finish.odb
 MEASURE_TOP_DB ?= build/pnr/urr_top/6_finish.odb
 MEASURE_SCRIPTS := scripts/flat_design.tcl flow/common/platform.tcl
+# slice constraints whose port budgets the clock table checks
+MEASURE_SLICE_SDC ?= constraints/urr_slice.sdc
 
 # Netlist and parasitics of a level, one corner a session. The stamp names
 # the database, so that pointing at another one extracts again, even an
@@ -56,7 +58,7 @@ define measure_level
 	@rm -f $(MEASURE)/$(1)/summary.txt
 	@$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),\
 	  $(call measure_check,$(1),timing_$(mode)_$(corner),flat_timing,MODE=$(mode) CORNER=$(corner)))) true
-	@$(call measure_check,$(1),clock_table,clock_table,) true
+	@$(call measure_check,$(1),clock_table,clock_table,SLICE_SDC=$(MEASURE_SLICE_SDC)) true
 	@$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),\
 	  $(call measure_check,$(1),clock_slew_$(mode)_$(corner),clock_slew,MODE=$(mode) CORNER=$(corner)))) true
 	@$(call measure_check,$(1),utilization,utilization,MEASURE_DB=$(2)) true

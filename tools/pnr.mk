@@ -24,6 +24,9 @@ STAGE_SHARED_5_route := flow/common/closing.tcl
 STAGE_SHARED_5_eco := flow/common/closing.tcl
 STAGE_SHARED_6_finish := flow/common/closing.tcl flow/common/finish.tcl
 
+# scripts that one level's stage reads besides its own
+urr_top_SHARED_4_cts := flow/urr_top/clock_trunk.tcl
+
 # The top starts from views of the placed slice.
 SLICE_VIEWS := $(PNR)/urr_slice/views/urr_slice.lef $(PNR)/urr_slice/views/urr_slice_slow.lib \
   $(PNR)/urr_slice/views/urr_slice_fast.lib
@@ -43,7 +46,7 @@ endef
 # $(call pnr_stage,LEVEL,STAGE,INPUT)
 define pnr_stage
 $(PNR)/$(1)/stamps/$(2).sha256: FORCE $(3) $$($(1)_VIEWS)
-	$$(call pnr_stamp,$$@,flow/common/platform.tcl $$(STAGE_SHARED_$(2)) flow/$(1)/setup.tcl flow/$(1)/$$(STAGE_SCRIPT_$(2)).tcl \
+	$$(call pnr_stamp,$$@,flow/common/platform.tcl $$(STAGE_SHARED_$(2)) $$($(1)_SHARED_$(2)) flow/$(1)/setup.tcl flow/$(1)/$$(STAGE_SCRIPT_$(2)).tcl \
 	  $$($(1)_SCAN) constraints/$(1).sdc $(3) $$($(1)_VIEWS),$$(LAYPNR_VERSION) threads $$(LAYPNR_THREADS))
 
 $(PNR)/$(1)/$(2).odb: $(PNR)/$(1)/stamps/$(2).sha256
