@@ -1,4 +1,4 @@
-# Slew at every pin of the clock networks at one corner and mode, against the SDC's clock-path transition limit
+# Slew at every pin of the clock networks at one corner and mode, against the SDC's clock-path transition limit and the specification's clock-pin limit
 
 source [file join [file dirname [info script]] flat_design.tcl]
 
@@ -105,6 +105,20 @@ proc worst_slew {pins} {
   return [list $worst $where]
 }
 
+# The specification's limit on flop and macro clock pins, at the typical
+# corner alone
+set clock_pin_limits {typical 60.0}
+
+proc pins_over {pins limit} {
+  set count 0
+  foreach pin $pins {
+    if {[get_property $pin slew_max] > $limit} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set networks {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
@@ -126,18 +140,28 @@ foreach clock [all_clocks] {
 }
 
 say ""
-say [format "%-9s %7s %7s %10s  %s" clock pins sinks "worst" "at"]
+say [format "%-9s %-6s %-8s %7s %7s %10s  %s" clock mode corner pins sinks "worst" "at"]
 dict for {clock_name network} $networks {
   lassign $network pins sinks
   lassign [worst_slew $pins] worst where
   lassign [worst_slew $sinks] worst_sink where_sink
-  say [format "%-9s %7d %7d %10.1f  %s" $clock_name [llength $pins] [llength $sinks] $worst $where]
-  say [format "%-9s %7s %7s %10.1f  %s (clock pins of flops and macros)" "" "" "" $worst_sink $where_sink]
+  say [format "%-9s %-6s %-8s %7d %7d %10.1f  %s" $clock_name $mode $corner [llength $pins] [llength $sinks] $worst $where]
+  say [format "%-9s %-6s %-8s %7s %7s %10.1f  %s (clock pins of flops and macros)" "" "" "" "" "" $worst_sink $where_sink]
   set limit [clock_limit $clock_name]
   if {$limit eq ""} {
-    say "$clock_name: the SDC sets no transition limit on its clock network, so no check applies"
+    say "$clock_name: the SDC sets no transition limit on its clock network"
   } else {
     verdict "$clock_name slew" [expr {$worst <= $limit}] [format "worst %.1f ps at %s, limit %.1f ps" $worst $where $limit]
+  }
+  if {[dict exists $clock_pin_limits $corner]} {
+    set pin_limit [dict get $clock_pin_limits $corner]
+    verdict "$clock_name clock pins" [expr {$worst_sink <= $pin_limit}] \
+      [format "worst %.1f ps at %s, %d of %d over %.0f ps" $worst_sink $where_sink \
+        [pins_over $sinks $pin_limit] [llength $sinks] $pin_limit]
+  } else {
+    set typical_limit [dict get $clock_pin_limits typical]
+    say [format "%s: %d of %d clock pins over %.0f ps, no limit at the %s corner" $clock_name \
+      [pins_over $sinks $typical_limit] [llength $sinks] $typical_limit $corner]
   }
 }
 finish
