@@ -57,12 +57,21 @@ set outside [at_mean_arrival core_clk]
 set budget [dict get {func 370 shift 5000} $mode]
 
 set inputs [get_ports {rst_n op_valid op_kind[*] op_data[*] scan_in[*]}]
-if {$scan_en_free} {
-  lappend inputs {*}[get_ports scan_en]
-}
 set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
+if {$scan_en_free} {
+  set_input_delay {*}$outside -max $budget [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
 
 set outputs [get_ports {rsp_valid rsp_tag[*] rsp_data[*] init_done scan_out[*]}]
 set_output_delay {*}$outside -max $budget $outputs
-set_output_delay {*}$outside -min 0 $outputs
+
+# Hold sides
+# The column registers that take the responses are clocked later than the
+# slice's mean arrival, on a branch that parts from the slice's high in the
+# top's tree, so a response must stay 40 ps past the reference. An input
+# changes no earlier than the spine register's clock-to-output, which covers
+# its skew, so inputs keep the specification's bound of 0.
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -min -50 [get_ports {rsp_valid rsp_tag[*] rsp_data[*] init_done}]
+set_output_delay {*}$outside -min -5 [get_ports {scan_out[*]}]

@@ -53,6 +53,10 @@ arrival at the port registers. The constraint files take the reference from
 ``at_mean_arrival`` of the sign-off helper: before clock tree synthesis that
 is the clock itself, and after it a register clock pin near the mean arrival.
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF.
+The top's own runs read the slices as timing views, so its reference is a
+spine register. Flat timing of the top keeps that reference and leaves the
+slices' flops out of the mean, which would otherwise move it about 25 ps
+earlier at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -138,21 +142,39 @@ repeaters at the top and about 250 ps inside the slice.
    :header-rows: 1
 
    * - ports
-     - func, in and out
-     - shift, in and out
+     - maximum, func
+     - maximum, shift
+     - minimum, both modes
    * - ``rst_n``, ``op_*``, ``scan_in``
      - 370 ps
      - 5000 ps
-   * - ``rsp_*``, ``init_done``, ``scan_out``
+     - 0
+   * - ``rsp_*``, ``init_done``
      - 370 ps
      - 5000 ps
+     - -40 ps
+   * - ``scan_out``
+     - 370 ps
+     - 5000 ps
+     - 0
 
-The minimum delay is 0. The earliest change that a spine register can send is
-its clock-to-output and driver at the fast corner, about 50 ps after the
-clock, so a minimum of 0 leaves that much for skew in which the spine
-register runs early. Hold across the pin edge is closed and signed off on the
-flat layout, where the real skew is known. Once the top is placed, these
-figures are measured again from its layout.
+The minimum delays are the hold side of the budgets, measured on the flat
+layout as the specification derives them (section Slice port budgets). The
+column registers that take the responses are clocked later than the slice's
+mean arrival, on a branch of the top's tree that parts from the slice's high
+up, so every response must stay 40 ps past the slice's reference. The slice
+pays for that with its own output paths and hold buffers. An input changes no
+earlier than the spine register's clock-to-output, which covers the skew of
+its branch at both corners, so the inputs keep a minimum of 0, which is also
+the most the specification allows. The top closes the rest, its wires against
+its own registers' hold time, through the hold checks of the slice's view.
+
+Each group gets one figure for both corners and both modes, because the
+layout flow repairs both corners in one session and the tree is the same in
+shift. ``scan_en`` keeps a minimum of 0 where the flow leaves it free, since
+sign-off holds it by case analysis. The clock table of ``make measure-top``
+derives the figures again from every layout and fails when the file asks for
+less than the layout needs.
 
 Exceptions
 ----------

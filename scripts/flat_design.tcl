@@ -119,11 +119,54 @@ proc read_flat_design {corners mode} {
   }
   set ::env(SDC) [required_file $sdc]
   set ::clock_tree_built 1
-  read_constraints $mode 1 0
+  if {$level eq "urr_top"} {
+    rename source ::measure_source
+    proc source {args} {
+      set result [uplevel 1 [list ::measure_source {*}$args]]
+      if {[lindex $args end] eq "/opt/signoff/sdc.tcl"} {
+        spine_reference
+      }
+      return $result
+    }
+  }
+  set failed [catch {read_constraints $mode 1 0} message options]
+  if {$level eq "urr_top"} {
+    rename source {}
+    rename ::measure_source source
+  }
+  if {$failed} {
+    return -options $options $message
+  }
+  if {$level eq "urr_top" && [info commands ::clock_arrival::all_sinks] eq ""} {
+    error "$sdc did not source /opt/signoff/sdc.tcl, so the top's port budgets cannot count from the spine alone"
+  }
   foreach {corner spef} $own_spef {
     read_spef -corner $corner $spef
   }
   check_annotation
+}
+
+# Reference of the top's port budgets
+# The top's own runs read the slices as views, so its port budgets count from
+# the spine's registers alone. Flat, the mean arrival would take in the
+# slices' flops too and move the reference 25 ps earlier at the slow corner,
+# so the helper leaves them out here, right after the top's SDC sources it.
+proc spine_reference {} {
+  if {[info commands ::clock_arrival::sinks] eq ""} {
+    error "the sign-off helper has no ::clock_arrival::sinks, so the top's port budgets cannot count from the spine alone"
+  }
+  rename ::clock_arrival::sinks ::clock_arrival::all_sinks
+  proc ::clock_arrival::sinks {clock} {
+    set found {}
+    dict for {corner pins} [::clock_arrival::all_sinks $clock] {
+      dict for {pin time} $pins {
+        if {![regexp {^g_slice\[\d+\]\.u_slice/} [get_full_name $pin]]} {
+          dict set found $corner $pin $time
+        }
+      }
+    }
+    return $found
+  }
 }
 
 # Every driver with a load must have parasitics. Drivers whose net has no

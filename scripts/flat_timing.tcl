@@ -34,8 +34,8 @@ foreach {delay check} {max setup min hold} {
 
 # Port budgets
 # The SDC counts port budgets from the register nearest the mean clock
-# arrival. Flat, the mean takes in the slices' flops too, so it can differ
-# from the one that the top alone, with slices as blocks, is timed against.
+# arrival. At the top that is the spine's registers, as in the top's own
+# runs, where the slices are views (see flat_design.tcl).
 say ""
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
@@ -60,7 +60,7 @@ foreach clock [all_clocks] {
     }
     set middle [expr {[tcl::mathop::+ {*}$arrival] / 2.0}]
     lappend all $middle
-    if {![string match g_slice* [get_full_name $register]]} {
+    if {![regexp {^g_slice\[\d+\]\.u_slice/} [get_full_name $register]]} {
       lappend own $middle
     }
   }
@@ -83,28 +83,71 @@ foreach {name option ports} [list "from input ports" -from [all_inputs] "to outp
   say "worst $name: setup [lindex $row 0], hold [lindex $row 1]"
 }
 
-# Slice boundaries
-# Paths that enter or leave each copy through its data pins, so the spine to
-# slice hold under one set of slice budgets shows by position.
+# Spine to slice
+# Every path that enters a copy through its data inputs (spine register to
+# slice register) or leaves it through its outputs (slice register to spine
+# register), timed under the one set of slice budgets that every copy was
+# built with. One path per endpoint.
 if {$level eq "urr_top"} {
-  say ""
-  say [format "%-8s %12s %12s %12s %12s" position "in setup" "in hold" "out setup" "out hold"]
-  for {set k 0} {$k < $slice_count} {incr k} {
-    set cell [get_cells "g_slice\[$k\].u_slice"]
-    set row [list [slice_label $k]]
-    foreach direction {input output} {
-      set pins {}
-      foreach pin [get_pins -of_objects $cell -filter "direction == $direction"] {
-        if {![string match */core_clk [get_full_name $pin]]} {
-          lappend pins $pin
-        }
-      }
-      foreach delay {max min} {
-        set slack [slack_of [worst_path $delay -through $pins]]
-        lappend row [expr {$slack eq "" ? "-" : [format %.1f $slack]}]
+  proc boundary_pins {k direction} {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_cells "g_slice\[$k\].u_slice"] -filter "direction == $direction"] {
+      if {[file tail [get_full_name $pin]] ni {core_clk scan_en}} {
+        lappend pins $pin
       }
     }
-    say [format "%-8s %12s %12s %12s %12s" {*}$row]
+    return $pins
+  }
+
+  proc boundary_paths {pins delay} {
+    set paths [find_timing_paths -path_delay $delay -through $pins -group_path_count 1000000 -endpoint_path_count 1]
+    set worst ""
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    return [list [llength $paths] $worst]
+  }
+
+  say ""
+  say [format "%-8s %-14s %10s %10s %10s %10s" position direction "setup ends" "setup" "hold ends" "hold"]
+  set results {}
+  foreach {direction title} {input "spine to slice" output "slice to spine"} {
+    for {set k 0} {$k < $slice_count} {incr k} {
+      set pins [boundary_pins $k $direction]
+      set row [list [slice_label $k] $title]
+      foreach {delay check} {max setup min hold} {
+        lassign [boundary_paths $pins $delay] count worst
+        dict lappend results $direction,$check [list $k $count $worst]
+        lappend row $count [expr {$worst eq "" ? "-" : [format %.1f $worst]}]
+      }
+      say [format "%-8s %-14s %10s %10s %10s %10s" {*}$row]
+    }
+  }
+  foreach {direction title} {input "spine to slice" output "slice to spine"} {
+    foreach check {setup hold} {
+      set total 0
+      set worst ""
+      set empty {}
+      foreach entry [dict get $results $direction,$check] {
+        lassign $entry k count slack
+        incr total $count
+        if {$count == 0} {
+          lappend empty $k
+        } elseif {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack $k]
+        }
+      }
+      if {[llength $empty] > 0} {
+        verdict "$title $check" 0 "no timed path at slice [join $empty {, }]"
+      } else {
+        lassign $worst slack k
+        verdict "$title $check" [expr {$slack >= 0}] \
+          [format "worst slack %.1f ps at slice %d, %d endpoints over %d positions" $slack $k $total $slice_count]
+      }
+    }
   }
 }
 
