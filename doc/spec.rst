@@ -630,18 +630,69 @@ um pin edge.
 Clock tree
 ----------
 
-``core_clk`` enters at the west edge at the spine's height. A trunk runs east
-along the spine to the middle of the strip, between columns 1 and 2. From there
-a balanced tree feeds the four columns, and each column feeds the clock pins of
-its two slices and the spine flops around it. The two inner columns lie 86 um
-from the tap and the outer ones 258 um, so the inner branches are padded to
-match. The west region is tapped at the same depth, because its registers talk
-to the spine. Trunk nets use double width and double spacing on M6 and M7.
+``core_clk`` enters at the west edge at the spine's height. A trunk of buffers
+runs east along the middle of the spine to the middle of the strip, between
+columns 1 and 2. From there a balanced tree forks twice, first to the middle
+of each half of the strip and then to the centre of each column. The last
+buffer of each branch is the column's tap. It sits in the spine midway between
+the column's two slice clock pins, so the north and the south slice are each
+25 um of wire from it, and it drives both pins and one leaf buffer. The leaf
+buffer takes every top register and clock gate nearest to that column, the
+west region's with the first column, and the tree builder makes the leaf trees
+below it. The trunk, the forks and the taps are drawn by the layout script from
+the floorplan, and the builder is given only the leaf nets and the nets behind
+the clock gates. Drawn nets use double width and double spacing on M6 and M7.
 
-Spine leaves are delayed to match the slice's internal insertion. The spine
-flops that drive a slice's operation pins, or take its responses, are then
-clocked together with the slice's port registers. The skew on those short paths
-then stays small, and hold does not have to be paid for with setup.
+The buffer positions follow from the floorplan. The slice clock pins lie at
+the slices' centre lines, x = 22.90 + 172.37 k + 81.27 um for column k, so the
+column centres are 104.17, 276.54, 448.91 and 621.28 um, and the spine's middle
+is y = 88.29 um, halfway between the two rows of pins. The tree's centre is
+midway between the outer columns (362.72 um), and each half's fork is midway
+between its two columns (190.36 and 534.09 um). A run from one fork to the
+next is cut into equal stages of at most 120 um. That is about the best
+repeater distance for a BUFx16f on the clock wire model (19 ohm and 0.17 fF
+per um), where the square root of 2t/rc, with t = 25 ps, is 123 um. The
+trunk's 361 um then takes four stages of 90 um, each fork's 172 um two of
+86 um, and each column's 86 um one. Every column tap is three buffers and
+345 um of wire from the centre, on every branch alike.
+
+.. list-table:: Drawn clock buffers
+   :header-rows: 1
+
+   * - buffers
+     - cell
+     - x (um)
+   * - trunk
+     - BUFx16f (LVT), BUFx24 (LVT) at the centre
+     - next to the pin, then 90, 181, 272, 363
+   * - forks
+     - BUFx16f, then BUFx24 (LVT)
+     - 276 and 190, 449 and 534
+   * - column taps
+     - BUFx24 (LVT)
+     - 104, 277, 449, 621
+   * - leaf buffers
+     - BUFx12f (LVT)
+     - one row north of each tap
+
+The buffers stand on the spine's middle row, fixed before the placed cells
+are legalized around them, and a buffer that would cover a tap cell moves to
+the next free site east. On the routed layout a 90 um trunk stage takes 27 to
+36 ps at the slow corner (late), and the edges at the buffer inputs stay
+between 19 and 40 ps. The eight slice clock pins are reached at 305 to 311
+ps, the west half 5 ps after the east, because their routed wires differ a
+little.
+
+The slices' port registers are clocked the slice view's own insertion after
+the slice pin, about 210 ps at the slow corner (the view's min and max clock
+tree path, averaged). A leaf tree is shallower than that, so the layout script
+puts buffers after a leaf buffer, one a round, until the mean arrival at its
+registers is within 10 ps of the mean arrival at the slices' port registers.
+The eastern leaf, with 128 registers, took four. The builder builds the gated
+nets' trees first and the leaf trees after them, so that a leaf tree is
+balanced against the time behind its gates. Last, buffers in front of the
+clock pins of the top's port registers bring each of them to within 5 ps of
+the mean arrival, from which the port budgets count.
 
 Inside the slice the SRAM clock pins hang on the register tree. The tree builder
 otherwise puts them on a separate macro tree that is clocked well ahead of the
@@ -654,19 +705,105 @@ delay from the flops. The arrival table lists each macro class separately.
    * - figure
      - limit
      - plan (estimate)
+     - measured
    * - insertion, west pin to any flop or macro clock pin, flat
      - 650 ps
      - 250 trunk + 150 column + 180 slice = 580
+     - 179 trunk + 132 column (late) + 210 slice (mid), latest 559 (mid), slow corner
    * - skew within a slice
      - 60 ps
      -
+     - 27 ps, slow corner
    * - skew across the block
      - 120 ps
      -
+     - 79 ps, slow corner
+   * - clock pin slew, typical corner
+     - 60 ps
+     -
+     - 56 ps
 
 The measured figures come from the flat routed database, as a table of clock
 arrival at every slice's port registers and at each macro class, in all eight
-positions. That table is written by the routed run.
+positions, and a table of clock pin slew at every corner and mode. Both are
+written by the own measurements of the routed top.
+
+Slice port budgets
+------------------
+
+All eight copies are built from one layout, so the slice has one set of port
+budgets, and it must hold in every position. A budget counts from the slice's
+mean clock arrival. Its setup side splits the period at the pin edge, and its
+hold side gives the earliest change at an input, or the time an output must
+stay, after that reference. Each side then repairs its own share: the slice
+closes hold against the -min of its ports, and the top closes what it sees
+through the slice's timing view.
+
+.. list-table:: Slice port budgets (ps)
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - setup side (-max)
+     - hold side (-min)
+     - allowed by the layout
+   * - ``rst_n``, ``op_*``
+     - func, shift
+     - 370, 5000
+     - 0
+     - +1.7 (``op_*``, slice 7, FF)
+   * - ``scan_in``
+     - func, shift
+     - 370, 5000
+     - 0
+     - +14.2 (slice 6, FF)
+   * - ``rsp_*``, ``init_done``
+     - func, shift
+     - 370, 5000
+     - -40
+     - -38.1 (slice 3, SS)
+   * - ``scan_out``
+     - func, shift
+     - 370, 5000
+     - 0
+     - +4.8 (every slice, FF)
+
+The hold side comes from the flat layout. A spine register and the slice
+share the top's tree down to a branch point. Below it the timer takes the
+early derate on one branch and the late derate on the other, and above it
+the common part cancels. For an input, the slice may count on the data
+changing no earlier than the following time after its reference::
+
+    (spine register output, early - branch, early) - (slice clock pin, late - branch, late) - (slice mean, early - slice clock pin, early)
+
+The spine register's own clock-to-output is counted, because every layout
+has it. For an output, the spine register needs the data to stay for the
+following time after the slice's reference::
+
+    (spine register clock, late - branch, late) - (slice clock pin, early - branch, early) - (slice mean, late - slice clock pin, late)
+
+The output's -min is the negative of that. The top's wires and logic, less
+its register's hold time, are the top's share. The hold uncertainty of 8 ps
+is set in both constraint files, so it is not part of the budget. The budget
+is the worst figure over the eight positions, both corners and every port of
+the group, rounded down to 5 ps, and an input's -min stays at most 0, the
+limit on the slice's input minimum delays.
+
+For example, slice 3's response tag goes to the column register
+``g_column[1].u_rsp_merge.out_tag[1]``, whose clock leaves the slice's at
+``clkbuf_3_1_0_core_clk`` (175.6 ps early, 200.3 ps late at SS). The register
+is clocked at 577.7 ps late, the slice's clock pin at 283.5 ps early and
+324.6 ps late, and the slice's mean at 555.9 ps late. The response must stay
+(577.7 - 200.3) - (283.5 - 175.6) - (555.9 - 324.6) = 38.2 ps past the
+slice's reference, so the outputs get -40. For the inputs, the closest case
+is slice 7 at FF, where the spine's ``u_column_stage`` register changes its
+output at 315.3 ps early. The column registers of slices 6 and 7 part from
+the slice's clock at ``clkbuf_3_0_0_core_clk``, high in the tree, and the
+derates below it take almost all of the clock-to-output.
+
+The figures are measured again on every layout. ``make measure-top`` prints
+the derivation for each group, position and corner with the clock table, and
+fails when the slice's constraints ask for less than the layout needs.
 
 Power
 -----
@@ -675,7 +812,7 @@ Each level has a grid of its own. The slice has M1 and M2 rails and M5 and M6
 straps, and its supply pins are on M6. The M5 straps cross the macros' M4
 supply pins. At the top the spine and west region have rails and M5 and M6
 straps, M7 straps run over the whole die and land on the slices' M6 pins, and
-an M8 and M9 mesh is fed at bumps 50 um apart on each rail.
+a dense M8 and M9 mesh is fed at bumps 50 um apart on each rail.
 
 In the slice the M6 straps (0.288 um every 5.4 um) are the supply pins. M5
 straps of 0.12 um, a VDD and a VSS strap 0.192 um apart, carry the current
@@ -744,6 +881,86 @@ the top gave every slice instance 0 mW, so its drop saw only the spine. The
 top's sign-off settings therefore load each slice with the 23.0 mW of the
 slice's own run, its SRAMs at 1.5 mW and 0.5 mW included, 184 mW for the
 eight.
+
+Top grid
+~~~~~~~~
+
+The top's grid is sized from the current that the slices draw. A slice takes
+23.0 mW, which is 32.9 mA at 0.7 V over 162.54 x 61.29 um, or 3.3 uA per um2.
+The eight slices draw 263 mA, and the spine and west region about 6 mA more. A
+bump feeds a 50 x 50 um square, so a bump over the slices carries 8.3 mA.
+
+The current enters at the bumps on M9, spreads through the M8 and M9 mesh, goes
+down the M7 straps into the slices' M6 pins and runs along those to the cells.
+Each of these wires is fed at both ends and loaded along its length, so its
+middle drops i L^2 r / 8, where i is the current drawn per um of wire, L the
+distance between feeds and r the wire's resistance per um. We take sign-off's
+sheet resistances (0.38 ohm/sq on M6, 0.401 ohm/sq on M7 to M9) and cuts (8.2
+ohm on V6 and V7, 6.3 ohm on V8).
+
+.. list-table:: Top grid, drop over a slice (estimate)
+   :header-rows: 1
+
+   * - part
+     - wires
+     - fed every
+     - drop
+   * - the slice's M6 pins
+     - 0.288 um every 5.4 um
+     - 10.773 um (M7)
+     - 0.34 mV
+   * - M7 straps
+     - 0.544 um every 10.773 um
+     - 5.4 um (M8)
+     - 0.10 mV
+   * - M8 straps
+     - 1.6 um every 5.4 um
+     - 6.25 um (M9)
+     - 0.02 mV
+   * - M8 and M9 around a bump
+     - 1.35 and 1.25 ohm/sq
+     - 50 um (bumps)
+     - 3.1 mV
+   * - V6, V7 and V8 arrays
+     - 28, 147 and 252 cuts a crossing
+     -
+     - under 0.1 mV
+   * - total
+     -
+     -
+     - 3.6 mV (0.5%)
+
+Most of the drop is in the mesh around the bumps. Taken as a sheet of Rs = 1.35
+ohm/sq, fed at a 3 um landing and loaded evenly out to the 28 um radius of the
+bump's square, it drops I Rs / (2 pi) x (ln(28 / 3) - 0.5) = 3.1 mV for the
+bump's I = 8.3 mA. The first mesh had straps of 1.6 um every 25 um per supply
+(6.3 ohm/sq) and drops 14 mV by the same estimate. M8 and M9 carry no signals at
+the top, so they now cover 59% and 64% of their layers. Both stay within the
+kit's 2.0 um maximum width, with the 1.0 um spacing that wide wires need. The M9
+pitch of 6.25 um divides 50 um, so a bump column always lands on a strap of its
+supply.
+
+M7 is shared with the router. Its straps have the largest width that M7 takes
+(0.544 um), VDD and VSS run as a pair 0.072 um apart, and a pair blocks 21 of
+the 168 tracks in a pitch. That leaves 87% of M7 to signals, as before.
+
+Sign-off's drop check feeds each supply along the whole of its M9 straps, so it
+does not see the mesh around the bumps. It joins each slice's load to the
+slice's M6 pins near their middle, so a slice's 33 mA leaves the top's grid on
+the line x = 104.166 um + n x 172.368 um, about 3 mA on each pin. The M7 pitch
+is therefore a sixteenth of the column pitch (172.368 / 16 = 10.773 um), and its
+offset puts a VDD and VSS pair over that line in every slice. The first grid's
+straps lay 3.9 um and 6.9 um from the line, and the pins' own resistance of
+1.3 ohm per um between strap and middle took 6.5 mV of the 22.3 mV that the
+check reported. With the pair over the middle, each pin's 3 mA goes straight
+down a V6 array of 0.29 ohm.
+
+The spine's cells draw little (6 mA), but they hang on 18 nm rails of 46 ohm/um
+(M2), so a rail must never run far from a via stack. The M5 straps every 5.4 um
+keep every cell within 2.7 um of one. The channels between slice columns are
+only 9.8 um wide and lose 2 um of grid on each side to the slices' halo. The
+channel between columns 1 and 2 holds the middle of the clock tree, and the M5
+offset puts two straps of each supply into it.
 
 Verification
 ------------
