@@ -111,8 +111,14 @@ set mgmt_scan_out [get_ports {scan_out[8]}]
 if {$scan_en_free} {
   lappend core_scan {*}[get_ports scan_en]
 }
+# The flow's margin covers the same difference of reference registers at the
+# chains' first links as at the core ports in func.
+set scan_hold 0
+if {[info exists flow_port_margin]} {
+  set scan_hold [expr {-$flow_port_margin / 4.0}]
+}
 set_input_delay {*}$core_outside -max $report_budget $core_scan
-set_input_delay {*}$core_outside -min 0 $core_scan
+set_input_delay {*}$core_outside -min $scan_hold $core_scan
 set_input_delay {*}$mgmt_outside -max $register_budget $mgmt_scan
 set_input_delay {*}$mgmt_outside -min 0 $mgmt_scan
 set_output_delay {*}$core_outside -max $report_budget $core_scan_out

@@ -27,6 +27,14 @@ repair_clock_tree -max_slew 45 -route_args {-verbose 0} -extract_args {-for_timi
 read_constraints func 1 0
 extract_parasitics -for_timing
 repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args {-for_timing}
+
+# The same in the shift mode, with the flow's port margin, since the rounds
+# above time the chains' first links from the func reference only (a scan
+# input's hold missed sign-off by 1.4 ps at the fast corner).
+read_constraints shift 1 1
+extract_parasitics -for_timing
+repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args {-for_timing}
+read_constraints func 1 0
 save_stage 5_eco
 
 extract_parasitics -for_timing
