@@ -68,10 +68,11 @@ set_output_delay {*}$outside -max $budget $outputs
 
 # Hold sides
 # The column registers that take the responses are clocked later than the
-# slice's mean arrival, on a branch that parts from the slice's high in the
-# top's tree, so a response must stay 40 ps past the reference. An input
-# changes no earlier than the spine register's clock-to-output, which covers
-# its skew, so inputs keep the specification's bound of 0.
+# slice's mean arrival, so a response must stay 60 ps past the reference: the
+# worst need over the eight positions (50.4 ps), 5 ps for the spread between
+# layout runs, rounded to 5 ps. An input changes no earlier than the spine
+# register's clock-to-output, which covers its skew, so inputs keep the
+# specification's bound of 0.
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -min -50 [get_ports {rsp_valid rsp_tag[*] rsp_data[*] init_done}]
-set_output_delay {*}$outside -min -5 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -60 [get_ports {rsp_valid rsp_tag[*] rsp_data[*] init_done}]
+set_output_delay {*}$outside -min -10 [get_ports {scan_out[*]}]

@@ -152,17 +152,18 @@ repeaters at the top and about 250 ps inside the slice.
    * - ``rsp_*``, ``init_done``
      - 370 ps
      - 5000 ps
-     - -40 ps
+     - -60 ps
    * - ``scan_out``
      - 370 ps
      - 5000 ps
-     - 0
+     - -10 ps
 
 The minimum delays are the hold side of the budgets, measured on the flat
 layout as the specification derives them (section Slice port budgets). The
 column registers that take the responses are clocked later than the slice's
 mean arrival, on a branch of the top's tree that parts from the slice's high
-up, so every response must stay 40 ps past the slice's reference. The slice
+up, so every response must stay 60 ps past the slice's reference (the worst
+need seen, 50.4 ps, less 5 ps for the spread between layouts, rounded). The slice
 pays for that with its own output paths and hold buffers. An input changes no
 earlier than the spine register's clock-to-output, which covers the skew of
 its branch at both corners, so the inputs keep a minimum of 0, which is also

@@ -125,20 +125,48 @@ timed.
 Slice port budgets
 ------------------
 
-**Placeholder: the table below is not filled in yet.** The slice's port budgets
-are derived in the housefly-urr specification.
+All eight slices share one set of budgets, counted from the slice's mean
+clock arrival. The setup side splits the period at the pin edge. The hold
+side is derived from the flat layout in the specification's section on slice
+port budgets, as the worst figure over the eight positions, both corners and
+every port of a group, less 5 ps for the spread between layouts, rounded down
+to 5 ps. ``make measure-top`` derives it
+again on every layout and fails if the slice asks for less than the layout
+needs.
 
 .. list-table::
    :header-rows: 1
 
    * - slice ports
      - mode
-     - input budget
-     - output budget
-   * - (to be filled)
-     -
-     -
-     -
+     - setup side (-max)
+     - hold side (-min)
+     - the integrated layout allows
+   * - ``rst_n``, ``op_*`` (inputs)
+     - func, shift
+     - 370 ps, 5 ns
+     - 0
+     - +21.9 ps (``op_*``), +34.5 ps (``rst_n``)
+   * - ``scan_in`` (inputs)
+     - func, shift
+     - 370 ps, 5 ns
+     - 0
+     - +26.9 ps
+   * - ``rsp_*``, ``init_done`` (outputs)
+     - func, shift
+     - 370 ps, 5 ns
+     - -60 ps
+     - -42.5 ps (slice 1, slow corner); -50.4 ps on an earlier layout
+   * - ``scan_out`` (outputs)
+     - func, shift
+     - 370 ps, 5 ns
+     - -10 ps
+     - -1.1 ps
+
+An output's -60 ps means that a response must stay 60 ps past the slice's
+reference, because the column registers that take it are clocked later than
+the slice's mean. The inputs keep 0, the bound that the slice's sign-off
+allows, since the spine registers' own clock-to-output covers their skew.
 
 Pin order
 ---------

@@ -751,22 +751,22 @@ through the slice's timing view.
      - func, shift
      - 370, 5000
      - 0
-     - +1.7 (``op_*``, slice 7, FF)
+     - +21.9 (``op_*``, slice 0, FF)
    * - ``scan_in``
      - func, shift
      - 370, 5000
      - 0
-     - +14.2 (slice 6, FF)
+     - +26.9 (slice 7, FF)
    * - ``rsp_*``, ``init_done``
      - func, shift
      - 370, 5000
-     - -40
-     - -38.1 (slice 3, SS)
+     - -60
+     - -42.5 (slice 1, SS); -50.4 on an earlier layout
    * - ``scan_out``
      - func, shift
      - 370, 5000
-     - 0
-     - +4.8 (every slice, FF)
+     - -10
+     - -1.1 (slice 0, SS)
 
 The hold side comes from the flat layout. A spine register and the slice
 share the top's tree down to a branch point. Below it the timer takes the
@@ -786,20 +786,21 @@ The output's -min is the negative of that. The top's wires and logic, less
 its register's hold time, are the top's share. The hold uncertainty of 8 ps
 is set in both constraint files, so it is not part of the budget. The budget
 is the worst figure over the eight positions, both corners and every port of
-the group, rounded down to 5 ps, and an input's -min stays at most 0, the
-limit on the slice's input minimum delays.
+the group, less 5 ps for the spread between layout runs, rounded down to 5
+ps, and an input's -min stays at most 0, the limit on the slice's input
+minimum delays. The responses needed -38.1 to -50.4 ps on the layouts of the
+closure work, so they get -60.
 
-For example, slice 3's response tag goes to the column register
-``g_column[1].u_rsp_merge.out_tag[1]``, whose clock leaves the slice's at
-``clkbuf_3_1_0_core_clk`` (175.6 ps early, 200.3 ps late at SS). The register
-is clocked at 577.7 ps late, the slice's clock pin at 283.5 ps early and
-324.6 ps late, and the slice's mean at 555.9 ps late. The response must stay
-(577.7 - 200.3) - (283.5 - 175.6) - (555.9 - 324.6) = 38.2 ps past the
-slice's reference, so the outputs get -40. For the inputs, the closest case
-is slice 7 at FF, where the spine's ``u_column_stage`` register changes its
-output at 315.3 ps early. The column registers of slices 6 and 7 part from
-the slice's clock at ``clkbuf_3_0_0_core_clk``, high in the tree, and the
-derates below it take almost all of the clock-to-output.
+For example, slice 1's ``init_done`` goes to ``u_ready_tracker.init_seen_q[1]``,
+whose clock leaves the slice's at ``clk_tree_west_2`` (233.7 ps early, 267.5
+ps late at SS). The register is clocked at 577.7 ps late, the slice's clock
+pin at 276.9 ps early and 317.2 ps late, and the slice's mean at 541.8 ps
+late. The response must stay (577.7 - 267.5) - (276.9 - 233.7) - (541.8 -
+317.2) = 42.4 ps past the slice's reference. The column registers are
+delayed to the slices' mean, but the derates below the branch point, which
+lies above both the slice's own tree and the column's leaf, take about 45 ps
+over the two. For the inputs, the spine registers' own clock-to-output
+covers that, and the closest case allows +21.9 ps.
 
 The figures are measured again on every layout. ``make measure-top`` prints
 the derivation for each group, position and corner with the clock table, and
