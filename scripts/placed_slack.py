@@ -29,7 +29,7 @@ def main():
             failed += 1
             continue
         slack, tns = float(match.group(1)), float(match.group(2))
-        key = f"{level}:placed_slack"
+        key = f"{level}_placed_slack"
         if slack >= 0:
             print(f"PASS {level}: placed WNS {slack:.1f} ps, TNS {tns:.1f} ps")
         elif key in listed:

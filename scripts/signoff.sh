@@ -15,13 +15,15 @@ step routed_figures python3 scripts/routed_figures.py signoff/pending \
   urr_slice=build/pnr/urr_slice/stage_figures.txt urr_top=build/pnr/urr_top/stage_figures.txt
 
 # One whole sign-off run at a time, since each takes most of the memory.
-# RELEASE=1 applies the release bars, under which an open item fails.
-bars=()
+# RELEASE=1 applies the release bars, under which an open item fails. A
+# release compares its figures with runs/signoff.csv and cannot record them,
+# so they are recorded in a run of their own first; other runs record.
+bars=(--record)
 if [ "${RELEASE:-0}" = 1 ]; then
   bars=(--release)
 fi
-step signoff_slice signoff run signoff/urr_slice.toml -j 4 --record "${bars[@]}" --out build/signoff/urr_slice
-step signoff_top signoff run signoff/urr_top.toml -j 4 --record "${bars[@]}" --out build/signoff/urr_top
+step signoff_slice signoff run signoff/urr_slice.toml -j 4 "${bars[@]}" --out build/signoff/urr_slice
+step signoff_top signoff run signoff/urr_top.toml -j 4 "${bars[@]}" --out build/signoff/urr_top
 grep -h "^SIGNOFF" "$out/signoff_slice.log" "$out/signoff_top.log"
 
 # hand-off views, and the committed pin order against the one just written
