@@ -11,3 +11,6 @@ accelerator, built on ASAP7 at 1.35 GHz. Its documents are:
   covered
 * housefly-urr integration notes, what chip integration receives and must
   provide
+* Timing constraints, the clocks, modes and port budgets of both
+  levels
+* Release 1.0, what the first release signs off and what stays open

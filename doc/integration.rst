@@ -15,8 +15,8 @@ databases into ``build/handoff/urr_slice/`` and ``build/handoff/urr_top/``,
 which are not committed. At the top the final database is the one after the
 routed repair stage. Each view of a timing corner or mode is written in a
 session of its own, so that no file carries another corner's delays. The
-views described here were built from the layout of run route-4 (see the table
-of runs in ``runs/`` and its record, First route and sign-off). The whole
+views described here were built from the layout of run release-1 (see the
+table of runs in ``runs/`` and its record, Release 1.0). The whole
 target takes about a minute at four threads once the layout is finished. A
 ``manifest.txt`` beside the views gives the size and checksum of each file and
 of the database it came from.
@@ -91,7 +91,7 @@ block in its own domain. Either may be applied alone. The event ports become
 ready within 200 ``core_clk`` cycles of ``core_rst_n`` rising. The views
 assume 20 ps of setup and 8 ps of hold uncertainty on both clocks. The block's
 own clock tree may take up to 650 ps from the west pin to any flop or macro
-clock pin, and took 610 ps in route-4.
+clock pin, and took 578 ps in release-1 (flat, slow corner).
 
 Port budgets
 ------------
@@ -176,7 +176,7 @@ order along each edge, with name, direction, layer and centre position, and the
 supply straps on M9. It fails, and writes nothing, if a pin is missing, lies on
 the wrong edge or has the wrong direction, or if an event port lies outside the
 middle third of its edge. ``doc/pin_order.txt`` is the generated file for the
-route-4 layout.
+release-1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -205,11 +205,14 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. Its
-supply pins are the M9 straps of the top's mesh, 28 for each rail, 1.6 um wide
-and 25 um apart, alternating between ``VDD`` (first at x = 5.28 um) and
-``VSS`` (first at x = 17.78 um) and running from y = 2.15 to 175.78 um. The chip
-feeds them from bumps 50 um apart on each rail, over the whole block. Signals
-route up to M7, and M8 and M9 carry only the supply mesh.
+supply pins are the M9 straps of the top's mesh, 2.0 um wide, 112 for
+``VDD`` and 111 for ``VSS``, alternating every 3.125 um (``VDD`` first at x =
+5.08 um, ``VSS`` at 8.205 um) and running from y = 2.15 to 175.78 um, so that
+every bump column 50 um apart lands on a strap of its rail. Under them, M8
+straps of 1.6 um every 5.4 um for each supply, and M7 pairs every 10.773 um
+over the whole die that land on the slices' M6 pins. Signals route up to M7,
+and M8 and M9 carry only the supply mesh. The specification's section on
+power derives the grid from its current.
 
 .. list-table::
    :header-rows: 1
@@ -217,22 +220,21 @@ route up to M7, and M8 and M9 carry only the supply mesh.
    * - figure
      - ``urr_top``
      - ``urr_slice``
-   * - power at the typical corner on the workload (route-4)
-     - 188 mW, of which 184 mW is the eight slices
-     - 23.0 mW
+   * - power at the typical corner on the workload
+     - 188.8 mW, of which 184 mW is the eight slices (release-1)
+     - 23.0 mW (release-1)
    * - current into ``VDD`` and out of ``VSS`` at 0.7 V
      - 269 mA
      - 32.9 mA
    * - static drop share (of 0.7 V)
      - 1.5% (10.5 mV)
      - 0.5% (3.5 mV)
-   * - static drop in route-4
-     - 3.18%
-     - 0.511%
+   * - static drop, release run (VDD, VSS)
+     - 1.03%, 0.95%
+     - 0.209%, 0.224%
 
 The two shares add up to the block's 2%, counted from the bumps. Any drop ahead
-of the bumps belongs to the chip. Neither share is met in route-4, and the
-top's grid will change, so the drop figures will too.
+of the bumps belongs to the chip.
 
 Scan chains
 -----------
@@ -240,7 +242,7 @@ Scan chains
 Scan shifts at 100 MHz with ``scan_en`` high and both clocks at 10 ns. Every
 chain runs from QN to SI, so it inverts at each flop. The layout's scan stitch
 writes the chains into ``build/pnr/LEVEL/scan_chains.txt``, and the lengths
-below are those of route-4.
+below are those of the release layout.
 
 .. list-table::
    :header-rows: 1
@@ -255,12 +257,12 @@ below are those of route-4.
      - 4,142
    * - 6
      - core
-     - 753 top flops, then both chains of ``u_slice_6``
-     - 3,771
+     - 734 top flops, then both chains of ``u_slice_6``
+     - 3,752
    * - 7
      - core
-     - 674 top flops, then both chains of ``u_slice_7``
-     - 3,692
+     - 693 top flops, then both chains of ``u_slice_7``
+     - 3,711
    * - 8
      - mgmt
      - the register block and the mgmt side of the mailbox
@@ -285,6 +287,6 @@ that reason.
 * The SRAMs are abstracts without layout, so DRC and LVS of both GDS files
   stop at their outlines.
 * At the top, sign-off times each slice by its timing view and loads it with
-  the slice's own 23.0 mW. Our flat timing of route-4 across both levels misses
-  hold by 3.3 and 5.1 ps at three endpoints where the timing with the views
-  passes.
+  the slice's own 23.0 mW. Our flat timing of release-1 across both levels
+  passes hold everywhere but misses setup by 15.4 ps at two endpoints inside
+  slice copy 0, where the other seven copies and the slice alone pass.

@@ -135,9 +135,33 @@ top's figures are estimates.
      - 26,323
      - 4,865
      - first route
+   * - release-1
+     - urr_slice
+     - GDS, release sign-off
+     - +22.8 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 192 tracks (first global route)
+     - 0
+     - 16,012
+     - 2,414
+     - closure classes, release 1.0
+   * - release-1
+     - urr_top
+     - GDS, release sign-off
+     - +28.0 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - 2 tracks
+     - 0
+     - 25,985
+     - 5,015
+     - closure classes, release 1.0
 
 Every figure up to place-3 comes from commit ``8c84435`` or its parents,
 except place-3, which is the landing check's run on the commit that added it.
 route-1 and route-2 come from the layout scripts of commits ``f625bd1`` and
 ``85a970e``, route-4 from the layout of ``a649902`` and the sign-off
-configuration of ``1f9a76d``.
+configuration of ``1f9a76d``. release-1 comes from commit ``e3d275a``
+(runs/release-1.rst), and the closure records grid-1, clock-1, hold-1 and
+findings-1 from the runs that led to it.

@@ -6,54 +6,83 @@ accelerator. It keeps the flow, rating-group and session usage counters of
 two-port SRAMs and two 64x28 descriptor SRAMs, accepts usage events on two
 48-bit valid/ready streams, and sends snapshot records of one session at a
 time on a 128-bit AXI4-Stream. It is built on ASAP7 with the core clock at
-1.35 GHz (0.740 ns), in two levels: the hardened slice `urr_slice` and the
-top `urr_top`.
+1.35 GHz (0.740 ns), in two levels: the hardened slice `urr_slice`, placed
+eight times, and the top `urr_top`.
 
 ![urr_top routed](runs/images/urr_top_routed.png)
 
+## Status
+
+Both levels are signed off: release-1, `RELEASE=1 make signoff` on commit
+`e3d275a`, ended `SIGNOFF PASS urr_slice` and `SIGNOFF PASS urr_top` under the
+release bars. Two of our own checks remain open and are listed in
+signoff/pending: the flat timing of the top misses setup by 15.4 ps at two
+endpoints inside slice copy 0 (cause not found), and the top's placement
+misses setup with ideal clocks before the tree and repair.
+
 ## Targets and results
 
-The layout figures come from commit `a649902` and the sign-off runs on its
-layout with the configuration of commit `1f9a76d` (runs/route-1.rst). Nothing
-is signed off yet: the slice fails one check (ir) and the top three (ir,
-clocks, and levels, which follows the slice).
+The figures come from release-1 (runs/release-1.rst): `RELEASE=1 make
+signoff` on commit `e3d275a`, in a clone made clean at `1be146d`, where `make
+signoff` had built both levels from the RTL. The commits between them change
+no input of the layout, so nothing was rebuilt (doc/release.rst). The flat and
+clock figures are our own scripts' (`make measure-top`) in that run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 0.740 ns at SS, 5% OCV, 20 ps setup uncertainty | sign-off setup +23.5 ps (slice), +5.7 ps (top) | route-4 |
-| hold at FF, 8 ps uncertainty | closed | sign-off hold +8.7 ps (slice), +3.3 ps (top); flat -3.3 and -5.1 ps at three endpoints | route-4 |
+| core clock | 0.740 ns at SS, 5% OCV, 20 ps setup uncertainty | sign-off setup +22.8 ps (slice), +28.0 ps (top) | release-1 |
+| hold at FF, 8 ps uncertainty | closed | sign-off hold +9.0 ps (slice), +3.4 ps (top) | release-1 |
+| flat timing, every spine-to-slice path, both modes | closed | hold passes (worst +5.4 ps at FF; spine-to-slice paths +58.7 ps); setup misses by 15.4 ps at 2 endpoints in slice copy 0 | release-1 |
 | throughput | at least 1.98 events per cycle | 2.000 | bench, test=workload |
 | event to charge, farthest slice | at most 11 cycles | 9 cycles | make latency |
-| slice starting utilization | 62% | 61.9% at floorplan, 65.3% routed | route-4 |
-| channels between slices | at most 12 um | 9.83 um | route-4 |
-| clock insertion, skew (flat) | 650 ps; 60 ps in a slice, 120 ps across | 610 ps; 27 ps; 107 ps | route-4 |
-| clock-pin slew at TT | 60 ps | slice passes, top 67.5 ps on 15 pins | route-4 |
-| hold buffers, SLVT | under 7% of area; at most 35% | 3.3% and 13.1% (slice), 2.7% and 6.3% (top) | route-4 |
-| static IR drop | 0.5% slice, 1.5% top | 0.511% slice, 3.18% top | route-4 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | route-4 |
-| mutants caught | 85% (control 70%) | slice 86.7% (95%), top 100% (95%) | route-4 |
-| cells | about 265,000 planned | 117,743 at synthesis (8 x 12,629 + 16,711) | syn-1 |
+| slice starting utilization | 62% | 61.9% at floorplan | release-1 |
+| channels between slices | at most 12 um | 9.83 um | release-1 |
+| clock insertion, skew (flat, slow) | 650 ps; 60 ps in a slice, 120 ps across | 578 ps; 26 ps; 104 ps | release-1 |
+| clock-pin slew at TT | 60 ps | 42.0 ps (slice), 54.0 ps (top) | release-1 |
+| hold buffers, SLVT | under 7% of area; at most 35% | 5.3% and 12.9% (slice), 2.2% and 9.8% (top) | release-1 |
+| static IR drop | 0.5% slice, 1.5% top | 0.209% / 0.224% slice, 1.03% / 0.95% top (VDD / VSS) | release-1 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | release-1 |
+| mutants caught | 85% (control 70%) | slice 86.7% (95%) at release, 90% with its directed bench; top 100% (95%) | release-1 |
+| die area | 9,963 um2 slice, 125,245 um2 top | 9,962 and 125,244 um2 | release-1 |
+| cells | about 265,000 planned | 118,420 at synthesis (8 x 12,629 + 17,388), about 154,000 routed (8 x 16,012 + 25,985) | release-1 |
+
+The plan estimated about 265,000 cells. That figure was an area budget, not a
+count of the function: the counters live in the 112 SRAMs, and the full
+function at eight slices, the top of the RTL's range, synthesizes to 118,420
+cells. The specification's overview explains the difference and gives the
+corrected size. Nothing was cut or padded.
 
 The die outlines are 162.54 x 61.29 um for the slice and 703.62 x 178.00 um
-(125,244 um2) for the top. The specification's section on the floorplan
-derives them.
+for the top. The specification's section on the floorplan derives them.
 
-## Status
+## Closed and open
 
 Closed: the specification, interface and review table (doc/), the RTL of both
-levels, the reference model and a ten-run self-checking testbench, two Murphi
-protocol models (`make model`, outside CI), synthesis and its equivalence
-proof, and at both levels the floorplan, power grid, scan swap and stitch,
-placement, clock tree, routing with 0 router markers, GDS, the equivalence
-proof of the routed netlist, the scan shift simulation of every chain, and the
-own measurements of timing, clocks, utilization and cell shares. Both levels
-have had a whole `signoff run` in both modes.
+levels, the reference model, a ten-run self-checking testbench and a directed
+slice bench, two Murphi protocol models (`make model`, outside CI), synthesis
+and its equivalence proof without x allowances, and at both levels the
+floorplan, power grid from its current, scan swap and stitch, placement, the
+drawn clock trunk at the top, routing with 0 router markers, GDS, the
+equivalence proof of the routed netlists, the scan shift simulation of every
+chain, the hand-off views (`make handoff`) and the neighbours' pin order
+(doc/pin_order.txt). Both levels pass sign-off under the release bars
+(doc/release.rst). The closure classes have run records in runs/ (grid-1,
+clock-1, hold-1, findings-1, release-1).
 
-Open, as signoff/pending lists them: the top's static drop (3.18% against
-1.5%, with the slices' 184 mW counted), the slice's drop (0.011 points over)
-and 15 clock pins of the top over the typical-corner slew limit. Our own flat
-timing of the top also misses hold at three endpoints (-3.3 and -5.1 ps),
-where sign-off's timing with the slice's views passes.
+Open (signoff/pending, the project's own rows):
+
+* `flat_setup`: our flat timing of the routed top fails setup by -15.4 ps at
+  two endpoints inside `g_slice[0]` (slow, func). The same path reads +17.1 ps
+  in the other seven copies and in the slice alone, with equal loads, slews and
+  parasitics; four gates on it are 4 to 15 ps slower in copy 0. The cause is
+  not found, so `make measure-top` fails this one item. Flat hold passes
+  everywhere (worst +5.4 ps).
+* `urr_top_placed_slack`: the top's placement misses setup by 56.7 ps with
+  ideal clocks; the routed top passes.
+* Known weak margins: the top's port skew and clock-pin slew sit within 8 and
+  6 ps of their limits, and the slice's mutant figure at release is 26 of 30
+  against a bar of 25.5. Four slice mutants change no function at any port
+  (runs/closure-findings.rst).
 
 RTL freeze: the RTL is frozen at commit `f5cd852`. From here an RTL change
 needs a reason from a report, a review finding or a failing test.
@@ -68,14 +97,18 @@ It runs the sign-off function checks (lock, design, bench, mutants) at both
 levels beside the flow at full size to GDS, then the equivalence proof of each
 routed netlist, the scan shift simulation, the floorplan and scan check, the
 placed and routed slack checks and `signoff run --early` on each placed level,
-and ends with `ci: N passed, N failed`. It takes about 10 minutes.
+and ends with `ci: N passed, N failed`. It took 11 minutes on a clean clone
+of `e3d275a` with an empty HOME.
 
-`make signoff`, outside CI, rebuilds both levels to GDS, runs a whole
-`signoff run` at each level in turn (the top's takes about two hours, most of
-it DRC) and then the own measurements: `make scan-shift`, `make reset-x`,
-`make measure-slice` and `make measure-top`. Other targets: `make synth`,
-`make place`, `make finish`, `make bench` (both simulators), `make latency`,
-`make model`.
+`make signoff`, outside CI, rebuilds both levels from the RTL to GDS, runs a
+whole `signoff run --record` at each level in turn (`RELEASE=1` applies the
+release bars), builds the hand-off views (`make handoff`) and compares the
+committed pin order with the routed top's, then runs the own measurements:
+`make scan-shift-slice scan-shift-top`, `make reset-x`, `make measure-slice`
+and `make measure-top`. It ends with `signoff: N passed, N failed` and the two
+verdict lines, and takes about 90 minutes on a built layout (the top's whole run about 65 minutes, most of it DRC), plus about 10 minutes to build both levels. Other targets: `make synth`,
+`make place`, `make finish`, `make handoff`, `make pin-order`, `make bench`
+(both simulators), `make latency`, `make model`.
 
 The project needs the installed sign-off command `signoff`, OpenROAD, KLayout,
 Verilator, Python 3, rumur for `make model`, and the four tools that
@@ -87,10 +120,10 @@ Only SIGNOFF PASS signs a level off.
 | folder | contents |
 |---|---|
 | rtl/, macros/ | the RTL and the SRAM models |
-| tb/, tests/ | testbench, reference model, latency and reset checks |
+| tb/, tests/ | testbench, reference model, the slice's directed bench, latency and reset checks |
 | constraints/ | one SDC per level, both modes |
 | flow/, tools/ | layout scripts; everything that names a tool |
 | signoff/ | sign-off configurations, locked limits and pending items |
-| doc/ | specification, interface, design review, constraints, integration |
+| doc/ | specification, interface, design review, constraints, integration, pin order, release |
 | protocol/ | Murphi models |
 | runs/ | the table of runs and their records |
