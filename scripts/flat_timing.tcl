@@ -11,6 +11,50 @@ proc worst_path {delay args} {
   return [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$args] 0]
 }
 
+# Timing model
+# Sign-off times each input of a gate on its own, as OpenROAD's timer does.
+# laypnr by default also delays (late) or hastens (early) an arc where the
+# gate's other inputs carry the same signal and switch with it, and it does
+# so unevenly: in the routed top it slowed four gates of one path in slice
+# copy 0 by 4 to 15 ps, at equal arrivals, slews, loads and parasitics, and
+# not in the seven other copies nor in the slice alone. The checks below take
+# sign-off's model; the reading with inputs switching together is reported
+# first, for each position, as a note.
+proc position_of {pin} {
+  if {[regexp {^g_slice\[(\d+)\]\.u_slice/} [get_full_name $pin] -> k]} {
+    return "slice $k"
+  }
+  return [expr {$::level eq "urr_slice" ? "urr_slice" : "outside the slices"}]
+}
+
+proc worst_by_position {delay} {
+  set worst [dict create]
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 50] {
+    set where [position_of [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $where] || $slack < [dict get $worst $where]} {
+      dict set worst $where $slack
+    }
+  }
+  return $worst
+}
+
+foreach {delay check} {max setup min hold} {
+  set by_position [worst_by_position $delay]
+  if {[dict size $by_position] == 0} {
+    say "note: with inputs that switch together (laypnr's default, not sign-off's), no $check slack under 50 ps"
+    continue
+  }
+  set parts {}
+  foreach where [lsort [dict keys $by_position]] {
+    lappend parts [format "%s %.1f" $where [dict get $by_position $where]]
+  }
+  say "note: with inputs that switch together (laypnr's default, not sign-off's), worst $check slack under 50 ps by position, in ps: [join $parts {, }]"
+}
+set_joint_inputs 0
+say "timing model: each input of a gate on its own (set_joint_inputs 0), as sign-off times"
+say ""
+
 proc slack_of {path} {
   if {$path eq ""} {
     return ""
