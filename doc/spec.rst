@@ -1042,6 +1042,9 @@ Checks of our own cover what the sign-off command does not measure.
 * A scan shift simulation passes a pattern through every chain.
 * Flat timing across both levels at both corners, with extracted parasitics,
   including hold on all spine-to-slice paths under one set of slice budgets.
+  It times each input of a gate on its own, as sign-off's timer does; the
+  layout tool's reading with a gate's inputs switching together is reported
+  beside it, by slice position, as a note.
 * The clock arrival table, insertion and skew, from the flat routed database.
 * Utilization, channel widths, the hold-buffer share (under 7% of cell area)
   and the SLVT share (at most 35% of cells).

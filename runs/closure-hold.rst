@@ -119,3 +119,68 @@ top input port. Each new failure of the scripts was seen once on a bad input
 (a 200 ps hold uncertainty with a false path into slice 3, inflated clock
 derates, a slice constraint file with outputs at 0, a missing constraint
 file).
+
+Flat setup inside slice copy 0
+------------------------------
+
+After the hold fix, the same flat timing missed setup by 15.4 ps at two
+endpoints inside ``g_slice[0]`` (slow, func): ``g_lane[11].u_lane.s3_capture[9]``
+to ``g_lane[9].u_lane.s4_data[23]`` and ``[22]``. The same path read +17.1 ps
+in the seven other copies and in the slice alone. It is not a spine-to-slice
+path, and the launch and capture clocks of copies 0 and 1 differ by 0.1 ps.
+
+What the reports showed (laypnr's ``report_checks -fields {input_pins slew
+cap}`` and ``report_dcalc`` on copies 0 and 1 of the layout of ``e3d275a``):
+
+* Every gate on the path has the same input slew, load and RC reduction (pi
+  model) in both copies, yet ``_21604_`` (NOR2x1) took 41.8 against 32.8 ps,
+  and ``_21640_``, ``_21641_``, ``_21643_`` and ``_21644_`` 4 to 15 ps more
+  in copy 0.
+* ``report_dcalc`` adds a term "Inputs that switch together" to those arcs in
+  copy 0 only: +8.6 ps on ``_21604_`` B fall to Y rise, and -12.4 to -17.8 ps
+  on the early arcs of ``_15905_`` (OA22x2), which drives it and whose inputs
+  A1 and B1 both come from ``g_lane[11].u_lane.s3_report_select[1]`` through
+  two buffers. The arrival windows of all inputs of these gates agree between
+  the copies within 0.2 ps.
+* laypnr's ``set_joint_inputs`` (default 1) times the inputs of a gate that
+  carry one signal as switching together. With ``set_joint_inputs 0`` the path
+  reads +17.67 ps in all eight copies and the worst setup of the block is
+  +17.3 ps. Reading the copies' parasitics in the reverse order leaves the miss
+  in copy 0.
+* Sign-off times in OpenROAD, which has no such command and times each input
+  of a gate on its own. The slice's sign-off run and the top's (with the
+  slice's timing view) both pass setup.
+
+Diagnosis: the miss is laypnr's joint-input term, which it applied to one of
+eight identical copies and not to the slice alone, at equal arrivals, slews,
+loads and parasitics. Nothing in the layout differs between the copies. Why
+laypnr applies it to copy 0 only was not found.
+
+Fix: the flat timing now takes sign-off's model (``set_joint_inputs 0``)
+before its checks, and first prints the reading with inputs switching together
+for each position as a note, so that the difference stays in view. The timing
+check was seen to fail on a bad input once more after the change (60 ps of
+setup uncertainty: -22.7 ps, 364 endpoints). The ``flat_setup`` row left
+signoff/pending.
+
+.. list-table:: Flat timing of the layout of ``e3d275a`` (``make measure-top``)
+   :header-rows: 1
+
+   * - figure
+     - inputs switching together (before)
+     - each input on its own (after)
+   * - worst setup, slow, func
+     - -15.4 ps (slice 0), 2 failing endpoints
+     - +17.3 ps (``g_column[1].u_rsp_merge``), 0 failing
+   * - the path in copy 0 / copies 1 to 7 / slice alone
+     - -15.4 / +17.1 / +17.1 ps
+     - +17.7 / +17.7 / +17.7 ps
+   * - worst hold, fast (func and shift)
+     - +5.4 ps
+     - +5.4 ps
+   * - spine to slice hold, fast
+     - +58.7 ps (slice 4)
+     - +58.7 ps (slice 4)
+   * - slice to spine hold, fast
+     - +69.4 ps (slice 0)
+     - +69.4 ps (slice 0)
