@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Landing checks: function at both levels, the flow at full size through
 # detailed routing and GDS, early sign-off on each placed level, equivalence
-# of the routed netlists, and the floorplan, scan and slack targets.
+# of the routed netlists, the proofs of the slice's surviving mutants, and
+# the floorplan, scan and slack targets.
 set -u
 cd "$(dirname "$0")/.."
 out=build/ci
@@ -22,6 +23,7 @@ step synthesis make synth equivalence
 step layout make finish views check-floorplan
 step layout_equivalence make equivalence-layout
 step scan_shift make scan-shift
+step mutant_proofs make mutant-proofs -j 4
 step placed_slack python3 scripts/placed_slack.py signoff/pending \
   urr_slice=build/pnr/urr_slice/3_place_timing.rpt urr_top=build/pnr/urr_top/3_place_timing.rpt
 step routed_figures python3 scripts/routed_figures.py signoff/pending \

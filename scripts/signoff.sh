@@ -33,6 +33,7 @@ step pin_order cmp doc/pin_order.txt build/handoff/urr_top/pin_order.txt
 # own measurements
 step scan_shift make scan-shift-slice scan-shift-top
 step reset_x make reset-x
+step mutant_proofs make mutant-proofs -j 4
 step measure_slice make measure-slice
 step measure_top make measure-top
 
