@@ -38,7 +38,8 @@ stands in ``urr_top``. That left mutants 3, 14, 17 and 19 of the main draw and
 94 of the control draw alive. We added a directed testbench at the slice's own
 pins (``tests/urr_slice_tb.sv``, an extra bench of the slice's sign-off
 configuration). It catches mutant 19. The other four change no function at any
-port of the slice, and no test can catch them.
+port of the slice, and no test can catch them; ``make mutant-proofs`` proves
+that (below).
 
 .. list-table::
    :header-rows: 1
@@ -55,20 +56,20 @@ port of the slice, and no test can catch them.
        ``wen_in`` is high, and that is the gate's own enable. Only clock
        power and the macro's clock in scan shift change.
      - survives. 0 differences in 4 x 2,000,000 random operations
-       against the unmodified slice
+       against the unmodified slice; proved by ``make mutant-proofs``
    * - 14
      - bit 35 of the forwarded report word of lane 3 (session table, copy B,
        uplink) forced to zero (``urr_slice_lane.sv:132``)
      - none. On a session-table lane the forwarded word of a report is
        always zero, because the operation ahead on the same row and copy can
        only have been a report or a sweep row.
-     - survives. Proved by a model check (abc pdr, PASS in 24 s) over any
-       operation sequence after a reset
+     - survives. Proved by ``make mutant-proofs`` (pdr, 34 s) over any
+       input sequence from a zero start
    * - 17
      - bit 25 of the same word on lane 0 (session table, copy A, downlink)
        forced to zero (``urr_slice_lane.sv:132``)
-     - none, by the same argument and the same proof
-     - survives
+     - none, by the same argument
+     - survives. Proved by ``make mutant-proofs`` (pdr, 63 s)
    * - 19
      - table match of lane 3 (session table, copy B, uplink) stuck at 1
        (``urr_slice.sv:256``)
@@ -82,7 +83,8 @@ port of the slice, and no test can catch them.
        any entry that is not a flow entry, so it writes the word back
        unchanged.
      - survives. 0 differences in 4 x 2,000,000 random operations, and
-       in 2 x 300,000 with a new seed that include 8,971 extra merges
+       in 2 x 300,000 with a new seed that include 8,971 extra merges;
+       proved on a lane pair by ``make mutant-proofs``
 
 Mutant 19 needs an order that the snapshot controller never issues, because
 the controller always walks the session's entry first and that entry clears the
@@ -97,14 +99,35 @@ entry that follows reads zero instead of that word::
     BENCH mismatch in flow_before_session, cycle 225: expected valid 1 tag 0 data 00000000640000010000000000000000, got valid 1 tag 0 data 00000000000000000000000000000000
     BENCH FAIL flow_before_session: 2 mismatches
 
-For 14 and 17 the property was checked with free read data in place of the
-SRAMs, a latch model of the clock gate and ``scan_en`` held low. The same
-property on the rating-group lanes fails at step 279, which shows that the
-proof reaches real operations. Mutants 3 and 94 are argued and simulated, not
-proved. Their random runs compare every output pin of the mutated and the
+For 14 and 17 the property was first checked with free read data in place of
+the SRAMs, a latch model of the clock gate and ``scan_en`` held low, and the
+same property on the rating-group lanes failed at step 279. The scripts of that
+check were not kept, so it cannot be repeated. Mutants 3 and 94 were argued
+and simulated: random runs compared every output pin of the mutated and the
 unmodified slice in every cycle, over 2 to 4 sessions and 2 to 8 rows so that
 neighbouring operations collide, with random entry fields and with the
 controller's. The same comparison finds mutant 19 at cycle 209.
+
+``make mutant-proofs`` (tests/mutant_proofs/, in CI and ``make signoff``) now
+proves all four. Each proof is a miter of the unmodified slice and the mutated
+copy from a zero start, with every input free, ``scan_en`` at 0, and both
+copies reading the same free word from each macro while their recorded macro
+accesses are compared too. Mutant 94 changes lane 5's accesses by design, so
+it is proved on a pair of lanes, one with the extra merges, with one tracked
+row kept exactly. Each kind of miter has a known-bad case that must fail::
+
+    slice_3          proved          by signal correspondence                  1.3 s
+    slice_14         proved          by pdr                                   34.1 s
+    slice_17         proved          by pdr                                   63.2 s
+    slice_19         counterexample  at cycle 132                              5.3 s
+    lane_94          proved          by 12-cycle base case and induction      14.5 s
+    lane_94_bad      counterexample  at cycle 3                                0.3 s
+
+The proofs cover functional mode from a zero start only, and 94 rests on the
+lane pair and on the argument for the lane's inputs written at the top of its
+model, not on a miter of the whole slice. An exact model of both of lane 5's
+macros in a whole-slice miter was still undecided after 740 s. The
+equivalence checker of the flow does not serve here (tools/README.rst).
 
 .. list-table:: Slice mutants check (``--only bench,coverage,mutants``, 4 jobs)
    :header-rows: 1
