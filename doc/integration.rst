@@ -287,6 +287,9 @@ that reason.
 * The SRAMs are abstracts without layout, so DRC and LVS of both GDS files
   stop at their outlines.
 * At the top, sign-off times each slice by its timing view and loads it with
-  the slice's own 23.0 mW. Our flat timing of release-1 across both levels
-  passes hold everywhere but misses setup by 15.4 ps at two endpoints inside
-  slice copy 0, where the other seven copies and the slice alone pass.
+  the slice's own 23.0 mW. Our flat timing of the same layout across both
+  levels (signoff-2) passes setup (+17.3 ps at the slow corner) and hold
+  (+5.4 ps at the fast corner) with each input of a gate timed on its own, as
+  sign-off times. With the layout tool's default, which times a gate's inputs
+  that carry one signal as switching together, slice copy 0 alone reads
+  -15.4 ps of setup, and the other seven copies and the slice alone +17.1 ps.

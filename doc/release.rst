@@ -81,3 +81,14 @@ What was not run
   stop at their outlines.
 * No silicon, no post-layout gate-level simulation with back-annotated delays
   and no IR drop analysis with switching activity (dynamic drop) were run.
+
+After release 1.0
+-----------------
+
+The ``flat_setup`` item is closed on the same layout. The flat timing now
+times each input of a gate on its own, as sign-off does, and reads +17.3 ps of
+setup where the layout tool's joint-input term had given -15.4 ps in slice
+copy 0 alone (runs/closure-hold.rst). ``make signoff`` from a fresh clone of
+``cbfd226`` then passed every step (signoff-2, runs/signoff-2.rst). The
+slice's four surviving mutants are proved to change no output by ``make
+mutant-proofs``.

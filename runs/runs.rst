@@ -157,6 +157,28 @@ top's figures are estimates.
      - 25,985
      - 5,015
      - closure classes, release 1.0
+   * - signoff-2
+     - urr_slice
+     - GDS, sign-off from a fresh clone
+     - +22.8 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 192 tracks (first global route)
+     - 0
+     - 16,012
+     - 2,414
+     - full sign-off, every own check passing
+   * - signoff-2
+     - urr_top
+     - GDS, sign-off from a fresh clone
+     - +28.0 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - 2 tracks
+     - 0
+     - 25,985
+     - 5,015
+     - full sign-off, every own check passing
 
 Every figure up to place-3 comes from commit ``8c84435`` or its parents,
 except place-3, which is the landing check's run on the commit that added it.
@@ -164,4 +186,6 @@ route-1 and route-2 come from the layout scripts of commits ``f625bd1`` and
 ``85a970e``, route-4 from the layout of ``a649902`` and the sign-off
 configuration of ``1f9a76d``. release-1 comes from commit ``e3d275a``
 (runs/release-1.rst), and the closure records grid-1, clock-1, hold-1 and
-findings-1 from the runs that led to it.
+findings-1 from the runs that led to it. signoff-2 is ``make signoff`` in a
+fresh clone of ``cbfd226`` (runs/signoff-2.rst), with the same layout as
+release-1.
