@@ -111,8 +111,8 @@ It runs the sign-off function checks (lock, design, bench, mutants) at both
 levels beside the flow at full size to GDS, then the equivalence proof of each
 routed netlist, the scan shift simulation, the mutant proofs, the floorplan and
 scan check, the placed and routed slack checks and `signoff run --early` on
-each placed level, and ends with `ci: N passed, N failed`. It took 11 minutes
-on a clean clone of `e3d275a` with an empty HOME.
+each placed level, and ends with `ci: N passed, N failed`. It passed 11 of 11
+in 12 minutes on a clean clone of `ca7263f` with an empty HOME.
 
 `make signoff`, outside CI, rebuilds both levels from the RTL to GDS, runs a
 whole `signoff run --record` at each level in turn (`RELEASE=1` applies the
