@@ -1,6 +1,7 @@
 # Hand-off views of both levels for chip integration, written by laypnr from the final routed databases
 
 LAYPNR ?= laypnr
+LAYPNR_HANDOFF_VERSION := $(shell $(LAYPNR) -version 2>&1)
 HANDOFF := build/handoff
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typical fast
@@ -10,101 +11,181 @@ HANDOFF_SLICE_DIR := build/pnr/urr_slice/views
 HANDOFF_SLICE_VIEWS := $(HANDOFF_SLICE_DIR)/urr_slice.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_DIR)/urr_slice_$(corner).lib)
 
+# The top's constraints source the sign-off helper, whose budgets end up in
+# the constraint and timing views.
+HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+
+# Sources of each level: routed database, streamed layout and block views.
 # The top reads the slice's views, the slice nothing but its own database.
+HANDOFF_DB_urr_slice := build/pnr/urr_slice/6_finish.odb
+HANDOFF_GDS_urr_slice := build/urr_slice/final/urr_slice.gds
 HANDOFF_BLOCKS_urr_slice :=
+
+HANDOFF_DB_urr_top := build/pnr/urr_top/6_finish.odb
+HANDOFF_GDS_urr_top := build/urr_top/final/urr_top.gds
 HANDOFF_BLOCKS_urr_top := $(HANDOFF_SLICE_VIEWS)
 
-# One laypnr session, its log in logs/ and its time in runtimes.txt
-# $(call handoff_session,LEVEL,NAME,VARIABLES,SCRIPT)
-define handoff_session
-start=$$(date +%s); \
-env LEVEL=$(1) STAGE_INPUT=build/pnr/$(1)/6_finish.odb SDC=constraints/$(1).sdc SLICE_VIEWS="$(HANDOFF_BLOCKS_$(1))" \
-  RESULTS_DIR=$(HANDOFF)/$(1) $(3) $(LAYPNR) -threads $(HANDOFF_THREADS) -no_splash -exit \
-  -log $(HANDOFF)/$(1)/logs/$(2).log $(4) > /dev/null 2>&1 \
-  || { grep -E "ERROR|Error" $(HANDOFF)/$(1)/logs/$(2).log | tail -5; echo "$(1): $(2) failed" >&2; exit 1; }; \
-seconds=$$(( $$(date +%s) - start )); \
-sed -i "/^$(2) /d" $(HANDOFF)/$(1)/runtimes.txt 2>/dev/null; \
-echo "$(2) $$seconds s" >> $(HANDOFF)/$(1)/runtimes.txt; \
-echo "$(1) $(2): $$seconds s"
+# Release 1.1 is a functional ECO of the routed top. Its level has a name of
+# its own, its module is still urr_top, and its slices are those of 1.0.
+HANDOFF_DB_urr_top_eco1 := build/pnr/urr_top_eco1/6_finish.odb
+HANDOFF_GDS_urr_top_eco1 := build/urr_top_eco1/final/urr_top.gds
+HANDOFF_BLOCKS_urr_top_eco1 := $(HANDOFF_SLICE_VIEWS)
+
+# Content stamps: a view is written again when the content of its inputs or
+# the tool version changes, never for a date alone. The stamp sums the
+# stamp rule's own prerequisites.
+# $(call handoff_stamp,STAMP,WORDS)
+define handoff_stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(subst ',,$(2))'; sha256sum $(filter-out FORCE,$^); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
-# $(call handoff_level,LEVEL)
+HANDOFF_STAMP_WORDS = $(LAYPNR_HANDOFF_VERSION) threads $(HANDOFF_THREADS)
+
+# One laypnr session, its log in logs/ and its time in runtimes.txt
+# $(call handoff_session,LEVEL,MODULE,NAME,VARIABLES,SCRIPT)
+define handoff_session
+start=$$(date +%s); \
+env LEVEL=$(2) STAGE_INPUT=$(HANDOFF_DB_$(1)) SDC=constraints/$(2).sdc SLICE_VIEWS="$(HANDOFF_BLOCKS_$(1))" \
+  RESULTS_DIR=$(HANDOFF)/$(1) $(4) $(LAYPNR) -threads $(HANDOFF_THREADS) -no_splash -exit \
+  -log $(HANDOFF)/$(1)/logs/$(3).log $(5) > /dev/null 2>&1 \
+  || { grep -E "ERROR|Error" $(HANDOFF)/$(1)/logs/$(3).log | tail -5; echo "$(1): $(3) failed" >&2; exit 1; }; \
+seconds=$$(( $$(date +%s) - start )); \
+sed -i "/^$(3) /d" $(HANDOFF)/$(1)/runtimes.txt 2>/dev/null; \
+echo "$(3) $$seconds s" >> $(HANDOFF)/$(1)/runtimes.txt; \
+echo "$(1) $(3): $$seconds s"
+endef
+
+# $(call handoff_level,LEVEL,MODULE)
 define handoff_level
-HANDOFF_FILES_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
-  $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc))
+HANDOFF_FILES_$(1) := $(HANDOFF)/$(1)/$(2).gds $(HANDOFF)/$(1)/$(2).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib $(HANDOFF)/$(1)/$(2)_$(corner).spef) \
+  $(HANDOFF)/$(1)/$(2).v $(HANDOFF)/$(1)/$(2)_physical.v \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(mode)_$(corner).sdc))
 
 # layout as the finish stage streams it
-$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final/$(1).gds
+$(HANDOFF)/$(1)/stamps/gds.sha256: FORCE $(HANDOFF_GDS_$(1))
+	$$(call handoff_stamp,$$@)
+
+$(HANDOFF)/$(1)/$(2).gds: $(HANDOFF)/$(1)/stamps/gds.sha256
 	@mkdir -p $$(dir $$@)
-	cp $$< $$@
+	cp $(HANDOFF_GDS_$(1)) $$@
 
 # parasitics, one corner a session
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: build/pnr/$(1)/6_finish.odb \
-  $(HANDOFF_SCRIPTS) flow/common/handoff_views.tcl $(HANDOFF_BLOCKS_$(1))
+$(HANDOFF)/$(1)/stamps/spef.sha256: FORCE $(HANDOFF_DB_$(1)) $(HANDOFF_SCRIPTS) flow/common/handoff_views.tcl \
+  $(HANDOFF_BLOCKS_$(1))
+	$$(call handoff_stamp,$$@,$$(HANDOFF_STAMP_WORDS))
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).spef) &: $(HANDOFF)/$(1)/stamps/spef.sha256
 	@mkdir -p $(HANDOFF)/$(1)/logs
 	@for corner in $(HANDOFF_CORNERS); do \
-	  $$(call handoff_session,$(1),spef_$$$$corner,HANDOFF_VIEW=spef VIEW_CORNER=$$$$corner,flow/common/handoff_views.tcl); \
+	  $$(call handoff_session,$(1),$(2),spef_$$$$corner,HANDOFF_VIEW=spef VIEW_CORNER=$$$$corner,flow/common/handoff_views.tcl); \
 	done
 
 # netlists with and without the physical cells
-$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v &: build/pnr/$(1)/6_finish.odb \
-  $(HANDOFF_SCRIPTS) flow/common/handoff_views.tcl $(HANDOFF_BLOCKS_$(1))
+$(HANDOFF)/$(1)/stamps/netlist.sha256: FORCE $(HANDOFF_DB_$(1)) $(HANDOFF_SCRIPTS) flow/common/handoff_views.tcl \
+  $(HANDOFF_BLOCKS_$(1))
+	$$(call handoff_stamp,$$@,$$(HANDOFF_STAMP_WORDS))
+
+$(HANDOFF)/$(1)/$(2).v $(HANDOFF)/$(1)/$(2)_physical.v &: $(HANDOFF)/$(1)/stamps/netlist.sha256
 	@mkdir -p $(HANDOFF)/$(1)/logs
-	@$$(call handoff_session,$(1),netlist,HANDOFF_VIEW=netlist VIEW_CORNER=typical,flow/common/handoff_views.tcl)
+	@$$(call handoff_session,$(1),$(2),netlist,HANDOFF_VIEW=netlist VIEW_CORNER=typical,flow/common/handoff_views.tcl)
 
 # constraints as sign-off reads them, a mode and a corner a session
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc)) &: \
-  build/pnr/$(1)/6_finish.odb constraints/$(1).sdc $(HANDOFF_SCRIPTS) flow/common/handoff_views.tcl $(HANDOFF_BLOCKS_$(1))
+$(HANDOFF)/$(1)/stamps/sdc.sha256: FORCE $(HANDOFF_DB_$(1)) constraints/$(2).sdc $(HANDOFF_SDC_HELPER) $(HANDOFF_SCRIPTS) \
+  flow/common/handoff_views.tcl $(HANDOFF_BLOCKS_$(1))
+	$$(call handoff_stamp,$$@,$$(HANDOFF_STAMP_WORDS))
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(mode)_$(corner).sdc)) &: \
+  $(HANDOFF)/$(1)/stamps/sdc.sha256
 	@mkdir -p $(HANDOFF)/$(1)/logs
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  $$(call handoff_session,$(1),sdc_$$$${mode}_$$$$corner,HANDOFF_VIEW=sdc VIEW_MODE=$$$$mode VIEW_CORNER=$$$$corner,flow/common/handoff_views.tcl); \
+	  $$(call handoff_session,$(1),$(2),sdc_$$$${mode}_$$$$corner,HANDOFF_VIEW=sdc VIEW_MODE=$$$$mode VIEW_CORNER=$$$$corner,flow/common/handoff_views.tcl); \
 	done; done
 
 # every file with its size and checksum, and the database it came from
-$(HANDOFF)/$(1)/manifest.txt: $$(HANDOFF_FILES_$(1))
-	@{ echo "$(1) views from build/pnr/$(1)/6_finish.odb, checkout $$$$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
-	  sha256sum build/pnr/$(1)/6_finish.odb; \
-	  for file in $$^; do printf '%12d  %s\n' $$$$(stat -c %s $$$$file) $$$$(basename $$$$file); done; \
-	  cd $(HANDOFF)/$(1) && sha256sum $$(notdir $$^); } > $$@.new
+$(HANDOFF)/$(1)/stamps/manifest.sha256: FORCE $$(HANDOFF_FILES_$(1)) $(HANDOFF_DB_$(1))
+	$$(call handoff_stamp,$$@)
+
+$(HANDOFF)/$(1)/manifest.txt: $(HANDOFF)/$(1)/stamps/manifest.sha256
+	@{ echo "$(1) views from $(HANDOFF_DB_$(1)), checkout $$$$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
+	  sha256sum $(HANDOFF_DB_$(1)); \
+	  for file in $$(HANDOFF_FILES_$(1)); do printf '%12d  %s\n' $$$$(stat -c %s $$$$file) $$$$(basename $$$$file); done; \
+	  cd $(HANDOFF)/$(1) && sha256sum $$(notdir $$(HANDOFF_FILES_$(1))); } > $$@.new
 	@mv $$@.new $$@
 	@echo "hand-off views of $(1) in $(HANDOFF)/$(1)"
 endef
 
-$(eval $(call handoff_level,urr_slice))
-$(eval $(call handoff_level,urr_top))
+# The top's abstract and timing views, a corner a session, from the SDC
+# without driving cells. The abstract comes with the slow corner.
+# The script names the views after the database's module and checks nothing
+# else, so the rule checks that the wanted files were written.
+# $(call handoff_routed_views,LEVEL,MODULE)
+define handoff_routed_views
+HANDOFF_TIMING_$(1) := $(HANDOFF)/$(1)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib)
+
+$(HANDOFF)/$(1)/stamps/timing.sha256: FORCE $(HANDOFF_DB_$(1)) constraints/$(2).sdc $(HANDOFF_SDC_HELPER) $(HANDOFF_SCRIPTS) \
+  flow/common/routed_views.tcl $(HANDOFF_BLOCKS_$(1))
+	$$(call handoff_stamp,$$@,$$(HANDOFF_STAMP_WORDS))
+
+$$(HANDOFF_TIMING_$(1)) &: $(HANDOFF)/$(1)/stamps/timing.sha256
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	@rm -f $$(HANDOFF_TIMING_$(1))
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $$(call handoff_session,$(1),$(2),liberty_$$$$corner,VIEW_CORNER=$$$$corner LEVEL_SETUP=flow/common/handoff_setup.tcl,flow/common/routed_views.tcl); \
+	done
+	@for file in $$(HANDOFF_TIMING_$(1)); do \
+	  test -s $$$$file || { echo "$(1): no $$$$file written" >&2; exit 1; }; \
+	done
+endef
+
+# Pin order of the top for its neighbours, checked against the pin plan
+# $(call handoff_pin_order,LEVEL)
+define handoff_pin_order
+$(HANDOFF)/$(1)/stamps/pin_order.sha256: FORCE $(HANDOFF_DB_$(1)) scripts/pin_order.tcl
+	$$(call handoff_stamp,$$@,$$(HANDOFF_STAMP_WORDS))
+
+$(HANDOFF)/$(1)/pin_order.txt: $(HANDOFF)/$(1)/stamps/pin_order.sha256
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	@PIN_DB=$(HANDOFF_DB_$(1)) PIN_ORDER=$$@.new $(LAYPNR) -threads $(HANDOFF_THREADS) -no_splash -exit \
+	  -log $(HANDOFF)/$(1)/logs/pin_order.log scripts/pin_order.tcl > /dev/null 2>&1 \
+	  || { rm -f $$@.new; grep -E "^FAIL|ERROR|Error" $(HANDOFF)/$(1)/logs/pin_order.log | head -20; \
+	       echo "pin order of $(1): check failed" >&2; exit 1; }
+	@mv $$@.new $$@
+	@grep -h '^PASS' $(HANDOFF)/$(1)/logs/pin_order.log
+endef
+
+$(eval $(call handoff_level,urr_slice,urr_slice))
+$(eval $(call handoff_level,urr_top,urr_top))
+$(eval $(call handoff_level,urr_top_eco1,urr_top))
+$(eval $(call handoff_routed_views,urr_top,urr_top))
+$(eval $(call handoff_routed_views,urr_top_eco1,urr_top))
+$(eval $(call handoff_pin_order,urr_top))
+$(eval $(call handoff_pin_order,urr_top_eco1))
 
 # The slice's abstract and timing views are those that the top is built
 # from, so they are copied, not written again.
-$(HANDOFF)/urr_slice/urr_slice.lef: $(HANDOFF_SLICE_DIR)/urr_slice.lef
-	@mkdir -p $(dir $@)
-	cp $< $@
+$(HANDOFF)/urr_slice/stamps/timing.sha256: FORCE $(HANDOFF_SLICE_VIEWS)
+	$(call handoff_stamp,$@)
 
-$(HANDOFF)/urr_slice/urr_slice_%.lib: $(HANDOFF_SLICE_DIR)/urr_slice_%.lib
-	@mkdir -p $(dir $@)
-	cp $< $@
+$(HANDOFF)/urr_slice/urr_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/urr_slice/urr_slice_$(corner).lib) &: \
+  $(HANDOFF)/urr_slice/stamps/timing.sha256
+	@mkdir -p $(HANDOFF)/urr_slice
+	cp $(HANDOFF_SLICE_VIEWS) $(HANDOFF)/urr_slice/
 
-# The top's abstract and timing views, a corner a session, from the SDC
-# without driving cells. The abstract comes with the slow corner.
-$(HANDOFF)/urr_top/urr_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/urr_top/urr_top_$(corner).lib) &: \
-  build/pnr/urr_top/6_finish.odb constraints/urr_top.sdc $(HANDOFF_SCRIPTS) flow/common/routed_views.tcl \
-  $(HANDOFF_SLICE_VIEWS)
-	@mkdir -p $(HANDOFF)/urr_top/logs
-	@for corner in $(HANDOFF_CORNERS); do \
-	  $(call handoff_session,urr_top,liberty_$$corner,VIEW_CORNER=$$corner LEVEL_SETUP=flow/common/handoff_setup.tcl,flow/common/routed_views.tcl); \
-	done
+# The ECO must leave the pins where they were, so its pin order is compared
+# with the committed one.
+HANDOFF_PIN_ORDER_REFERENCE := doc/pin_order.txt
 
-# Pin order of the top for its neighbours, checked against the pin plan
-$(HANDOFF)/urr_top/pin_order.txt: build/pnr/urr_top/6_finish.odb scripts/pin_order.tcl
-	@mkdir -p $(HANDOFF)/urr_top/logs
-	@PIN_DB=$< PIN_ORDER=$@.new $(LAYPNR) -threads $(HANDOFF_THREADS) -no_splash -exit \
-	  -log $(HANDOFF)/urr_top/logs/pin_order.log scripts/pin_order.tcl > /dev/null 2>&1 \
-	  || { rm -f $@.new; grep -E "^FAIL|ERROR|Error" $(HANDOFF)/urr_top/logs/pin_order.log | head -20; \
-	       echo "pin order of urr_top: check failed" >&2; exit 1; }
-	@mv $@.new $@
-	@grep -h '^PASS' $(HANDOFF)/urr_top/logs/pin_order.log
-
-.PHONY: handoff pin-order
+.PHONY: handoff pin-order handoff-eco1 pin-order-eco1
 pin-order: $(HANDOFF)/urr_top/pin_order.txt
-handoff: $(HANDOFF)/urr_slice/manifest.txt $(HANDOFF)/urr_top/manifest.txt pin-order
+handoff: $(HANDOFF)/urr_slice/manifest.txt $(HANDOFF)/urr_top/manifest.txt pin-order handoff-eco1
+
+pin-order-eco1: $(HANDOFF)/urr_top_eco1/pin_order.txt
+	@diff $(HANDOFF_PIN_ORDER_REFERENCE) $< > $(HANDOFF)/urr_top_eco1/pin_order.diff \
+	  || { head -20 $(HANDOFF)/urr_top_eco1/pin_order.diff; \
+	       echo "pin order of urr_top_eco1 differs from $(HANDOFF_PIN_ORDER_REFERENCE)" >&2; exit 1; }
+	@echo "PASS pin order of urr_top_eco1 equals $(HANDOFF_PIN_ORDER_REFERENCE)"
+
+handoff-eco1: $(HANDOFF)/urr_top_eco1/manifest.txt pin-order-eco1

@@ -6,9 +6,16 @@ MEASURE_CORNERS := slow fast typical
 MEASURE_MODES := func shift
 MEASURE_SLICE_DB ?= build/pnr/urr_slice/6_finish.odb
 MEASURE_TOP_DB ?= build/pnr/urr_top/6_finish.odb
+MEASURE_ECO1_DB ?= build/pnr/urr_top_eco1/6_finish.odb
 MEASURE_SCRIPTS := scripts/flat_design.tcl flow/common/platform.tcl
 # slice constraints whose port budgets the clock table checks
 MEASURE_SLICE_SDC ?= constraints/urr_slice.sdc
+
+# Module of each level. The ECO of release 1.1 is a level of its own whose
+# module is still urr_top, with the slices of 1.0.
+MEASURE_DESIGN_urr_slice := urr_slice
+MEASURE_DESIGN_urr_top := urr_top
+MEASURE_DESIGN_urr_top_eco1 := urr_top
 
 # Netlist and parasitics of a level, one corner a session. The stamp names
 # the database, so that pointing at another one extracts again, even an
@@ -20,32 +27,35 @@ $(MEASURE)/$(1)/extracted/source.txt: FORCE $(2)
 	@stat -c '%n %s %Y' $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 
-$(MEASURE)/$(1)/extracted/$(1).v $(foreach corner,$(MEASURE_CORNERS),$(MEASURE)/$(1)/extracted/$(1)_$(corner).spef) &: \
-  $(MEASURE)/$(1)/extracted/source.txt scripts/write_parasitics.tcl flow/common/closing.tcl
+MEASURE_EXTRACTED_$(1) := $(MEASURE)/$(1)/extracted/$(MEASURE_DESIGN_$(1)).v \
+  $(foreach corner,$(MEASURE_CORNERS),$(MEASURE)/$(1)/extracted/$(MEASURE_DESIGN_$(1))_$(corner).spef)
+
+$$(MEASURE_EXTRACTED_$(1)) &: $(MEASURE)/$(1)/extracted/source.txt scripts/write_parasitics.tcl flow/common/closing.tcl
 	@mkdir -p $(MEASURE)/$(1)/extracted
 	@echo "parasitics of $(1) from $(2)"
 	@for corner in $(MEASURE_CORNERS); do \
-	  MEASURE_LEVEL=$(1) MEASURE_DB=$(2) CORNER=$$$$corner OUT_DIR=$(MEASURE)/$(1)/extracted \
+	  MEASURE_LEVEL=$(1) MEASURE_DESIGN=$(MEASURE_DESIGN_$(1)) MEASURE_DB=$(2) CORNER=$$$$corner OUT_DIR=$(MEASURE)/$(1)/extracted \
 	    $$(LAYPNR) -threads $(MEASURE_THREADS) -no_splash -exit scripts/write_parasitics.tcl \
 	    > $(MEASURE)/$(1)/extracted/$$$$corner.log 2>&1 \
-	    || { tail -5 $(MEASURE)/$(1)/extracted/$$$$corner.log; rm -f $(MEASURE)/$(1)/extracted/$(1)*; exit 1; }; \
+	    || { tail -5 $(MEASURE)/$(1)/extracted/$$$$corner.log; rm -f $$(MEASURE_EXTRACTED_$(1)); exit 1; }; \
 	done
 endef
 
 $(eval $(call measure_extraction,urr_slice,$(MEASURE_SLICE_DB)))
 $(eval $(call measure_extraction,urr_top,$(MEASURE_TOP_DB)))
+$(eval $(call measure_extraction,urr_top_eco1,$(MEASURE_ECO1_DB)))
 
-MEASURE_SLICE_EXTRACTED := $(MEASURE)/urr_slice/extracted/urr_slice.v \
-  $(foreach corner,$(MEASURE_CORNERS),$(MEASURE)/urr_slice/extracted/urr_slice_$(corner).spef)
-MEASURE_TOP_EXTRACTED := $(MEASURE)/urr_top/extracted/urr_top.v \
-  $(foreach corner,$(MEASURE_CORNERS),$(MEASURE)/urr_top/extracted/urr_top_$(corner).spef)
+MEASURE_SLICE_EXTRACTED := $(MEASURE_EXTRACTED_urr_slice)
+MEASURE_TOP_EXTRACTED := $(MEASURE_EXTRACTED_urr_top)
+MEASURE_ECO1_EXTRACTED := $(MEASURE_EXTRACTED_urr_top_eco1)
 
 # One session a check, each with its report and log in build/measure/LEVEL/.
 # Every check runs, and the target fails after the last if any failed.
 # $(call measure_check,LEVEL,NAME,SCRIPT,VARIABLES)
 define measure_check
 rm -f $(MEASURE)/$(1)/$(2).rpt; \
-if env MEASURE_LEVEL=$(1) SLICE_EXTRACTED=$(MEASURE)/urr_slice/extracted TOP_EXTRACTED=$(MEASURE)/urr_top/extracted \
+if env MEASURE_LEVEL=$(1) MEASURE_DESIGN=$(MEASURE_DESIGN_$(1)) \
+  SLICE_EXTRACTED=$(MEASURE)/urr_slice/extracted TOP_EXTRACTED=$(MEASURE)/$(1)/extracted \
   REPORT=$(MEASURE)/$(1)/$(2).rpt $(4) $(LAYPNR) -threads $(MEASURE_THREADS) -no_splash -exit scripts/$(3).tcl \
   > $(MEASURE)/$(1)/$(2).log 2>&1; then echo "PASS $(2)"; \
 else echo "FAIL $(2): $$(grep -h -E '^FAIL|Error' $(MEASURE)/$(1)/$(2).log | head -3 | tr '\n' ' ')"; fi \
@@ -66,7 +76,7 @@ define measure_level
 	@! grep -q '^FAIL' $(MEASURE)/$(1)/summary.txt || { echo "$(1): measurements failed, see $(MEASURE)/$(1)/" >&2; exit 1; }
 endef
 
-.PHONY: measure-slice measure-top measure
+.PHONY: measure-slice measure-top measure measure-top-eco1
 measure-slice: $(MEASURE_SLICE_EXTRACTED) $(MEASURE_SLICE_DB) $(MEASURE_SCRIPTS)
 	$(call measure_level,urr_slice,$(MEASURE_SLICE_DB))
 
@@ -74,3 +84,7 @@ measure-top: $(MEASURE_SLICE_EXTRACTED) $(MEASURE_TOP_EXTRACTED) $(MEASURE_TOP_D
 	$(call measure_level,urr_top,$(MEASURE_TOP_DB))
 
 measure: measure-slice measure-top
+
+# release 1.1, with every slice copy's parasitics from the slice of 1.0
+measure-top-eco1: $(MEASURE_SLICE_EXTRACTED) $(MEASURE_ECO1_EXTRACTED) $(MEASURE_ECO1_DB) $(MEASURE_SCRIPTS)
+	$(call measure_level,urr_top_eco1,$(MEASURE_ECO1_DB))

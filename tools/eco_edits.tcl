@@ -1,0 +1,16 @@
+# Layout ECO hooks of laypnr: the netlist update and the placement, routing
+# and repair of what it changed, for flow/urr_top/eco1.tcl
+
+# Opens a session of edits and takes on the new netlist: registers, blocks and
+# ports pair by name, and only cones whose signals change get new gates.
+# Returns the number of nets whose pins changed.
+proc eco_update_netlist {netlist} {
+  follow_edits
+  return [update_netlist $netlist]
+}
+
+# Places the new cells legally and routes the changed nets globally.
+# Returns the tool's figures (overflow, slack on estimated wires).
+proc eco_place_edits {} {
+  return [follow_edits]
+}
