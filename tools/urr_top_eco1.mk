@@ -152,3 +152,7 @@ synth-eco1: $(ECO_DIR)/synth/urr_top.v
 eqcheck-eco1: $(ECO_DIR)/eqcheck/PASS
 eco1: $(ECO_DIR)/final/urr_top.gds $(ECO_PNR)/6_finish.png
 eqcheck-layout-eco1: $(ECO_DIR)/eqcheck_layout/PASS
+
+.PHONY: equivalence-eco1 equivalence-layout-eco1
+equivalence-eco1: eqcheck-eco1
+equivalence-layout-eco1: eqcheck-layout-eco1
