@@ -12,6 +12,7 @@ LAYOUT_STEPS_DONE :=
 include $(sort $(wildcard tools/*.mk))
 -include tb/tb.mk
 include protocol/model.mk
+include $(sort $(wildcard eco/*.mk))
 include tests/mutant_proofs/proofs.mk
 
 .PHONY: all $(LAYOUT_STEPS)

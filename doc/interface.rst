@@ -247,7 +247,8 @@ high on the last beat and ``rpt_tuser`` on the header.
      - ``rpt_tdata``
    * - header
      - 7:0 entry count, 17:8 session index, 18 kind (0 read and reset, 1 read
-       only), 59:32 the descriptor used, all other bits zero
+       only), 59:32 the descriptor used, 127:112 record sequence number
+       (release 1.1; zero in release 1.0), all other bits zero
    * - session entry
      - the session entry (128 bits)
    * - flow entries
@@ -260,6 +261,43 @@ free buffer slot, so ``rpt_tready`` may stay low for any time without loss.
 Events keep flowing while a record is stalled. The next command starts only
 when the record has been handed to the formatter, so a new command waits while
 the stream is stalled and the buffer is full.
+
+Record sequence number
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1, bits 127:112 of the header beat carry a record sequence
+number. It is the number of records that the block has started since the core
+reset ended, modulo 65,536. The first record after a core reset carries 0, and
+the record after the one numbered 65,535 carries 0 again. A receiver that keeps
+its own count can find a record that was lost or cut short by a gap in the
+numbers. In release 1.0 these bits are zero in every header.
+
+The number is fixed when the controller issues the header into the formatter,
+not when the header leaves on the stream. Every other header field, the entry
+beats, ``rpt_tlast``, ``rpt_tuser`` and the register map are the same as in
+release 1.0.
+
+.. list-table:: Sequence number where it meets other events
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rpt_tready`` held low
+     - The stalled record keeps the number that it was given when its header
+       was issued, and the records behind it follow in order.
+   * - refused snapshot
+     - No record is sent and no number is taken. The next record carries the
+       next number in turn.
+   * - core reset in mid-record
+     - The cut record has used its number. The count starts again at 0, so the
+       first record after the reset carries 0.
+   * - mgmt reset in mid-command
+     - The core is not reset, so the command's record is sent and numbered as
+       usual and the count goes on.
+
+A receiver that sees 0 after any number other than 65,535 knows that the core
+was reset. Because a reset can also come right after record 65,535, the
+receiver should read ``STATUS`` bit 8 to be sure.
 
 Register port
 -------------

@@ -175,7 +175,7 @@ for {set k 0} {$k < $slice_count} {incr k} {
       }
       set registers [port_registers $k $direction $patterns inside]
       lappend inside {*}$registers
-      if {$level eq "urr_top"} {
+      if {$design eq "urr_top"} {
         set registers [port_registers $k $direction $patterns outside]
         dict set spine_port_registers $k $group $registers
         lappend outside {*}$registers
@@ -184,7 +184,7 @@ for {set k 0} {$k < $slice_count} {incr k} {
     set inside [lsort -unique $inside]
     dict set slice_port_registers $k $direction $inside
     row $label "$direction port registers" $inside
-    if {$level eq "urr_top"} {
+    if {$design eq "urr_top"} {
       row $label "spine registers, ${direction}s" [lsort -unique $outside]
     }
   }
@@ -200,7 +200,7 @@ for {set k 0} {$k < $slice_count} {incr k} {
   row $label "all flops and macros" $sinks
   dict set slice_sinks $k $sinks
 }
-if {$level eq "urr_top"} {
+if {$design eq "urr_top"} {
   set spine {}
   dict for {cell pin} $flops {
     if {![regexp {^g_slice\[\d+\]\.u_slice/} $pin]} {
@@ -224,13 +224,13 @@ foreach corner $corners {
   set late_high [tcl::mathfunc::max {*}[lmap pin $all_pins {lindex [arrival_of $pin $corner] 1}]]
   verdict "insertion $corner" [expr {$high <= $insertion_limit}] \
     [format "%.1f ps to the latest flop or macro clock pin (at most %.0f), %.1f ps late" $high $insertion_limit $late_high]
-  if {$level eq "urr_top"} {
+  if {$design eq "urr_top"} {
     verdict "skew block $corner" [expr {$high - $low <= $block_skew_limit}] \
       [format "%.1f ps (at most %.0f)" [expr {$high - $low}] $block_skew_limit]
   }
 }
 
-if {$level ne "urr_top"} {
+if {$design ne "urr_top"} {
   finish
 }
 

@@ -3,11 +3,17 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/flow/common/platform.tcl
 
+# The level names the reports and the module the netlists. They differ where
+# a level is an ECO of another (urr_top_eco1 holds urr_top).
 set level $::env(MEASURE_LEVEL)
-if {$level ni {urr_slice urr_top}} {
-  error "unknown level '$level', expected urr_slice or urr_top"
+set design $level
+if {[info exists ::env(MEASURE_DESIGN)] && $::env(MEASURE_DESIGN) ne ""} {
+  set design $::env(MEASURE_DESIGN)
 }
-set slice_count [expr {$level eq "urr_top" ? 8 : 1}]
+if {$design ni {urr_slice urr_top}} {
+  error "unknown module '$design' of level $level, expected urr_slice or urr_top"
+}
+set slice_count [expr {$design eq "urr_top" ? 8 : 1}]
 
 proc required_file {path} {
   if {![file readable $path]} {
@@ -56,8 +62,8 @@ proc read_level_db {} {
   set database [required_file $::env(MEASURE_DB)]
   read_db $database
   set block [ord::get_db_block]
-  if {[$block getName] ne $::level} {
-    error "$database holds [$block getName], not $::level"
+  if {[$block getName] ne $::design} {
+    error "$database holds [$block getName], not $::design"
   }
   return $block
 }
@@ -66,14 +72,14 @@ proc read_level_db {} {
 # The hierarchical name of each copy, with a slash, or nothing at the slice
 # level itself.
 proc slice_prefix {k} {
-  if {$::level eq "urr_slice"} {
+  if {$::design eq "urr_slice"} {
     return ""
   }
   return "g_slice\[$k\].u_slice/"
 }
 
 proc slice_label {k} {
-  if {$::level eq "urr_slice"} {
+  if {$::design eq "urr_slice"} {
     return "urr_slice"
   }
   return "slice $k"
@@ -84,22 +90,22 @@ proc slice_label {k} {
 # whose port budgets count from the clock's arrival, and the level's own file
 # again after it, since set_load on the ports would otherwise not be timed.
 proc read_flat_design {corners mode} {
-  global root level slice_count
+  global root design slice_count
   set slice_dir $::env(SLICE_EXTRACTED)
   read_timing_views {} $corners
   read_verilog [required_file $slice_dir/urr_slice.v]
   set own_spef {}
-  if {$level eq "urr_top"} {
+  if {$design eq "urr_top"} {
     set top_dir $::env(TOP_EXTRACTED)
     read_verilog [required_file $top_dir/urr_top.v]
   }
-  if {![link_design -no_black_boxes $level]} {
-    error "$level does not link from the timing views"
+  if {![link_design -no_black_boxes $design]} {
+    error "$design does not link from the timing views"
   }
 
   foreach corner $corners {
     set slice_spef [required_file $slice_dir/urr_slice_$corner.spef]
-    if {$level eq "urr_top"} {
+    if {$design eq "urr_top"} {
       for {set k 0} {$k < $slice_count} {incr k} {
         read_spef -corner $corner -path "g_slice\[$k\].u_slice" $slice_spef
       }
@@ -113,13 +119,13 @@ proc read_flat_design {corners mode} {
   }
 
   # MEASURE_SDC puts other constraints in place of the level's own.
-  set sdc $root/constraints/$level.sdc
+  set sdc $root/constraints/$design.sdc
   if {[info exists ::env(MEASURE_SDC)]} {
     set sdc $::env(MEASURE_SDC)
   }
   set ::env(SDC) [required_file $sdc]
   set ::clock_tree_built 1
-  if {$level eq "urr_top"} {
+  if {$design eq "urr_top"} {
     rename source ::measure_source
     proc source {args} {
       set result [uplevel 1 [list ::measure_source {*}$args]]
@@ -130,14 +136,14 @@ proc read_flat_design {corners mode} {
     }
   }
   set failed [catch {read_constraints $mode 1 0} message options]
-  if {$level eq "urr_top"} {
+  if {$design eq "urr_top"} {
     rename source {}
     rename ::measure_source source
   }
   if {$failed} {
     return -options $options $message
   }
-  if {$level eq "urr_top" && [info commands ::clock_arrival::all_sinks] eq ""} {
+  if {$design eq "urr_top" && [info commands ::clock_arrival::all_sinks] eq ""} {
     error "$sdc did not source /opt/signoff/sdc.tcl, so the top's port budgets cannot count from the spine alone"
   }
   foreach {corner spef} $own_spef {

@@ -24,7 +24,7 @@ proc position_of {pin} {
   if {[regexp {^g_slice\[(\d+)\]\.u_slice/} [get_full_name $pin] -> k]} {
     return "slice $k"
   }
-  return [expr {$::level eq "urr_slice" ? "urr_slice" : "outside the slices"}]
+  return [expr {$::design eq "urr_slice" ? "urr_slice" : "outside the slices"}]
 }
 
 proc worst_by_position {delay} {
@@ -113,7 +113,7 @@ foreach clock [all_clocks] {
   }
   set line [format "%s budgets count from %s, mean arrival %.1f ps over %d flops" $clock_name \
     [expr {$pin eq "" ? "the clock edge" : [get_full_name $pin]}] [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] [llength $all]]
-  if {$level eq "urr_top" && [llength $own] > 0 && [llength $own] < [llength $all]} {
+  if {$design eq "urr_top" && [llength $own] > 0 && [llength $own] < [llength $all]} {
     append line [format ", %.1f ps over the %d outside the slices" [expr {[tcl::mathop::+ {*}$own] / [llength $own]}] [llength $own]]
   }
   say $line
@@ -132,7 +132,7 @@ foreach {name option ports} [list "from input ports" -from [all_inputs] "to outp
 # slice register) or leaves it through its outputs (slice register to spine
 # register), timed under the one set of slice budgets that every copy was
 # built with. One path per endpoint.
-if {$level eq "urr_top"} {
+if {$design eq "urr_top"} {
   proc boundary_pins {k direction} {
     set pins {}
     foreach pin [get_pins -of_objects [get_cells "g_slice\[$k\].u_slice"] -filter "direction == $direction"] {

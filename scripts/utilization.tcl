@@ -38,11 +38,11 @@ say ""
 say [format "%-22s %12s %8s" kind "area um2" share]
 say [format "%-22s %12.1f %7.1f%%" "standard cells" $cells [expr {100.0 * $cells / $core_area}]]
 say [format "%-22s %12.1f %7.1f%%" taps $taps [expr {100.0 * $taps / $core_area}]]
-say [format "%-22s %12.1f %7.1f%%" [expr {$level eq "urr_top" ? "slices" : "macros"}] $blocks [expr {100.0 * $blocks / $core_area}]]
+say [format "%-22s %12.1f %7.1f%%" [expr {$design eq "urr_top" ? "slices" : "macros"}] $blocks [expr {100.0 * $blocks / $core_area}]]
 say [format "%-22s %12.1f %7.1f%%" "core" $core_area 100.0]
 say ""
 
-if {$level eq "urr_slice"} {
+if {$design eq "urr_slice"} {
   say [format "utilization %.1f%% (the plan's starting value %.0f%%)" $utilization $planned_utilization]
   finish
 }

@@ -13,8 +13,12 @@ if {![file readable $database]} {
 read_db $database
 set block [ord::get_db_block]
 set design [$block getName]
-if {$design ne $::env(MEASURE_LEVEL)} {
-  puts "$database holds $design, not $::env(MEASURE_LEVEL)"
+set wanted $::env(MEASURE_LEVEL)
+if {[info exists ::env(MEASURE_DESIGN)] && $::env(MEASURE_DESIGN) ne ""} {
+  set wanted $::env(MEASURE_DESIGN)
+}
+if {$design ne $wanted} {
+  puts "$database holds $design, not $wanted"
   exit 1
 }
 

@@ -539,7 +539,7 @@ def compare(chain_files, segments):
 def prepare(arguments):
     out = arguments.out
     os.makedirs(out, exist_ok=True)
-    record = {"level": arguments.top, "netlists": [], "chains": [], "problems": []}
+    record = {"level": arguments.level or arguments.top, "netlists": [], "chains": [], "problems": []}
     try:
         for path in arguments.netlist + arguments.chains + arguments.models + arguments.macros:
             path = path.split("=", 1)[-1]
@@ -615,7 +615,7 @@ def prepare(arguments):
     if record["problems"]:
         write_summary(out, record, None)
         for problem in record["problems"]:
-            print(f"scan shift {arguments.top}: {problem}", file=sys.stderr)
+            print(f"scan shift {record['level']}: {problem}", file=sys.stderr)
         sys.exit(1)
     for chain in record["chains"]:
         print(f"chain {chain['chain']}: {chain['source']} -> {chain['sink']}, {chain['length']} flops, "
@@ -750,6 +750,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     first = commands.add_parser("prepare")
     first.add_argument("--top", required=True)
+    first.add_argument("--level", help="name of the level in the summary, where it is not the module's")
     first.add_argument("--netlist", action="append", required=True)
     first.add_argument("--chains", action="append", required=True, help="MODULE=FILE")
     first.add_argument("--models", nargs="+", required=True, help="cell models that define pin directions")

@@ -1,0 +1,24 @@
+# Release 1.1: the patched sources, in a copy of the frozen ones
+
+ECO := urr_top_eco1
+ECO_SRC := build/$(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_FROZEN_SOURCES = $(sort $(wildcard rtl/*/*.sv tb/*.sv tests/*.sv tests/*/*.sv))
+
+# The copy is made again when a patch or a frozen source changes content.
+build/$(ECO)/stamps/src.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(ECO_PATCHES) $(ECO_FROZEN_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+
+$(ECO_SRC)/applied: build/$(ECO)/stamps/src.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply" >&2; exit 1; }; \
+	done
+	touch $@
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
