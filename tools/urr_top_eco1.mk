@@ -150,9 +150,15 @@ $(ECO_DIR)/eqcheck_layout/PASS: $(ECO_DIR)/stamps/eqcheck_layout.sha256 $(ECO_DI
 .PHONY: synth-eco1 eqcheck-eco1 eco1 eqcheck-layout-eco1
 synth-eco1: $(ECO_DIR)/synth/urr_top.v
 eqcheck-eco1: $(ECO_DIR)/eqcheck/PASS
-eco1: $(ECO_DIR)/final/urr_top.gds $(ECO_PNR)/6_finish.png
+eco1: $(ECO_DIR)/final/urr_top.gds $(ECO_PNR)/6_finish.png $(ECO_PNR)/6_finish_west.png
 eqcheck-layout-eco1: $(ECO_DIR)/eqcheck_layout/PASS
 
 .PHONY: equivalence-eco1 equivalence-layout-eco1
 equivalence-eco1: eqcheck-eco1
 equivalence-layout-eco1: eqcheck-layout-eco1
+
+# the west end, where the ECO's cells went
+$(ECO_PNR)/6_finish_west.png: $(ECO_PNR)/6_finish.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_PNR)/6_finish.def PICTURE=$@ PICTURE_AREA="0 30 80 110" \
+	  BLOCK_LEFS=build/pnr/urr_slice/views/urr_slice.lef \
+	  timeout 300 $(OPENROAD) -gui -no_splash flow/common/picture.tcl > $(ECO_PNR)/6_finish_west_picture.log 2>&1
