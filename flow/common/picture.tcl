@@ -17,7 +17,11 @@ gui::set_display_controls "Instances/Physical/*" visible false
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-set resolution [expr {[lindex $area 2] / 2000.0}]
+# a part of the die, in microns: x1 y1 x2 y2
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area $::env(PICTURE_AREA)
+}
+set resolution [expr {([lindex $area 2] - [lindex $area 0]) / 2000.0}]
 file delete $::env(PICTURE)
 for {set try 0} {$try < 5 && ![file exists $::env(PICTURE)]} {incr try} {
   gui::fit
