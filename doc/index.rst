@@ -13,4 +13,4 @@ accelerator, built on ASAP7 at 1.35 GHz. Its documents are:
   provide
 * Timing constraints, the clocks, modes and port budgets of both
   levels
-* Release 1.0, what the first release signs off and what stays open
+* Releases, what releases 1.0 and 1.1 sign off and what stays open

@@ -19,7 +19,18 @@ views described here were built from the layout of run release-1 (see the
 table of runs in ``runs/`` and its record, Release 1.0). The whole
 target takes about a minute at four threads once the layout is finished. A
 ``manifest.txt`` beside the views gives the size and checksum of each file and
-of the database it came from.
+of the database it came from. Each view is written again when the content of
+its database, scripts, constraints or block views changes, and not for a
+file's date alone.
+
+Release 1.1 is delivered beside 1.0: ``make handoff`` also writes the ECO'd
+top's views into ``build/handoff/urr_top_eco1/``, with the same file names
+(``urr_top.gds``, ``urr_top.lef`` and so on), from
+``build/pnr/urr_top_eco1/6_finish.odb``. The slices in it are those of 1.0, so
+the slice's views do not change. The ECO keeps the top's outline, pins and pin
+order, and ``make pin-order-eco1`` compares the 1.1 pin order with the
+committed doc/pin_order.txt. The only change at the ports is the header's
+record sequence number (housefly-urr interface, Records).
 
 .. list-table:: Views of each level (``LEVEL`` is ``urr_slice`` or ``urr_top``)
    :header-rows: 1

@@ -1,5 +1,180 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 adds a record sequence number to bits 127:112 of every header beat
+on the report stream, so that the host can find a lost or cut record without
+counting beats (housefly-urr interface, Record sequence number). Release 1.0
+carries zero there. Nothing else at the ports, in the register map or in the
+slice changes.
+
+The change was made as a block owner makes one late in a chip's schedule: as
+an ECO on the routed top of 1.0, with the slices, the frozen RTL and the
+layout scripts of 1.0 left as they are, so that ``make`` still rebuilds the
+1.0 databases byte for byte.
+
+Patch
+~~~~~
+
+The patches in ``eco/`` are applied by ``make`` to a copy of ``rtl/``, ``tb/``
+and ``tests/`` in ``build/urr_top_eco1/src/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - change
+   * - ``record_seq_rtl.patch``
+     - a 16-bit counter ``record_seq`` in the snapshot controller, cleared by
+       the core reset and advanced by every header that is issued, placed in
+       the header's bits 127:112
+   * - ``record_seq_bench.patch``
+     - the reference model numbers every record that the block starts, and
+       the top bench checks the number in every header of every run, across
+       core resets in mid-record
+   * - ``record_seq_wrap.patch``
+     - a directed simulation of 65,542 records across the wrap from 65,535
+       to 0, with a refused snapshot just before it and a core reset after it
+
+``make eco-bench-sees-change`` runs the patched bench on the 1.0 RTL, where
+every run must fail on the sequence number alone, and on the patched RTL,
+where every run must pass. ``make eco-wrap-bad-counter`` shows the wrap test
+failing at record 32,768 on a 15-bit counter. The wrap is a simulation, not a
+proof.
+
+ECO stage
+~~~~~~~~~
+
+``make eco1`` synthesizes the patched RTL with the synthesis script of 1.0 and
+brings its changed cones into the routed 1.0 top
+(``build/pnr/urr_top/6_finish.odb``). Registers, blocks and ports pair by
+name, so only the sixteen new registers, the sixteen header bits' gates and
+the counter's logic come in, and the sixteen gates that cleared those bits go.
+The new registers are scan flops threaded into chain 0 and clocked from leaves
+of the existing tree. Every cell of 1.0 keeps its place. The nets whose pins
+changed are routed with every other net's wires held, and three repair rounds
+follow. runs/eco-1.rst tells how the stage came to be.
+
+Sign-off's ``frozen`` check compares the ECO'd top with the routed 1.0 top
+(``signoff/urr_top_eco1.toml``). It keeps the ports, pin order, outline,
+placement and clock tree of 1.0, except the sixteen ``record_seq`` flops and
+the sixteen gates that the patch removes, each listed with its reason. The
+ECO's own goals are the size of the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - signoff-3
+   * - cells moved
+     - 0
+     - 0
+   * - cells added
+     - at most 200
+     - 137
+   * - cells removed
+     - at most 32
+     - 16
+   * - cells resized
+     - at most 20
+     - 9
+   * - nets rerouted
+     - at most 400
+     - 261
+
+
+Verdicts
+~~~~~~~~
+
+Release 1.1 was signed off by signoff-3, ``make signoff`` in a fresh clone
+of commit ``c2a8f9a``, which rebuilt 1.0, made the ECO and ran a whole
+sign-off run on each of the three layouts (runs/signoff-3.rst)::
+
+    SIGNOFF PASS urr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS urr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS urr_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Our own checks of the ECO'd top passed in the same run: the bench that fails
+on the 1.0 RTL and passes on the patched one, the wrap test and its 15-bit
+counter that fails, the four-state reset check, the scan shift of every
+chain, the flat timing, clock table, clock slew, utilization and cell shares,
+and the hand-off views with the pin order unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - urr_top (1.0)
+     - urr_top_eco1 (1.1)
+   * - setup, hold (sign-off, worst corner and mode)
+     - +28.0 ps, +3.4 ps
+     - +30.9 ps, +3.4 ps
+   * - static drop, VDD and VSS (limit 1.5%)
+     - 1.03%, 0.95%
+     - 1.03%, 1.07%
+   * - clock-pin slew at typical (limit 60 ps)
+     - 54.0 ps
+     - 57.1 ps
+   * - core port skew at slow (limit 37 ps)
+     - 29.3 ps
+     - 34.0 ps
+   * - flat setup at slow, hold at fast (make measure-top)
+     - +17.3 ps, +5.4 ps
+     - +17.7 ps, +5.4 ps
+   * - flat hold, spine to slice and slice to spine
+     - +58.7 ps, +69.4 ps
+     - +58.9 ps, +69.4 ps
+   * - clock insertion, block skew (flat, slow)
+     - 577.9 ps, 104.3 ps
+     - 579.5 ps, 105.9 ps
+   * - cells, cell area
+     - 25,985, 5,014.7 um2
+     - 26,106, 5,029.2 um2
+   * - power at typical
+     - 188.8 mW
+     - 188.9 mW
+   * - mutants caught (control)
+     - 30 of 30 (19 of 20)
+     - 30 of 30 (19 of 20)
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 100%, 100%
+   * - DRC markers, router markers
+     - 0, 0
+     - 0, 0
+
+
+What was not run or stays open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* signoff-3 was a recording run (``--record``). No run of 1.1 under the
+  release bars (``RELEASE=1 make signoff``) was made.
+* The wrap of the sequence number from 65,535 to 0 is shown by a directed
+  simulation, not by a proof of the counter.
+* The top's control mutant ``u_mailbox_core.armed_q`` inverted (number 92 in
+  1.0, 93 in 1.1) survives at both tops (19 of 20 caught, bar 70%). ``armed_q`` is meant to
+  keep the core from taking a request that is still up when the core leaves
+  reset, but the request synchronizer itself leaves reset at 0, so
+  ``armed_q`` is set in the first cycle after the reset whatever the request
+  is. The protection then rests on the mgmt side, which answers such a
+  request with ``RESET`` and drops it. In a probe with ``mgmt_clk`` at the
+  specified 250 MHz the request fell 134 to 150 ``core_clk`` cycles before
+  the core was ready, so no bench at that clock can see the mutant. The same
+  probe with an 80 ns ``mgmt_clk``, outside the interface, showed a
+  ``DESC_WRITE`` answered ``OK`` running a second time after a core reset. Resetting the synchronizer to 1 would mend it. That is
+  a change to the frozen RTL and is left for a later release.
+* The ECO's route session times nothing. The first held-wire route read
+  -129.4 ps of slow setup in the flow's own timing, and closure rests on the
+  repair rounds, the last of which changes cell flavours (runs/eco-1.rst).
+* Everything that 1.0 lists as not run holds for 1.1 too: the SRAM views are
+  stand-ins, so paths through them, their power and the drop are estimates.
+
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of housefly-urr is the layout of commit ``e3d275a``. It was made
 by run release-1, ``RELEASE=1 make signoff`` in a clone of that commit, which
@@ -12,7 +187,7 @@ the recorded figures (runs/signoff.csv, written by runs of their own with
 rebuild. runs/release-1.rst has the verdicts and report excerpts.
 
 Verdicts
---------
+~~~~~~~~
 
 Both levels are signed off under the release bars::
 
@@ -48,7 +223,7 @@ Both levels are signed off under the release bars::
      - 125,244 um2
 
 What is open
-------------
+~~~~~~~~~~~~
 
 Nothing that sign-off judges is open. The project's own checks in the same
 run passed (scan shift of every chain, the four-state reset check, the
@@ -68,7 +243,7 @@ Also listed: ``urr_top_placed_slack``, the top's placement with ideal clocks
 misses setup by 56.7 ps before the tree and repair.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 * sign-off's ``lock`` check has nothing to compare in a clone outside the
   project's own checkout (N/A). ``signoff lock`` passed in the project's
@@ -83,7 +258,7 @@ What was not run
   and no IR drop analysis with switching activity (dynamic drop) were run.
 
 After release 1.0
------------------
+~~~~~~~~~~~~~~~~~
 
 The ``flat_setup`` item is closed on the same layout. The flat timing now
 times each input of a gate on its own, as sign-off does, and reads +17.3 ps of

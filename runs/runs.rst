@@ -179,6 +179,50 @@ top's figures are estimates.
      - 25,985
      - 5,015
      - full sign-off, every own check passing
+   * - eco-1
+     - urr_top_eco1
+     - GDS, ECO of 1.1 on the routed 1.0 top
+     - +26.8 (flow), +30.9 (sign-off)
+     - 0
+     - +5.4 (flow), +3.4 (sign-off)
+     - held-wire route of 261 nets
+     - 0
+     - 26,106
+     - 5,029
+     - ECO stage, release 1.1
+   * - signoff-3
+     - urr_slice
+     - GDS, sign-off from a fresh clone
+     - +22.8 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 192 tracks (first global route)
+     - 0
+     - 16,012
+     - 2,414
+     - full sign-off of 1.0 and 1.1
+   * - signoff-3
+     - urr_top
+     - GDS, sign-off from a fresh clone
+     - +28.0 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - 2 tracks
+     - 0
+     - 25,985
+     - 5,015
+     - full sign-off of 1.0 and 1.1
+   * - signoff-3
+     - urr_top_eco1
+     - GDS, sign-off from a fresh clone
+     - +30.9 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - held-wire route of 261 nets
+     - 0
+     - 26,106
+     - 5,029
+     - full sign-off of 1.0 and 1.1
 
 Every figure up to place-3 comes from commit ``8c84435`` or its parents,
 except place-3, which is the landing check's run on the commit that added it.
@@ -188,4 +232,6 @@ configuration of ``1f9a76d``. release-1 comes from commit ``e3d275a``
 (runs/release-1.rst), and the closure records grid-1, clock-1, hold-1 and
 findings-1 from the runs that led to it. signoff-2 is ``make signoff`` in a
 fresh clone of ``cbfd226`` (runs/signoff-2.rst), with the same layout as
-release-1.
+release-1. eco-1 is the ECO stage of commit ``f53f399`` (runs/eco-1.rst), and signoff-3 is
+``make signoff`` in a fresh clone of ``c2a8f9a`` (runs/signoff-3.rst), whose
+1.0 figures equal those of signoff-2.

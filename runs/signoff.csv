@@ -28,3 +28,18 @@ urr_top,setup_slack_ns,0.028014
 urr_top,synth_cells,17380
 urr_top,timed_endpoints,34728
 urr_top,wire_length_um,404121
+urr_top_eco1,bench_cycles,195009
+urr_top_eco1,bench_events_per_cycle,2
+urr_top_eco1,cell_area_um2,5029.23
+urr_top_eco1,core_area_um2,121780
+urr_top_eco1,die_area_um2,125244
+urr_top_eco1,excepted_endpoints,326
+urr_top_eco1,exceptions,9
+urr_top_eco1,hold_slack_ns,0.003368
+urr_top_eco1,max_delays_ns,0.74
+urr_top_eco1,period_ns,0.74
+urr_top_eco1,power_mw,188.875
+urr_top_eco1,setup_slack_ns,0.030853
+urr_top_eco1,synth_cells,17021
+urr_top_eco1,timed_endpoints,34792
+urr_top_eco1,wire_length_um,406494
