@@ -44,9 +44,9 @@ reason = "scan chains are stitched into the placed netlist, through the top flop
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mailbox_core.ack_q", "u_mailbox_core.busy_q", "u_ready_stage.stage_q[1]", "u_mailbox_mgmt.request_q"]
+from = ["u_mailbox_core.ack_q", "u_mailbox_core.busy_q", "u_mailbox_core.port_ready_q", "u_mailbox_mgmt.request_q"]
 gated_by = ["u_west_reset_pipe.stage_q[2]"]
-reason = "The mailbox request and acknowledge and the core_ready and core_busy levels each enter a two-flop synchronizer of the other domain. The core side's request synchronizer is cleared by the west-end core reset."
+reason = "The mailbox request and acknowledge, the mailbox ready level (core_ready) and core_busy each enter a two-flop synchronizer of the other domain. The core side's request synchronizer is cleared by the west-end core reset."
 
 [[crossing]]
 scheme = "qualified"

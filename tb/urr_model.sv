@@ -80,13 +80,15 @@ package urr_model;
     return 1 + (int'(descriptor[18:13]) + 1) + (int'(descriptor[5:0]) + 1);
   endfunction
 
-  function automatic beat_t header_beat(int session, bit read_only, logic [27:0] descriptor);
+  function automatic beat_t header_beat(int session, bit read_only, logic [27:0] descriptor,
+                                        logic [15:0] number);
     beat_t header;
     header = '0;
     header[7:0] = 8'(entry_count(descriptor));
     header[17:8] = 10'(session);
     header[18] = read_only;
     header[59:32] = descriptor;
+    header[127:112] = number;
     return header;
   endfunction
 
@@ -102,7 +104,23 @@ package urr_model;
     bit complete;
     bit cut;
     int core_resets;
+    // sequence number that its header must carry
+    logic [15:0] number;
   endclass
+
+  // The sequence number is checked apart from the other fields, so that a
+  // wrong count reads plainly in the log.
+  function automatic void check_header(record_c record, int session, bit read_only,
+                                       logic [27:0] descriptor);
+    beat_t header;
+    header = header_beat(session, read_only, descriptor, record.number);
+    check(record.beats[0][127:112] === record.number,
+          $sformatf("record sequence number of session %0d: expected %0d seen %0d", session,
+                    record.number, record.beats[0][127:112]));
+    check(record.beats[0][111:0] === header[111:0],
+          $sformatf("record header of session %0d: expected %h seen %h", session, header,
+                    record.beats[0]));
+  endfunction
 
   // snapshot command whose record is still to be checked
   class expect_c;
@@ -135,6 +153,7 @@ package urr_model;
     longint period_ps;
     int drop_count;
     int snapshots_checked;
+    int records_started;
 
     function new(longint period);
       period_ps = period;
@@ -158,6 +177,16 @@ package urr_model;
         pending[DOWNLINK][session].delete();
       end
       drop_count = 0;
+      records_started = 0;
+    endfunction
+
+    // Every record that the block starts takes the next number, a cut one
+    // included. The count wraps at 16 bits.
+    function logic [15:0] next_record_number();
+      logic [15:0] number;
+      number = 16'(records_started);
+      records_started++;
+      return number;
     endfunction
 
     // events
@@ -269,9 +298,7 @@ package urr_model;
 
       // header
       beats = record.beats.size();
-      check(record.beats[0] === header_beat(session, request.read_only, used),
-            $sformatf("record header of session %0d: expected %h seen %h", session,
-                      header_beat(session, request.read_only, used), record.beats[0]));
+      check_header(record, session, request.read_only, used);
       if (record.complete)
         check(beats == 1 + entry_count(used),
               $sformatf("record of session %0d: %0d beats, header announces %0d entries",

@@ -162,6 +162,7 @@ module urr_tb;
   int record_log_entries[$];
   int record_log_announced[$];
   bit record_log_cut[$];
+  logic [15:0] record_log_number[$];
   int records_cut = 0;
   int records_complete = 0;
   int expect_serial = 0;
@@ -344,6 +345,7 @@ module urr_tb;
     record_log_entries.push_back(record.beats.size() - 1);
     record_log_announced.push_back(announced);
     record_log_cut.push_back(record.cut);
+    record_log_number.push_back(record.beats[0][127:112]);
     if (record.cut)
       records_cut++;
     else
@@ -462,6 +464,7 @@ module urr_tb;
             close_record(1'b1);
           open_record = new;
           open_record.core_resets = core_falls;
+          open_record.number = model.next_record_number();
         end
         if (open_record == null) begin
           fail("report beat outside a record (no header with rpt_tuser before it)");
@@ -1857,6 +1860,11 @@ module urr_tb;
       directed[index % 2].push_back(make_event(first, 40 + index % 5, 40 + index % 4,
                                                1'(index % 2), 22'(index * 11 + 3)));
     quiet_streams();
+
+    // two whole records first, so that the cut one carries number 2
+    snap(first, 1'b1);
+    snap(first, 1'b1);
+    drain();
     log_start = record_log_entries.size();
 
     report_hold = 1'b1;
@@ -1886,6 +1894,9 @@ module urr_tb;
             record_log_cut[log_start]));
       check(record_log_announced[log_start + 1] == 5 && record_log_entries[log_start + 1] == 5 &&
             !record_log_cut[log_start + 1], "second record not 5 of 5 entries");
+      check(record_log_number[log_start] == 16'd2 && record_log_number[log_start + 1] == 16'd0,
+            $sformatf("cut record numbered %0d and the next one %0d, expected 2 and then 0",
+                      record_log_number[log_start], record_log_number[log_start + 1]));
     end
   endtask
 
@@ -1968,8 +1979,7 @@ module urr_tb;
     record = test_records.pop_front();
     check(record.complete && record.beats.size() == 1 + entry_count(descriptor),
           $sformatf("record of session %0d: %0d beats", owner, record.beats.size()));
-    check(record.beats[0] === header_beat(owner, 1'b0, descriptor),
-          $sformatf("record header of session %0d: %h", owner, record.beats[0]));
+    check_header(record, owner, 1'b0, descriptor);
     for (int beat = 1; beat < record.beats.size(); beat++)
       if (beat != shared_beat || frozen)
         check(record.beats[beat] === '0,

@@ -2,8 +2,15 @@
 //
 // The request arrives through a synchronizer, and the command fields, which
 // the mgmt side holds stable while its request is up, are captured in the
-// cycle the request is first seen. The response is loaded before the
+// cycle the request is first seen. The response is loaded in the cycle the
 // acknowledge is raised, and the acknowledge drops once the request has.
+//
+// A request is taken only after the request has been seen low since the
+// core reset (armed). The request synchronizer leaves reset at 1, so a
+// request that is still up from before a core reset is never taken for a new
+// one. Until that request drops, the ready level that the mgmt side sees
+// stays low, so the mgmt side always sees the reset while its request is up,
+// whatever its clock, and ends that access with RESET.
 
 module urr_mailbox_core
   import urr_pkg::*;
@@ -20,6 +27,7 @@ module urr_mailbox_core
   input  logic [DESC_W-1:0]    request_arg,
   output logic                 ack,
   output logic                 busy,
+  output logic                 port_ready,
   output logic [1:0]           response_status,
   output logic [DESC_W-1:0]    response_data,
 
@@ -40,13 +48,15 @@ module urr_mailbox_core
   logic executing_q;
   logic ack_q;
   logic busy_q;
+  logic port_ready_q;
   logic capture;
+  logic armed_next;
   logic executing_next;
   logic ack_next;
 
   urr_sync #(
     .WIDTH(1),
-    .RESET_VALUE(1'b0)
+    .RESET_VALUE(1'b1)
   ) u_request_sync (
     .clk(clk),
     .rst_n(rst_n),
@@ -54,10 +64,11 @@ module urr_mailbox_core
     .q(request_sync)
   );
 
-  // A request that is still up when the core leaves reset was already
-  // answered with RESET on the mgmt side, so a command is only taken after
-  // the request has been seen low.
+  // A request that is still up when the core leaves reset belongs to an
+  // access that the reset cut, so a command is only taken after the request
+  // has been seen low.
   assign capture = request_sync && armed_q && ready && !executing_q && !ack_q;
+  assign armed_next = !request_sync || (armed_q && !capture);
   assign executing_next = capture || (executing_q && !done);
   assign ack_next = (executing_q && done) || (ack_q && request_sync);
 
@@ -67,15 +78,16 @@ module urr_mailbox_core
       executing_q <= 1'b0;
       ack_q <= 1'b0;
       busy_q <= 1'b0;
+      port_ready_q <= 1'b0;
     end else begin
-      if (!request_sync) begin
-        armed_q <= 1'b1;
-      end else if (capture) begin
-        armed_q <= 1'b0;
-      end
+      armed_q <= armed_next;
       executing_q <= executing_next;
       ack_q <= ack_next;
       busy_q <= executing_next || ack_next;
+      // Ready for the mgmt side: the core is ready and the mailbox is armed
+      // or serving a request. Low while a request from before the reset is
+      // still up.
+      port_ready_q <= ready && (armed_next || executing_next || ack_next);
     end
   end
 
@@ -107,5 +119,6 @@ module urr_mailbox_core
   assign cmd_valid = executing_q;
   assign ack = ack_q;
   assign busy = busy_q;
+  assign port_ready = port_ready_q;
 
 endmodule

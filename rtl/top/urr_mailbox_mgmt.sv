@@ -3,7 +3,10 @@
 // A CMD access launches a request only when the synchronized status shows the
 // core ready, not busy and the previous acknowledge gone. The access ends
 // when the acknowledge is first seen, or with RESET when the core is not
-// ready. The command fields are held stable while the request is up.
+// ready. The command fields are held stable while the request is up. The core
+// keeps its ready level low while a request from before a core reset is still
+// up, so an access that a core reset cuts always ends with RESET here, at any
+// mgmt_clk.
 
 module urr_mailbox_mgmt
   import urr_pkg::*;
@@ -135,6 +138,12 @@ module urr_mailbox_mgmt
           if (done) begin
             state <= IDLE;
             request_q <= 1'b0;
+            // An access that ends with RESET drops a request that the core
+            // may still hold its ready low for. The next launch waits until
+            // the synchronizers have refilled after the drop.
+            if (!ack_sync) begin
+              fill_count <= '0;
+            end
           end
         end
       endcase

@@ -134,6 +134,7 @@ module urr_top
   logic [DESC_W-1:0]     mailbox_arg;
   logic                  mailbox_ack;
   logic                  mailbox_busy;
+  logic                  mailbox_ready;
   logic [1:0]            mailbox_status;
   logic [DESC_W-1:0]     mailbox_data;
 
@@ -436,6 +437,7 @@ module urr_top
     .request_arg(mailbox_arg),
     .ack(mailbox_ack),
     .busy(mailbox_busy),
+    .port_ready(mailbox_ready),
     .response_status(mailbox_status),
     .response_data(mailbox_data),
     .cmd_valid(cmd_valid),
@@ -545,7 +547,7 @@ module urr_top
     .request_session(mailbox_session),
     .request_arg(mailbox_arg),
     .ack_async(mailbox_ack),
-    .ready_async(core_ready),
+    .ready_async(mailbox_ready),
     .busy_async(mailbox_busy),
     .response_status_async(mailbox_status),
     .response_data_async(mailbox_data)
