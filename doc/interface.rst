@@ -15,7 +15,8 @@ Clocks and ports
 ----------------
 
 ``core_clk`` runs at 1.35 GHz (0.740 ns) and ``mgmt_clk`` at 250 MHz (4.0 ns).
-The two are asynchronous. Every port below is sampled or driven on the rising
+The two are asynchronous. The register port also works with any slower
+``mgmt_clk`` down to 10 MHz, in any phase to ``core_clk``. Every port below is sampled or driven on the rising
 edge of its clock.
 
 .. list-table:: urr_top ports
@@ -347,8 +348,10 @@ the core domain, or at once with status ``RESET`` when the core is not ready.
      -
 
 ``STATUS`` bits 0 and 1 are the synchronized ``core_ready`` and ``core_busy``
-levels. Bit 8 is set whenever the mgmt side sees ``core_ready`` fall, and is
-cleared by writing 1 to it or by a mgmt reset.
+levels of the core's mailbox. ``core_ready`` is low while the core is in reset
+or initialization, and after a core reset also while a request that was
+pending across the reset is still up. Bit 8 is set whenever the mgmt side sees
+``core_ready`` fall, and is cleared by writing 1 to it or by a mgmt reset.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -426,7 +429,21 @@ is waiting for the core when the reset is seen ends with status ``RESET``,
 had already finished in the core when the reset came ends either with ``OK``
 and the right data
 (the core keeps its response registers through the reset for this) or with
-``RESET``. It never ends with ``OK`` and wrong data.
+``RESET``. It never ends with ``OK`` and wrong data, and the command is never
+run a second time.
+
+This holds at every ``mgmt_clk`` from 10 MHz to 250 MHz. The core takes a
+request only after it has seen the request low since its reset, so a request
+that is still up from before the reset is never taken as a new one. Until that
+request drops, the core holds ``core_ready`` low, so the mgmt side always sees
+the reset while an access is waiting, however slow its clock, and ends the
+access with ``RESET``. Without a pending access, ``core_ready`` is low for at
+least 148 ``core_clk`` cycles (about 110 ns) after a reset begins, longer than
+one period of the slowest ``mgmt_clk``, so bit 8 is set after every core
+reset. After an access has ended with ``RESET``, the next ``CMD`` access waits
+until the mgmt side's synchronizers have refilled, three ``mgmt_clk`` cycles,
+and then starts normally or ends with ``RESET`` if the core is still not
+ready.
 
 Management reset
 ~~~~~~~~~~~~~~~~
@@ -434,7 +451,10 @@ Management reset
 While ``mgmt_rst_n`` is low, ``reg_ack`` is low and requests are ignored. A
 mgmt reset clears ``ARG``, ``RESULT``, ``CMD`` and ``STATUS`` bit 8, and leaves
 the core running: a command already handed to the core completes there, and
-its record is sent. After the reset ends, a ``CMD`` access waits until the
+its record is sent. A ``CMD`` access that the mgmt reset cuts gets no
+acknowledge. Its command runs in the core once if the core saw the request
+before it dropped, and not at all otherwise; the host can tell which from the
+records or from a ``DESC_READ``. After the reset ends, a ``CMD`` access waits until the
 status synchronizers have filled and the core is no longer busy with the old
 command, and then starts normally. The mgmt reset is synchronized inside, so
 requests sampled on the first two ``mgmt_clk`` edges after ``mgmt_rst_n``
