@@ -1,5 +1,5 @@
 # Layout ECO hooks of laypnr: the netlist update and the placement, routing
-# and repair of what it changed, for flow/urr_top/eco1.tcl
+# and repair of what it changed, for flow/urr_top/eco_update.tcl
 
 # Opens a session of edits and takes on the new netlist: registers, blocks and
 # ports pair by name, and only cones whose signals change get new gates.

@@ -25,12 +25,6 @@ HANDOFF_DB_urr_top := build/pnr/urr_top/6_finish.odb
 HANDOFF_GDS_urr_top := build/urr_top/final/urr_top.gds
 HANDOFF_BLOCKS_urr_top := $(HANDOFF_SLICE_VIEWS)
 
-# Release 1.1 is a functional ECO of the routed top. Its level has a name of
-# its own, its module is still urr_top, and its slices are those of 1.0.
-HANDOFF_DB_urr_top_eco1 := build/pnr/urr_top_eco1/6_finish.odb
-HANDOFF_GDS_urr_top_eco1 := build/urr_top_eco1/final/urr_top.gds
-HANDOFF_BLOCKS_urr_top_eco1 := $(HANDOFF_SLICE_VIEWS)
-
 # Content stamps: a view is written again when the content of its inputs or
 # the tool version changes, never for a date alone. The stamp sums the
 # stamp rule's own prerequisites.
@@ -158,11 +152,8 @@ endef
 
 $(eval $(call handoff_level,urr_slice,urr_slice))
 $(eval $(call handoff_level,urr_top,urr_top))
-$(eval $(call handoff_level,urr_top_eco1,urr_top))
 $(eval $(call handoff_routed_views,urr_top,urr_top))
-$(eval $(call handoff_routed_views,urr_top_eco1,urr_top))
 $(eval $(call handoff_pin_order,urr_top))
-$(eval $(call handoff_pin_order,urr_top_eco1))
 
 # The slice's abstract and timing views are those that the top is built
 # from, so they are copied, not written again.
@@ -174,18 +165,16 @@ $(HANDOFF)/urr_slice/urr_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF
 	@mkdir -p $(HANDOFF)/urr_slice
 	cp $(HANDOFF_SLICE_VIEWS) $(HANDOFF)/urr_slice/
 
-# The ECO must leave the pins where they were, so its pin order is compared
-# with the committed one.
+# A new release must leave the pins where they were, so its pin order is
+# compared with the committed one.
 HANDOFF_PIN_ORDER_REFERENCE := doc/pin_order.txt
 
-.PHONY: handoff pin-order handoff-eco1 pin-order-eco1
+.PHONY: handoff pin-order pin-order-check
 pin-order: $(HANDOFF)/urr_top/pin_order.txt
-handoff: $(HANDOFF)/urr_slice/manifest.txt $(HANDOFF)/urr_top/manifest.txt pin-order handoff-eco1
+handoff: $(HANDOFF)/urr_slice/manifest.txt $(HANDOFF)/urr_top/manifest.txt pin-order
 
-pin-order-eco1: $(HANDOFF)/urr_top_eco1/pin_order.txt
-	@diff $(HANDOFF_PIN_ORDER_REFERENCE) $< > $(HANDOFF)/urr_top_eco1/pin_order.diff \
-	  || { head -20 $(HANDOFF)/urr_top_eco1/pin_order.diff; \
-	       echo "pin order of urr_top_eco1 differs from $(HANDOFF_PIN_ORDER_REFERENCE)" >&2; exit 1; }
-	@echo "PASS pin order of urr_top_eco1 equals $(HANDOFF_PIN_ORDER_REFERENCE)"
-
-handoff-eco1: $(HANDOFF)/urr_top_eco1/manifest.txt pin-order-eco1
+pin-order-check: $(HANDOFF)/urr_top/pin_order.txt
+	@diff $(HANDOFF_PIN_ORDER_REFERENCE) $< > $(HANDOFF)/urr_top/pin_order.diff \
+	  || { head -20 $(HANDOFF)/urr_top/pin_order.diff; \
+	       echo "pin order of urr_top differs from $(HANDOFF_PIN_ORDER_REFERENCE)" >&2; exit 1; }
+	@echo "PASS pin order of urr_top equals $(HANDOFF_PIN_ORDER_REFERENCE)"

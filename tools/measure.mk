@@ -6,16 +6,13 @@ MEASURE_CORNERS := slow fast typical
 MEASURE_MODES := func shift
 MEASURE_SLICE_DB ?= build/pnr/urr_slice/6_finish.odb
 MEASURE_TOP_DB ?= build/pnr/urr_top/6_finish.odb
-MEASURE_ECO1_DB ?= build/pnr/urr_top_eco1/6_finish.odb
 MEASURE_SCRIPTS := scripts/flat_design.tcl flow/common/platform.tcl
 # slice constraints whose port budgets the clock table checks
 MEASURE_SLICE_SDC ?= constraints/urr_slice.sdc
 
-# Module of each level. The ECO of release 1.1 is a level of its own whose
-# module is still urr_top, with the slices of 1.0.
+# Module of each level
 MEASURE_DESIGN_urr_slice := urr_slice
 MEASURE_DESIGN_urr_top := urr_top
-MEASURE_DESIGN_urr_top_eco1 := urr_top
 
 # Netlist and parasitics of a level, one corner a session. The stamp names
 # the database, so that pointing at another one extracts again, even an
@@ -43,11 +40,9 @@ endef
 
 $(eval $(call measure_extraction,urr_slice,$(MEASURE_SLICE_DB)))
 $(eval $(call measure_extraction,urr_top,$(MEASURE_TOP_DB)))
-$(eval $(call measure_extraction,urr_top_eco1,$(MEASURE_ECO1_DB)))
 
 MEASURE_SLICE_EXTRACTED := $(MEASURE_EXTRACTED_urr_slice)
 MEASURE_TOP_EXTRACTED := $(MEASURE_EXTRACTED_urr_top)
-MEASURE_ECO1_EXTRACTED := $(MEASURE_EXTRACTED_urr_top_eco1)
 
 # One session a check, each with its report and log in build/measure/LEVEL/.
 # Every check runs, and the target fails after the last if any failed.
@@ -76,7 +71,7 @@ define measure_level
 	@! grep -q '^FAIL' $(MEASURE)/$(1)/summary.txt || { echo "$(1): measurements failed, see $(MEASURE)/$(1)/" >&2; exit 1; }
 endef
 
-.PHONY: measure-slice measure-top measure measure-top-eco1
+.PHONY: measure-slice measure-top measure
 measure-slice: $(MEASURE_SLICE_EXTRACTED) $(MEASURE_SLICE_DB) $(MEASURE_SCRIPTS)
 	$(call measure_level,urr_slice,$(MEASURE_SLICE_DB))
 
@@ -84,7 +79,3 @@ measure-top: $(MEASURE_SLICE_EXTRACTED) $(MEASURE_TOP_EXTRACTED) $(MEASURE_TOP_D
 	$(call measure_level,urr_top,$(MEASURE_TOP_DB))
 
 measure: measure-slice measure-top
-
-# release 1.1, with every slice copy's parasitics from the slice of 1.0
-measure-top-eco1: $(MEASURE_SLICE_EXTRACTED) $(MEASURE_ECO1_EXTRACTED) $(MEASURE_ECO1_DB) $(MEASURE_SCRIPTS)
-	$(call measure_level,urr_top_eco1,$(MEASURE_ECO1_DB))

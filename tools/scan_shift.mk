@@ -12,8 +12,6 @@ SCAN_SHIFT_SLICE_NETLIST ?= build/pnr/urr_slice/6_finish.v
 SCAN_SHIFT_TOP_NETLIST ?= build/pnr/urr_top/6_finish.v
 SCAN_SHIFT_SLICE_CHAINS ?= build/pnr/urr_slice/scan_chains.txt
 SCAN_SHIFT_TOP_CHAINS ?= build/pnr/urr_top/scan_chains.txt
-SCAN_SHIFT_ECO1_NETLIST ?= build/pnr/urr_top_eco1/6_finish.v
-SCAN_SHIFT_ECO1_CHAINS ?= build/pnr/urr_top_eco1/scan_chains.txt
 
 # Cell models
 # The kit models the RVT cells only. The LVT and SLVT cells have the same
@@ -53,7 +51,7 @@ define scan_shift_run
 	  --status $$status --started $$start --seed $(SCAN_SHIFT_SEED)
 endef
 
-.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-top-eco1
+.PHONY: scan-shift scan-shift-slice scan-shift-top
 scan-shift: scan-shift-slice scan-shift-top
 
 scan-shift-slice: $(SCAN_SHIFT_FLAVORS)
@@ -75,9 +73,3 @@ scan-shift-top: $(SCAN_SHIFT_FLAVORS)
 	  DB=build/pnr/urr_top/$(SCAN_SHIFT_TOP_STAGE).odb OUT=$(scan_shift_top_netlist) \
 	  $(LAYPNR) -no_splash -exit tools/eqcheck/netlist_from_db.tcl > $(SCAN_SHIFT)/urr_top/netlist.log 2>&1)
 	$(call scan_shift_run,urr_top,$(scan_shift_top_netlist) $(SCAN_SHIFT_SLICE_NETLIST),urr_top=$(SCAN_SHIFT_TOP_CHAINS) urr_slice=$(SCAN_SHIFT_SLICE_CHAINS))
-
-# Release 1.1: the ECO'd top, whose module is still urr_top, on the slice of 1.0
-scan-shift-top-eco1: $(SCAN_SHIFT_FLAVORS)
-	rm -rf $(SCAN_SHIFT)/urr_top_eco1
-	mkdir -p $(SCAN_SHIFT)/urr_top_eco1
-	$(call scan_shift_run,urr_top_eco1,$(SCAN_SHIFT_ECO1_NETLIST) $(SCAN_SHIFT_SLICE_NETLIST),urr_top=$(SCAN_SHIFT_ECO1_CHAINS) urr_slice=$(SCAN_SHIFT_SLICE_CHAINS),urr_top)

@@ -1,8 +1,8 @@
-# Release 1.1 of urr_top: synthesis of the patched RTL (gatesyn), the ECO on
-# the routed 1.0 top (laypnr), its GDS, and equivalence of both netlists with
-# the patched RTL (eqcheck)
+# A functional ECO of urr_top: synthesis of the patched RTL (gatesyn), the
+# ECO on the routed top (laypnr), its GDS, and equivalence of both netlists
+# with the patched RTL (eqcheck). Release 1.1 was made with it.
 
-ECO_LEVEL := urr_top_eco1
+ECO_LEVEL := urr_top_eco
 ECO_DIR := build/$(ECO_LEVEL)
 ECO_PNR := build/pnr/$(ECO_LEVEL)
 ECO_START := build/pnr/urr_top/6_finish.odb
@@ -12,7 +12,7 @@ ECO_TOP_RTL := $(addprefix $(ECO_DIR)/src/,rtl/common/urr_pkg.sv \
 ECO_SLICE_VIEWS := build/pnr/urr_slice/views/urr_slice.lef build/pnr/urr_slice/views/urr_slice_slow.lib \
   build/pnr/urr_slice/views/urr_slice_fast.lib
 
-# Synthesis, as for 1.0
+# Synthesis, as for the release
 $(ECO_DIR)/stamps/synth.sha256: FORCE $(ECO_DIR)/src/applied
 	$(call content_stamp,$@,tools/synth.tcl constraints/urr_top.sdc $(ECO_TOP_RTL),$(GATESYN_VERSION) $(urr_top_RESETS) / $(urr_top_BOXES))
 
@@ -56,18 +56,18 @@ $(ECO_DIR)/eqcheck/PASS: $(ECO_DIR)/stamps/eqcheck.sha256
 	@echo "equivalence of the synthesized $(ECO_LEVEL)"
 	$(call eco_equivalence,$(ECO_DIR)/eqcheck,$(ECO_DIR)/synth/urr_top.v,)
 
-# The ECO stage on the routed 1.0 top, through fillers and the netlist
+# The ECO stage on the routed top, through fillers and the netlist
 # Sessions, each from the last one's DEF: the netlist update and placement,
 # a held-wire route of the nets without wires, rounds of timing repair each
 # with its own held-wire route, and the finish. Only the sessions that read
 # the start database or write the end read or write databases.
 ECO_SCRIPTS := flow/common/platform.tcl flow/common/closing.tcl flow/common/finish.tcl flow/urr_top/setup.tcl \
-  flow/urr_top/eco_setup.tcl flow/urr_top/eco1.tcl flow/urr_top/eco1_repair.tcl flow/urr_top/eco1_finish.tcl \
+  flow/urr_top/eco_setup.tcl flow/urr_top/eco_update.tcl flow/urr_top/eco_repair.tcl flow/urr_top/eco_finish.tcl \
   flow/urr_top/eco_scan.tcl flow/urr_top/eco_route.tcl tools/eco_edits.tcl scripts/eco_scan_netlist.py \
   scripts/eco_splice_def.py constraints/urr_top.sdc
 
 # Repair rounds: setup, hold, then threshold flavours alone. The last may
-# swap cells of 1.0 too, since flavours share one layout and keep the wires,
+# swap cells of the start database too, since flavours share one layout and keep the wires,
 # and it aims 25 ps above zero to win back what the hold round cost.
 ECO_ROUNDS := setup hold flavours
 ECO_REPAIR_setup := -setup -setup_margin 5 -hold_margin 5
@@ -101,21 +101,21 @@ $(ECO_PNR)/6_finish.odb: $(ECO_PNR)/stamps/6_finish.sha256
 	@rm -f $(ECO_PNR)/stage_figures.txt $(ECO_PNR)/6_finish.odb
 	@echo "layout of $(ECO_LEVEL): ECO on $(ECO_START)"
 	@start=$$(date +%s); \
-	$(call eco_session,5_eco1_placement,flow/urr_top/eco1.tcl,STAGE_INPUT=$(ECO_START) ECO_NETLIST=$(ECO_DIR)/synth/urr_top.v); \
-	$(call eco_route,5_eco1_route,$(ECO_PNR)/5_eco1_placed.def,$(ECO_PNR)/5_eco1_routed.def); \
-	routed=$(ECO_PNR)/5_eco1_routed.def; \
+	$(call eco_session,5_eco_placement,flow/urr_top/eco_update.tcl,STAGE_INPUT=$(ECO_START) ECO_NETLIST=$(ECO_DIR)/synth/urr_top.v); \
+	$(call eco_route,5_eco_route,$(ECO_PNR)/5_eco_placed.def,$(ECO_PNR)/5_eco_routed.def); \
+	routed=$(ECO_PNR)/5_eco_routed.def; \
 	$(foreach round,$(ECO_ROUNDS),\
-	  $(call eco_session,5_eco1_$(round),flow/urr_top/eco1_repair.tcl,STAGE_INPUT=$$routed OLD_CELLS=$(ECO_PNR)/old_cells.txt \
+	  $(call eco_session,5_eco_$(round),flow/urr_top/eco_repair.tcl,STAGE_INPUT=$$routed OLD_CELLS=$(ECO_PNR)/old_cells.txt \
 	    REPAIR_ROUND=$(round) REPAIR_ARGS="$(ECO_REPAIR_$(round))" REPAIR_FLAVOURS=$(ECO_FLAVOURS_$(round))); \
-	  python3 scripts/eco_splice_def.py --placed $(ECO_PNR)/5_eco1_$(round)_repaired.def --wired $$routed \
-	    --changed $(ECO_PNR)/5_eco1_$(round)_changed.txt --out $(ECO_PNR)/5_eco1_$(round)_unwired.def || exit 1; \
-	  $(call eco_route,5_eco1_$(round)_route,$(ECO_PNR)/5_eco1_$(round)_unwired.def,$(ECO_PNR)/5_eco1_$(round)_routed.def); \
-	  routed=$(ECO_PNR)/5_eco1_$(round)_routed.def;) \
-	$(call eco_session,6_finish,flow/urr_top/eco1_finish.tcl,STAGE_INPUT=$$routed); \
+	  python3 scripts/eco_splice_def.py --placed $(ECO_PNR)/5_eco_$(round)_repaired.def --wired $$routed \
+	    --changed $(ECO_PNR)/5_eco_$(round)_changed.txt --out $(ECO_PNR)/5_eco_$(round)_unwired.def || exit 1; \
+	  $(call eco_route,5_eco_$(round)_route,$(ECO_PNR)/5_eco_$(round)_unwired.def,$(ECO_PNR)/5_eco_$(round)_routed.def); \
+	  routed=$(ECO_PNR)/5_eco_$(round)_routed.def;) \
+	$(call eco_session,6_finish,flow/urr_top/eco_finish.tcl,STAGE_INPUT=$$routed); \
 	echo "6_finish $$(( $$(date +%s) - start )) s" > $(ECO_PNR)/runtimes.txt; \
 	cat $(ECO_PNR)/runtimes.txt
 
-# GDS, streamed as for 1.0, and the files that sign-off reads
+# GDS, streamed as for the release, and the files that sign-off reads
 $(ECO_PNR)/6_finish.gds: $(ECO_PNR)/6_finish.odb build/urr_slice/final/urr_slice.gds
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(abspath $(PLATFORM_LEFS) $(urr_top_BLOCK_LEFS)),<lef-files>$(lef)</lef-files>)|' \
 	  $(PLATFORM)/KLayout/asap7.lyt > $(ECO_PNR)/klayout.lyt
@@ -147,15 +147,15 @@ $(ECO_DIR)/eqcheck_layout/PASS: $(ECO_DIR)/stamps/eqcheck_layout.sha256 $(ECO_DI
 	@echo "equivalence of the routed $(ECO_LEVEL)"
 	$(call eco_equivalence,$(ECO_DIR)/eqcheck_layout,$(ECO_DIR)/routed.v,scan)
 
-.PHONY: synth-eco1 eqcheck-eco1 eco1 eqcheck-layout-eco1
-synth-eco1: $(ECO_DIR)/synth/urr_top.v
-eqcheck-eco1: $(ECO_DIR)/eqcheck/PASS
-eco1: $(ECO_DIR)/final/urr_top.gds $(ECO_PNR)/6_finish.png $(ECO_PNR)/6_finish_west.png
-eqcheck-layout-eco1: $(ECO_DIR)/eqcheck_layout/PASS
+.PHONY: synth-eco eqcheck-eco eco eqcheck-layout-eco
+synth-eco: $(ECO_DIR)/synth/urr_top.v
+eqcheck-eco: $(ECO_DIR)/eqcheck/PASS
+eco: $(ECO_DIR)/final/urr_top.gds $(ECO_PNR)/6_finish.png $(ECO_PNR)/6_finish_west.png
+eqcheck-layout-eco: $(ECO_DIR)/eqcheck_layout/PASS
 
-.PHONY: equivalence-eco1 equivalence-layout-eco1
-equivalence-eco1: eqcheck-eco1
-equivalence-layout-eco1: eqcheck-layout-eco1
+.PHONY: equivalence-eco equivalence-layout-eco
+equivalence-eco: eqcheck-eco
+equivalence-layout-eco: eqcheck-layout-eco
 
 # the west end, where the ECO's cells went
 $(ECO_PNR)/6_finish_west.png: $(ECO_PNR)/6_finish.odb
