@@ -1,6 +1,7 @@
-# Release 1.1: the patched sources, in a copy of the frozen ones
+# A functional ECO's sources: the patches in eco/ applied to a copy of the
+# frozen ones. Release 1.1's patches are at its commit; this release has none.
 
-ECO := urr_top_eco1
+ECO := urr_top_eco
 ECO_SRC := build/$(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_FROZEN_SOURCES = $(sort $(wildcard rtl/*/*.sv tb/*.sv tests/*.sv tests/*/*.sv))
@@ -12,6 +13,7 @@ build/$(ECO)/stamps/src.sha256: FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
 
 $(ECO_SRC)/applied: build/$(ECO)/stamps/src.sha256
+	@[ -n "$(ECO_PATCHES)" ] || { echo "no patch in eco/: there is no ECO to make" >&2; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb tests $(ECO_SRC)/

@@ -4,7 +4,7 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/flow/common/platform.tcl
 
 # The level names the reports and the module the netlists. They differ where
-# a level is an ECO of another (urr_top_eco1 holds urr_top).
+# a level is an ECO of another (an ECO of the top holds urr_top).
 set level $::env(MEASURE_LEVEL)
 set design $level
 if {[info exists ::env(MEASURE_DESIGN)] && $::env(MEASURE_DESIGN) ne ""} {

@@ -1,5 +1,5 @@
-# urr_top release 1.1: a DEF of the ECO with the timing views, for the
-# repair and finish sessions that follow the held-wire route
+# urr_top ECO: a DEF of the ECO with the timing views, for the repair and
+# finish sessions that follow the held-wire route
 
 source [file join [file dirname [info script]] .. common platform.tcl]
 

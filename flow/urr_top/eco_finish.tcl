@@ -1,5 +1,5 @@
-# urr_top release 1.1: fillers, checks, the netlist and the scan chains of
-# the ECO'd top, from the last held-wire route
+# urr_top ECO: fillers, checks, the netlist and the scan chains of the ECO'd
+# top, from the last held-wire route
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] eco_setup.tcl]

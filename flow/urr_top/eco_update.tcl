@@ -1,6 +1,6 @@
-# urr_top release 1.1: the record sequence number, as an ECO on the routed
-# 1.0 top. This session updates the netlist and places the new cells; the
-# changed nets leave it without wires for the held-wire route.
+# urr_top ECO on a routed top: this session updates the netlist and places
+# the new cells; the changed nets leave it without wires for the held-wire
+# route. Release 1.1 was made with it.
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
@@ -12,7 +12,7 @@ set results $::env(RESULTS_DIR)
 set block [ord::get_db_block]
 
 # Frozen cells
-# Every cell of 1.0 but the fillers keeps its place. Fillers give way where a
+# Every cell of the start database but the fillers keeps its place. Fillers give way where a
 # new cell needs the room.
 set frozen {}
 foreach inst [$block getInsts] {
@@ -40,7 +40,7 @@ close $out
 # chain; the netlist update then leaves the chains as they stand.
 write_scan_sources $results/scan_sources.txt
 exec python3 $flow_dir/../scripts/eco_scan_netlist.py --netlist $::env(ECO_NETLIST) \
-  --sources $results/scan_sources.txt --prefix eco1_ --out $results/scan_netlist.v \
+  --sources $results/scan_sources.txt --prefix eco_ --out $results/scan_netlist.v \
   --report $results/scan_netlist.txt >@ stdout
 
 # Netlist update
@@ -59,7 +59,7 @@ puts "eco: [eco_place_edits]"
 # Clocks of the new registers
 # The update puts each new register on a leaf near its rough place, which can
 # be a leaf of clock gates, clocked earlier than any register. Once placed,
-# each new register takes the leaf of the nearest register of 1.0 in its own
+# each new register takes the leaf of the nearest register of the start database in its own
 # module.
 set frozen_names [dict create]
 foreach name $frozen {
@@ -109,4 +109,4 @@ if {[llength $stuck] > 0} {
   error "eco: new cells with a pin that no free site lets the router reach: $stuck"
 }
 check_placement
-write_def $results/5_eco1_placed.def
+write_def $results/5_eco_placed.def

@@ -1,4 +1,4 @@
-# urr_top release 1.1: one round of timing repair on the extracted held-wire
+# urr_top ECO: one round of timing repair on the extracted held-wire
 # route. Nets that the repair changes lose their wires for the next route.
 
 set ::clock_tree_built 1
@@ -8,7 +8,7 @@ source $flow_dir/urr_top/eco_route.tcl
 set results $::env(RESULTS_DIR)
 set block [ord::get_db_block]
 
-# Cells of 1.0 hold their places, unless the round only swaps threshold
+# Cells of the start database hold their places, unless the round only swaps threshold
 # flavours, which share one layout and keep every wire.
 set old_cells [dict create]
 set in [open $::env(OLD_CELLS)]
@@ -29,7 +29,7 @@ set pins_before [pin_snapshot]
 
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
-record_stage 5_eco1_$::env(REPAIR_ROUND)_in
+record_stage 5_eco_$::env(REPAIR_ROUND)_in
 repair_timing {*}$::env(REPAIR_ARGS)
 detailed_placement
 foreach inst $locked {
@@ -51,8 +51,8 @@ foreach name [unwire_changed_nets $pins_placed] {
   }
 }
 puts "eco repair: [llength $changed] nets to route, $moved cells moved for reach"
-set out [open $results/5_eco1_$::env(REPAIR_ROUND)_changed.txt w]
+set out [open $results/5_eco_$::env(REPAIR_ROUND)_changed.txt w]
 puts $out [join $changed \n]
 close $out
-record_stage 5_eco1_$::env(REPAIR_ROUND)_out
-write_def $results/5_eco1_$::env(REPAIR_ROUND)_repaired.def
+record_stage 5_eco_$::env(REPAIR_ROUND)_out
+write_def $results/5_eco_$::env(REPAIR_ROUND)_repaired.def
