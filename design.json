@@ -72,7 +72,9 @@
       "+test=core_reset +seed=7",
       "+test=mgmt_reset +seed=8",
       "+test=resets_min +seed=9",
-      "+test=cut_record +seed=10"
+      "+test=cut_record +seed=10",
+      "+test=slow_mgmt +seed=11 +mgmt_period_ns=100",
+      "+test=slow_mgmt +seed=12 +mgmt_period_ns=80"
     ],
     "timescale": "1ns/1ps"
   },

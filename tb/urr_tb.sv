@@ -96,11 +96,12 @@ module urr_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("mgmt_period_ns=%f", mgmt_period_ns));
     trace = $test$plusargs("trace");
     test_rng = new(seed);
     traffic_rng = new(seed * 7 + 3);
     junk_rng = new(seed * 13 + 5);
-    mgmt_phase_ns = real'(test_rng.below(4000)) / 1000.0;
+    mgmt_phase_ns = real'(test_rng.below(int'(mgmt_period_ns * 1000.0))) / 1000.0;
     model = new(longint'(period_ns * 1000.0 + 0.5));
   end
 
@@ -109,7 +110,7 @@ module urr_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  // The mgmt clock starts at a seed-dependent phase, and 4.0 ns against
+  // The mgmt clock starts at a seed-dependent phase, and its period against
   // 0.740 ns makes that phase drift over every core cycle.
   initial begin
     #(0.001);
@@ -131,6 +132,7 @@ module urr_tb;
   longint core_fall_cycle = -1000;
   longint core_rise_cycle = -1000;
   longint core_change_cycle = 0;
+  longint core_edge_ps = 0;
 
   // traffic generator
   bit traffic_on[2] = '{1'b0, 1'b0};
@@ -188,6 +190,9 @@ module urr_tb;
   bit access_dropped = 1'b0;
   int access_serial = 0;
   longint access_request_cycle = 0;
+  longint access_request_core = 0;
+  longint access_request_phase_ps = 0;
+  longint access_end_core = 0;
   longint access_start_ps = 0;
   longint access_end_ps = 0;
   logic [31:0] access_data = '0;
@@ -377,6 +382,7 @@ module urr_tb;
     longint now;
     core_cycle++;
     now = time_ps();
+    core_edge_ps = now;
 
     // reset tracking
     if (core_rst_n === 1'b0) begin
@@ -548,6 +554,7 @@ module urr_tb;
         access_falls_end = core_falls;
         access_ups_end = core_ups;
         access_low_end = core_low || !core_up;
+        access_end_core = core_cycle;
       end
     end
 
@@ -565,6 +572,7 @@ module urr_tb;
           access_data = reg_rdata;
           access_end_ps = now;
           access_latency = int'(mgmt_cycle - access_request_cycle);
+          access_end_core = core_cycle;
           access_falls_end = core_falls;
           access_ups_end = core_ups;
           access_low_end = core_low || !core_up;
@@ -585,6 +593,8 @@ module urr_tb;
         access_dropped = 1'b0;
         access_serial++;
         access_request_cycle = mgmt_cycle;
+        access_request_core = core_cycle;
+        access_request_phase_ps = now - core_edge_ps;
         access_start_ps = mgmt_prev_edge_ps;
         access_falls_start = core_falls;
         access_ups_start = core_ups;
@@ -643,16 +653,25 @@ module urr_tb;
     longint end_ps;
     int outcome;
     bit reset_met;
+    longint request_core;
+    longint end_core;
+    longint phase_ps;
   } access_t;
 
   int access_limit = 1500;
 
   // Classifies an access by what the core did while it ran: up all along,
-  // down all along, or changing (either answer is then allowed).
+  // down all along, or changing (either answer is then allowed). A change
+  // counts as recent for 60 core cycles, and at a slow mgmt_clk for the four
+  // mgmt cycles that its synchronizers need to show it.
   function automatic int access_outcome();
+    longint recent;
+    recent = longint'(4.0 * mgmt_period_ns / period_ns) + 1;
+    if (recent < 60)
+      recent = 60;
     if (access_falls_end != access_falls_start || access_ups_end != access_ups_start)
       return EITHER;
-    if (access_change_age < 60)
+    if (access_change_age < recent)
       return EITHER;
     return access_up_start ? NORMAL : RESET_ONLY;
   endfunction
@@ -717,6 +736,9 @@ module urr_tb;
         result.end_ps = access_end_ps;
         result.outcome = access_outcome();
         result.reset_met = access_falls_end != access_falls_start || access_low_end;
+        result.request_core = access_request_core;
+        result.end_core = access_end_core;
+        result.phase_ps = access_request_phase_ps;
         if (result.acked && request.write)
           check(result.data == 32'd0, $sformatf("write to %h acknowledged with rdata %h",
                                                 request.address, result.data));
@@ -773,6 +795,9 @@ module urr_tb;
     int latency;
     longint end_ps;
     bit reset_met;
+    longint request_core;
+    longint end_core;
+    longint phase_ps;
   } command_t;
 
   logic [31:0] last_command = 32'd0;
@@ -789,6 +814,9 @@ module urr_tb;
     outcome.latency = result.latency;
     outcome.end_ps = result.end_ps;
     outcome.reset_met = result.reset_met;
+    outcome.request_core = result.request_core;
+    outcome.end_core = result.end_core;
+    outcome.phase_ps = result.phase_ps;
     if (!result.acked)
       return;
     last_command = value;
@@ -944,10 +972,18 @@ module urr_tb;
     end while (status[0] !== 1'b1);
   endtask
 
+  // At a slow mgmt_clk the core is ready long before the mgmt reset has
+  // acted. The mailbox request from the mgmt side is then still unknown in a
+  // four-state simulator, and the core's command state takes the unknown, so
+  // such a test holds the core reset until the mgmt reset has had its cycles.
+  bit core_after_mgmt = 1'b0;
+
   task start_up();
     core_rst_n = 1'b0;
     mgmt_rst_n = 1'b0;
     core_cycles(24);
+    if (core_after_mgmt)
+      mgmt_cycles(MGMT_RESET_LATENCY + 2);
     @(negedge core_clk);
     core_rst_n = 1'b1;
     mgmt_cycles(6);
@@ -1902,6 +1938,275 @@ module urr_tb;
 
 
   // ------------------------------------------------------------------
+  // register port at a slow mgmt_clk, with resets swept over a command's transfer
+
+  function string command_name(logic [2:0] opcode);
+    case (opcode)
+      CMD_SNAP_RESET: return "SNAP_RESET";
+      CMD_SNAP_READ: return "SNAP_READ";
+      CMD_DESC_WRITE: return "DESC_WRITE";
+      CMD_DESC_READ: return "DESC_READ";
+      default: return $sformatf("opcode %0d", opcode);
+    endcase
+  endfunction
+
+  function bit is_snapshot(logic [2:0] opcode);
+    return opcode == CMD_SNAP_RESET || opcode == CMD_SNAP_READ;
+  endfunction
+
+  // a few events of the session, so that its records carry counts
+  task feed_session(input int session);
+    logic [27:0] value;
+    value = model.descriptor[session];
+    for (int index = 0; index < 6; index++)
+      directed[index % 2].push_back(make_event(session, int'(value[26:19]), int'(value[12:6]),
+                                               1'(index % 2), 22'(traffic_rng.between(40, 1500))));
+    quiet_streams();
+  endtask
+
+  // STATUS after a core reset: bits 0 and 8 set within a few reads once the
+  // event ports are ready, then bit 8 cleared for the next step
+  task core_back(input string what);
+    logic [31:0] data;
+    int tries;
+    while (!core_up)
+      @(posedge core_clk);
+    tries = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      tries++;
+    end while ((data[0] !== 1'b1 || data[8] !== 1'b1) && tries < 8);
+    check(data[8] === 1'b1 && data[0] === 1'b1,
+          $sformatf("%s: STATUS %h after the core came back, bit 8 or bit 0 clear", what, data));
+    reg_write_value(REG_STATUS, 32'h0000_0100);
+  endtask
+
+  // One command with a core reset of the shortest length falling offset core
+  // cycles after its request edge, or before it when negative. The reset
+  // clears every descriptor. A command that ended OK had finished before the
+  // reset, so its descriptor write must be gone afterwards, and one that ended
+  // RESET may have been carried out once, before the reset or after it.
+  task slow_core_step(input int step, input logic [2:0] opcode, input int session,
+                      input int lead, input int offset);
+    command_t outcome;
+    command_t readback;
+    logic [27:0] old_value;
+    logic [27:0] value;
+    longint fall;
+    longint after_request;
+    string what;
+
+    value = make_descriptor(16 + step, 1 + step % 3, 8 + step, 1 + step % 2);
+    if (opcode == CMD_DESC_WRITE) begin
+      reg_write_value(REG_ARG, {4'd0, value});
+    end else if (model.descriptor[session] == 28'd0) begin
+      set_descriptor(session, default_descriptor(session));
+    end
+    if (is_snapshot(opcode))
+      feed_session(session);
+    old_value = model.descriptor[session];
+
+    fork
+      begin
+        if (is_snapshot(opcode))
+          snapshot(session, opcode == CMD_SNAP_READ, outcome);
+        else
+          command(opcode, session, outcome);
+      end
+      begin
+        wait (reg_req === 1'b1);
+        core_cycles(lead + offset);
+        core_reset_pulse(4);
+      end
+    join
+    fall = core_fall_cycle;
+    after_request = fall - outcome.request_core;
+    what = $sformatf("%s of session %0d with a core reset %0d core cycles after its request",
+                     command_name(opcode), session, after_request);
+    $display("core reset step %0d: %s (mgmt edge %0d ps after the core edge, access of %0d core cycles): acked %0d status %0d",
+             step, what, outcome.phase_ps, outcome.end_core - outcome.request_core,
+             outcome.acked, outcome.status);
+
+    check(outcome.acked, $sformatf("%s: access never ended", what));
+    if (outcome.acked) begin
+      check(outcome.status == STATUS_OK || outcome.status == STATUS_RESET,
+            $sformatf("%s: status %0d, expected OK or RESET", what, outcome.status));
+      if (after_request <= -2)
+        check(outcome.status == STATUS_RESET,
+              $sformatf("%s: issued with the core in reset, status %0d, expected RESET", what,
+                        outcome.status));
+      if (fall > outcome.end_core)
+        check(outcome.status == STATUS_OK,
+              $sformatf("%s: ended before the reset with status %0d", what, outcome.status));
+      if (outcome.status == STATUS_OK && opcode == CMD_DESC_WRITE)
+        check(outcome.data == 28'd0, $sformatf("%s: OK with result data %h", what, outcome.data));
+      if (outcome.status == STATUS_OK && opcode == CMD_DESC_READ)
+        check(outcome.data == old_value,
+              $sformatf("%s: OK with descriptor %h, expected %h", what, outcome.data, old_value));
+    end
+
+    core_back(what);
+    command(CMD_DESC_READ, session, readback);
+    check(readback.acked && readback.status == STATUS_OK,
+          $sformatf("%s: the next DESC_READ ended with status %0d", what, readback.status));
+    if (readback.acked && readback.status == STATUS_OK) begin
+      if (opcode == CMD_DESC_WRITE && outcome.status == STATUS_OK && readback.data == value)
+        fail($sformatf("%s: it ended OK, so it finished before the reset, and ran again after it (descriptor %h)",
+                       what, readback.data));
+      else if (opcode == CMD_DESC_WRITE && outcome.status == STATUS_RESET)
+        check(readback.data == 28'd0 || readback.data == value,
+              $sformatf("%s: descriptor %h after the reset, neither zero nor %h", what,
+                        readback.data, value));
+      else
+        check(readback.data == 28'd0,
+              $sformatf("%s: descriptor %h after the reset, expected zero", what, readback.data));
+    end
+  endtask
+
+  // One command with a mgmt reset of the shortest length falling offset mgmt
+  // cycles after its request edge. The core keeps running, so the command
+  // runs once or not at all, and the next command to the session comes after
+  // it. A snapshot is followed by one of the other kind, whose header tells
+  // the two records apart.
+  task slow_mgmt_step(input int step, input logic [2:0] opcode, input int session,
+                      input int offset);
+    access_t result;
+    command_t outcome;
+    expect_c request;
+    logic [27:0] old_value;
+    logic [27:0] cut_value;
+    logic [27:0] next_value;
+    string what;
+
+    old_value = model.descriptor[session];
+    cut_value = make_descriptor(100 + step, 2, 60 + step, 2);
+    next_value = make_descriptor(120 + step, 1, 80 + step, 3);
+    request = null;
+    if (opcode == CMD_DESC_WRITE) begin
+      reg_write_value(REG_ARG, {4'd0, cut_value});
+    end else begin
+      feed_session(session);
+      request = new;
+      request.session = session;
+      request.read_only = opcode == CMD_SNAP_READ;
+      request.descriptor = old_value;
+      request.optional = 1'b1;
+      request.id = expect_serial++;
+      expected.push_back(request);
+    end
+
+    fork
+      begin
+        access_expect = request;
+        access(1'b1, REG_CMD, {6'd0, 10'(session), 13'd0, opcode}, result);
+        if (request != null) begin
+          request.closed = 1'b1;
+          if (result.acked) begin
+            request.ended = 1'b1;
+            request.end_ps = result.end_ps;
+            request.status = STATUS_OK;
+            request.optional = 1'b0;
+          end
+        end
+      end
+      begin
+        wait (reg_req === 1'b1);
+        @(posedge mgmt_clk);
+        mgmt_cycles(offset);
+        mgmt_reset_pulse(4);
+      end
+    join
+    what = $sformatf("%s of session %0d with a mgmt reset %0d mgmt cycles after its request",
+                     command_name(opcode), session, offset);
+    $display("mgmt reset step %0d: %s (mgmt edge %0d ps after the core edge): acked %0d",
+             step, what, result.phase_ps, result.acked);
+
+    // first cycle that the interface allows after the release
+    access(1'b0, REG_ARG, 32'd0, result);
+    check(result.acked && result.latency == 1 && result.data == 32'd0,
+          $sformatf("%s: first access after it acked %0d latency %0d ARG %h", what, result.acked,
+                    result.latency, result.data));
+
+    if (opcode == CMD_DESC_WRITE) begin
+      command(CMD_DESC_READ, session, outcome);
+      check(outcome.acked && outcome.status == STATUS_OK &&
+            (outcome.data == old_value || outcome.data == cut_value),
+            $sformatf("%s: DESC_READ status %0d descriptor %h, neither the old %h nor the cut command's %h",
+                      what, outcome.status, outcome.data, old_value, cut_value));
+      if (outcome.acked && outcome.status == STATUS_OK)
+        model.descriptor[session] = outcome.data;
+      set_descriptor(session, next_value);
+      command(CMD_DESC_READ, session, outcome);
+      check(outcome.acked && outcome.status == STATUS_OK,
+            $sformatf("%s: second DESC_READ status %0d", what, outcome.status));
+      if (outcome.acked && outcome.status == STATUS_OK && outcome.data == cut_value)
+        fail($sformatf("%s: it ran again after a later DESC_WRITE (descriptor %h)", what,
+                       outcome.data));
+      else
+        check(outcome.data == next_value,
+              $sformatf("%s: descriptor %h after a later DESC_WRITE of %h", what, outcome.data,
+                        next_value));
+    end else begin
+      snapshot(session, opcode != CMD_SNAP_READ, outcome);
+      check(outcome.acked && outcome.status == STATUS_OK,
+            $sformatf("%s: the next snapshot ended with status %0d", what, outcome.status));
+      drain();
+    end
+  endtask
+
+  task test_slow_mgmt();
+    int pool[$];
+    command_t outcome;
+    logic [2:0] core_kinds[6];
+    logic [2:0] mgmt_kinds[3];
+    int lead;
+    int transfer_core;
+    int transfer_mgmt;
+    int span;
+    int core_steps;
+    int mgmt_steps;
+
+    access_limit = 200;
+    watchdog_cycles = 250_000;
+    core_after_mgmt = 1'b1;
+    start_up();
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      pool.push_back((3 + 5 * slice) * NUM_SLICES + slice);
+    for (int index = 0; index < 6; index++)
+      set_descriptor(pool[index], default_descriptor(pool[index]));
+
+    // length of an undisturbed transfer
+    reg_write_value(REG_ARG, {4'd0, default_descriptor(pool[6])});
+    command(CMD_DESC_WRITE, pool[6], outcome);
+    check(outcome.acked && outcome.status == STATUS_OK,
+          $sformatf("undisturbed DESC_WRITE: status %0d", outcome.status));
+    void'(model.descriptor_write(pool[6], default_descriptor(pool[6])));
+    transfer_core = int'(outcome.end_core - outcome.request_core);
+    transfer_mgmt = outcome.latency;
+    lead = int'(mgmt_period_ns / 2.0 / period_ns);
+    $display("undisturbed DESC_WRITE: %0d core cycles, %0d mgmt cycles", transfer_core,
+             transfer_mgmt);
+
+    // mgmt reset over the mgmt cycles of the transfer
+    mgmt_kinds = '{CMD_SNAP_RESET, CMD_DESC_WRITE, CMD_SNAP_READ};
+    mgmt_steps = 6;
+    for (int step = 0; step < mgmt_steps; step++)
+      slow_mgmt_step(step, mgmt_kinds[step % 3], pool[step], (step + seed) % (transfer_mgmt + 2));
+
+    // Core reset swept from half a mgmt cycle before the request edge to the
+    // end of the transfer, one draw in each stretch. A descriptor read shows a
+    // command run again after the reset by its data.
+    core_kinds = '{CMD_DESC_READ, CMD_DESC_WRITE, CMD_SNAP_RESET, CMD_DESC_READ, CMD_DESC_WRITE,
+                   CMD_SNAP_READ};
+    span = lead + transfer_core;
+    core_steps = 12;
+    for (int step = 0; step < core_steps; step++)
+      slow_core_step(step, core_kinds[(step + seed) % 6], pool[step % NUM_SLICES], lead,
+                     -lead + 1 + (step * span) / core_steps + test_rng.below(span / core_steps));
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
   // one rating group charged by two sessions of a slice
 
   bit shared_epoch = 1'b0;
@@ -2205,8 +2510,8 @@ module urr_tb;
 
   initial begin
     #(0.002);
-    $display("test %s seed %0d core period %0.3f ns mgmt phase %0.3f ns", test_name, seed,
-             period_ns, mgmt_phase_ns);
+    $display("test %s seed %0d core period %0.3f ns mgmt period %0.3f ns mgmt phase %0.3f ns",
+             test_name, seed, period_ns, mgmt_period_ns, mgmt_phase_ns);
     bench = new;
     case (test_name)
       "workload": bench.test_workload();
@@ -2219,6 +2524,7 @@ module urr_tb;
       "mgmt_reset": bench.test_mgmt_reset();
       "resets_min": bench.test_resets_min();
       "cut_record": bench.test_cut_record();
+      "slow_mgmt": bench.test_slow_mgmt();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
