@@ -393,8 +393,9 @@ pending across the reset is still up. Bit 8 is set whenever the mgmt side sees
    * - 2
      - ``RESET``
      - the core was in reset or initialization when the command was issued,
-       or a core reset met it; the command is not repeated and may have been
-       carried out in part or in full
+       and the command was not carried out; or a core reset met it, and the
+       command is not repeated and may have been carried out in part or in
+       full
 
 Commands run one at a time, in the order written. A descriptor write cannot
 meet a snapshot of the same session, because the second command starts only
@@ -433,8 +434,10 @@ and the right data
 run a second time.
 
 This holds at every ``mgmt_clk`` from 10 MHz to 250 MHz. The core takes a
-request only after it has seen the request low since its reset, so a request
-that is still up from before the reset is never taken as a new one. Until that
+request only after it has seen the request low while it was ready, so a
+request that is still up from before the reset, or one that the mgmt side
+raised on a stale ready level while the core was in reset or initialization,
+is never taken. Until that
 request drops, the core holds ``core_ready`` low, so the mgmt side always sees
 the reset while an access is waiting, however slow its clock, and ends the
 access with ``RESET``. Without a pending access, ``core_ready`` is low for at

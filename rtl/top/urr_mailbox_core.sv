@@ -5,12 +5,13 @@
 // cycle the request is first seen. The response is loaded in the cycle the
 // acknowledge is raised, and the acknowledge drops once the request has.
 //
-// A request is taken only after the request has been seen low since the
-// core reset (armed). The request synchronizer leaves reset at 1, so a
-// request that is still up from before a core reset is never taken for a new
-// one. Until that request drops, the ready level that the mgmt side sees
-// stays low, so the mgmt side always sees the reset while its request is up,
-// whatever its clock, and ends that access with RESET.
+// A request is taken only after the request has been seen low while the
+// core was ready (armed). The request synchronizer leaves reset at 1, so a
+// request that is still up from before a core reset, or one raised on a
+// stale ready level during the reset, is never taken. Until that request
+// drops, the ready level that the mgmt side sees stays low, so the mgmt side
+// always sees the reset while its request is up, whatever its clock, and ends
+// that access with RESET.
 
 module urr_mailbox_core
   import urr_pkg::*;
@@ -64,11 +65,8 @@ module urr_mailbox_core
     .q(request_sync)
   );
 
-  // A request that is still up when the core leaves reset belongs to an
-  // access that the reset cut, so a command is only taken after the request
-  // has been seen low.
   assign capture = request_sync && armed_q && ready && !executing_q && !ack_q;
-  assign armed_next = !request_sync || (armed_q && !capture);
+  assign armed_next = (!request_sync && ready) || (armed_q && !capture);
   assign executing_next = capture || (executing_q && !done);
   assign ack_next = (executing_q && done) || (ack_q && request_sync);
 
