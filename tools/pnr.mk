@@ -18,7 +18,8 @@ STAGE_SCRIPT_5_route := route
 STAGE_SCRIPT_5_eco := eco
 STAGE_SCRIPT_6_finish := finish
 
-# shared scripts that only the later stages read
+# shared scripts that a stage reads besides its own
+STAGE_SHARED_3_place := flow/common/spares.tcl
 STAGE_SHARED_4_cts := flow/common/closing.tcl
 STAGE_SHARED_5_route := flow/common/closing.tcl
 STAGE_SHARED_5_eco := flow/common/closing.tcl
