@@ -14,6 +14,7 @@ include $(sort $(wildcard tools/*.mk))
 include protocol/model.mk
 include $(sort $(wildcard eco/*.mk))
 include tests/mutant_proofs/proofs.mk
+include scripts/spares.mk
 
 .PHONY: all $(LAYOUT_STEPS)
 all: synth equivalence $(LAYOUT_STEPS_DONE)

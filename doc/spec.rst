@@ -627,6 +627,263 @@ um pin edge.
      - M1 to M7
      - M7 straps, M8 and M9 mesh
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a small change in a later release can
+be made in the metal layers alone. The mix follows the last functional change,
+the 16-bit record sequence number of release 1.1. It took 16 registers, a
+16-bit incrementer with its enable and reset, 16 selects that put the field
+into the 128-bit header beat, and a few hold buffers.
+
+The spares stand in clusters of 16 cells and one tie cell. A cluster holds the
+cells below.
+
+.. list-table:: Cluster content
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - use
+   * - register
+     - ``SDFHx1`` (LVT)
+     - 2
+     - a bit of state
+   * - XOR
+     - ``XOR2x1`` (RVT)
+     - 2
+     - an incrementer's sum bit
+   * - select
+     - ``AO22x1`` (RVT)
+     - 2
+     - a field into a wider word
+   * - NAND
+     - ``NAND2x1`` (RVT and LVT)
+     - 2
+     - carry, enable and reset terms
+   * - NOR
+     - ``NOR2x1`` (RVT and LVT)
+     - 2
+     - carry, enable and reset terms
+   * - AOI
+     - ``AOI22x1`` (RVT)
+     - 1
+     - an and-or term or a select of the other polarity
+   * - OAI
+     - ``OAI22x1`` (RVT)
+     - 1
+     - an or-and term
+   * - buffer
+     - ``BUFx2`` (RVT)
+     - 2
+     - a hold buffer or a repeater
+   * - inverter
+     - ``INVx1`` (RVT and LVT)
+     - 2
+     - polarity, since the scan flop has only ``QN``
+   * - tie
+     - ``TIELOx1`` (LVT)
+     - 1
+     - holds every input of the cluster low
+
+The registers are the scan flop that the scan swap puts in for every register
+of the design, in LVT, the only flavour that synthesis gives flops. The gates
+are RVT like most of the slice's logic and 110 of the 137 cells that the 1.1
+ECO added. One NAND, NOR and inverter of each cluster are LVT, for a path with
+little slack, because a change in the metal layers cannot change a cell's
+flavour. The kit has no multiplexer, so ``AO22`` is the select. The thin cells
+(``xp`` drives) are left out, since the flow keeps them from repair and a
+change should use cells that repair may resize. A cluster covers 2.26 um2.
+
+Density and pattern
+^^^^^^^^^^^^^^^^^^^
+
+The spares are placed after the first global placement and the scan stitch,
+before the timing-driven placement. Each level gets as many clusters as make
+1.8% of its standard-cell area at that point, which comes to about 1.4% to
+1.6% of the routed standard-cell area. At the top six tenths of the clusters
+follow the control logic, in the slice three tenths, and the rest spread over
+the free standard-cell area.
+
+* At the top, the control logic is the west region's fence (reset
+  synchronizers, register block, mailbox, snapshot controller and formatter)
+  and the per-slice arbiters ``g_slice[k].u_arbiter``, which take their
+  clusters in proportion to their cell area.
+* In the slice, the control logic is the pipeline's registers and clock gates
+  outside the lanes (the valid, kind, row, descriptor, response tag and sweep
+  registers).
+
+The cells of each control set are found by name or by fence after the first
+global placement, sorted along the longer side of their spread and cut into
+equal groups, and a cluster goes to the middle of each group, so that the
+clusters follow the density of the control logic. The other clusters are
+spread on a 4 um grid of free places. Each one takes the place farthest from
+the clusters already placed and from the blocked area, so that the clusters
+keep to the middle of the free area. A cell takes the nearest free site to its
+cluster's point. No spare stands within 2 um of a macro or a slice, in a
+slice channel's fence, or at the top within four rows of the clock pin's
+height, where the drawn trunk and the leaf buffers stand.
+
+Tying and keeping
+^^^^^^^^^^^^^^^^^
+
+Every input of a cluster is tied low by its tie cell and every output is left
+open. The spares are fixed, so the timing-driven placement and legalization
+work around them. The gates, the tie cells and the tie nets are set
+dont_touch, so that repair never buffers, resizes or removes them. The flops
+are left free, because a dont_touch flop stops the tree builder, and repair
+has nothing to do to them, since their inputs are constant and their outputs
+open. The routed databases of the trial show dont_touch on every spare gate,
+tie cell and tie net and on no spare flop, and every spare of the placement
+stands unchanged in the routed layout.
+
+The spares are on no scan chain. Their inputs are constant, so a chain would
+test little more than the shift path, and it would cost a wire and a hold
+buffer at each link. A change that takes a spare flop threads it into a chain,
+as release 1.1 did with its new registers.
+
+Our checks count the spares as follows.
+
+.. list-table:: Spares in our checks
+   :header-rows: 1
+
+   * - check
+     - spares
+   * - floorplan and scan, placed utilization
+     - counted as cells
+   * - floorplan and scan, starting utilization
+     - not present (read from the floorplan)
+   * - floorplan and scan, scan chains
+     - left out of the chains by name, and failed if one is on a chain
+   * - utilization of the routed level
+     - counted, on a row of their own
+   * - cell shares (hold buffers, SLVT)
+     - left out of both shares by name, on a row of their own
+   * - equivalence of the routed netlists
+     - in the netlist, proved with registers free, so the spare flops without
+       fanout need no pair in the RTL
+
+Report and check
+^^^^^^^^^^^^^^^^
+
+``make spare-report`` reads each routed level's DEF and writes
+``build/spares/LEVEL/spares.rpt``. It gives the spares' counts and area by
+kind, their share of the standard-cell area, the spares that are not fixed,
+the inputs that are not on a spare tie net and the outputs that are connected,
+and each spare's name, cell and place. ``make spare-check`` fails if a report
+shows a wiring fault or misses a kind, if a spare of the placement is gone or
+changed in the routed layout, or if the last change cannot be built from the
+spares near the snapshot controller. A spare is near when its centre lies
+within 50 um of the bounding box of the controller's placed cells
+(``u_snapshot_ctrl.*``), zero inside it.
+
+.. list-table:: Spares that the last change needs near the snapshot controller
+   :header-rows: 1
+
+   * - kind
+     - needed
+     - use
+   * - registers
+     - 16
+     - the sixteen bits
+   * - XOR
+     - 16
+     - an incrementer's sum bit each
+   * - NAND, NOR, AOI, OAI
+     - 32
+     - 15 carry gates, 16 reset gates (the scan flop has no reset) and the
+       enable
+   * - selects
+     - 16
+     - the field into bits 127:112 of the header beat
+   * - buffers
+     - 4
+     - hold buffers
+
+``make spare-check-too-few`` runs the near check on a copy of the top's report
+that keeps one spare in eight, and passes only when the check fails there on
+the need.
+
+Figures of the spare-cell trial layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The spare-cell trial layout built both levels from the release 2.0 RTL to GDS
+with the spares above. The figures without spares come from the same flow
+without the spares, the slice from the same netlist and the top with the
+trial's slice views.
+
+.. list-table:: Spares in the spare-cell trial layout
+   :header-rows: 1
+
+   * - figure
+     - ``urr_slice``
+     - ``urr_top``
+   * - clusters
+     - 17 (5 on the control logic, 12 spread)
+     - 31 (17 in the west region, 2 on the arbiters, 12 spread)
+   * - spare cells, tie cells included
+     - 289, of them 34 flops
+     - 527, of them 62 flops
+   * - spare area
+     - 38.4 um2
+     - 70.1 um2
+   * - share of the routed standard-cell area
+     - 1.56%
+     - 1.36%
+   * - share of the core outside the macros or slices
+     - 0.69%
+     - 0.17%
+   * - spares within 50 um of the snapshot controller
+     -
+     - 323 (38 registers, 38 XOR, 114 NAND, NOR, AOI and OAI, 38 selects,
+       38 buffers)
+
+The slice keeps its outline and its starting utilization of 61.9% for the
+design's netlist at the floorplan. The spares add 0.42% of the core to it, and
+the routed slice stands at 66.4%.
+
+.. list-table:: Timing of the spare-cell trial layout at the slow corner
+   :header-rows: 1
+
+   * - figure
+     - ``urr_slice``
+     - without spares
+     - ``urr_top``
+     - without spares
+   * - placed setup slack (ideal clocks)
+     - +41.2 ps
+     - +32.9 ps
+     - -55.0 ps
+     - -34.2 ps
+   * - routed setup slack at the finish
+     - +13.6 ps
+     - +16.9 ps
+     - -10.5 ps
+     - +16.9 ps
+   * - hold buffers, share of the design's cell area
+     - 5.7%
+     - 5.3%
+     - 4.7%
+     - 3.1%
+
+The slice lost 3.3 ps of routed setup slack. Its timing moves by several
+picoseconds with any change of the spares' places, and five other cluster
+layouts tried on the slice ended between +6.9 and +11.5 ps. This one was kept,
+with three tenths of its clusters on the control logic. Sign-off's slack and
+electrical checks pass on the trial's slice, at +28.3 ps setup and +10.3 ps
+hold.
+
+The top of the trial misses setup at the finish by 10.5 ps (total -242 ps),
+where the same flow without spares meets it at +16.9 ps. The top's route
+stage goes on to the detailed route only when setup after the global route is
+within 50 ps. The trial's top read -54.6 ps there, against -36.6 ps without
+spares, so its wiring was left to the repair rounds on the routed database.
+The top's timing moves by tens of picoseconds with the spares' places and the
+slice's views. Three earlier trials of the top with spares ended at +11.5,
+-18.1 and -4.3 ps, and one without spares, on an earlier trial's slice, at
+-16.5 ps. Setup closure of the top with spares is still open.
+
 Clock tree
 ----------
 

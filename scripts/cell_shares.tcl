@@ -13,7 +13,10 @@ say "$level standard cells in $database"
 # Cells
 # Macros, slices, taps, fillers and decaps are left out. Hold buffers are
 # the ones that hold repair names hold*.
-set figures [dict create cells 0 area 0.0 hold_cells 0 hold_area 0.0 slvt_cells 0 slvt_area 0.0]
+# Spare cells are counted apart and left out of the shares, because they
+# are no part of the function and would thin both shares by their area.
+set figures [dict create cells 0 area 0.0 hold_cells 0 hold_area 0.0 slvt_cells 0 slvt_area 0.0 \
+  spare_cells 0 spare_area 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -22,6 +25,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match spare_* [string map {\\ ""} [$inst getName]]]} {
+    dict incr figures spare_cells
+    dict set figures spare_area [expr {[dict get $figures spare_area] + $area}]
+    continue
+  }
   dict incr figures cells
   dict set figures area [expr {[dict get $figures area] + $area}]
   if {[string match hold* [$inst getName]]} {
@@ -45,7 +53,9 @@ set slvt_by_area [expr {100.0 * $slvt_area / $area}]
 
 say ""
 say [format "%-14s %8s %12s %8s" kind cells "area um2" "share"]
-say [format "%-14s %8d %12.1f" all $cells $area]
+say [format "%-14s %8d %12.1f" "all but spares" $cells $area]
+say [format "%-14s %8d %12.1f %7.1f%% of all cells' area" spares $spare_cells $spare_area \
+  [expr {100.0 * $spare_area / ($area + $spare_area)}]]
 say [format "%-14s %8d %12.1f %7.1f%% of area" "hold buffers" $hold_cells $hold_area $hold_share]
 say [format "%-14s %8d %12.1f %7.1f%% of cells, %.1f%% of area" SLVT $slvt_cells $slvt_area $slvt_by_count $slvt_by_area]
 say ""

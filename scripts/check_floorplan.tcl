@@ -418,7 +418,17 @@ foreach inst $cells {
 }
 result scan_swap [expr {$plain == 0}] "$plain flops without scan"
 
-set all_flops [scan_flops]
+# Spare flops stay off the chains, so that a change can use them without
+# cutting a chain; they are counted apart.
+set all_flops {}
+set spare_flops {}
+foreach flop [scan_flops] {
+  if {[string match spare_* [plain_name $flop]]} {
+    lappend spare_flops [$flop getName]
+  } else {
+    lappend all_flops $flop
+  }
+}
 set seen {}
 set problems {}
 if {$level eq "urr_slice"} {
@@ -468,12 +478,26 @@ foreach k $chains {
     }
   }
 }
-set missing [expr {[llength $all_flops] - [dict size $seen]}]
+set missing 0
+foreach flop $all_flops {
+  if {![dict exists $seen [$flop getName]]} {
+    incr missing
+  }
+}
 if {$missing != 0} {
   lappend problems "$missing scan flops on no chain"
 }
+set chained_spares 0
+foreach name $spare_flops {
+  if {[dict exists $seen $name]} {
+    incr chained_spares
+  }
+}
+if {$chained_spares != 0} {
+  lappend problems "$chained_spares spare flops on a chain"
+}
 result scan_chains [expr {[llength $problems] == 0}] \
-  "[llength $chains] chains of $lengths top-level flops, odd inversion $parities [lrange $problems 0 3]"
+  "[llength $chains] chains of $lengths top-level flops, odd inversion $parities, [llength $spare_flops] spare flops counted apart [lrange $problems 0 3]"
 
 close $report
 if {$failures > 0} {

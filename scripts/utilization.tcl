@@ -14,8 +14,9 @@ say "$level in $database, core [format "%.2f x %.2f um" [expr {[$core dx] / $dbu
 
 # Area by kind
 # Utilization counts standard cells, taps included, and macros (at the top
-# the slices too) over the core. Fillers and decaps are left out.
-set areas [dict create cells 0.0 taps 0.0 blocks 0.0]
+# the slices too) over the core. Fillers and decaps are left out. Spare
+# cells take their sites like any cell and count, shown on a row of their own.
+set areas [dict create cells 0.0 spares 0.0 taps 0.0 blocks 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -26,31 +27,36 @@ foreach inst [$block getInsts] {
     continue
   } elseif {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* $name]} {
     set kind taps
+  } elseif {[string match spare_* [string map {\\ ""} [$inst getName]]]} {
+    set kind spares
   } else {
     set kind cells
   }
   dict set areas $kind [expr {[dict get $areas $kind] + $area}]
 }
 dict with areas {}
-set utilization [expr {100.0 * ($cells + $taps + $blocks) / $core_area}]
+set utilization [expr {100.0 * ($cells + $spares + $taps + $blocks) / $core_area}]
 
 say ""
 say [format "%-22s %12s %8s" kind "area um2" share]
 say [format "%-22s %12.1f %7.1f%%" "standard cells" $cells [expr {100.0 * $cells / $core_area}]]
+say [format "%-22s %12.1f %7.1f%%" "spare cells" $spares [expr {100.0 * $spares / $core_area}]]
 say [format "%-22s %12.1f %7.1f%%" taps $taps [expr {100.0 * $taps / $core_area}]]
 say [format "%-22s %12.1f %7.1f%%" [expr {$design eq "urr_top" ? "slices" : "macros"}] $blocks [expr {100.0 * $blocks / $core_area}]]
 say [format "%-22s %12.1f %7.1f%%" "core" $core_area 100.0]
 say ""
 
 if {$design eq "urr_slice"} {
-  say [format "utilization %.1f%% (the plan's starting value %.0f%%)" $utilization $planned_utilization]
+  say [format "utilization %.1f%% (the plan's starting value %.0f%%), spare cells %.2f%% of the core" \
+    $utilization $planned_utilization [expr {100.0 * $spares / $core_area}]]
   finish
 }
 
 # Spine and west region
 # The top's own cells sit in the core outside the slices.
 set free_area [expr {$core_area - $blocks}]
-say [format "top cells and taps over the core outside the slices: %.1f%%" [expr {100.0 * ($cells + $taps) / $free_area}]]
+say [format "top cells, spares and taps over the core outside the slices: %.1f%%" \
+  [expr {100.0 * ($cells + $spares + $taps) / $free_area}]]
 
 # Channels
 # Each row is the slices that share a lower edge, in order of x. The spine

@@ -18,6 +18,8 @@ set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 stitch_chain 0 [port_net scan_in\[0\]] [[ord::get_db_block] findBTerm scan_out\[0\]] [order_by_gates $west] $chain_file
 stitch_chain 1 [port_net scan_in\[1\]] [[ord::get_db_block] findBTerm scan_out\[1\]] [order_by_gates $east] $chain_file
 close $chain_file
+source $flow_dir/common/spares.tcl
+place_spares -control {units {s?_valid* s?_kind* s?_rows* s?_desc_* s?_rsp_* s?_any* s?_live* s?_sweep* sweep* rsp_tag* rsp_valid* u_s*_gate.*}} -control_share 0.3
 
 # Timing-driven placement from the first one
 global_placement -timing_driven -density $density -skip_initial_place
