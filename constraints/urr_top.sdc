@@ -70,7 +70,10 @@ if {$mode eq "func"} {
   if {[info exists flow_port_margin]} {
     set event_budget [expr {$event_budget + $flow_port_margin}]
     set report_budget [expr {$report_budget + $flow_port_margin}]
-    set port_hold [expr {-$flow_port_margin / 4.0}]
+    # The routed repair aims 12 ps above zero for hold, 7 ps more than in
+    # 1.x, so the ports ask 7 ps less here and keep 1.x's total. With both,
+    # hold buffers on the event inputs took 120 ps of their setup.
+    set port_hold [expr {-$flow_port_margin / 4.0 + 7.0}]
   }
 } else {
   # every port has half the shift period
@@ -115,7 +118,7 @@ if {$scan_en_free} {
 # chains' first links as at the core ports in func.
 set scan_hold 0
 if {[info exists flow_port_margin]} {
-  set scan_hold [expr {-$flow_port_margin / 4.0}]
+  set scan_hold [expr {-$flow_port_margin / 4.0 + 7.0}]
 }
 set_input_delay {*}$core_outside -max $report_budget $core_scan
 set_input_delay {*}$core_outside -min $scan_hold $core_scan

@@ -39,11 +39,13 @@ puts "leaf trees: [llength $root_nets] roots, [llength $gated_nets] nets behind 
 # The gates' trees are built first, so that the roots' trees are balanced
 # against the time behind the gates. Built in one call, the gated registers
 # came up to 250 ps after the free ones.
-# Clusters of up to 24 sinks within 30 um, and only strong buffers, keep the
+# Clusters of up to 20 sinks within 20 um, and only strong buffers, keep the
 # leaves shallow. Clusters 50 um across in the narrow west region gave 97 ps
-# of slew at the slow corner, against sign-off's 60 ps at the typical one.
-set tree_options {-apply_ndr none -max_skew 60 -max_slew 50 -max_sink_slew 55 -sink_clustering_size 24
-  -sink_clustering_max_diameter 30
+# of slew at the slow corner, against sign-off's 60 ps at the typical one,
+# and with 24 sinks within 30 um the formatter's leaf wires still gave 53 ps
+# at the typical corner, from leaf drivers at 18 ps.
+set tree_options {-apply_ndr none -max_skew 60 -max_slew 50 -max_sink_slew 55 -sink_clustering_size 20
+  -sink_clustering_max_diameter 20
   -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}}
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
 clock_tree_synthesis -clk_nets $root_nets {*}$tree_options

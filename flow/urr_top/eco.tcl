@@ -14,7 +14,10 @@ record_stage 5_eco_0_routed [clock_figures]
 # again and extracts, and is undone if it loses. Timed flat, the port budgets
 # count from a mean that includes the slices' flops, about 20 ps earlier than
 # the top's own, so setup aims 15 ps above zero.
-repair_routed_timing -setup_margin 15 -hold_margin 5 -extract_args {-for_timing}
+# Hold aims at 12 ps: sign-off read the fast corner's hold 2 ps below this
+# flow's figure in 1.x and 3.6 ps below it in the first 2.0 layouts, and the
+# goal is 5 ps at sign-off.
+repair_routed_timing -setup_margin 15 -hold_margin 12 -extract_args {-for_timing}
 
 # Clock slew
 # Sign-off allows 60 ps at the typical corner, and the routed leaves reach
@@ -23,17 +26,19 @@ repair_routed_timing -setup_margin 15 -hold_margin 5 -extract_args {-for_timing}
 repair_clock_tree -max_slew 45 -route_args {-verbose 0} -extract_args {-for_timing}
 
 # A second round under sign-off's own budgets catches the inner paths that
-# the ports' margin hid from the first.
+# the ports' margin hid from the first. It aims at 25 ps, 5 ps above the
+# setup goal at sign-off, which the rpt_tready enables of the formatter
+# missed by 14 ps when this round aimed at 5.
 read_constraints func 1 0
 extract_parasitics -for_timing
-repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args {-for_timing}
+repair_routed_timing -setup_margin 25 -hold_margin 12 -extract_args {-for_timing}
 
 # The same in the shift mode, with the flow's port margin, since the rounds
 # above time the chains' first links from the func reference only (a scan
 # input's hold missed sign-off by 1.4 ps at the fast corner).
 read_constraints shift 1 1
 extract_parasitics -for_timing
-repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args {-for_timing}
+repair_routed_timing -setup_margin 5 -hold_margin 12 -extract_args {-for_timing}
 read_constraints func 1 0
 save_stage 5_eco
 

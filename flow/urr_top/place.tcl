@@ -82,6 +82,27 @@ for {set k 0} {$k < 8} {incr k} {
 set ordered [avoid_first_stage_end [order_by_gates $mgmt_flops] mgmt_clk]
 stitch_chain 8 [port_net scan_in\[8\]] [$block findBTerm scan_out\[8\]] $ordered $chain_file
 close $chain_file
+source $flow_dir/common/spares.tcl
+place_spares -control {region west_region units {{g_slice\[*\].u_arbiter.*}}} -clock_rows 4
+
+# Clock latency at placement
+# Clock gates sit above their registers in the tree, so an enable has less
+# than a period. With ideal clocks the placement missed that, and its repair
+# was taken back once timed in full. The latencies are those of the routed
+# 1.x trees at the slow corner (medians): registers 616 ps, gate clock pins
+# 482 ps. Registers behind a gate get the registers' latency again at the
+# gate's output. The slices' views carry their own trees, which the timer
+# lines up with the registers' latency.
+set_clock_latency 616 [get_clocks core_clk]
+set clock_gates [get_cells -filter "ref_name =~ ICG*"]
+set_clock_latency 482 [get_pins -of_objects $clock_gates -filter "name == CLK"]
+set_clock_latency 616 [get_pins -of_objects $clock_gates -filter "name == GCLK"]
+
+# The top's cells take under a twentieth of its free area, so the placement's
+# setup repair may spend more area on speed than by default. With the default
+# price it stopped at -39 ps on the rpt_tready enables of the formatter. The
+# later stages keep the default price.
+set_opt_config -area_per_period 10
 
 # Timing-driven placement from the first one
 global_placement -timing_driven -density $density -skip_initial_place
@@ -94,6 +115,7 @@ detailed_placement
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement
+set_opt_config -area_per_period 1.2
 
 # Reports
 report_placement_timing $::env(RESULTS_DIR)/3_place_timing.rpt
