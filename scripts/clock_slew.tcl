@@ -106,8 +106,9 @@ proc worst_slew {pins} {
 }
 
 # The specification's limit on flop and macro clock pins, at the typical
-# corner alone
+# corner alone, and the project's own goal inside it
 set clock_pin_limits {typical 60.0}
+set clock_pin_goals {typical 54.0}
 
 proc pins_over {pins limit} {
   set count 0
@@ -158,6 +159,10 @@ dict for {clock_name network} $networks {
     verdict "$clock_name clock pins" [expr {$worst_sink <= $pin_limit}] \
       [format "worst %.1f ps at %s, %d of %d over %.0f ps" $worst_sink $where_sink \
         [pins_over $sinks $pin_limit] [llength $sinks] $pin_limit]
+    set pin_goal [dict get $clock_pin_goals $corner]
+    verdict "$clock_name clock pins goal" [expr {$worst_sink <= $pin_goal}] \
+      [format "worst %.1f ps, %d of %d over the goal of %.0f ps" $worst_sink \
+        [pins_over $sinks $pin_goal] [llength $sinks] $pin_goal]
   } else {
     set typical_limit [dict get $clock_pin_limits typical]
     say [format "%s: %d of %d clock pins over %.0f ps, no limit at the %s corner" $clock_name \

@@ -230,6 +230,37 @@ foreach corner $corners {
   }
 }
 
+# Core port skew
+# The registers behind the top's core_clk ports, against the mean arrival of
+# the spine's flops, as sign-off measures port skew at the slow corner. The
+# project's own goal is 33 ps, inside the specification's 37 ps.
+if {$design eq "urr_top"} {
+  set port_skew_goal 33.0
+  set core_ports {
+    input  {ul_evt_valid ul_evt_data* dl_evt_valid dl_evt_data* rpt_tready}
+    output {ul_evt_ready dl_evt_ready rpt_tvalid rpt_tdata* rpt_tlast rpt_tuser}
+  }
+  set port_flops {}
+  foreach {direction patterns} $core_ports {
+    set pins [get_ports $patterns]
+    lappend port_flops {*}[register_clock_pins $pins [expr {$direction eq "input" ? "fanout" : "fanin"}]]
+  }
+  set port_flops [lsort -unique $port_flops]
+  set mean [expr {[tcl::mathop::+ {*}[lmap pin $spine {mid_of $pin slow}]] / [llength $spine]}]
+  set worst 0.0
+  set where ""
+  foreach pin $port_flops {
+    set off [expr {abs([mid_of $pin slow] - $mean)}]
+    if {$off > $worst} {
+      set worst $off
+      set where $pin
+    }
+  }
+  verdict "core port skew slow" [expr {[llength $port_flops] > 0 && $worst <= $port_skew_goal}] \
+    [format "%.1f ps at %s from the spine's mean of %.1f ps, %d port registers (goal at most %.0f)" \
+      $worst $where $mean [llength $port_flops] $port_skew_goal]
+}
+
 if {$design ne "urr_top"} {
   finish
 }

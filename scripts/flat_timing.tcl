@@ -132,6 +132,9 @@ foreach {name option ports} [list "from input ports" -from [all_inputs] "to outp
 # slice register) or leaves it through its outputs (slice register to spine
 # register), timed under the one set of slice budgets that every copy was
 # built with. One path per endpoint.
+# The project's own goal for hold on every spine-to-slice path
+set spine_hold_goal 5.0
+
 if {$design eq "urr_top"} {
   proc boundary_pins {k direction} {
     set pins {}
@@ -190,6 +193,10 @@ if {$design eq "urr_top"} {
         lassign $worst slack k
         verdict "$title $check" [expr {$slack >= 0}] \
           [format "worst slack %.1f ps at slice %d, %d endpoints over %d positions" $slack $k $total $slice_count]
+        if {$direction eq "input" && $check eq "hold"} {
+          verdict "$title hold goal" [expr {$slack >= $spine_hold_goal}] \
+            [format "worst slack %.1f ps, goal at least %.1f ps" $slack $spine_hold_goal]
+        }
       }
     }
   }

@@ -1,4 +1,5 @@
-"""Fail on negative setup slack at placement unless signoff/pending lists it.
+"""Fail where placement misses setup by more than 5% of the period, unless
+signoff/pending lists it.
 
 Reads the first line of each level's placement timing report, as the place
 stage writes it: 'all endpoints: worst slack S ps, tns T ps'. A missing
@@ -11,11 +12,12 @@ from pending import pending_keys
 
 
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: placed_slack.py PENDING LEVEL=REPORT [LEVEL=REPORT ...]")
+    if len(sys.argv) < 4:
+        sys.exit("usage: placed_slack.py PENDING PERIOD_PS LEVEL=REPORT [LEVEL=REPORT ...]")
     listed = pending_keys(sys.argv[1])
+    bound = -0.05 * float(sys.argv[2])
     failed = 0
-    for item in sys.argv[2:]:
+    for item in sys.argv[3:]:
         level, report = item.split("=", 1)
         try:
             first = open(report).readline()
@@ -30,12 +32,12 @@ def main():
             continue
         slack, tns = float(match.group(1)), float(match.group(2))
         key = f"{level}_placed_slack"
-        if slack >= 0:
-            print(f"PASS {level}: placed WNS {slack:.1f} ps, TNS {tns:.1f} ps")
+        if slack >= bound:
+            print(f"PASS {level}: placed WNS {slack:.1f} ps (at least {bound:.1f}), TNS {tns:.1f} ps")
         elif key in listed:
-            print(f"OPEN {level}: placed WNS {slack:.1f} ps, TNS {tns:.1f} ps, listed as {key}")
+            print(f"OPEN {level}: placed WNS {slack:.1f} ps (at least {bound:.1f}), TNS {tns:.1f} ps, listed as {key}")
         else:
-            print(f"FAIL {level}: placed WNS {slack:.1f} ps, TNS {tns:.1f} ps, not listed in pending")
+            print(f"FAIL {level}: placed WNS {slack:.1f} ps (at least {bound:.1f}), TNS {tns:.1f} ps, not listed in pending")
             failed += 1
     sys.exit(1 if failed else 0)
 

@@ -55,3 +55,17 @@ top = "urr_slice_tb"
 files = ["tests/urr_slice_tb.sv"]
 plusargs = ["+test=slice_directed"]
 timescale = "1ns/1ps"
+
+# Release 2.0 margins, the project's own goals above the limits: sign-off
+# setup and hold in both modes, and the clock-pin slew at the typical corner.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 54.0

@@ -80,3 +80,17 @@ reason = "The descriptor operation and the flip are only issued with all eight o
 module = "urr_snapshot_ctrl"
 text = ["default: begin"]
 reason = "The state register leaves reset as IDLE and is only loaded from the named states, so the six unused codes of the 4-bit state never occur."
+
+# Release 2.0 margins, the project's own goals above the limits: sign-off
+# setup and hold in both modes, and the clock-pin slew at the typical corner.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 54.0
