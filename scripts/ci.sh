@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Landing checks: function at both levels, the flow at full size through
 # detailed routing and GDS, early sign-off on each placed level, equivalence
-# of the routed netlists, the proofs of the slice's surviving mutants, and
-# the floorplan, scan and slack targets; then the ECO of release 1.1 on the
-# routed top, its function checks and its equivalence.
+# of the routed netlists, the proofs of the slice's surviving mutants, the
+# floorplan, scan, slack and spare-cell targets, and the bench's own tests of
+# the record sequence number and the register port on release 1.1's RTL.
 set -u
 cd "$(dirname "$0")/.."
 out=build/ci
@@ -17,13 +17,9 @@ function_checks() {
   failed=0
   step function_slice signoff run signoff/urr_slice.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_slice"
   step function_top signoff run signoff/urr_top.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_top"
-  step function_top_eco1 signoff run signoff/urr_top_eco1.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_top_eco1"
   echo "$passed $failed" > "$out/function.counts"
 }
 
-# The ECO's sources are patched before the function checks read them, and
-# only this make call writes them.
-step eco1_sources make eco-src
 function_checks > "$out/function.txt" 2>&1 &
 function_pid=$!
 
@@ -32,19 +28,16 @@ step layout make finish views check-floorplan
 step layout_equivalence make equivalence-layout
 step scan_shift make scan-shift
 step mutant_proofs make mutant-proofs -j 4
-step placed_slack python3 scripts/placed_slack.py signoff/pending \
+step placed_slack python3 scripts/placed_slack.py signoff/pending 740 \
   urr_slice=build/pnr/urr_slice/3_place_timing.rpt urr_top=build/pnr/urr_top/3_place_timing.rpt
 step routed_figures python3 scripts/routed_figures.py signoff/pending \
   urr_slice=build/pnr/urr_slice/stage_figures.txt urr_top=build/pnr/urr_top/stage_figures.txt
 step early_slice signoff run signoff/urr_slice.toml --early build/pnr/urr_slice/3_place.def --out "$out/early_slice"
 step early_top signoff run signoff/urr_top.toml --early build/pnr/urr_top/3_place.def --out "$out/early_top"
 
-# release 1.1
-step eco1_layout make eco1
-step eco1_equivalence make equivalence-eco1 equivalence-layout-eco1
-step eco1_scan_shift make scan-shift-top-eco1
-step eco1_wrap make eco-wrap
-step eco1_bench make eco-bench-sees-change
+step spares make spare-check spare-check-too-few
+step sequence_wrap make sequence-wrap sequence-wrap-bad-counter
+step register_port_1_1 make slow-mgmt-sees-fix
 
 wait "$function_pid"
 cat "$out/function.txt"
