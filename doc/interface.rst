@@ -393,9 +393,8 @@ pending across the reset is still up. Bit 8 is set whenever the mgmt side sees
    * - 2
      - ``RESET``
      - the core was in reset or initialization when the command was issued,
-       and the command was not carried out; or a core reset met it, and the
-       command is not repeated and may have been carried out in part or in
-       full
+       or a core reset met it; the command is not repeated and may have been
+       carried out in part or in full
 
 Commands run one at a time, in the order written. A descriptor write cannot
 meet a snapshot of the same session, because the second command starts only
@@ -437,7 +436,12 @@ This holds at every ``mgmt_clk`` from 10 MHz to 250 MHz. The core takes a
 request only after it has seen the request low while it was ready, so a
 request that is still up from before the reset, or one that the mgmt side
 raised on a stale ready level while the core was in reset or initialization,
-is never taken. Until that
+is never taken. The mgmt side sees ``core_ready`` two or three ``mgmt_clk``
+cycles late, so a ``CMD`` access made while the core is in reset can still
+be handed to the core once it is ready again. The command then runs once,
+but the access can end with ``RESET`` when the mgmt side sees the old fall
+of ``core_ready`` after the hand-over; the host must not take ``RESET`` to
+mean that the command did not run. Until that
 request drops, the core holds ``core_ready`` low, so the mgmt side always sees
 the reset while an access is waiting, however slow its clock, and ends the
 access with ``RESET``. Without a pending access, ``core_ready`` is low for at

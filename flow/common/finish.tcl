@@ -13,9 +13,13 @@ save_stage 6_finish
 write_verilog $::env(RESULTS_DIR)/6_finish.v
 
 # Final figures under sign-off's constraints: scan_en held by case analysis
-# and the port budgets without the flow's margin.
-read_constraints func 1 0
+# and the port budgets without the flow's margin. The constraints are read
+# after the extraction, because the port budgets count from a register that
+# is chosen by its clock arrival when they are read; chosen on the wires
+# before extraction, it put the top's rpt_tready paths 26 ps below
+# sign-off's figure.
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
+read_constraints func 1 0
 record_stage 6_finish [concat [list "drc $violations"] [clock_figures]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
