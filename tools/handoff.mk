@@ -55,8 +55,13 @@ endef
 define handoff_level
 HANDOFF_FILES_$(1) := $(HANDOFF)/$(1)/$(2).gds $(HANDOFF)/$(1)/$(2).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib $(HANDOFF)/$(1)/$(2)_$(corner).spef) \
-  $(HANDOFF)/$(1)/$(2).v $(HANDOFF)/$(1)/$(2)_physical.v \
+  $(HANDOFF)/$(1)/$(2).v $(HANDOFF)/$(1)/$(2)_physical.v $(HANDOFF)/$(1)/$(2)_spares.rpt \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(mode)_$(corner).sdc))
+
+# the spare cells of the routed level: name, cell and place of each
+$(HANDOFF)/$(1)/$(2)_spares.rpt: build/spares/$(1)/spares.rpt
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
 
 # layout as the finish stage streams it
 $(HANDOFF)/$(1)/stamps/gds.sha256: FORCE $(HANDOFF_GDS_$(1))
