@@ -120,6 +120,9 @@ set margin_x 1.08
 set margin_y 2.16
 set core_height [expr {floor(($die_height - 2 * $margin_y) / 0.27) * 0.27}]
 set west [expr {ceil(1.3 * $west_cell_area / 0.45 / $core_height)}]
+# Release 2.0 is a drop-in for 1.x and keeps its outline, which a west
+# region of 22 um gave; the 2.0 netlist's west cells alone would take 21 um.
+set west [expr {max($west, 22.0)}]
 
 set column_pitch [snap [expr {$slice_width + $channel}] 0.432]
 set first_column [snap [expr {$margin_x + $west}] 0.432]
