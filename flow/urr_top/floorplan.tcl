@@ -15,9 +15,13 @@ proc snap {value step} {
 # Synthesis flattens the design, so only registers and kept cells carry their
 # unit's name. Each unnamed gate joins the region that most of its named
 # neighbours belong to, so that a unit's logic is fenced with its registers.
+# The drop count's two-stage pipeline is in neither region, so that its
+# stages can share the 330 um from the steering unit to the west; fenced into
+# the west region whole, its first stage took the whole distance (-191 ps at
+# placement in one 2.0 layout).
 set west_units {
   u_core_reset.* u_west_reset_pipe.* u_mgmt_reset_sync.* u_reg_block.* u_mailbox_core.*
-  u_mailbox_mgmt.* u_snapshot_ctrl.* u_formatter.* u_drop_count_stage.*
+  u_mailbox_mgmt.* u_snapshot_ctrl.* u_formatter.*
 }
 set steering_units {
   u_ul_ingress.* u_dl_ingress.* u_steering.* g_slice\[*\].u_arbiter.* u_ctrl_fifo.* u_drop_counter.*

@@ -82,8 +82,6 @@ for {set k 0} {$k < 8} {incr k} {
 set ordered [avoid_first_stage_end [order_by_gates $mgmt_flops] mgmt_clk]
 stitch_chain 8 [port_net scan_in\[8\]] [$block findBTerm scan_out\[8\]] $ordered $chain_file
 close $chain_file
-source $flow_dir/common/spares.tcl
-place_spares -control {region west_region units {{g_slice\[*\].u_arbiter.*}}} -clock_rows 4
 
 # Clock latency at placement
 # Clock gates sit above their registers in the tree, so an enable has less
@@ -116,6 +114,16 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement
 set_opt_config -area_per_period 1.2
+
+# Spare cells
+# At the top they go in once the logic is placed and repaired, and the
+# logic makes room around them. Put in before the timing-driven placement,
+# fixed clusters in the middle of the arbiters and the west region's logic
+# moved the placement by up to 100 ps from one layout to the next.
+source $flow_dir/common/spares.tcl
+place_spares -control {region west_region units {{g_slice\[*\].u_arbiter.*}}} -clock_rows 4
+detailed_placement
+check_placement
 
 # Reports
 report_placement_timing $::env(RESULTS_DIR)/3_place_timing.rpt

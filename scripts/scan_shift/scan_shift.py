@@ -602,10 +602,17 @@ def prepare(arguments):
                               "sink": s["sink"], "flops": len(s["flops"])} for s in segments],
             })
         every_flop = design.flops_of(arguments.top)
-        off = [flop for flop in every_flop if flop not in on_chains]
+        # Spare flops stay off the chains by design, so that a metal-only
+        # change can use one without cutting a chain; one on a chain fails.
+        spares = [flop for flop in every_flop if flop.split("/")[-1].startswith("spare_")]
+        off = [flop for flop in every_flop if flop not in on_chains and flop not in spares]
         record["flops"] = len(every_flop)
+        record["spare_flops"] = len(spares)
         if off:
             record["problems"].append(f"{len(off)} flops are on no chain, first {off[0]}")
+        chained_spares = [flop for flop in spares if flop in on_chains]
+        if chained_spares:
+            record["problems"].append(f"{len(chained_spares)} spare flops are on a chain, first {chained_spares[0]}")
         clock_ports = sorted({chain["clock"] for chain in record["chains"]} - {"?"})
         write_bench(out, arguments, top, record, clock_ports)
     except (TraceError, OSError) as error:
