@@ -33,7 +33,7 @@ def check_level(level, path, listed):
     }
     results = []
     for name, bad in (("setup", found["setup"] < 0), ("hold", found["hold"] < 0), ("drc", found["drc"] > 0)):
-        key = f"{level}:routed_{name}"
+        key = f"{level}_routed_{name}"
         text = f"{level}: routed {name} {found[name]:g}"
         if not bad:
             results.append(f"PASS {text}")
