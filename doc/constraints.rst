@@ -240,12 +240,15 @@ sign-off sets none of them:
   checks in func mode but lose their setup checks, which belong to the shift
   period, in place of the full false paths above.
 * ``flow_port_margin`` (60 ps in the flow) asks that much more of the core
-  ports' setup at the top, and a quarter of it more of their hold. The flow
-  times both corners in one session, and the helper that places port budgets
-  at the mean clock arrival then picks a reference register that suits both.
-  Sign-off times one corner at a time and picked one whose late arrival lay
-  56 ps later at the slow corner. The flow's finish stage records its figures
-  without the margin.
+  ports' setup at the top, and a quarter of it less 7 ps more of their hold
+  (8 ps), since the routed repair itself aims at 12 ps of hold where 1.x
+  aimed at 5. The flow times both corners in one session, and the helper
+  that places port budgets at the mean clock arrival then picks a reference
+  register that suits both. Sign-off times one corner at a time and picked
+  one whose late arrival lay 56 ps later at the slow corner. The flow's
+  finish stage records its figures without the margin, and reads the
+  constraints after the extraction, so that the reference register is chosen
+  on extracted wires.
 
 Synthesis reads the func mode with two additions of its own: a late derate
 of 10%, to leave layout some room, and a clock latency of 0, so that the port

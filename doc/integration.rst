@@ -15,22 +15,29 @@ databases into ``build/handoff/urr_slice/`` and ``build/handoff/urr_top/``,
 which are not committed. At the top the final database is the one after the
 routed repair stage. Each view of a timing corner or mode is written in a
 session of its own, so that no file carries another corner's delays. The
-views described here were built from the layout of run release-1 (see the
-table of runs in ``runs/`` and its record, Release 1.0). The whole
+views of release 2.0 are built from the layouts of run signoff-4 (see the
+table of runs in ``runs/`` and the releases, Release 2.0). The whole
 target takes about a minute at four threads once the layout is finished. A
 ``manifest.txt`` beside the views gives the size and checksum of each file and
 of the database it came from. Each view is written again when the content of
 its database, scripts, constraints or block views changes, and not for a
 file's date alone.
 
-Release 1.1 is delivered beside 1.0: ``make handoff`` also writes the ECO'd
-top's views into ``build/handoff/urr_top_eco1/``, with the same file names
-(``urr_top.gds``, ``urr_top.lef`` and so on), from
-``build/pnr/urr_top_eco1/6_finish.odb``. The slices in it are those of 1.0, so
-the slice's views do not change. The ECO keeps the top's outline, pins and pin
-order, and ``make pin-order-eco1`` compares the 1.1 pin order with the
-committed doc/pin_order.txt. The only change at the ports is the header's
-record sequence number (housefly-urr interface, Records).
+Release 2.0 is meant to replace 1.1 in place. Both outlines and the ports
+are those of 1.x, but the routed top's pin order does not yet equal the
+committed doc/pin_order.txt (``make pin-order-check``): the pin placer puts
+the pins from the netlist's connections, and the 2.0 netlist moved 276 of its
+334 pins along their edges or to another layer. Nothing at the ports
+changes from 1.1, but the register port's behaviour across a core reset at a
+slow ``mgmt_clk`` (housefly-urr interface, Resets). The views of 1.0 and 1.1
+are rebuilt from commit ``057866c``.
+
+Each level carries spare cells for a later metal-only change, tied low and
+unconnected at their outputs (housefly-urr specification, Floorplan, Spare
+cells). ``LEVEL_spares.rpt`` lists every spare with its cell and place. They
+appear in the netlists and the layout like any cell, take no part in the
+function and are on no scan chain, and the clocks of the spare flops are tied
+low.
 
 .. list-table:: Views of each level (``LEVEL`` is ``urr_slice`` or ``urr_top``)
    :header-rows: 1
@@ -69,6 +76,9 @@ record sequence number (housefly-urr interface, Records).
    * - pin order
      - ``pin_order.txt`` (top only)
      - see Pin order below
+   * - spare cells
+     - ``LEVEL_spares.rpt``
+     - name, cell and place of every spare, with counts and area by kind
 
 The slice's abstract and timing views are the ones that the top is built
 from, copied from the layout's own views. Two views cannot be written with the
@@ -102,7 +112,8 @@ block in its own domain. Either may be applied alone. The event ports become
 ready within 200 ``core_clk`` cycles of ``core_rst_n`` rising. The views
 assume 20 ps of setup and 8 ps of hold uncertainty on both clocks. The block's
 own clock tree may take up to 650 ps from the west pin to any flop or macro
-clock pin, and took 578 ps in release-1 (flat, slow corner).
+clock pin, and took 579 ps in the 2.0 layout of signoff-4 (flat, slow
+corner).
 
 Port budgets
 ------------
@@ -152,27 +163,27 @@ needs.
      - mode
      - setup side (-max)
      - hold side (-min)
-     - the integrated layout allows
+     - the 2.0 layout allows (signoff-4)
    * - ``rst_n``, ``op_*`` (inputs)
      - func, shift
      - 370 ps, 5 ns
      - 0
-     - +21.9 ps (``op_*``), +34.5 ps (``rst_n``)
+     - +26.3 ps (``op_*``), +24.1 ps (``rst_n``)
    * - ``scan_in`` (inputs)
      - func, shift
      - 370 ps, 5 ns
      - 0
-     - +26.9 ps
+     - +30.7 ps
    * - ``rsp_*``, ``init_done`` (outputs)
      - func, shift
      - 370 ps, 5 ns
      - -60 ps
-     - -42.5 ps (slice 1, slow corner); -50.4 ps on an earlier layout
+     - -45.2 ps; -42.5 ps in release-1
    * - ``scan_out`` (outputs)
      - func, shift
      - 370 ps, 5 ns
      - -10 ps
-     - -1.1 ps
+     - +0.7 ps
 
 An output's -60 ps means that a response must stay 60 ps past the slice's
 reference, because the column registers that take it are clocked later than
@@ -187,7 +198,8 @@ order along each edge, with name, direction, layer and centre position, and the
 supply straps on M9. It fails, and writes nothing, if a pin is missing, lies on
 the wrong edge or has the wrong direction, or if an event port lies outside the
 middle third of its edge. ``doc/pin_order.txt`` is the generated file for the
-release-1 layout.
+release-1 layout. The 2.0 layout's pin order differs from it (see
+Hand-off).
 
 .. list-table::
    :header-rows: 1
@@ -232,17 +244,17 @@ power derives the grid from its current.
      - ``urr_top``
      - ``urr_slice``
    * - power at the typical corner on the workload
-     - 188.8 mW, of which 184 mW is the eight slices (release-1)
-     - 23.0 mW (release-1)
+     - 189.2 mW, of which 184 mW is the eight slices (signoff-4)
+     - 23.0 mW (signoff-4)
    * - current into ``VDD`` and out of ``VSS`` at 0.7 V
-     - 269 mA
+     - 270 mA
      - 32.9 mA
    * - static drop share (of 0.7 V)
      - 1.5% (10.5 mV)
      - 0.5% (3.5 mV)
-   * - static drop, release run (VDD, VSS)
-     - 1.03%, 0.95%
-     - 0.209%, 0.224%
+   * - static drop, signoff-4 (VDD, VSS)
+     - 0.756%, 0.809%
+     - 0.300%, 0.317%
 
 The two shares add up to the block's 2%, counted from the bumps. Any drop ahead
 of the bumps belongs to the chip.
@@ -253,7 +265,8 @@ Scan chains
 Scan shifts at 100 MHz with ``scan_en`` high and both clocks at 10 ns. Every
 chain runs from QN to SI, so it inverts at each flop. The layout's scan stitch
 writes the chains into ``build/pnr/LEVEL/scan_chains.txt``, and the lengths
-below are those of the release layout.
+below are those of the 2.0 layouts (signoff-4). The spare flops are on no
+chain.
 
 .. list-table::
    :header-rows: 1
@@ -264,16 +277,16 @@ below are those of the release layout.
      - length (flops)
    * - 0 to 5
      - core
-     - 1,124 spine and west-region flops, then both chains of ``u_slice_k``
-     - 4,142
+     - 1,126 spine and west-region flops, then both chains of ``u_slice_k``
+     - 4,144
    * - 6
      - core
-     - 734 top flops, then both chains of ``u_slice_6``
-     - 3,752
+     - 773 top flops, then both chains of ``u_slice_6``
+     - 3,791
    * - 7
      - core
-     - 693 top flops, then both chains of ``u_slice_7``
-     - 3,711
+     - 659 top flops, then both chains of ``u_slice_7``
+     - 3,677
    * - 8
      - mgmt
      - the register block and the mgmt side of the mailbox

@@ -1,6 +1,209 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is the next base layout of both levels, built from the RTL, and a
+drop-in for 1.1. The ports and both outlines are those of 1.x, and the
+function is 1.1's with one fix to the register port. The pin order of 1.x
+(doc/pin_order.txt) is not yet kept at the top (see below). Both levels carry spare cells, so that the next functional fix
+can be made in the metal layers alone.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - why
+     - shown by
+   * - The record sequence number of 1.1 is in the RTL, the reference model
+       and the bench proper, with the same behaviour. Its wrap test moved to
+       ``tests/sequence_wrap/``.
+     - 1.1 held it as a patch on a copy of the frozen sources.
+     - every bench run checks the field; ``make sequence-wrap`` and ``make
+       sequence-wrap-bad-counter``
+   * - The core's request synchronizer leaves reset at 1, and the core arms
+       its mailbox only when it sees the request low while it is ready. The
+       core holds ``core_ready`` low while a request from before a core reset
+       is still up. After an access that ended with ``RESET``, the mgmt side
+       waits for its synchronizers to refill.
+     - In 1.1 a request still up after a core reset was taken as a new one,
+       so at a slow ``mgmt_clk`` a ``DESC_WRITE`` answered ``OK`` ran a second
+       time (the surviving control mutant ``u_mailbox_core.armed_q`` and the
+       80 ns probe).
+     - the bench's slow ``mgmt_clk`` runs (10 MHz and 80 ns) with core and mgmt
+       resets swept over every stretch of a command; ``make
+       slow-mgmt-sees-fix`` shows them failing on 1.1's RTL and passing on
+       2.0's, and they catch the inverted ``armed_q``
+   * - Spare cells at both levels (housefly-urr specification, Floorplan,
+       Spare cells).
+     - No metal-only change was possible on 1.x.
+     - ``make spare-check``, ``make spare-check-too-few``
+   * - The top's placement times each clock gate's enable with the latency
+       of the 1.x trees (registers 616 ps, gate clock pins 482 ps), and its
+       setup repair may spend more area on speed.
+     - The top's placement missed setup by 56.7 ps with ideal clocks, and its
+       repair was taken back whole.
+     - ``scripts/placed_slack.py`` against 5% of the period
+   * - Leaf clusters of the top's tree hold 20 sinks within 20 um, where
+       they held 24 within 30 um.
+     - The formatter's leaf wires gave 54 ps of clock-pin slew at the typical
+       corner.
+     - sign-off ``clocks``
+   * - The top's routed repair aims at 12 ps of hold, and at 25 ps of setup
+       under sign-off's budgets. The ports' own hold margin in the flow shrinks
+       by as much as the repair's grows.
+     - The top's hold was +3.4 ps at sign-off in 1.x; the setup goal is +20 ps.
+     - sign-off ``slack``
+   * - The drop count's two-stage pipeline is no longer fenced into the west
+       region, and the top's west region keeps its 1.x width of 22 um.
+     - Fenced, its first stage took the whole 330 um from the steering unit;
+       the 2.0 netlist alone would give a west region of 21 um and a die
+       0.864 um narrower, which moved every north and south pin.
+     - the top's outline; placed slack
+
+The RTL of release 2.0 is frozen at commit ``7187a52``. The slice's RTL is
+that of 1.x.
+
+Spare cells
+~~~~~~~~~~~
+
+The plan is in the housefly-urr specification (Floorplan, Spare cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - urr_slice
+     - urr_top
+   * - spare cells, flops among them
+     -
+     - 289, 34
+     - 629, 74
+   * - share of the routed standard-cell area
+     - 1% to 2%
+     - 1.56%
+     - 1.61%
+   * - the 1.1 change from spares within 50 um of the snapshot controller
+     - 16 registers, 16 XOR, 32 NAND to OAI, 16 selects, 4 buffers
+     -
+     - 44, 44, 132, 44, 44
+   * - spares lost or changed between placement and routing
+     - none
+     - 0
+     - 0
+
+Margins
+~~~~~~~
+
+The margins are the project's own goals inside the specification's limits,
+in sign-off's configuration where it has the figure and in our own scripts
+where it has not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - where
+     - urr_slice
+     - urr_top
+   * - sign-off setup at least +20 ps, both modes
+     - ``[[goal]]`` in signoff/NAME.toml
+     - +28.3 ps
+     - -10.1 ps, missed (signoff/pending)
+   * - sign-off hold at least +5 ps, both modes
+     - ``[[goal]]``
+     - +10.3 ps
+     - +10.6 ps
+   * - clock-pin slew at typical at most 54 ps
+     - ``[[goal]]``; ``make measure-top``
+     - 36.0 ps
+     - 47.0 ps; 47.7 ps flat
+   * - core port skew at slow at most 33 ps
+     - ``make measure-top`` (sign-off's figure takes the mgmt clock in too)
+     -
+     - 25.9 ps (sign-off's item 27.5 ps)
+   * - flat hold at least +5 ps on every spine-to-slice path
+     - ``make measure-top``
+     -
+     - +64.9 ps
+
+Three attempts were made on the top's setup goal. The routed repair aiming
+at 25 ps under sign-off's budgets met it without spares at a narrower
+outline (+32.1 ps, layout-2a); with spares and the 1.x outline the top
+missed setup itself (signoff-4); clocking the registers of core inputs
+10 ps past the mean gave +3.7 ps and broke the port skew limit
+(layout-2d). The goal is listed in signoff/pending with its best figure at
+the 1.x outline and its cause (runs/signoff-4.rst).
+
+Verdicts
+~~~~~~~~
+
+signoff-4 built both levels of 2.0 from the RTL and ran a whole sign-off run
+on each. The slice's part is ``make signoff`` in a fresh clone of
+``f282830``. The top's run followed the remaining steps of ``make signoff``
+in the same clone at ``b9180df``, after its top had been rebuilt
+(runs/signoff-4.rst)::
+
+    SIGNOFF PASS urr_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL urr_top (not signed off): 26 passed; failed: slack, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top of 2.0 is not signed off. Its setup miss and setup goal are open.
+* The top's pin order differs from doc/pin_order.txt in 276 of 334 pins,
+  which the pin placer put from the 2.0 netlist's connections; the outline
+  is kept. 2.0 is not yet a drop-in until the floorplan places every pin
+  where doc/pin_order.txt has it.
+* No single ``make signoff`` from one commit has run on 2.0, and none under
+  the release bars (``RELEASE=1``).
+* Our own checks ran on signoff-4's layouts (7 of 9 steps passed; the pin order and the flat setup failed). The flat timing of
+  the top fails setup by 8.7 ps, as sign-off does.
+* The new goal checks of our own (core port skew, the 54 ps slew goal, the
+  spine-to-slice hold goal) pass on 2.0 and have not yet been seen to fail on
+  a bad layout.
+* A ``CMD`` access made during a core reset can still be handed over once the
+  core is ready, run once and end with ``RESET`` (housefly-urr interface,
+  Resets); a stricter reading that forbids the run fails on the 2.0 RTL.
+* The ECO stage adds new cells and has not run since 1.1; no metal-only
+  change onto the spares has been scripted or tried.
+* The SRAMs are stand-ins with a typical view and no layout, as in 1.x.
+
+Rebuilding a release
+~~~~~~~~~~~~~~~~~~~~
+
+Each release is rebuilt from its own commit with ``make signoff`` in a fresh
+clone, which builds both levels from the RTL to GDS and runs sign-off and our
+own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - run that rebuilt it
+   * - 1.0
+     - ``057866c`` (also ``e3d275a``, the release-1 commit)
+     - signoff-3, which rebuilt 1.0 byte for byte
+   * - 1.1
+     - ``057866c``
+     - signoff-3
+   * - 2.0
+     - this checkout
+     - signoff-4, in part (see above)
+
+Since 2.0, ``eco/`` holds no patch and ``make eco`` stops at once. The ECO
+stage's general parts (the netlist update with the database's scan
+structure, the held-wire route and the repair rounds) stay in
+``flow/urr_top/eco_*.tcl`` and ``scripts/eco_*.py`` for the next ECO. The
+files that the Release 1.1 section below names are those of commit
+``057866c``.
+
 Release 1.1
 -----------
 

@@ -699,9 +699,13 @@ change should use cells that repair may resize. A cluster covers 2.26 um2.
 Density and pattern
 ^^^^^^^^^^^^^^^^^^^
 
-The spares are placed after the first global placement and the scan stitch,
-before the timing-driven placement. Each level gets as many clusters as make
-1.8% of its standard-cell area at that point, which comes to about 1.4% to
+In the slice the spares are placed after the first global placement and the
+scan stitch, before the timing-driven placement. At the top they are placed
+after the placement's setup repair, and the logic is legalized around them.
+Put in before the timing-driven placement there, fixed clusters in the middle
+of the arbiters and of the west region's logic moved the top's placed setup
+by up to 100 ps from one layout to the next. Each level gets as many clusters
+as make 1.8% of its standard-cell area at that point, which comes to about
 1.6% of the routed standard-cell area. At the top six tenths of the clusters
 follow the control logic, in the slice three tenths, and the rest spread over
 the free standard-cell area.
@@ -729,14 +733,14 @@ Tying and keeping
 ^^^^^^^^^^^^^^^^^
 
 Every input of a cluster is tied low by its tie cell and every output is left
-open. The spares are fixed, so the timing-driven placement and legalization
-work around them. The gates, the tie cells and the tie nets are set
+open. The spares are fixed, so every later placement and legalization works
+around them. The gates, the tie cells and the tie nets are set
 dont_touch, so that repair never buffers, resizes or removes them. The flops
 are left free, because a dont_touch flop stops the tree builder, and repair
 has nothing to do to them, since their inputs are constant and their outputs
-open. The routed databases of the trial show dont_touch on every spare gate,
-tie cell and tie net and on no spare flop, and every spare of the placement
-stands unchanged in the routed layout.
+open. The routed databases show dont_touch on every spare gate, tie cell and
+tie net and on no spare flop, and ``make spare-check`` shows every spare of
+the placement unchanged in the routed layout.
 
 The spares are on no scan chain. Their inputs are constant, so a chain would
 test little more than the shift path, and it would cost a wire and a hold
@@ -805,15 +809,13 @@ within 50 um of the bounding box of the controller's placed cells
 that keeps one spare in eight, and passes only when the check fails there on
 the need.
 
-Figures of the spare-cell trial layout
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Figures
+^^^^^^^
 
-The spare-cell trial layout built both levels from the release 2.0 RTL to GDS
-with the spares above. The figures without spares come from the same flow
-without the spares, the slice from the same netlist and the top with the
-trial's slice views.
+The figures come from the layouts of run signoff-4 (runs/signoff-4.rst), both
+built from the release 2.0 RTL.
 
-.. list-table:: Spares in the spare-cell trial layout
+.. list-table:: Spare cells of release 2.0
    :header-rows: 1
 
    * - figure
@@ -821,68 +823,27 @@ trial's slice views.
      - ``urr_top``
    * - clusters
      - 17 (5 on the control logic, 12 spread)
-     - 31 (17 in the west region, 2 on the arbiters, 12 spread)
+     - 37 (20 in the west region, 2 on the arbiters, 15 spread)
    * - spare cells, tie cells included
      - 289, of them 34 flops
-     - 527, of them 62 flops
+     - 629, of them 74 flops
    * - spare area
      - 38.4 um2
-     - 70.1 um2
+     - 83.6 um2
    * - share of the routed standard-cell area
      - 1.56%
-     - 1.36%
+     - 1.61%
    * - share of the core outside the macros or slices
      - 0.69%
-     - 0.17%
+     - 0.20%
    * - spares within 50 um of the snapshot controller
      -
-     - 323 (38 registers, 38 XOR, 114 NAND, NOR, AOI and OAI, 38 selects,
-       38 buffers)
+     - 374 of 629, among them 44 registers, 44 XOR, 132 NAND, NOR, AOI and
+       OAI, 44 selects and 44 buffers
 
 The slice keeps its outline and its starting utilization of 61.9% for the
 design's netlist at the floorplan. The spares add 0.42% of the core to it, and
 the routed slice stands at 66.4%.
-
-.. list-table:: Timing of the spare-cell trial layout at the slow corner
-   :header-rows: 1
-
-   * - figure
-     - ``urr_slice``
-     - without spares
-     - ``urr_top``
-     - without spares
-   * - placed setup slack (ideal clocks)
-     - +41.2 ps
-     - +32.9 ps
-     - -55.0 ps
-     - -34.2 ps
-   * - routed setup slack at the finish
-     - +13.6 ps
-     - +16.9 ps
-     - -10.5 ps
-     - +16.9 ps
-   * - hold buffers, share of the design's cell area
-     - 5.7%
-     - 5.3%
-     - 4.7%
-     - 3.1%
-
-The slice lost 3.3 ps of routed setup slack. Its timing moves by several
-picoseconds with any change of the spares' places, and five other cluster
-layouts tried on the slice ended between +6.9 and +11.5 ps. This one was kept,
-with three tenths of its clusters on the control logic. Sign-off's slack and
-electrical checks pass on the trial's slice, at +28.3 ps setup and +10.3 ps
-hold.
-
-The top of the trial misses setup at the finish by 10.5 ps (total -242 ps),
-where the same flow without spares meets it at +16.9 ps. The top's route
-stage goes on to the detailed route only when setup after the global route is
-within 50 ps. The trial's top read -54.6 ps there, against -36.6 ps without
-spares, so its wiring was left to the repair rounds on the routed database.
-The top's timing moves by tens of picoseconds with the spares' places and the
-slice's views. Three earlier trials of the top with spares ended at +11.5,
--18.1 and -4.3 ps, and one without spares, on an earlier trial's slice, at
--16.5 ps. Setup closure of the top with spares is still open.
 
 Clock tree
 ----------

@@ -223,6 +223,61 @@ top's figures are estimates.
      - 26,106
      - 5,029
      - full sign-off of 1.0 and 1.1
+   * - layout-2a
+     - urr_top
+     - GDS, 2.0 RTL without spares, west region 21 um
+     - +32.1 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 1 track
+     - 0
+     - 26,373
+     - 5,117
+     - release 2.0 trials, port skew 33.5 ps
+   * - layout-2b
+     - urr_top
+     - GDS, spares before the timed placement, west region 21 um
+     - +17.1 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 1 track
+     - 0
+     - 26,658
+     - 5,182
+     - release 2.0 trials
+   * - signoff-4
+     - urr_slice
+     - GDS, whole sign-off run from a fresh clone
+     - +28.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 192 tracks (first global route)
+     - 0
+     - 16,582
+     - 2,464
+     - release 2.0
+   * - signoff-4
+     - urr_top
+     - GDS, whole sign-off run
+     - -10.1 (sign-off)
+     - -154 (sign-off)
+     - +10.6 (sign-off)
+     - 3 tracks
+     - 0
+     - 26,950
+     - 5,190
+     - release 2.0, top not closed
+   * - layout-2d
+     - urr_top
+     - GDS, input-capture port registers 10 ps past the mean
+     - +3.7 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 4 tracks
+     - 0
+     - 27,109
+     - 5,246
+     - release 2.0 trials, port skew 44.9 ps over its limit
 
 Every figure up to place-3 comes from commit ``8c84435`` or its parents,
 except place-3, which is the landing check's run on the commit that added it.
@@ -235,3 +290,10 @@ fresh clone of ``cbfd226`` (runs/signoff-2.rst), with the same layout as
 release-1. eco-1 is the ECO stage of commit ``f53f399`` (runs/eco-1.rst), and signoff-3 is
 ``make signoff`` in a fresh clone of ``c2a8f9a`` (runs/signoff-3.rst), whose
 1.0 figures equal those of signoff-2.
+
+layout-2a, layout-2b and layout-2d are layouts of the 2.0 RTL made while
+the top was closed, each judged by sign-off's slack and clocks checks alone
+(runs/signoff-4.rst). signoff-4 is ``make signoff`` in a fresh clone of
+``f282830`` for the slice, whose layout did not change after that commit, and
+the same clone at ``b9180df`` for the top, whose whole run and our own checks
+followed the steps of ``scripts/signoff.sh`` (runs/signoff-4.rst).

@@ -1,33 +1,33 @@
 name,figure,value
 urr_slice,bench_cycles,195009
 urr_slice,bench_events_per_cycle,2
-urr_slice,cell_area_um2,2414.38
+urr_slice,cell_area_um2,2463.92
 urr_slice,core_area_um2,9136.85
 urr_slice,die_area_um2,9962.08
 urr_slice,excepted_endpoints,0
 urr_slice,exceptions,1
-urr_slice,hold_slack_ns,0.008981
+urr_slice,hold_slack_ns,0.01027
 urr_slice,period_ns,0.74
-urr_slice,power_mw,22.9838
-urr_slice,setup_slack_ns,0.022801
+urr_slice,power_mw,22.9985
+urr_slice,setup_slack_ns,0.028324
 urr_slice,synth_cells,12615
 urr_slice,timed_endpoints,14542
-urr_slice,wire_length_um,222694
+urr_slice,wire_length_um,218001
 urr_top,bench_cycles,195009
 urr_top,bench_events_per_cycle,2
-urr_top,cell_area_um2,5014.66
+urr_top,cell_area_um2,5190
 urr_top,core_area_um2,121780
 urr_top,die_area_um2,125244
 urr_top,excepted_endpoints,326
 urr_top,exceptions,9
-urr_top,hold_slack_ns,0.003367
+urr_top,hold_slack_ns,0.010636
 urr_top,max_delays_ns,0.74
 urr_top,period_ns,0.74
-urr_top,power_mw,188.812
-urr_top,setup_slack_ns,0.028014
-urr_top,synth_cells,17380
-urr_top,timed_endpoints,34728
-urr_top,wire_length_um,404121
+urr_top,power_mw,189.203
+urr_top,setup_slack_ns,-0.010145
+urr_top,synth_cells,17015
+urr_top,timed_endpoints,34796
+urr_top,wire_length_um,426666
 urr_top_eco1,bench_cycles,195009
 urr_top_eco1,bench_events_per_cycle,2
 urr_top_eco1,cell_area_um2,5029.23

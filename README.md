@@ -9,52 +9,59 @@ time on a 128-bit AXI4-Stream. It is built on ASAP7 with the core clock at
 1.35 GHz (0.740 ns), in two levels: the hardened slice `urr_slice`, placed
 eight times, and the top `urr_top`.
 
-![urr_top routed](runs/images/urr_top_routed.png)
+![urr_top routed, release 2.0](runs/images/urr_top_routed_2_0.png)
 
 ## Status
 
-Release 1.0 (both levels) and release 1.1 (the top with a record sequence
-number in every header, made as an ECO on the routed 1.0 top) are signed off,
-and every check of our own passes. signoff-3, `make signoff` from a fresh clone
-of commit `c2a8f9a`, built both levels of 1.0 from the RTL to GDS, ran the ECO
-of 1.1 on the routed 1.0 top, and ended `SIGNOFF PASS urr_slice`,
-`SIGNOFF PASS urr_top` and `SIGNOFF PASS urr_top_eco1`, with the scan shift,
-four-state reset, hand-off, pin order, flat timing, clock table, clock slew,
-utilization and cell-share checks of both tops passing, 19 of 19 steps
-(runs/signoff-3.rst). Its 1.0 figures and pictures equal those of release-1,
-which also passed the release bars; 1.1 has had no run under those bars. The
-ECO's frozen check passes within its own goals (0 cells moved, 137 added, 16
-removed, 9 resized, 261 nets rerouted). One item of our own stays
-listed in signoff/pending: the top's placement misses setup with ideal clocks
-before the tree and repair.
+Release 2.0, the next base layout of both levels and meant as a drop-in for
+1.1, is in closure. Its RTL is frozen at commit `7187a52`: the record sequence number
+of 1.1 is in the RTL, and the register port works at any `mgmt_clk` from
+10 MHz to 250 MHz across either reset (doc/release.rst). Both levels carry
+spare cells for a metal-only change. The slice of 2.0 is signed off: signoff-4,
+`make signoff` in a fresh clone of `f282830`, ended `SIGNOFF PASS urr_slice`
+with every margin goal met. The top of 2.0 keeps the 1.x outline but not
+yet its pin order, and misses setup by 10.1 ps at sign-off on the
+`rpt_tready` paths into the formatter, so its whole run ended `SIGNOFF FAIL
+urr_top` on `slack` and `goals` alone. The setup miss and its goal are now
+listed in signoff/pending with their cause (the rows came in after the run
+had read the list, so a run would now end OPEN; runs/signoff-4.rst). The top's run followed the steps of `make signoff` by
+hand at `b9180df`, after the slice's part had run at `f282830`.
+
+Releases 1.0 and 1.1 stay signed off by signoff-3 (`SIGNOFF PASS` for
+`urr_slice`, `urr_top` and `urr_top_eco1`, 19 of 19 steps) and are rebuilt by
+`make signoff` in a clone of commit `057866c`.
 
 ## Targets and results
 
-The figures come from signoff-3 (runs/signoff-3.rst): `make signoff` in a
-fresh clone of commit `c2a8f9a`, which built both levels from the RTL, ran the
-1.1 ECO and a whole sign-off run on the slice, the 1.0 top and the 1.1 top.
-The 1.0 figures are the same as those of release-1 and signoff-2. The flat and
-clock figures are our own scripts' (`make measure-top`, `make
-measure-top-eco1`) in signoff-3.
+The 2.0 figures come from signoff-4 (runs/signoff-4.rst): the slice's from
+commit `f282830`, the top's from commit `b9180df`. The 1.x figures come from
+signoff-3 (runs/signoff-3.rst, commit `c2a8f9a`). The flat and clock figures are our own
+scripts' (`make measure-top`) in those runs.
 
-| target | specification | 1.0 (slice; top) | 1.1 top | run |
+| target | specification | 1.x (slice; top of 1.1) | 2.0 (slice; top) | run |
 |---|---|---|---|---|
-| core clock | 0.740 ns at SS, 5% OCV, 20 ps setup uncertainty | sign-off setup +22.8 ps; +28.0 ps | +30.9 ps | signoff-3 |
-| hold at FF, 8 ps uncertainty | closed | sign-off hold +9.0 ps; +3.4 ps | +3.4 ps | signoff-3 |
-| flat timing, every spine-to-slice path, both modes | closed | hold +5.4 ps at FF (spine to slice +58.7 ps, slice to spine +69.4 ps); setup +17.3 ps at SS | hold +5.4 ps (spine to slice +58.9 ps); setup +17.7 ps | signoff-3 |
+| core clock | 0.740 ns at SS, 5% OCV, 20 ps setup uncertainty | sign-off setup +22.8 ps; +30.9 ps | +28.3 ps; **-10.1 ps** (open) | signoff-3, signoff-4 |
+| hold at FF, 8 ps uncertainty | closed | +9.0 ps; +3.4 ps | +10.3 ps; +10.6 ps | signoff-3, signoff-4 |
+| flat timing across both levels | closed | hold +5.4 ps; setup +17.7 ps | hold +10.5 ps (spine to slice +64.9 ps); setup **-8.7 ps** | signoff-3, signoff-4 |
 | throughput | at least 1.98 events per cycle | 2.000 | 2.000 | bench, test=workload |
-| event to charge, farthest slice | at most 11 cycles | 9 cycles | unchanged | make latency |
-| slice starting utilization | 62% | 61.9% at floorplan | unchanged | signoff-3 |
-| channels between slices | at most 12 um | 9.83 um | unchanged | signoff-3 |
-| clock insertion, skew (flat, slow) | 650 ps; 60 ps in a slice, 120 ps across | 578 ps; 26 ps; 104 ps | 580 ps; 26 ps; 106 ps | signoff-3 |
-| clock-pin slew at TT | 60 ps | 42.0 ps; 54.0 ps | 57.1 ps | signoff-3 |
-| hold buffers, SLVT | under 7% of area; at most 35% | 5.3% and 12.9%; 2.2% and 9.8% | 2.2% and 9.8% | signoff-3 |
-| static IR drop | 0.5% slice, 1.5% top | 0.209% / 0.224%; 1.03% / 0.95% (VDD / VSS) | 1.03% / 1.07% | signoff-3 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% | signoff-3 |
-| mutants caught | 85% (control 70%) | slice 90% (95%) with its directed bench, 86.7% at release; top 100% (95%); the slice's four survivors proved to change no output | 100% (95%), the same control survivor | signoff-3, `make mutant-proofs` |
-| die area | 9,963 um2 slice, 125,245 um2 top | 9,962 and 125,244 um2 | 125,244 um2 | signoff-3 |
-| cells | about 265,000 planned | 118,420 at synthesis (8 x 12,629 + 17,388), about 154,000 routed (8 x 16,012 + 25,985) | 26,106 routed at the top (137 added, 16 removed) | signoff-3 |
-| ECO (own goals) | cells moved 0, added 200, removed 32, resized 20, nets rerouted 400 at most | | 0 moved, 137 added, 16 removed, 9 resized, 261 nets rerouted | signoff-3 |
+| event to charge, farthest slice | at most 11 cycles | 9 cycles | 9 cycles | make latency |
+| slice starting utilization | 62% | 61.9% at floorplan | 61.9%, spares 0.42% of the core beside it | signoff-4 |
+| channels between slices | at most 12 um | 9.83 um | 9.83 um | signoff-4 |
+| clock insertion, skew (flat, slow) | 650 ps; 60 ps in a slice, 120 ps across | 580 ps; 26 ps; 106 ps | 579 ps; 27 ps; 102 ps | signoff-3, signoff-4 |
+| clock-pin slew at TT | 60 ps | 42.0 ps; 57.1 ps | 36.0 ps; 47.0 ps | signoff-3, signoff-4 |
+| core port skew at SS | 37 ps | 34.0 ps (top) | 27.5 ps (top) | signoff-3, signoff-4 |
+| hold buffers, SLVT | under 7% of area; at most 35% | 5.3% and 12.9%; 2.2% and 9.8% | 5.7% and 11.3%; 2.0% and 15.0% (by count) | signoff-4 |
+| static IR drop (VDD / VSS) | 0.5% slice, 1.5% top | 0.209% / 0.224%; 1.03% / 1.07% | 0.300% / 0.317%; 0.756% / 0.809% | signoff-3, signoff-4 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | signoff-4 |
+| mutants caught | 85% (control 70%) | slice 90% (95%); top 100% (95%) | slice 90% (95%); top 100% (100%), the control mutant of 1.x caught | signoff-3, signoff-4 |
+| die area | 9,963 um2 slice, 125,245 um2 top | 9,962 and 125,244 um2 | 9,962 and 125,244 um2 | signoff-4 |
+| cells | about 265,000 planned | 118,420 at synthesis, about 154,000 routed | 118,055 at synthesis (8 x 12,629 + 17,023), 159,606 routed (8 x 16,582 + 26,950) | signoff-4 |
+| spare cells (own goal 1% to 2% of cell area) | | none | 289 (1.56%); 629 (1.61%), the 1.1 change fits within 50 um of the snapshot controller | signoff-4 |
+
+Release 2.0's margins are the project's own goals inside the limits: setup
+at least +20 ps and hold at least +5 ps at sign-off at both levels, clock-pin
+slew at most 54 ps, core port skew at most 33 ps and flat hold on every
+spine-to-slice path at least +5 ps. All are met but the top's setup.
 
 The plan estimated about 265,000 cells. That figure was an area budget, not a
 count of the function: the counters live in the 112 SRAMs, and the full
@@ -68,70 +75,83 @@ for the top. The specification's section on the floorplan derives them.
 ## Closed and open
 
 Closed, release 1.0: the specification, interface and review table (doc/), the
-RTL of both levels, the reference model, a ten-run self-checking testbench and
-a directed slice bench, two Murphi protocol models (`make model`, outside CI),
+RTL of both levels, the reference model, a self-checking testbench and a
+directed slice bench, two Murphi protocol models (`make model`, outside CI),
 synthesis and its equivalence proof without x allowances, and at both levels
 the floorplan, power grid from its current, scan swap and stitch, placement,
 the drawn clock trunk at the top, routing with 0 router markers, GDS, the
 equivalence proof of the routed netlists, the scan shift simulation of every
 chain, the hand-off views (`make handoff`) and the neighbours' pin order
-(doc/pin_order.txt), flat timing across both levels with hold closed on every
-spine-to-slice path, and proofs that the slice's four surviving mutants change
-no output (`make mutant-proofs`). Both levels pass sign-off under the release
-bars (doc/release.rst).
+(doc/pin_order.txt), flat timing across both levels, and proofs that the
+slice's four surviving mutants change no output (`make mutant-proofs`).
 
-Closed, release 1.1: the record sequence number as a patch in eco/ (RTL, model,
-bench, a wrap test over 65,542 records), a bench that fails on the 1.0 RTL and
-passes on the patched one, the ECO stage on the routed 1.0 top (`make eco1`)
-within its own goals (0 cells moved), both equivalence proofs of the ECO
-(synthesized and routed netlist against the patched RTL), the scan shift of
-every chain, the four-state reset check and every flat measurement on the
-ECO'd top, and its hand-off views with the pin order unchanged. The ECO'd top
-passes a whole sign-off run (`SIGNOFF PASS urr_top_eco1`).
+Closed, release 1.1: the record sequence number, made as an ECO on the routed
+1.0 top and signed off (signoff-3, at commit `057866c`).
 
-`make signoff` passes end to end from a fresh clone (signoff-3), and rebuilds
-the 1.0 databases byte for byte. The closure classes have run records in runs/
-(grid-1, clock-1, hold-1, findings-1, release-1, signoff-2, eco-1, signoff-3).
+Closed, release 2.0:
 
-Open (signoff/pending, the project's own rows):
+* The record sequence number in the RTL, the model and the bench proper, with
+  its wrap test (`make sequence-wrap`) and its bad counter that must fail.
+* The register port mended at its cause: slow `mgmt_clk` runs at 10 MHz and
+  80 ns with core and mgmt resets in mid-command, which fail on 1.1's RTL and
+  pass on 2.0's (`make slow-mgmt-sees-fix`) and catch the control mutant
+  `u_mailbox_core.armed_q` that survived 1.x.
+* Spare cells at both levels, kept through every repair and on no chain, with
+  a report per routed level, a check that the 1.1 change fits the spares
+  within 50 um of the snapshot controller, and that check failing with one
+  spare in eight (`make spare-check spare-check-too-few`); the hand-off lists
+  them.
+* The top's placement timed with the latency that the tree will give each
+  clock gate, so its repair is kept: placed setup -34.6 ps, within 5% of the
+  period (`urr_top_placed_slack` has left signoff/pending).
+* Both outlines of 1.x.
+* The slice of 2.0 signed off with every margin goal met (`SIGNOFF PASS
+  urr_slice`, signoff-4).
 
-* `urr_top_placed_slack`: the top's placement misses setup by 56.7 ps with
-  ideal clocks. The placement stage's repair reached -12.0 ps on its own
-  estimate and was taken back whole, because timed in full it ended worse
-  (-160.6 ps). The routed top passes.
+Open (signoff/pending):
+
+* `urr_top:slack`, `urr_top:goals` and `urr_top_routed_setup`: the top misses
+  setup by 10.1 ps at sign-off (flat timing -8.7 ps, the flow's own figure
+  -9.5 ps) on `rpt_tready` to the formatter's output word, and with it the
+  setup goal of +20 ps. The port budget counts from a register at the mean
+  clock arrival, the output word is clocked about 20 ps before it, both clock
+  paths pay the full derate, and the enable fans out to 130 registers in a
+  west region that the spares have filled further. Clocking the input's
+  registers 10 ps past the mean gave +3.7 ps but broke the port skew limit
+  (layout-2d). A registered enable with a skid entry in the formatter is the
+  mend we expect to hold; it changes the RTL and waits for the next layout
+  (runs/signoff-4.rst).
+* The top's pin order is not that of 1.x, so 2.0 is not yet a drop-in for
+  1.1: the pin placer puts the pins from the netlist's connections, and the
+  2.0 netlist moved 276 of the 334 pins along their edges or to another layer
+  (`make pin-order-check` fails; the outline is kept). The mend is to place
+  every pin where doc/pin_order.txt has it. The step is a plain comparison
+  with no pending row, so `make signoff` lists it as failed.
 
 Noticed and left as they are:
 
+* A `CMD` access made while the core is in reset can be handed to the core
+  once it is ready again and run once, while the access ends with `RESET`,
+  because the mgmt side sees `core_ready` two or three of its cycles late.
+  The interface says so (its Resets section), and a host must not read
+  `RESET` as "not run". A stricter bench check of "never run" fails on the
+  2.0 RTL. The mend, ignoring a fall of `core_ready` for the synchronizers'
+  refill after a hand-over, is an RTL change for a later release.
+* The ECO stage (`make eco`) adds new cells; using the spares for a
+  metal-only change is not yet scripted, and the stage has not run since 1.1.
 * The layout tool's timer, by default, times the inputs of a gate that carry
   one signal as switching together. In the flat top it applied that to one of
-  eight identical slice copies only, which read setup -15.4 ps there against
-  +17.1 ps elsewhere. The flat timing follows sign-off's model and prints that
-  reading as a note (runs/closure-hold.rst). Why the tool treats copy 0
-  differently is not known.
-* Known weak margins: the top's port skew and clock-pin slew sit within 8 and
-  6 ps of their limits, the ECO'd top's within 3.0 and 2.9 ps, and the
-  slice's mutant figure at release is 26 of 30 against a bar of 25.5. The four
-  slice mutants that survive change no function at any port, which `make
-  mutant-proofs` proves for functional mode from a zero start; mutant 94's
-  proof is made on a pair of lanes (runs/closure-findings.rst).
-* The top's control mutant `u_mailbox_core.armed_q` inverted (number 92 in
-  1.0, 93 in 1.1) survives at both tops. The request synchronizer leaves a core reset at 0, so
-  `armed_q` is set at once and its guard against a request still up after
-  the reset does nothing; the mgmt side drops such a request long before the
-  core is ready at the specified 250 MHz `mgmt_clk`, so no test at that clock
-  can see it. A probe with an 80 ns `mgmt_clk`, outside the interface, ran a
-  `DESC_WRITE` twice. The mend, a synchronizer reset to 1, changes frozen RTL
-  and waits for a later release (doc/release.rst).
-* The ECO's first route, with every other net's wires held, read slow-corner
-  setup -129.4 ps; closure rests on the repair rounds, the last of which swaps
-  cell flavours (-11.5 ps to +26.8 ps in the flow's own timing). The route
-  session itself is untimed (runs/eco-1.rst).
-* The ECO's goals (cells added, removed, resized, nets rerouted) are the
-  project's own, set from the size of the patch; only 0 cells moved comes from
-  the change's own terms.
+  eight identical slice copies only (runs/closure-hold.rst). Why the tool
+  treats copy 0 differently is not known.
+* The slice's four surviving mutants change no function at any port, which
+  `make mutant-proofs` proves for functional mode from a zero start
+  (runs/closure-findings.rst).
+* The top's placement moves by tens of picoseconds with small changes of the
+  spares' places or the slice's views (runs/signoff-4.rst).
 
-RTL freeze: the RTL of 1.0 is frozen at commit `f5cd852`. Release 1.1 changes
-it only through the patch in eco/, applied to a copy.
+RTL freeze: the RTL of 1.0 was frozen at commit `f5cd852`, and release 1.1
+changed it only through its ECO patch. The RTL of 2.0 is frozen at commit
+`7187a52`.
 
 ## Use
 
@@ -140,39 +160,41 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off function checks (lock, design, bench, mutants) at both
-levels and on the ECO'd top's patched RTL beside the flow at full size to GDS,
-then the equivalence proof of each routed netlist, the scan shift simulation,
-the mutant proofs, the floorplan and scan check, the placed and routed slack
-checks and `signoff run --early` on each placed level, then the ECO of 1.1 on
-the routed top with both its equivalence proofs, its scan shift, the wrap test
-and the check that the bench sees the change, and ends with `ci: N passed, N
-failed`. It passed 18 of 18 in 44 minutes on a clean clone
-of `2dc9d7c` with an empty HOME, on a machine with 15 cores at 2.0 GHz that
-was running signoff-3 at the same time, which misses the aim of 30 minutes.
-On the earlier machine it passed 18 of 18 in 20 minutes (`b8c7300`).
+levels beside the flow at full size to GDS, then the equivalence proof of each
+routed netlist, the scan shift simulation, the mutant proofs, the floorplan
+and scan check, the placed and routed slack checks, `signoff run --early` on
+each placed level, the spare-cell checks (`make spare-check
+spare-check-too-few`), the record sequence number's wrap test and its bad
+counter, and the slow `mgmt_clk` runs on release 1.1's RTL (`make
+slow-mgmt-sees-fix`, which takes 1.1 from the history, so it needs a clone
+with its history), and ends with `ci: N passed, N failed`. It passed 14 of 14
+in 30 minutes (1,773 s) on a clean clone of `8a39ff7` with an empty HOME, on
+a machine with 15 cores that was running the top's sign-off run at the same
+time; commits after `8a39ff7` change documents and run records only.
 
-`make signoff`, outside CI, rebuilds both levels of 1.0 from the RTL to GDS,
-runs the ECO of 1.1 on the routed top and its equivalence proofs, runs a whole
-`signoff run --record` on the slice, the 1.0 top and the ECO'd top in turn
-(`RELEASE=1` applies the release bars), builds the hand-off views of both tops
-(`make handoff`) and compares the committed pin order with each routed top's,
+`make signoff`, outside CI, builds both levels from the RTL to GDS, runs the
+placed and routed slack checks and the spare-cell checks, runs a whole
+`signoff run --record` on the slice and then the top (`RELEASE=1` applies the
+release bars), builds the hand-off views (`make handoff`, the spare-cell
+reports included) and compares the committed pin order with the routed top's,
 then runs our own checks: `make scan-shift-slice scan-shift-top`, `make
-reset-x`, `make mutant-proofs`, `make measure-slice`, `make measure-top`, and
-on the ECO'd top `make eco-bench-sees-change`, `make eco-wrap
-eco-wrap-bad-counter`, `make eco-reset-x`, `make scan-shift-top-eco1` and
-`make measure-top-eco1`. It ends with `signoff: N passed, N failed` and the
-three verdict lines. From a fresh clone it took
-314 minutes (signoff-3) on a machine with 15 cores at 2.0 GHz: 14 to build
-both levels, 9 for the ECO, 26 for the slice's sign-off run, 125 and 115 for
-the two tops', and 25 for our own checks. signoff-2 took 95 minutes for 1.0
-alone on a faster machine. Other targets: `make synth`, `make place`,
-`make finish`, `make eco1`, `make handoff`, `make pin-order`, `make
-mutant-proofs`, `make bench` (both simulators), `make eco-bench`, `make
-latency`, `make model`.
+reset-x`, `make mutant-proofs`, `make measure-slice`, `make measure-top`,
+`make sequence-wrap sequence-wrap-bad-counter` and `make slow-mgmt-sees-fix`.
+It ends with `signoff: N passed, N failed` and the two verdict lines. On
+this machine its steps take about three hours (signoff-4): 17 minutes to
+build both levels, 44 for the slice's run, about two hours for the top's and
+20 minutes for our own checks.
+Releases 1.0 and 1.1 are rebuilt by `make signoff` in a clone of commit
+`057866c` (doc/release.rst, Rebuilding a release). Other targets: `make
+synth`, `make place`, `make finish`, `make handoff`, `make pin-order`, `make
+pin-order-check`, `make spare-report`, `make spare-pictures`, `make
+mutant-proofs`, `make bench` (both simulators), `make latency`, `make model`,
+and `make eco` for a future functional ECO of the top (it stops while `eco/`
+holds no patch).
 
 The project needs the installed sign-off command `signoff`, OpenROAD, KLayout,
-Verilator, Python 3, Yosys with its ABC for `make mutant-proofs`, rumur for
-`make model`, patch for the 1.1 sources, and the four tools that
+Verilator, Python 3, git and patch (for release 1.1's RTL), Yosys with its ABC
+for `make mutant-proofs`, rumur for `make model`, and the four tools that
 tools/README.rst names for synthesis, layout, simulation and equivalence.
 Only SIGNOFF PASS signs a level off.
 
@@ -181,11 +203,11 @@ Only SIGNOFF PASS signs a level off.
 | folder | contents |
 |---|---|
 | rtl/, macros/ | the RTL and the SRAM models |
-| tb/, tests/ | testbench, reference model, the slice's directed bench, latency and reset checks, mutant proofs |
+| tb/, tests/ | testbench, reference model, the slice's directed bench, the sequence number's wrap test, latency and reset checks, mutant proofs |
 | constraints/ | one SDC per level, both modes |
-| flow/, tools/ | layout scripts; everything that names a tool |
-| eco/ | release 1.1: the patches to a copy of the RTL, model and bench, and their make rules |
+| flow/, tools/ | layout scripts, spare cells and the ECO stage; everything that names a tool |
+| eco/ | the rule that applies a functional ECO's patches to a copy of the RTL (no patch since 2.0) |
 | signoff/ | sign-off configurations, locked limits and pending items |
-| doc/ | specification, interface, design review, constraints, integration, pin order, release |
+| doc/ | specification, interface, design review, constraints, integration, pin order, releases |
 | protocol/ | Murphi models |
 | runs/ | the table of runs and their records |
