@@ -14,8 +14,8 @@ eight times, and the top `urr_top`.
 ## Status
 
 Release 2.0, the next base layout of both levels and meant as a drop-in for
-1.1, is in closure. Its RTL is frozen at commit `7187a52`: the record sequence number
-of 1.1 is in the RTL, and the register port works at any `mgmt_clk` from
+1.1, is in closure. Its RTL is frozen at commit `7187a52`: the record
+sequence number of 1.1 is in the RTL, and the register port works at any `mgmt_clk` from
 10 MHz to 250 MHz across either reset (doc/release.rst). Both levels carry
 spare cells for a metal-only change. The slice of 2.0 is signed off: signoff-4,
 `make signoff` in a fresh clone of `f282830`, ended `SIGNOFF PASS urr_slice`
@@ -24,8 +24,9 @@ yet its pin order, and misses setup by 10.1 ps at sign-off on the
 `rpt_tready` paths into the formatter, so its whole run ended `SIGNOFF FAIL
 urr_top` on `slack` and `goals` alone. The setup miss and its goal are now
 listed in signoff/pending with their cause (the rows came in after the run
-had read the list, so a run would now end OPEN; runs/signoff-4.rst). The top's run followed the steps of `make signoff` by
-hand at `b9180df`, after the slice's part had run at `f282830`.
+had read the list, so a run would now end OPEN; runs/signoff-4.rst). The
+top's run followed the steps of `make signoff` by hand at `b9180df`, after
+the slice's part had run at `f282830`.
 
 Releases 1.0 and 1.1 stay signed off by signoff-3 (`SIGNOFF PASS` for
 `urr_slice`, `urr_top` and `urr_top_eco1`, 19 of 19 steps) and are rebuilt by
@@ -35,8 +36,8 @@ Releases 1.0 and 1.1 stay signed off by signoff-3 (`SIGNOFF PASS` for
 
 The 2.0 figures come from signoff-4 (runs/signoff-4.rst): the slice's from
 commit `f282830`, the top's from commit `b9180df`. The 1.x figures come from
-signoff-3 (runs/signoff-3.rst, commit `c2a8f9a`). The flat and clock figures are our own
-scripts' (`make measure-top`) in those runs.
+signoff-3 (runs/signoff-3.rst, commit `c2a8f9a`). The flat and clock
+figures are our own scripts' (`make measure-top`) in those runs.
 
 | target | specification | 1.x (slice; top of 1.1) | 2.0 (slice; top) | run |
 |---|---|---|---|---|
@@ -66,7 +67,7 @@ spine-to-slice path at least +5 ps. All are met but the top's setup.
 The plan estimated about 265,000 cells. That figure was an area budget, not a
 count of the function: the counters live in the 112 SRAMs, and the full
 function at eight slices, the top of the RTL's range, synthesizes to 118,420
-cells. The specification's overview explains the difference and gives the
+cells in 1.x and 118,055 in 2.0. The specification's overview explains the difference and gives the
 corrected size. Nothing was cut or padded.
 
 The die outlines are 162.54 x 61.29 um for the slice and 703.62 x 178.00 um
