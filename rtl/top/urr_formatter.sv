@@ -49,7 +49,11 @@ module urr_formatter
   logic               out_last_q;
   logic               out_user_q;
   logic [BEAT_W-1:0]  out_data_q;
-  logic [SLOT_W-1:0]  head_slot;
+  // The head slot is kept as a word of its own, so that synthesis builds
+  // the read of the buffer before the output register's load and not around
+  // it: rpt_tready then reaches each output register through the load's
+  // fan-out and one choice, not through the read's select logic.
+  (* keep *) logic [SLOT_W-1:0] head_slot;
   logic [SLOT_W-1:0]  read_table [2**PTR_W];
 
   // buffer write, header or entry
