@@ -25,7 +25,8 @@ STAGE_SHARED_5_route := flow/common/closing.tcl
 STAGE_SHARED_5_eco := flow/common/closing.tcl
 STAGE_SHARED_6_finish := flow/common/closing.tcl flow/common/finish.tcl
 
-# scripts that one level's stage reads besides its own
+# scripts and plans that one level's stage reads besides its own
+urr_top_SHARED_1_floorplan := doc/pin_order.txt
 urr_top_SHARED_4_cts := flow/urr_top/clock_trunk.tcl
 
 # The top starts from views of the placed slice.
