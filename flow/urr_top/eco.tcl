@@ -22,8 +22,12 @@ repair_routed_timing -setup_margin 15 -hold_margin 12 -extract_args {-for_timing
 # Clock slew
 # Sign-off allows 60 ps at the typical corner, and the routed leaves reach
 # about 58 ps at the slow one. A round against 45 ps is tried, and the tool
-# undoes it where it costs slack.
-repair_clock_tree -max_slew 45 -route_args {-verbose 0} -extract_args {-for_timing}
+# undoes it where it costs slack. A round that mends the tree's own slew
+# limit is kept even where it loses slack, and one such round took the
+# core clock's skew from 122 to 181 ps and moved the port budgets'
+# reference register 60 ps later (setup -75 ps at the ports): the skew is
+# therefore bounded at 130 ps, the routed tree's skew with a few ps of room.
+repair_clock_tree -max_slew 45 -max_skew 130 -route_args {-verbose 0} -extract_args {-for_timing}
 
 # A second round under sign-off's own budgets catches the inner paths that
 # the ports' margin hid from the first. It aims at 25 ps, 5 ps above the
