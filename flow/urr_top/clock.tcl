@@ -177,9 +177,13 @@ record_stage 4_1_tree_leaves [clock_figures]
 # Port budgets count from the mean clock arrival, so a port register that the
 # tree clocks early loses that much of its port path. The formatter's output
 # word hangs on the west leaf, up to 40 ps before the mean. Buffers in front
-# of their clock pins, one round at a time, bring every port register to
-# within 5 ps of it, because a port path also pays the full on-chip
-# variation of both clock paths, about 50 ps at the slow corner.
+# of their clock pins, one round at a time, bring the port registers closer
+# to it, because a port path also pays the full on-chip variation of both
+# clock paths, about 50 ps at the slow corner. A routed delay buffer adds
+# about 28 ps, so only a pin more than half of that early gets one: at a
+# 5 ps threshold the ingress registers came out 31 ps after the port
+# registers' mean (41 ps at sign-off, over the 37 ps port skew limit).
+set port_early_threshold 15.0
 proc port_register_clock_pins {} {
   set cells {}
   foreach path [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 5000 -endpoint_path_count 1] {
@@ -207,7 +211,7 @@ for {set round 0} {$round < 6} {incr round} {
   set early_pins [dict create]
   foreach pin $port_pins {
     lassign [clock_arrival $pin] clock arrival
-    if {$clock ne {} && $arrival < [dict get $means $clock] - 5.0} {
+    if {$clock ne {} && $arrival < [dict get $means $clock] - $port_early_threshold} {
       dict lappend early_pins [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
