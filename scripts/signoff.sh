@@ -17,6 +17,33 @@ step placed_slack python3 scripts/placed_slack.py signoff/pending 740 \
   urr_slice=build/pnr/urr_slice/3_place_timing.rpt urr_top=build/pnr/urr_top/3_place_timing.rpt
 step spares make spare-check spare-check-too-few spare-pictures
 
+# The project's own checks run beside the sign-off runs, since they read the
+# finished build only and take a few cores.
+own_checks() {
+  passed=0
+  failed=0
+
+  # hand-off views, and the committed pin order against the one just written
+  step handoff make handoff
+  step pin_order cmp doc/pin_order.txt build/handoff/urr_top/pin_order.txt
+
+  # own measurements
+  step scan_shift make scan-shift-slice scan-shift-top
+  step reset_x make reset-x
+  step mutant_proofs make mutant-proofs -j 4
+  step measure_slice make measure-slice
+  step measure_top make measure-top
+
+  # the bench's own tests: the record sequence number across its wrap, and the
+  # slow mgmt_clk runs failing on release 1.1's RTL
+  step sequence_wrap make sequence-wrap sequence-wrap-bad-counter
+  step register_port_1_1 make slow-mgmt-sees-fix
+  echo "$passed $failed" > "$out/own.counts"
+}
+
+own_checks > "$out/own.txt" 2>&1 &
+own_pid=$!
+
 # One whole sign-off run at a time, since each takes most of the memory.
 # RELEASE=1 applies the release bars, under which an open item fails. A
 # release compares its figures with runs/signoff.csv and cannot record them,
@@ -29,21 +56,16 @@ step signoff_slice signoff run signoff/urr_slice.toml -j 4 "${bars[@]}" --out bu
 step signoff_top signoff run signoff/urr_top.toml -j 4 "${bars[@]}" --out build/signoff/urr_top
 grep -h "^SIGNOFF" "$out/signoff_slice.log" "$out/signoff_top.log"
 
-# hand-off views, and the committed pin order against the one just written
-step handoff make handoff
-step pin_order cmp doc/pin_order.txt build/handoff/urr_top/pin_order.txt
-
-# own measurements
-step scan_shift make scan-shift-slice scan-shift-top
-step reset_x make reset-x
-step mutant_proofs make mutant-proofs -j 4
-step measure_slice make measure-slice
-step measure_top make measure-top
-
-# the bench's own tests: the record sequence number across its wrap, and the
-# slow mgmt_clk runs failing on release 1.1's RTL
-step sequence_wrap make sequence-wrap sequence-wrap-bad-counter
-step register_port_1_1 make slow-mgmt-sees-fix
+wait "$own_pid"
+cat "$out/own.txt"
+if [ -f "$out/own.counts" ]; then
+  read -r own_passed own_failed < "$out/own.counts"
+  passed=$((passed + own_passed))
+  failed=$((failed + own_failed))
+else
+  failed=$((failed + 1))
+  echo "FAIL own checks: no result"
+fi
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
