@@ -278,6 +278,39 @@ top's figures are estimates.
      - 27,109
      - 5,246
      - release 2.0 trials, port skew 44.9 ps over its limit
+   * - layout-2e
+     - urr_top
+     - GDS, kept head slot, pins from the pin plan
+     - +29.5 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 2 tracks
+     - 0
+     - 28,022
+     - 5,230
+     - release 2.0 trials, port skew 41.2 ps over its limit
+   * - signoff-5
+     - urr_slice
+     - GDS, whole sign-off run from a fresh clone
+     - +28.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 192 tracks (first global route)
+     - 0
+     - 16,582
+     - 2,464
+     - release 2.0
+   * - signoff-5
+     - urr_top
+     - GDS, whole sign-off run from a fresh clone
+     - +39.8 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 4 tracks
+     - 0
+     - 27,398
+     - 5,160
+     - release 2.0
 
 Every figure up to place-3 comes from commit ``8c84435`` or its parents,
 except place-3, which is the landing check's run on the commit that added it.
@@ -297,3 +330,8 @@ the top was closed, each judged by sign-off's slack and clocks checks alone
 ``f282830`` for the slice, whose layout did not change after that commit, and
 the same clone at ``b9180df`` for the top, whose whole run and our own checks
 followed the steps of ``scripts/signoff.sh`` (runs/signoff-4.rst).
+
+layout-2e is the first layout of the formatter's kept head slot, judged by
+sign-off's slack and clocks checks alone (runs/signoff-5.rst). signoff-5 is
+``make signoff`` in a fresh clone of ``ee7af05`` (runs/signoff-5.rst); its
+top is layout-2f, made the same in the working tree before the run.

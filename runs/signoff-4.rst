@@ -21,9 +21,9 @@ An earlier start on ``ead2844`` was stopped after the build, when its top
 turned out 0.864 um narrower than 1.x (``make pin-order-check``). The
 outline was then restored, but the pin order still differs (below).
 
-.. image:: images/urr_top_routed_2_0.png
+.. image:: images/urr_top_routed_signoff_4.png
 
-.. image:: images/urr_top_spares_2_0.png
+.. image:: images/urr_top_spares_signoff_4.png
 
 The second picture shows the top's spare clusters (green), twenty in the west
 region, two on the arbiters and fifteen in the spine.

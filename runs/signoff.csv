@@ -15,19 +15,19 @@ urr_slice,timed_endpoints,14542
 urr_slice,wire_length_um,218001
 urr_top,bench_cycles,195009
 urr_top,bench_events_per_cycle,2
-urr_top,cell_area_um2,5190
+urr_top,cell_area_um2,5159.63
 urr_top,core_area_um2,121780
 urr_top,die_area_um2,125244
 urr_top,excepted_endpoints,326
 urr_top,exceptions,9
-urr_top,hold_slack_ns,0.010636
+urr_top,hold_slack_ns,0.007456
 urr_top,max_delays_ns,0.74
 urr_top,period_ns,0.74
-urr_top,power_mw,189.203
-urr_top,setup_slack_ns,-0.010145
-urr_top,synth_cells,17015
+urr_top,power_mw,188.953
+urr_top,setup_slack_ns,0.039808
+urr_top,synth_cells,17129
 urr_top,timed_endpoints,34796
-urr_top,wire_length_um,426666
+urr_top,wire_length_um,414425
 urr_top_eco1,bench_cycles,195009
 urr_top_eco1,bench_events_per_cycle,2
 urr_top_eco1,cell_area_um2,5029.23
