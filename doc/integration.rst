@@ -15,7 +15,7 @@ databases into ``build/handoff/urr_slice/`` and ``build/handoff/urr_top/``,
 which are not committed. At the top the final database is the one after the
 routed repair stage. Each view of a timing corner or mode is written in a
 session of its own, so that no file carries another corner's delays. The
-views of release 2.0 are built from the layouts of run signoff-4 (see the
+views of release 2.0 are built from the layouts of run signoff-5 (see the
 table of runs in ``runs/`` and the releases, Release 2.0). The whole
 target takes about a minute at four threads once the layout is finished. A
 ``manifest.txt`` beside the views gives the size and checksum of each file and
@@ -23,12 +23,10 @@ of the database it came from. Each view is written again when the content of
 its database, scripts, constraints or block views changes, and not for a
 file's date alone.
 
-Release 2.0 is meant to replace 1.1 in place. Both outlines and the ports
-are those of 1.x, but the routed top's pin order does not yet equal the
-committed doc/pin_order.txt (``make pin-order-check``): the pin placer puts
-the pins from the netlist's connections, and the 2.0 netlist moved 276 of its
-334 pins along their edges or to another layer. Nothing at the ports
-changes from 1.1, but the register port's behaviour across a core reset at a
+Release 2.0 replaces 1.1 in place. Both outlines, the ports and the pin
+order are those of 1.x: the top's floorplan places every pin from the
+committed doc/pin_order.txt, and ``make pin-order-check`` compares the routed
+top's pin order with it. Nothing at the ports changes from 1.1, but the register port's behaviour across a core reset at a
 slow ``mgmt_clk`` (housefly-urr interface, Resets). The views of 1.0 and 1.1
 are rebuilt from commit ``057866c``.
 
@@ -112,7 +110,7 @@ block in its own domain. Either may be applied alone. The event ports become
 ready within 200 ``core_clk`` cycles of ``core_rst_n`` rising. The views
 assume 20 ps of setup and 8 ps of hold uncertainty on both clocks. The block's
 own clock tree may take up to 650 ps from the west pin to any flop or macro
-clock pin, and took 579 ps in the 2.0 layout of signoff-4 (flat, slow
+clock pin, and took 574 ps in the 2.0 layout of signoff-5 (flat, slow
 corner).
 
 Port budgets
@@ -163,12 +161,12 @@ needs.
      - mode
      - setup side (-max)
      - hold side (-min)
-     - the 2.0 layout allows (signoff-4)
+     - the 2.0 layout allows (signoff-5)
    * - ``rst_n``, ``op_*`` (inputs)
      - func, shift
      - 370 ps, 5 ns
      - 0
-     - +26.3 ps (``op_*``), +24.1 ps (``rst_n``)
+     - +18.0 ps (``op_*``), +36.2 ps (``rst_n``)
    * - ``scan_in`` (inputs)
      - func, shift
      - 370 ps, 5 ns
@@ -178,7 +176,7 @@ needs.
      - func, shift
      - 370 ps, 5 ns
      - -60 ps
-     - -45.2 ps; -42.5 ps in release-1
+     - -42.1 ps; -42.5 ps in release-1
    * - ``scan_out`` (outputs)
      - func, shift
      - 370 ps, 5 ns
@@ -198,8 +196,8 @@ order along each edge, with name, direction, layer and centre position, and the
 supply straps on M9. It fails, and writes nothing, if a pin is missing, lies on
 the wrong edge or has the wrong direction, or if an event port lies outside the
 middle third of its edge. ``doc/pin_order.txt`` is the generated file for the
-release-1 layout. The 2.0 layout's pin order differs from it (see
-Hand-off).
+release-1 layout. The top's floorplan of 2.0 reads it and places every pin
+where it says, so the 2.0 layout's pin order equals it.
 
 .. list-table::
    :header-rows: 1
@@ -244,16 +242,16 @@ power derives the grid from its current.
      - ``urr_top``
      - ``urr_slice``
    * - power at the typical corner on the workload
-     - 189.2 mW, of which 184 mW is the eight slices (signoff-4)
-     - 23.0 mW (signoff-4)
+     - 189.0 mW, of which 184 mW is the eight slices (signoff-5)
+     - 23.0 mW (signoff-5)
    * - current into ``VDD`` and out of ``VSS`` at 0.7 V
      - 270 mA
      - 32.9 mA
    * - static drop share (of 0.7 V)
      - 1.5% (10.5 mV)
      - 0.5% (3.5 mV)
-   * - static drop, signoff-4 (VDD, VSS)
-     - 0.756%, 0.809%
+   * - static drop, signoff-5 (VDD, VSS)
+     - 1.198%, 1.332%
      - 0.300%, 0.317%
 
 The two shares add up to the block's 2%, counted from the bumps. Any drop ahead
@@ -265,7 +263,7 @@ Scan chains
 Scan shifts at 100 MHz with ``scan_en`` high and both clocks at 10 ns. Every
 chain runs from QN to SI, so it inverts at each flop. The layout's scan stitch
 writes the chains into ``build/pnr/LEVEL/scan_chains.txt``, and the lengths
-below are those of the 2.0 layouts (signoff-4). The spare flops are on no
+below are those of the 2.0 layouts (signoff-5). The spare flops are on no
 chain.
 
 .. list-table::
@@ -281,12 +279,12 @@ chain.
      - 4,144
    * - 6
      - core
-     - 773 top flops, then both chains of ``u_slice_6``
-     - 3,791
+     - 704 top flops, then both chains of ``u_slice_6``
+     - 3,722
    * - 7
      - core
-     - 659 top flops, then both chains of ``u_slice_7``
-     - 3,677
+     - 728 top flops, then both chains of ``u_slice_7``
+     - 3,746
    * - 8
      - mgmt
      - the register block and the mgmt side of the mailbox

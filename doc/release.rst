@@ -6,9 +6,9 @@ Release 2.0
 
 Release 2.0 is the next base layout of both levels, built from the RTL, and a
 drop-in for 1.1. The ports and both outlines are those of 1.x, and the
-function is 1.1's with one fix to the register port. The pin order of 1.x
-(doc/pin_order.txt) is not yet kept at the top (see below). Both levels carry spare cells, so that the next functional fix
-can be made in the metal layers alone.
+function is 1.1's with one fix to the register port. The top's pin order is
+that of 1.x (doc/pin_order.txt). Both levels carry spare cells, so that the
+next functional fix can be made in the metal layers alone.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -65,8 +65,37 @@ What changed and why
        0.864 um narrower, which moved every north and south pin.
      - the top's outline; placed slack
 
-The RTL of release 2.0 is frozen at commit ``7187a52``. The slice's RTL is
-that of 1.x.
+   * - The formatter keeps its head slot as a word of its own
+       (``(* keep *)``), so that synthesis builds the buffer's read ahead of
+       the output register's load.
+     - Synthesis had folded ``rpt_tready`` into the read's select logic, eight
+       cells deep to the output word, and the top missed setup by 10.1 ps
+       there (signoff-4). Now three cells lie between the port and the output
+       word, and the top's placed setup went from -34.6 to +60.8 ps. The
+       function is unchanged.
+     - sign-off ``slack`` and ``goals``; the top's bench and mutants
+   * - The top's floorplan places every pin from doc/pin_order.txt, with the
+       pin placer's shape for each layer, and stops on a port that the plan
+       lacks, a wrong direction, a pin off its edge or an unreadable line.
+     - The pin placer followed the 2.0 netlist and moved 276 of 334 pins.
+     - ``make pin-order-check``; the floorplan stopped on each of three
+       broken copies of the plan
+   * - The routed repair's clock slew round is bounded at 130 ps of core
+       clock skew.
+     - Unbounded, a round that mended the tree's own slew limit was kept at a
+       loss of slack, took the skew from 122 to 181 ps and moved the port
+       budgets' reference 60 ps later (layout-2e's first try).
+     - the flow's routed figures
+   * - A port register gets a clock delay buffer only when it is more than
+       15 ps before the mean, half of what a routed delay buffer adds.
+     - At 5 ps the ingress registers came out 41 ps after the port
+       registers' mean at sign-off, over the 37 ps limit (layout-2e).
+     - sign-off ``clocks``
+
+The RTL of release 2.0 was first frozen at commit ``7187a52``. The
+formatter's kept head slot came after it and changes structure only, so the
+freeze of 2.0 is declared again at commit ``e938356``. The slice's RTL is that
+of 1.x.
 
 Spare cells
 ~~~~~~~~~~~
@@ -83,11 +112,11 @@ The plan is in the housefly-urr specification (Floorplan, Spare cells).
    * - spare cells, flops among them
      -
      - 289, 34
-     - 629, 74
+     - 612, 72
    * - share of the routed standard-cell area
      - 1% to 2%
      - 1.56%
-     - 1.61%
+     - 1.58%
    * - the 1.1 change from spares within 50 um of the snapshot controller
      - 16 registers, 16 XOR, 32 NAND to OAI, 16 selects, 4 buffers
      -
@@ -114,59 +143,61 @@ where it has not.
    * - sign-off setup at least +20 ps, both modes
      - ``[[goal]]`` in signoff/NAME.toml
      - +28.3 ps
-     - -10.1 ps, missed (signoff/pending)
+     - +39.8 ps
    * - sign-off hold at least +5 ps, both modes
      - ``[[goal]]``
      - +10.3 ps
-     - +10.6 ps
+     - +7.5 ps
    * - clock-pin slew at typical at most 54 ps
      - ``[[goal]]``; ``make measure-top``
      - 36.0 ps
-     - 47.0 ps; 47.7 ps flat
+     - 47.4 ps; 46.8 ps flat
    * - core port skew at slow at most 33 ps
      - ``make measure-top`` (sign-off's figure takes the mgmt clock in too)
      -
-     - 25.9 ps (sign-off's item 27.5 ps)
+     - 29.7 ps (sign-off's item 33.6 ps, from the port registers' own mean)
    * - flat hold at least +5 ps on every spine-to-slice path
      - ``make measure-top``
      -
-     - +64.9 ps
+     - +60.6 ps
 
-Three attempts were made on the top's setup goal. The routed repair aiming
-at 25 ps under sign-off's budgets met it without spares at a narrower
-outline (+32.1 ps, layout-2a); with spares and the 1.x outline the top
-missed setup itself (signoff-4); clocking the registers of core inputs
-10 ps past the mean gave +3.7 ps and broke the port skew limit
-(layout-2d). The goal is listed in signoff/pending with its best figure at
-the 1.x outline and its cause (runs/signoff-4.rst).
+Three attempts in the layout missed the top's setup goal: the routed repair
+aiming at 25 ps under sign-off's budgets met it only without spares at a
+narrower outline (+32.1 ps, layout-2a); with spares and the 1.x outline the
+top missed setup itself (signoff-4); clocking the registers of core inputs
+10 ps past the mean gave +3.7 ps and broke the port skew limit (layout-2d).
+The cause was in the logic: synthesis had folded ``rpt_tready`` into the
+formatter's read. With the head slot kept as a word of its own the top met
++39.8 ps (signoff-5, runs/signoff-5.rst).
 
 Verdicts
 ~~~~~~~~
 
-signoff-4 built both levels of 2.0 from the RTL and ran a whole sign-off run
-on each. The slice's part is ``make signoff`` in a fresh clone of
-``f282830``. The top's run followed the remaining steps of ``make signoff``
-in the same clone at ``b9180df``, after its top had been rebuilt
-(runs/signoff-4.rst)::
+signoff-5 is ``make signoff`` in a fresh clone of ``ee7af05``. It built both
+levels of 2.0 from the RTL, ran a whole sign-off run on each and our own
+checks beside them (runs/signoff-5.rst)::
 
     SIGNOFF PASS urr_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL urr_top (not signed off): 26 passed; failed: slack, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS urr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    signoff: 15 passed, 0 failed
 
 What was run and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The top of 2.0 is not signed off. Its setup miss and setup goal are open.
-* The top's pin order differs from doc/pin_order.txt in 276 of 334 pins,
-  which the pin placer put from the 2.0 netlist's connections; the outline
-  is kept. 2.0 is not yet a drop-in until the floorplan places every pin
-  where doc/pin_order.txt has it.
-* No single ``make signoff`` from one commit has run on 2.0, and none under
-  the release bars (``RELEASE=1``).
-* Our own checks ran on signoff-4's layouts (7 of 9 steps passed; the pin order and the flat setup failed). The flat timing of
-  the top fails setup by 8.7 ps, as sign-off does.
-* The new goal checks of our own (core port skew, the 54 ps slew goal, the
-  spine-to-slice hold goal) pass on 2.0 and have not yet been seen to fail on
-  a bad layout.
+* Both levels are signed off, and signoff/pending holds no item. The run took
+  2 hours 33 minutes.
+* No run was made under the release bars (``RELEASE=1``).
+* Our own checks all passed on signoff-5's layouts: hand-off, pin order, scan
+  shift, reset-x, mutant proofs, both levels' measurements, the sequence
+  number's wrap test and the slow ``mgmt_clk`` runs on 1.1's RTL. Each of our
+  goal checks (core port skew, the 54 ps slew goal, the spine-to-slice hold
+  goal) was seen failing once on a broken copy of a routed top; the last only
+  on a copy that also breaks the whole level's hold (runs/signoff-5.rst).
+* Sign-off's core-clock port skew item reads 33.6 ps, within the limit but
+  0.6 ps over the goal that our clock table holds (29.7 ps there).
+* The top's static drop is 1.198% and 1.332%, up from 0.756% and 0.809% in
+  signoff-4 and within the 1.5% limit; the cause of the rise was not looked
+  into.
 * A ``CMD`` access made during a core reset can still be handed over once the
   core is ready, run once and end with ``RESET`` (housefly-urr interface,
   Resets); a stricter reading that forbids the run fails on the 2.0 RTL.
@@ -194,8 +225,8 @@ own checks:
      - ``057866c``
      - signoff-3
    * - 2.0
-     - this checkout
-     - signoff-4, in part (see above)
+     - ``ee7af05``
+     - signoff-5
 
 Since 2.0, ``eco/`` holds no patch and ``make eco`` stops at once. The ECO
 stage's general parts (the netlist update with the database's scan

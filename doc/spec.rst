@@ -611,7 +611,10 @@ row. It does not apply to the spine, which is a region for the spine logic.
      - M6
 
 The west edge carries 234 signal pins over 178 um and the north and south edges
-50 each over 236 um. Neither is crowded. A slice has 188 signal pins on its 160
+50 each over 236 um. Neither is crowded. The pins stand where release 1.0
+put them: the top's floorplan reads the committed pin order (doc/pin_order.txt)
+and places each pin on its layer and at its position, so every later release
+is a drop-in. A slice has 188 signal pins on its 160
 um pin edge.
 
 .. list-table:: Routing layers
@@ -812,7 +815,7 @@ the need.
 Figures
 ^^^^^^^
 
-The figures come from the layouts of run signoff-4 (runs/signoff-4.rst), both
+The figures come from the layouts of run signoff-5 (runs/signoff-5.rst), both
 built from the release 2.0 RTL.
 
 .. list-table:: Spare cells of release 2.0
@@ -823,22 +826,22 @@ built from the release 2.0 RTL.
      - ``urr_top``
    * - clusters
      - 17 (5 on the control logic, 12 spread)
-     - 37 (20 in the west region, 2 on the arbiters, 15 spread)
+     - 36 (20 in the west region, 2 on the arbiters, 14 spread)
    * - spare cells, tie cells included
      - 289, of them 34 flops
-     - 629, of them 74 flops
+     - 612, of them 72 flops
    * - spare area
      - 38.4 um2
-     - 83.6 um2
+     - 81.4 um2
    * - share of the routed standard-cell area
      - 1.56%
-     - 1.61%
+     - 1.58%
    * - share of the core outside the macros or slices
      - 0.69%
-     - 0.20%
+     - 0.19%
    * - spares within 50 um of the snapshot controller
      -
-     - 374 of 629, among them 44 registers, 44 XOR, 132 NAND, NOR, AOI and
+     - 374 of 612, among them 44 registers, 44 XOR, 132 NAND, NOR, AOI and
        OAI, 44 selects and 44 buffers
 
 The slice keeps its outline and its starting utilization of 61.9% for the
@@ -908,9 +911,11 @@ puts buffers after a leaf buffer, one a round, until the mean arrival at its
 registers is within 10 ps of the mean arrival at the slices' port registers.
 The eastern leaf, with 128 registers, took four. The builder builds the gated
 nets' trees first and the leaf trees after them, so that a leaf tree is
-balanced against the time behind its gates. Last, buffers in front of the
-clock pins of the top's port registers bring each of them to within 5 ps of
-the mean arrival, from which the port budgets count.
+balanced against the time behind its gates. Last, a buffer goes in front of
+the clock pins of each group of the top's port registers that is more than
+15 ps before the mean arrival, from which the port budgets count. A routed
+buffer adds about 28 ps, so a register nearer the mean than half of that is
+left alone, because the buffer would make it later than it was early.
 
 Inside the slice the SRAM clock pins hang on the register tree. The tree builder
 otherwise puts them on a separate macro tree that is clocked well ahead of the

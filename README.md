@@ -13,20 +13,14 @@ eight times, and the top `urr_top`.
 
 ## Status
 
-Release 2.0, the next base layout of both levels and meant as a drop-in for
-1.1, is in closure. Its RTL is frozen at commit `7187a52`: the record
-sequence number of 1.1 is in the RTL, and the register port works at any `mgmt_clk` from
-10 MHz to 250 MHz across either reset (doc/release.rst). Both levels carry
-spare cells for a metal-only change. The slice of 2.0 is signed off: signoff-4,
-`make signoff` in a fresh clone of `f282830`, ended `SIGNOFF PASS urr_slice`
-with every margin goal met. The top of 2.0 keeps the 1.x outline but not
-yet its pin order, and misses setup by 10.1 ps at sign-off on the
-`rpt_tready` paths into the formatter, so its whole run ended `SIGNOFF FAIL
-urr_top` on `slack` and `goals` alone. The setup miss and its goal are now
-listed in signoff/pending with their cause (the rows came in after the run
-had read the list, so a run would now end OPEN; runs/signoff-4.rst). The
-top's run followed the steps of `make signoff` by hand at `b9180df`, after
-the slice's part had run at `f282830`.
+Release 2.0, the next base layout of both levels and a drop-in for 1.1, is
+signed off: signoff-5, `make signoff` in a fresh clone of `ee7af05`, ended
+`SIGNOFF PASS urr_slice` and `SIGNOFF PASS urr_top`, with all 15 of its
+steps passing and every margin goal met (runs/signoff-5.rst). Its RTL is frozen at commit `e938356`:
+the record sequence number of 1.1 is in the RTL, and the register port works
+at any `mgmt_clk` from 10 MHz to 250 MHz across either reset
+(doc/release.rst). Both levels carry spare cells for a metal-only change, and
+the top keeps the outline and the pin order of 1.x.
 
 Releases 1.0 and 1.1 stay signed off by signoff-3 (`SIGNOFF PASS` for
 `urr_slice`, `urr_top` and `urr_top_eco1`, 19 of 19 steps) and are rebuilt by
@@ -34,40 +28,44 @@ Releases 1.0 and 1.1 stay signed off by signoff-3 (`SIGNOFF PASS` for
 
 ## Targets and results
 
-The 2.0 figures come from signoff-4 (runs/signoff-4.rst): the slice's from
-commit `f282830`, the top's from commit `b9180df`. The 1.x figures come from
-signoff-3 (runs/signoff-3.rst, commit `c2a8f9a`). The flat and clock
-figures are our own scripts' (`make measure-top`) in those runs.
+The 2.0 figures come from signoff-5 (runs/signoff-5.rst, commit `ee7af05`).
+The 1.x figures come from signoff-3 (runs/signoff-3.rst, commit `c2a8f9a`).
+The flat and clock figures are our own scripts' (`make measure-top`) in
+those runs.
 
 | target | specification | 1.x (slice; top of 1.1) | 2.0 (slice; top) | run |
 |---|---|---|---|---|
-| core clock | 0.740 ns at SS, 5% OCV, 20 ps setup uncertainty | sign-off setup +22.8 ps; +30.9 ps | +28.3 ps; **-10.1 ps** (open) | signoff-3, signoff-4 |
-| hold at FF, 8 ps uncertainty | closed | +9.0 ps; +3.4 ps | +10.3 ps; +10.6 ps | signoff-3, signoff-4 |
-| flat timing across both levels | closed | hold +5.4 ps; setup +17.7 ps | hold +10.5 ps (spine to slice +64.9 ps); setup **-8.7 ps** | signoff-3, signoff-4 |
+| core clock | 0.740 ns at SS, 5% OCV, 20 ps setup uncertainty | sign-off setup +22.8 ps; +30.9 ps | +28.3 ps; +39.8 ps | signoff-3, signoff-5 |
+| hold at FF, 8 ps uncertainty | closed | +9.0 ps; +3.4 ps | +10.3 ps; +7.5 ps | signoff-3, signoff-5 |
+| flat timing across both levels | closed | hold +5.4 ps; setup +17.7 ps | hold +10.5 ps (spine to slice +60.6 ps); setup +24.3 ps | signoff-3, signoff-5 |
 | throughput | at least 1.98 events per cycle | 2.000 | 2.000 | bench, test=workload |
 | event to charge, farthest slice | at most 11 cycles | 9 cycles | 9 cycles | make latency |
-| slice starting utilization | 62% | 61.9% at floorplan | 61.9%, spares 0.42% of the core beside it | signoff-4 |
-| channels between slices | at most 12 um | 9.83 um | 9.83 um | signoff-4 |
-| clock insertion, skew (flat, slow) | 650 ps; 60 ps in a slice, 120 ps across | 580 ps; 26 ps; 106 ps | 579 ps; 27 ps; 102 ps | signoff-3, signoff-4 |
-| clock-pin slew at TT | 60 ps | 42.0 ps; 57.1 ps | 36.0 ps; 47.0 ps | signoff-3, signoff-4 |
-| core port skew at SS | 37 ps | 34.0 ps (top) | 27.5 ps (top) | signoff-3, signoff-4 |
-| hold buffers, SLVT | under 7% of area; at most 35% | 5.3% and 12.9%; 2.2% and 9.8% | 5.7% and 11.3%; 2.0% and 15.0% (by count) | signoff-4 |
-| static IR drop (VDD / VSS) | 0.5% slice, 1.5% top | 0.209% / 0.224%; 1.03% / 1.07% | 0.300% / 0.317%; 0.756% / 0.809% | signoff-3, signoff-4 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | signoff-4 |
-| mutants caught | 85% (control 70%) | slice 90% (95%); top 100% (95%) | slice 90% (95%); top 100% (100%), the control mutant of 1.x caught | signoff-3, signoff-4 |
-| die area | 9,963 um2 slice, 125,245 um2 top | 9,962 and 125,244 um2 | 9,962 and 125,244 um2 | signoff-4 |
-| cells | about 265,000 planned | 118,420 at synthesis, about 154,000 routed | 118,055 at synthesis (8 x 12,629 + 17,023), 159,606 routed (8 x 16,582 + 26,950) | signoff-4 |
-| spare cells (own goal 1% to 2% of cell area) | | none | 289 (1.56%); 629 (1.61%), the 1.1 change fits within 50 um of the snapshot controller | signoff-4 |
+| slice starting utilization | 62% | 61.9% at floorplan | 61.9%, spares 0.42% of the core beside it | signoff-5 |
+| channels between slices | at most 12 um | 9.83 um | 9.83 um | signoff-5 |
+| clock insertion, skew (flat, slow) | 650 ps; 60 ps in a slice, 120 ps across | 580 ps; 26 ps; 106 ps | 574 ps; 26.5 ps; 91 ps | signoff-3, signoff-5 |
+| clock-pin slew at TT | 60 ps | 42.0 ps; 57.1 ps | 36.0 ps; 47.4 ps | signoff-3, signoff-5 |
+| core port skew at SS | 37 ps | 34.0 ps (top) | 33.6 ps (top; 29.7 ps by our clock table) | signoff-3, signoff-5 |
+| hold buffers, SLVT | under 7% of area; at most 35% | 5.3% and 12.9%; 2.2% and 9.8% | 5.7% and 11.3%; 2.8% and 9.0% (by count) | signoff-5 |
+| static IR drop (VDD / VSS) | 0.5% slice, 1.5% top | 0.209% / 0.224%; 1.03% / 1.07% | 0.300% / 0.317%; 1.198% / 1.332% | signoff-3, signoff-5 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | signoff-5 |
+| mutants caught | 85% (control 70%) | slice 90% (95%); top 100% (95%) | slice 90% (95%); top 100% (100%), the control mutant of 1.x caught | signoff-3, signoff-5 |
+| die area | 9,963 um2 slice, 125,245 um2 top | 9,962 and 125,244 um2 | 9,962 and 125,244 um2 | signoff-5 |
+| cells | about 265,000 planned | 118,420 at synthesis, about 154,000 routed | 118,049 at synthesis (8 x 12,615 + 17,129), 160,054 routed (8 x 16,582 + 27,398) | signoff-5 |
+| spare cells (own goal 1% to 2% of cell area) | | none | 289 (1.56%); 612 (1.58%), the 1.1 change fits within 50 um of the snapshot controller | signoff-5 |
 
 Release 2.0's margins are the project's own goals inside the limits: setup
 at least +20 ps and hold at least +5 ps at sign-off at both levels, clock-pin
 slew at most 54 ps, core port skew at most 33 ps and flat hold on every
-spine-to-slice path at least +5 ps. All are met but the top's setup.
+spine-to-slice path at least +5 ps. All are met in signoff-5, each as the
+project measures it (the port skew goal by our clock table, 29.7 ps).
+Sign-off's own core-clock port skew item reads 33.6 ps, which would be
+0.6 ps over that goal: it counts from the port registers' mean, and our
+clock table from the spine's.
 
 The plan estimated about 265,000 cells. That figure was an area budget, not a
 count of the function: the counters live in the 112 SRAMs, and the full
 function at eight slices, the top of the RTL's range, synthesizes to 118,420
-cells in 1.x and 118,055 in 2.0. The specification's overview explains the difference and gives the
+cells in 1.x and 118,049 in 2.0. The specification's overview explains the difference and gives the
 corrected size. Nothing was cut or padded.
 
 The die outlines are 162.54 x 61.29 um for the slice and 703.62 x 178.00 um
@@ -103,31 +101,20 @@ Closed, release 2.0:
   spare in eight (`make spare-check spare-check-too-few`); the hand-off lists
   them.
 * The top's placement timed with the latency that the tree will give each
-  clock gate, so its repair is kept: placed setup -34.6 ps, within 5% of the
-  period (`urr_top_placed_slack` has left signoff/pending).
-* Both outlines of 1.x.
-* The slice of 2.0 signed off with every margin goal met (`SIGNOFF PASS
-  urr_slice`, signoff-4).
+  clock gate, so its repair is kept: placed setup +60.8 ps (signoff-5),
+  within 5% of the period.
+* The top's setup at sign-off: the formatter's head slot is a kept word, so
+  `rpt_tready` reaches the output word through three cells, not eight
+  (signoff-4 missed by 10.1 ps, signoff-5 met with +39.8 ps). The
+  equivalence checker proved the new RTL equal to the netlist of the RTL
+  frozen before.
+* Drop-in: both outlines and the pin order of 1.x. The top's floorplan places
+  every pin from doc/pin_order.txt (`make pin-order-check` passes).
+* Both levels of 2.0 signed off from one `make signoff` (signoff-5), with
+  every margin goal met, and our own goal checks each seen failing once on a
+  broken copy of a routed top (runs/signoff-5.rst).
 
-Open (signoff/pending):
-
-* `urr_top:slack`, `urr_top:goals` and `urr_top_routed_setup`: the top misses
-  setup by 10.1 ps at sign-off (flat timing -8.7 ps, the flow's own figure
-  -9.5 ps) on `rpt_tready` to the formatter's output word, and with it the
-  setup goal of +20 ps. The port budget counts from a register at the mean
-  clock arrival, the output word is clocked about 20 ps before it, both clock
-  paths pay the full derate, and the enable fans out to 130 registers in a
-  west region that the spares have filled further. Clocking the input's
-  registers 10 ps past the mean gave +3.7 ps but broke the port skew limit
-  (layout-2d). A registered enable with a skid entry in the formatter is the
-  mend we expect to hold; it changes the RTL and waits for the next layout
-  (runs/signoff-4.rst).
-* The top's pin order is not that of 1.x, so 2.0 is not yet a drop-in for
-  1.1: the pin placer puts the pins from the netlist's connections, and the
-  2.0 netlist moved 276 of the 334 pins along their edges or to another layer
-  (`make pin-order-check` fails; the outline is kept). The mend is to place
-  every pin where doc/pin_order.txt has it. The step is a plain comparison
-  with no pending row, so `make signoff` lists it as failed.
+Open: signoff/pending holds no item.
 
 Noticed and left as they are:
 
@@ -149,10 +136,23 @@ Noticed and left as they are:
   (runs/closure-findings.rst).
 * The top's placement moves by tens of picoseconds with small changes of the
   spares' places or the slice's views (runs/signoff-4.rst).
+* The top's static drop rose from 0.756% / 0.809% in signoff-4 to 1.198% /
+  1.332% in signoff-5, within the 1.5% limit, with its worst points at two
+  leaf clock buffers beside the middle channel. The cause was not looked
+  into.
+* The top's routed repair now makes twelve rounds in its first pass, most of
+  them undone, and takes about 15 minutes where it took 1 to 8. Its worst
+  hold stays near -25 ps there, at the formatter's output word: `rpt_tready`
+  now reaches it through three cells, and under the flow's port margin,
+  which asks more hold at the ports than sign-off does, setup and hold fight
+  over the same 130 endpoints. The later pass under sign-off's budgets ends
+  at +12 ps of hold, and sign-off reads +7.5 ps (its worst hold elsewhere).
 
 RTL freeze: the RTL of 1.0 was frozen at commit `f5cd852`, and release 1.1
-changed it only through its ECO patch. The RTL of 2.0 is frozen at commit
-`7187a52`.
+changed it only through its ECO patch. The RTL of 2.0 was first frozen at
+commit `7187a52`, and again at `e938356` after the formatter's kept head
+slot, a change of structure that the equivalence checker proved equal to the
+netlist of `7187a52`.
 
 ## Use
 
@@ -169,22 +169,24 @@ spare-check-too-few`), the record sequence number's wrap test and its bad
 counter, and the slow `mgmt_clk` runs on release 1.1's RTL (`make
 slow-mgmt-sees-fix`, which takes 1.1 from the history, so it needs a clone
 with its history), and ends with `ci: N passed, N failed`. It passed 14 of 14
-in 30 minutes (1,773 s) on a clean clone of `8a39ff7` with an empty HOME, on
+in 38 minutes (2,258 s) on a clean clone of `ee7af05` with an empty HOME, on
 a machine with 15 cores that was running the top's sign-off run at the same
-time; commits after `8a39ff7` change documents and run records only.
+time. The top's routed repair took 15 of those minutes, against 1 to 8 before
+signoff-5 (see Noticed above). Commits after `ee7af05` change documents and
+run records only.
 
 `make signoff`, outside CI, builds both levels from the RTL to GDS, runs the
-placed and routed slack checks and the spare-cell checks, runs a whole
-`signoff run --record` on the slice and then the top (`RELEASE=1` applies the
-release bars), builds the hand-off views (`make handoff`, the spare-cell
-reports included) and compares the committed pin order with the routed top's,
-then runs our own checks: `make scan-shift-slice scan-shift-top`, `make
-reset-x`, `make mutant-proofs`, `make measure-slice`, `make measure-top`,
-`make sequence-wrap sequence-wrap-bad-counter` and `make slow-mgmt-sees-fix`.
-It ends with `signoff: N passed, N failed` and the two verdict lines. On
-this machine its steps take about three hours (signoff-4): 17 minutes to
-build both levels, 44 for the slice's run, about two hours for the top's and
-20 minutes for our own checks.
+placed and routed slack checks and the spare-cell checks, and then runs a
+whole `signoff run --record` on the slice and then the top (`RELEASE=1`
+applies the release bars). Beside those two runs it builds the hand-off views
+(`make handoff`, the spare-cell reports included), compares the committed pin
+order with the routed top's, and runs our own checks: `make scan-shift-slice
+scan-shift-top`, `make reset-x`, `make mutant-proofs`, `make measure-slice`,
+`make measure-top`, `make sequence-wrap sequence-wrap-bad-counter` and `make
+slow-mgmt-sees-fix`. It ends with `signoff: N passed, N failed` and the two
+verdict lines. On this machine it took 2 hours 33 minutes (signoff-5): 24
+minutes to build both levels, 25 for the slice's run and 104 for the
+top's, with our own checks (about 20 minutes) beside them.
 Releases 1.0 and 1.1 are rebuilt by `make signoff` in a clone of commit
 `057866c` (doc/release.rst, Rebuilding a release). Other targets: `make
 synth`, `make place`, `make finish`, `make handoff`, `make pin-order`, `make
