@@ -16,10 +16,10 @@ eight times, and the top `urr_top`.
 Release 2.0, the next base layout of both levels and a drop-in for 1.1, is
 signed off: signoff-5, `make signoff` in a fresh clone of `ee7af05`, ended
 `SIGNOFF PASS urr_slice` and `SIGNOFF PASS urr_top`, with all 15 of its
-steps passing and every margin goal met (runs/signoff-5.rst). Its RTL is frozen at commit `e938356`:
-the record sequence number of 1.1 is in the RTL, and the register port works
-at any `mgmt_clk` from 10 MHz to 250 MHz across either reset
-(doc/release.rst). Both levels carry spare cells for a metal-only change, and
+steps passing and every margin goal met (runs/signoff-5.rst). Its RTL is
+frozen at commit `e938356`: the record sequence number of 1.1 is in the RTL,
+and the register port works at any `mgmt_clk` from 10 MHz to 250 MHz across
+either reset (doc/release.rst). Both levels carry spare cells for a metal-only change, and
 the top keeps the outline and the pin order of 1.x.
 
 Releases 1.0 and 1.1 stay signed off by signoff-3 (`SIGNOFF PASS` for
@@ -65,8 +65,8 @@ clock table from the spine's.
 The plan estimated about 265,000 cells. That figure was an area budget, not a
 count of the function: the counters live in the 112 SRAMs, and the full
 function at eight slices, the top of the RTL's range, synthesizes to 118,420
-cells in 1.x and 118,049 in 2.0. The specification's overview explains the difference and gives the
-corrected size. Nothing was cut or padded.
+cells in 1.x and 118,049 in 2.0. The specification's overview explains the
+difference and gives the corrected size. Nothing was cut or padded.
 
 The die outlines are 162.54 x 61.29 um for the slice and 703.62 x 178.00 um
 for the top. The specification's section on the floorplan derives them.
