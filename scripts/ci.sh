@@ -11,12 +11,15 @@ rm -rf "$out"
 mkdir -p "$out"
 source scripts/steps.sh
 
-# function checks run beside the flow
+# Function checks, and the bench's own tests of the sequence number and the
+# register port, run beside the flow, since they read the RTL alone.
 function_checks() {
   passed=0
   failed=0
   step function_slice signoff run signoff/urr_slice.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_slice"
   step function_top signoff run signoff/urr_top.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_top"
+  step sequence_wrap make sequence-wrap sequence-wrap-bad-counter
+  step register_port_1_1 make slow-mgmt-sees-fix
   echo "$passed $failed" > "$out/function.counts"
 }
 
@@ -36,8 +39,6 @@ step early_slice signoff run signoff/urr_slice.toml --early build/pnr/urr_slice/
 step early_top signoff run signoff/urr_top.toml --early build/pnr/urr_top/3_place.def --out "$out/early_top"
 
 step spares make spare-check spare-check-too-few
-step sequence_wrap make sequence-wrap sequence-wrap-bad-counter
-step register_port_1_1 make slow-mgmt-sees-fix
 
 wait "$function_pid"
 cat "$out/function.txt"
