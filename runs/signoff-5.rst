@@ -242,6 +242,8 @@ What was not run or stays open
   formatter's output word, where setup and hold from ``rpt_tready`` now
   fight over the same 130 endpoints.
 * The landing checks (``make ci``) passed 14 of 14 on a clean clone of
-  ``ee7af05`` in 38 minutes beside this run, over the 30 minutes aimed at.
+  ``ee7af05`` in 38 minutes beside this run, and in 36 minutes alone on
+  ``ee76232``, over the 30 minutes aimed at. With the bench's own tests moved
+  beside the flow they passed in 24 minutes on a clean clone of ``e360583``.
 * The spine-to-slice hold goal was seen failing only on a copy that also
   breaks the whole level's hold.

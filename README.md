@@ -161,19 +161,16 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off function checks (lock, design, bench, mutants) at both
-levels beside the flow at full size to GDS, then the equivalence proof of each
-routed netlist, the scan shift simulation, the mutant proofs, the floorplan
-and scan check, the placed and routed slack checks, `signoff run --early` on
-each placed level, the spare-cell checks (`make spare-check
-spare-check-too-few`), the record sequence number's wrap test and its bad
-counter, and the slow `mgmt_clk` runs on release 1.1's RTL (`make
-slow-mgmt-sees-fix`, which takes 1.1 from the history, so it needs a clone
-with its history), and ends with `ci: N passed, N failed`. It passed 14 of 14
-in 38 minutes (2,258 s) on a clean clone of `ee7af05` with an empty HOME, on
-a machine with 15 cores that was running the top's sign-off run at the same
-time. The top's routed repair took 15 of those minutes, against 1 to 8 before
-signoff-5 (see Noticed above). Commits after `ee7af05` change documents and
-run records only.
+levels, the record sequence number's wrap test and its bad counter, and the
+slow `mgmt_clk` runs on release 1.1's RTL (`make slow-mgmt-sees-fix`, which
+takes 1.1 from the history, so it needs a clone with its history) beside the
+flow at full size to GDS. After the flow it runs the equivalence proof of
+each routed netlist, the scan shift simulation, the mutant proofs, the
+floorplan and scan check, the placed and routed slack checks, `signoff run
+--early` on each placed level and the spare-cell checks (`make spare-check
+spare-check-too-few`), and ends with `ci: N passed, N failed`. It passed 14 of 14 in 24 minutes (1,431 s)
+on a clean clone of `e360583` with an empty HOME; the commits after it change
+documents only.
 
 `make signoff`, outside CI, builds both levels from the RTL to GDS, runs the
 placed and routed slack checks and the spare-cell checks, and then runs a
