@@ -187,6 +187,8 @@ What was run and what was not
 * Both levels are signed off, and signoff/pending holds no item. The run took
   2 hours 33 minutes.
 * No run was made under the release bars (``RELEASE=1``).
+* The landing checks (``make ci``) pass 14 of 14 in 24 minutes on a clean
+  clone of ``e360583``, the sign-off scripts' last change.
 * Our own checks all passed on signoff-5's layouts: hand-off, pin order, scan
   shift, reset-x, mutant proofs, both levels' measurements, the sequence
   number's wrap test and the slow ``mgmt_clk`` runs on 1.1's RTL. Each of our
