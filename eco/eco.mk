@@ -1,5 +1,5 @@
 # A functional ECO's sources: the patches in eco/ applied to a copy of the
-# frozen ones. Release 1.1's patches are at its commit; this release has none.
+# frozen ones. Release 1.1's patches are at its commit.
 
 ECO := urr_top_eco
 ECO_SRC := build/$(ECO)/src
