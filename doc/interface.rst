@@ -393,8 +393,9 @@ pending across the reset is still up. Bit 8 is set whenever the mgmt side sees
    * - 2
      - ``RESET``
      - the core was in reset or initialization when the command was issued,
-       or a core reset met it; the command is not repeated and may have been
-       carried out in part or in full
+       or a core reset met it; the command does not run after the reset, and
+       what it did before the reset is cleared with the rest of the core
+       (see Resets for the one case of a command that had finished)
 
 Commands run one at a time, in the order written. A descriptor write cannot
 meet a snapshot of the same session, because the second command starts only
@@ -425,32 +426,47 @@ being sent is cut short without ``rpt_tlast``; the receiver finds the cut
 because the next beat has ``rpt_tuser`` high, or because fewer beats came than
 the header announced. The register port keeps running: a ``CMD`` access that
 is waiting for the core when the reset is seen ends with status ``RESET``,
-``STATUS`` bit 8 is set, and ``ARG`` keeps its value. An access whose command
-had already finished in the core when the reset came ends either with ``OK``
-and the right data
-(the core keeps its response registers through the reset for this) or with
-``RESET``. It never ends with ``OK`` and wrong data, and the command is never
-run a second time.
+``STATUS`` bit 8 is set, and ``ARG`` keeps its value.
+
+The command of an access that ends with ``RESET`` never runs once the core
+is ready again. If the reset cut it, what it had done is cleared with the
+rest of the core state. A command that completes ends its access with ``OK``
+and its data, unless a mgmt reset cuts the access. There is one exception: a
+command that finished in the core less than one ``mgmt_clk`` period before
+the reset reached the mailbox can end with ``RESET``, because the core reset
+clears the acknowledge before the mgmt side has sampled it. Its descriptor
+changes are then cleared by the reset, but a snapshot's record has been sent
+in full. The core keeps its response registers through the reset, so such an
+access ends either with ``OK`` and the right data or with ``RESET``, never
+with ``OK`` and wrong data.
 
 This holds at every ``mgmt_clk`` from 10 MHz to 250 MHz. The core takes a
 request only after it has seen the request low while it was ready, so a
 request that is still up from before the reset, or one that the mgmt side
 raised on a stale ready level while the core was in reset or initialization,
-is never taken. The mgmt side sees ``core_ready`` two or three ``mgmt_clk``
-cycles late, so a ``CMD`` access made while the core is in reset can still
-be handed to the core once it is ready again. The command then runs once,
-but the access can end with ``RESET`` when the mgmt side sees the old fall
-of ``core_ready`` after the hand-over; the host must not take ``RESET`` to
-mean that the command did not run. Until that
-request drops, the core holds ``core_ready`` low, so the mgmt side always sees
-the reset while an access is waiting, however slow its clock, and ends the
-access with ``RESET``. Without a pending access, ``core_ready`` is low for at
-least 148 ``core_clk`` cycles (about 110 ns) after a reset begins, longer than
-one period of the slowest ``mgmt_clk``, so bit 8 is set after every core
-reset. After an access has ended with ``RESET``, the next ``CMD`` access waits
-until the mgmt side's synchronizers have refilled, three ``mgmt_clk`` cycles,
-and then starts normally or ends with ``RESET`` if the core is still not
-ready.
+is never taken. Until that request drops, the core holds ``core_ready`` low.
+The mgmt side sees ``core_ready`` two or three ``mgmt_clk`` cycles late, so
+at a slow ``mgmt_clk`` a reset can begin and end before the mgmt side sees
+the fall, and a request raised on the stale level after the core is ready
+again is taken. A fall of
+``core_ready`` seen while the request is up is therefore checked: the
+request stays up for three more ``mgmt_clk`` cycles while the synchronizers
+refill. If ``core_ready`` comes back in that time, the core has taken the
+command after its reset, and the access waits for its acknowledge. Otherwise
+the access ends with ``RESET`` and the request drops, and the core never
+takes it.
+
+Without a pending access, ``core_ready`` is low for at least 148
+``core_clk`` cycles (about 110 ns) after a reset begins, longer than one
+period of the slowest ``mgmt_clk``, so bit 8 is set after every core reset.
+After an access has ended with ``RESET``, the next ``CMD`` access waits until
+the mgmt side's synchronizers have refilled, three ``mgmt_clk`` cycles, and
+then starts normally or ends with ``RESET`` if the core is still not ready.
+
+In release 2.0 the mgmt side ended the access at the first fall of
+``core_ready`` that it saw. A ``CMD`` access made while the core was in
+reset could then be handed to the core once it was ready again, run once,
+and still end with ``RESET`` when the old fall was seen after the hand-over.
 
 Management reset
 ~~~~~~~~~~~~~~~~
