@@ -24,3 +24,11 @@ $(ECO_SRC)/applied: build/$(ECO)/stamps/src.sha256
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/applied
+
+# The ECO's design file for sign-off: the RTL and bench of the patched copy,
+# and the bench runs with the checks that the patch's contract adds
+ECO_BENCH_PLUSARGS := +reset_contract
+
+build/$(ECO)/design.json: design.json $(ECO_SRC)/applied scripts/eco_design.py
+	python3 scripts/eco_design.py --design design.json --source $(ECO_SRC) \
+	  --plusargs "$(ECO_BENCH_PLUSARGS)" --out $@
