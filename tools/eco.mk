@@ -63,7 +63,7 @@ $(ECO_DIR)/eqcheck/PASS: $(ECO_DIR)/stamps/eqcheck.sha256
 # the start database or write the end read or write databases.
 ECO_SCRIPTS := flow/common/platform.tcl flow/common/closing.tcl flow/common/finish.tcl flow/urr_top/setup.tcl \
   flow/urr_top/eco_setup.tcl flow/urr_top/eco_update.tcl flow/urr_top/eco_repair.tcl flow/urr_top/eco_finish.tcl \
-  flow/urr_top/eco_scan.tcl flow/urr_top/eco_route.tcl tools/eco_edits.tcl scripts/eco_scan_netlist.py \
+  flow/urr_top/eco_scan.tcl flow/urr_top/eco_route.tcl tools/eco_edits.tcl tools/extraction.tcl scripts/eco_scan_netlist.py \
   scripts/eco_splice_def.py constraints/urr_top.sdc
 
 # Repair rounds: setup, hold, then threshold flavours alone. The last may

@@ -14,3 +14,13 @@ proc eco_update_netlist {netlist} {
 proc eco_place_edits {} {
   return [follow_edits]
 }
+
+# Walks a net's wire shape by shape, with begin and next.
+proc wire_shapes {} {
+  return [odb::dbWireShapeItr]
+}
+
+# Opens, dead ends, rings and joints by metal alone
+proc count_wiring_faults {} {
+  return [check_wiring]
+}

@@ -6,7 +6,7 @@ HANDOFF := build/handoff
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
-HANDOFF_SCRIPTS := flow/common/platform.tcl flow/common/closing.tcl flow/common/handoff_setup.tcl
+HANDOFF_SCRIPTS := flow/common/platform.tcl flow/common/closing.tcl flow/common/handoff_setup.tcl tools/extraction.tcl
 HANDOFF_SLICE_DIR := build/pnr/urr_slice/views
 HANDOFF_SLICE_VIEWS := $(HANDOFF_SLICE_DIR)/urr_slice.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_DIR)/urr_slice_$(corner).lib)

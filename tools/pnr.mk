@@ -21,9 +21,9 @@ STAGE_SCRIPT_6_finish := finish
 # shared scripts that a stage reads besides its own
 STAGE_SHARED_3_place := flow/common/spares.tcl
 STAGE_SHARED_4_cts := flow/common/closing.tcl
-STAGE_SHARED_5_route := flow/common/closing.tcl
-STAGE_SHARED_5_eco := flow/common/closing.tcl
-STAGE_SHARED_6_finish := flow/common/closing.tcl flow/common/finish.tcl
+STAGE_SHARED_5_route := flow/common/closing.tcl tools/extraction.tcl
+STAGE_SHARED_5_eco := flow/common/closing.tcl tools/extraction.tcl tools/routed_repair.tcl
+STAGE_SHARED_6_finish := flow/common/closing.tcl flow/common/finish.tcl tools/extraction.tcl
 
 # scripts and plans that one level's stage reads besides its own
 urr_top_SHARED_1_floorplan := doc/pin_order.txt
@@ -86,7 +86,7 @@ SLICE_TYPICAL_VIEW := $(PNR)/urr_slice/views/urr_slice_typical.lib
 
 $(PNR)/urr_slice/stamps/views.sha256: FORCE $(SLICE_VIEW_SOURCE)
 	$(call pnr_stamp,$@,flow/common/platform.tcl flow/common/closing.tcl flow/urr_slice/setup.tcl \
-	  flow/common/routed_views.tcl constraints/urr_slice.sdc $(SLICE_VIEW_SOURCE),$(LAYPNR_VERSION))
+	  flow/common/routed_views.tcl tools/extraction.tcl constraints/urr_slice.sdc $(SLICE_VIEW_SOURCE),$(LAYPNR_VERSION))
 
 $(SLICE_VIEWS) $(SLICE_TYPICAL_VIEW) &: $(PNR)/urr_slice/stamps/views.sha256
 	@mkdir -p $(PNR)/urr_slice/views

@@ -9,7 +9,7 @@ SPARE_ECO_START := build/pnr/urr_top/6_finish.odb
 SPARE_ECO_EDITS := $(sort $(wildcard eco/*.edits))
 SPARE_ECO_SCRIPTS := flow/common/platform.tcl flow/common/closing.tcl flow/common/finish.tcl flow/urr_top/setup.tcl \
   flow/urr_top/eco_setup.tcl flow/urr_top/spare_eco.tcl flow/urr_top/eco_route.tcl flow/urr_top/eco_finish.tcl \
-  flow/urr_top/eco_scan.tcl scripts/eco_splice_def.py constraints/urr_top.sdc
+  flow/urr_top/eco_scan.tcl tools/eco_edits.tcl tools/extraction.tcl scripts/eco_splice_def.py constraints/urr_top.sdc
 
 # A gate goes onto a spare at most this far from the cells that it meets
 SPARE_REACH_UM := 40
