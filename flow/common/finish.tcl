@@ -1,6 +1,7 @@
 # Filler cells, final checks and the netlist of a routed level
 
 source [file join [file dirname [info script]] closing.tcl]
+source $flow_dir/../tools/extraction.tcl
 
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
@@ -18,7 +19,7 @@ write_verilog $::env(RESULTS_DIR)/6_finish.v
 # is chosen by its clock arrival when they are read; chosen on the wires
 # before extraction, it put the top's rpt_tready paths 26 ps below
 # sign-off's figure.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 read_constraints func 1 0
 record_stage 6_finish [concat [list "drc $violations"] [clock_figures]]

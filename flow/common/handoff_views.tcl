@@ -1,6 +1,7 @@
 # Parasitics, netlists and constraints of a routed level for chip integration
 
 source [file join [file dirname [info script]] handoff_setup.tcl]
+source $flow_dir/../tools/extraction.tcl
 
 set block [ord::get_db_block]
 set design [$block getName]
@@ -48,7 +49,7 @@ switch $::env(HANDOFF_VIEW) {
     # The budgets count from the mean clock arrival of this corner, as
     # sign-off picks it, so the wires are extracted before the SDC is read.
     set ::clock_tree_built 1
-    set_extraction_rules_file $platform_dir/rcx_patterns.rules
+    use_extraction_rules $platform_dir/rcx_patterns.rules
     extract_parasitics -for_timing
     set mode $::env(VIEW_MODE)
     read_constraints $mode 1 0

@@ -2,10 +2,11 @@
 
 source $::env(LEVEL_SETUP)
 source [file join [file dirname [info script]] closing.tcl]
+source $flow_dir/../tools/extraction.tcl
 
 set ::clock_tree_built 1
 read_constraints func 0
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 
 set corner $::env(VIEW_CORNER)

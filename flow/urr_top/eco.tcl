@@ -3,10 +3,12 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/closing.tcl
+source $flow_dir/../tools/extraction.tcl
+source $flow_dir/../tools/routed_repair.tcl
 
 set_clock_wire_model
 set_upper_layer_rc
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 record_stage 5_eco_0_routed [clock_figures]
 
@@ -17,7 +19,7 @@ record_stage 5_eco_0_routed [clock_figures]
 # Hold aims at 12 ps: sign-off read the fast corner's hold 2 ps below this
 # flow's figure in 1.x and 3.6 ps below it in the first 2.0 layouts, and the
 # goal is 5 ps at sign-off.
-repair_routed_timing -setup_margin 15 -hold_margin 12 -extract_args {-for_timing}
+repair_routed_paths 15 12
 
 # Clock slew
 # Sign-off allows 60 ps at the typical corner, and the routed leaves reach
@@ -27,7 +29,7 @@ repair_routed_timing -setup_margin 15 -hold_margin 12 -extract_args {-for_timing
 # core clock's skew from 122 to 181 ps and moved the port budgets'
 # reference register 60 ps later (setup -75 ps at the ports): the skew is
 # therefore bounded at 130 ps, the routed tree's skew with a few ps of room.
-repair_clock_tree -max_slew 45 -max_skew 130 -route_args {-verbose 0} -extract_args {-for_timing}
+repair_routed_clock 45 130
 
 # A second round under sign-off's own budgets catches the inner paths that
 # the ports' margin hid from the first. It aims at 25 ps, 5 ps above the
@@ -35,14 +37,14 @@ repair_clock_tree -max_slew 45 -max_skew 130 -route_args {-verbose 0} -extract_a
 # missed by 14 ps when this round aimed at 5.
 read_constraints func 1 0
 extract_parasitics -for_timing
-repair_routed_timing -setup_margin 25 -hold_margin 12 -extract_args {-for_timing}
+repair_routed_paths 25 12
 
 # The same in the shift mode, with the flow's port margin, since the rounds
 # above time the chains' first links from the func reference only (a scan
 # input's hold missed sign-off by 1.4 ps at the fast corner).
 read_constraints shift 1 1
 extract_parasitics -for_timing
-repair_routed_timing -setup_margin 5 -hold_margin 12 -extract_args {-for_timing}
+repair_routed_paths 5 12
 read_constraints func 1 0
 save_stage 5_eco
 

@@ -5,8 +5,9 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] eco_setup.tcl]
 source $flow_dir/urr_top/eco_scan.tcl
 source $flow_dir/common/finish.tcl
+source $flow_dir/../tools/eco_edits.tcl
 
-set faults [check_wiring]
+set faults [count_wiring_faults]
 puts "eco finish: $faults wiring faults"
 if {$faults > 0} {
   error "eco finish: $faults wiring faults"

@@ -5,6 +5,8 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] eco_setup.tcl]
 source $flow_dir/common/closing.tcl
 source $flow_dir/urr_top/eco_route.tcl
+source $flow_dir/../tools/extraction.tcl
+source $flow_dir/../tools/eco_edits.tcl
 set results $::env(RESULTS_DIR)
 set block [ord::get_db_block]
 
@@ -27,7 +29,7 @@ if {!$::env(REPAIR_FLAVOURS)} {
 }
 set pins_before [pin_snapshot]
 
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 record_stage 5_eco_$::env(REPAIR_ROUND)_in
 repair_timing {*}$::env(REPAIR_ARGS)

@@ -57,7 +57,7 @@ proc index_held_metal {} {
   global held held_row held_span
   array unset held
   set block [ord::get_db_block]
-  set shapes [odb::dbWireShapeItr]
+  set shapes [wire_shapes]
   set shape [odb::dbShape]
   foreach net [$block getNets] {
     set wire [$net getWire]
@@ -400,7 +400,7 @@ proc place_for_reach {insts} {
 proc hold_wire {net} {
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
-  set shapes [odb::dbWireShapeItr]
+  set shapes [wire_shapes]
   set shape [odb::dbShape]
   $shapes begin $wire
   while {[$shapes next $shape]} {
@@ -635,6 +635,7 @@ proc route_changed_nets {def_in def_out slice_lef} {
 if {[info exists ::env(ROUTE_INPUT)]} {
   source [file join [file dirname [info script]] .. common platform.tcl]
   source [file join [file dirname [info script]] .. common closing.tcl]
+  source $flow_dir/../tools/eco_edits.tcl
   route_changed_nets $::env(ROUTE_INPUT) $::env(ROUTE_OUTPUT) \
     [lsearch -inline -glob $::env(SLICE_VIEWS) *.lef]
 }

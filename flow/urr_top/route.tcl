@@ -3,10 +3,11 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/closing.tcl
+source $flow_dir/../tools/extraction.tcl
 
 set_clock_wire_model
 set_upper_layer_rc
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 set_global_routing_layer_adjustment M2-M7 0.1
 set congestion $::env(RESULTS_DIR)/5_route_congestion.rpt
 
