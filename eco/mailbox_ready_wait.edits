@@ -28,5 +28,6 @@ connect _26242_ A1 eco_state0_hold
 gate fill_clear select A1=_08154_ A2=_08271_ B1=eco_state0_unready B2=eco_filled Y=eco_fill_clear
 connect _26246_ A1 eco_fill_clear
 
-# the request drops when the access ends
-connect _26543_ C _10300_
+# the request drops when an access to the core ends
+gate request_clear_n nand A=_10262_ B=_10301_ Y=eco_request_clear_n
+connect _26543_ C eco_request_clear_n
