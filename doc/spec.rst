@@ -812,6 +812,19 @@ within 50 um of the bounding box of the controller's placed cells
 that keeps one spare in eight, and passes only when the check fails there on
 the need.
 
+After a metal-only ECO some spares carry logic. The report calls a spare used
+when its output drives a net, and lists each used spare with the net that it
+drives, the number of loads and its input nets. A spare with an open output is
+free when every input sits on a spare tie net, and half-used otherwise. The
+kind table counts the used and the free spares beside all of them, and the
+near check counts free spares only. ``make spare-check`` still fails a base
+level on any used spare. ``make spare-check-eco`` checks the top after the ECO
+(``urr_top_eco2``). It fails when no spare is used, when a used spare has an
+input left on a tie net or open, when a free spare is half-used, or when a
+spare differs from the 2.0 placement, and it runs the near check on the spares
+that remain. ``make spare-pictures-eco`` draws the ECO's corner with the used
+spares in red, the free spares in green and the rerouted nets in yellow.
+
 Figures
 ^^^^^^^
 

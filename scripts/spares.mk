@@ -3,22 +3,23 @@
 OPENROAD ?= openroad
 SPARES := build/spares
 SPARE_LEVELS := urr_slice urr_top
+SPARE_ECO_LEVEL := urr_top_eco2
 
 # $(call spare_report,LEVEL)
 define spare_report
 $(SPARES)/$(1)/spares.rpt: build/pnr/$(1)/6_finish.odb scripts/spare_report.tcl flow/common/platform.tcl
 	@mkdir -p $(SPARES)/$(1)
 	LEVEL=$(1) SPARE_DEF=build/pnr/$(1)/6_finish.def SPARE_REPORT=$$@.new \
-	  BLOCK_LEFS="$(if $(filter urr_top,$(1)),build/pnr/urr_slice/views/urr_slice.lef)" \
+	  BLOCK_LEFS="$(if $(filter urr_top%,$(1)),build/pnr/urr_slice/views/urr_slice.lef)" \
 	  timeout 600 $$(OPENROAD) -no_splash -exit scripts/spare_report.tcl > $(SPARES)/$(1)/report.log 2>&1 \
 	  || { tail -20 $(SPARES)/$(1)/report.log; exit 1; }
 	mv $$@.new $$@
 endef
-$(foreach level,$(SPARE_LEVELS),$(eval $(call spare_report,$(level))))
+$(foreach level,$(SPARE_LEVELS) $(SPARE_ECO_LEVEL),$(eval $(call spare_report,$(level))))
 
 .PHONY: spare-report spare-check spare-check-too-few
 spare-report: $(foreach level,$(SPARE_LEVELS),$(SPARES)/$(level)/spares.rpt)
-	@for level in $(SPARE_LEVELS); do sed -n '1p;/^kind/,/^outputs connected/p;/^controller/p' $(SPARES)/$$level/spares.rpt; done
+	@for level in $(SPARE_LEVELS); do sed -n '1p;/^kind/,/^inputs of used spares/p;/^controller/p' $(SPARES)/$$level/spares.rpt; done
 
 # Every check runs, and the target fails after the last if any failed.
 spare-check: spare-report
@@ -33,7 +34,7 @@ spare-check: spare-report
 # The near check on a copy of the top's report that keeps one spare in
 # eight must fail on the need, and not on the copy's form.
 $(SPARES)/urr_top/too_few.rpt: $(SPARES)/urr_top/spares.rpt
-	awk '/^spare_/ { if (kept++ % 8) next } { print }' $< > $@
+	awk '/^spare_.* (free|used|half)$$/ { if (kept++ % 8) next } { print }' $< > $@
 
 spare-check-too-few: $(SPARES)/urr_top/too_few.rpt
 	@if python3 scripts/spare_check.py near $< > $(SPARES)/urr_top/too_few.log 2>&1; then \
@@ -49,8 +50,44 @@ spare-check-too-few: $(SPARES)/urr_top/too_few.rpt
 $(SPARES)/%/spares.png: build/pnr/%/6_finish.odb scripts/spare_picture.tcl
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/pnr/$*/6_finish.def PICTURE=$@ \
-	  BLOCK_LEFS="$(if $(filter urr_top,$*),build/pnr/urr_slice/views/urr_slice.lef)" \
+	  BLOCK_LEFS="$(if $(filter urr_top%,$*),build/pnr/urr_slice/views/urr_slice.lef)" \
 	  timeout 300 $(OPENROAD) -gui -no_splash scripts/spare_picture.tcl > $(SPARES)/$*/picture.log 2>&1
 
 .PHONY: spare-pictures
 spare-pictures: $(foreach level,$(SPARE_LEVELS),$(SPARES)/$(level)/spares.png)
+
+# The top after its metal-only ECO
+SPARE_ECO_SPARES := $(SPARES)/$(SPARE_ECO_LEVEL)
+
+.PHONY: spare-report-eco spare-check-eco
+spare-report-eco: $(SPARE_ECO_SPARES)/spares.rpt
+	@sed -n '1p;/^kind/,/^controller/p;/^used spares/,/^$$/p' $<
+
+# The ECO's spares were placed with the 2.0 top, so the kept check compares
+# them with that placement.
+spare-check-eco: $(SPARE_ECO_SPARES)/spares.rpt
+	@failed=0; \
+	python3 scripts/spare_check.py eco $< || failed=1; \
+	python3 scripts/spare_check.py kept build/pnr/urr_top/3_place.def build/pnr/$(SPARE_ECO_LEVEL)/6_finish.def || failed=1; \
+	python3 scripts/spare_check.py near $< || failed=1; \
+	exit $$failed
+
+# Pictures of the ECO's corner with the used spares, the free ones and the
+# nets that lost their wires in the ECO
+SPARE_AREA_west := 0 30 80 110
+SPARE_AREA_used := 0 48 24 66
+
+$(SPARE_ECO_SPARES)/spares_%.png: build/pnr/$(SPARE_ECO_LEVEL)/6_finish.odb build/pnr/$(SPARE_ECO_LEVEL)/spare_mapping.txt \
+  scripts/spare_picture.tcl
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	@[ -n "$(SPARE_AREA_$*)" ] || { echo "no picture area named $*" >&2; exit 1; }
+	@nets=$$(sed -n '/^nets without wires/,$$ s/^  *//p' build/pnr/$(SPARE_ECO_LEVEL)/spare_mapping.txt); \
+	[ -n "$$nets" ] || { echo "no changed nets in build/pnr/$(SPARE_ECO_LEVEL)/spare_mapping.txt" >&2; exit 1; }; \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/pnr/$(SPARE_ECO_LEVEL)/6_finish.def PICTURE=$@ \
+	  PICTURE_AREA="$(SPARE_AREA_$*)" PICTURE_NETS="$$nets" BLOCK_LEFS=build/pnr/urr_slice/views/urr_slice.lef \
+	  timeout 300 $(OPENROAD) -gui -no_splash scripts/spare_picture.tcl > $(SPARE_ECO_SPARES)/picture_$*.log 2>&1; \
+	[ -s $@ ] || { tail -5 $(SPARE_ECO_SPARES)/picture_$*.log; echo "no picture written: $@" >&2; exit 1; }
+
+.PHONY: spare-pictures-eco
+spare-pictures-eco: $(SPARE_ECO_SPARES)/spares_west.png $(SPARE_ECO_SPARES)/spares_used.png
