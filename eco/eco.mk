@@ -32,3 +32,10 @@ ECO_BENCH_PLUSARGS := +reset_contract
 build/$(ECO)/design.json: design.json $(ECO_SRC)/applied scripts/eco_design.py
 	python3 scripts/eco_design.py --design design.json --source $(ECO_SRC) \
 	  --plusargs "$(ECO_BENCH_PLUSARGS)" --out $@
+
+# Layers on which the metal-only ECO's changed nets differ from the start
+.PHONY: eco-layers
+eco-layers: $(SPARE_ECO_PNR)/6_finish.odb
+	python3 scripts/eco_layers.py --start $(SPARE_ECO_START:.odb=.def) --final $(SPARE_ECO_PNR)/6_finish.def \
+	  --mapping $(SPARE_ECO_PNR)/spare_mapping.txt > $(SPARE_ECO_PNR)/layers.txt
+	@cat $(SPARE_ECO_PNR)/layers.txt
