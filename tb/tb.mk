@@ -1,18 +1,21 @@
 # Testbench targets: the top-level bench in both simulators, random start states, latency and reset
 # check, the record sequence number's wrap, and the slow mgmt_clk runs on release 1.1's RTL
 
-TB_BUILD := build/tb
+TB_BUILD ?= build/tb
 FLOW_HOME ?= /opt/orfs/flow
 TB_PERIOD := 0.740
 TB_RANDOM_SEEDS := 3 11
 
-# The RTL and the runs come from design.json, so the bench runs what sign-off runs.
+# The RTL and the runs come from design.json, so the bench runs what sign-off
+# runs. TB_DESIGN names another design file, such as an ECO's, whose RTL is a
+# patched copy.
+TB_DESIGN ?= design.json
 # The clock gate cell takes its function from the kit's own model.
 TB_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-TB_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+TB_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TB_DESIGN)'))['files']))") \
          $(wildcard macros/*.sv) $(TB_CELLS)
 TB_BENCH := tb/urr_model.sv tb/urr_tb.sv
-TB_RUNS := $(shell python3 -c "import json; print(' '.join(r.replace('+', '').replace(' ', ',') for r in json.load(open('design.json'))['bench']['plusargs']))")
+TB_RUNS := $(shell python3 -c "import json; print(' '.join(r.replace('+', '').replace(' ', ',') for r in json.load(open('$(TB_DESIGN)'))['bench']['plusargs']))")
 
 tb_comma := ,
 tb_plusargs = +$(subst $(tb_comma), +,$(1)) +period_ns=$(TB_PERIOD)
@@ -50,15 +53,16 @@ TB_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 
 .PHONY: bench bench-verilator bench-four-state bench-random latency reset-x
 .PHONY: sequence-wrap sequence-wrap-bad-counter slow-mgmt-sees-fix
+.PHONY: reset-contract-sees-fix reset-contract-mutant
 
 bench: bench-verilator bench-four-state
 
-$(TB_BUILD)/files.f: design.json $(wildcard macros/*.sv)
+$(TB_BUILD)/files.f: $(TB_DESIGN) $(wildcard macros/*.sv)
 	@mkdir -p $(TB_BUILD)
 	printf '%s\n' $(TB_RTL) > $@
 
 # Verilator, as sign-off builds it
-$(TB_BUILD)/verilator/urr_tb: $(TB_BUILD)/files.f $(TB_BENCH) $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+$(TB_BUILD)/verilator/urr_tb: $(TB_BUILD)/files.f $(TB_BENCH) $(TB_RTL)
 	@mkdir -p $(TB_BUILD)/verilator
 	$(TB_VERILATOR) -Mdir $(TB_BUILD)/verilator -f $(TB_BUILD)/files.f $(TB_BENCH) \
 	  > $(TB_BUILD)/verilator/build.log 2>&1 || (tail -n 20 $(TB_BUILD)/verilator/build.log; exit 1)
@@ -191,4 +195,133 @@ slow-mgmt-sees-fix: $(foreach run,$(TB_SLOW_RUNS),$(TB_BUILD)/verilator/run.$(ru
 	if [ $$failed -eq 0 ]; then echo "the slow mgmt_clk runs pass on the RTL and fail on release 1.1's"; fi; \
 	exit $$failed
 
+# Release 2.1's reset contract for a CMD access, checked by the slow mgmt_clk
+# sweep with the contract flag at 250 MHz, 80 ns and 10 MHz. The runs are
+# kept out of design.json, since release 2.0's RTL fails them at a slow
+# mgmt_clk by design.
+TB_CONTRACT_FAST := test=slow_mgmt,seed=21,reset_contract
+TB_CONTRACT_SLOW := test=slow_mgmt,seed=22,mgmt_period_ns=80,reset_contract \
+                    test=slow_mgmt,seed=23,mgmt_period_ns=100,reset_contract
+TB_CONTRACT_RUNS := $(TB_CONTRACT_FAST) $(TB_CONTRACT_SLOW)
+TB_NEW_SRC := build/urr_top_eco/src
+TB_NEW_BUILD := $(TB_BUILD)/release_2_1
+
+$(TB_NEW_BUILD)/files.f: $(TB_BUILD)/files.f $(TB_NEW_SRC)/applied
+	@mkdir -p $(dir $@)
+	sed 's|^rtl/|$(TB_NEW_SRC)/rtl/|' $< > $@
+	@! grep -q '^rtl/' $@ || { echo "$@ still names the RTL of release 2.0" >&2; exit 1; }
+
+$(TB_NEW_BUILD)/verilator/urr_tb: $(TB_NEW_BUILD)/files.f $(TB_BENCH)
+	@mkdir -p $(dir $@)
+	$(TB_VERILATOR) -Mdir $(dir $@) -f $< $(TB_BENCH) > $(dir $@)build.log 2>&1 \
+	  || (tail -n 20 $(dir $@)build.log; exit 1)
+
+$(TB_NEW_BUILD)/verilator/run.%.log: $(TB_NEW_BUILD)/verilator/urr_tb FORCE
+	$(call tb_timed,$@,$< $(call tb_plusargs,$*))
+
+# A contract run passes when its last line is the pass word with no error
+# before it. It fails on the contract alone when the bench fails and every
+# error that it counts is a contract error.
+define tb_contract_lines
+	for log in $(1); do \
+	  seconds=$$(cat $${log%.log}.seconds 2>/dev/null || echo '?'); \
+	  last=$$(grep -v '^- \|^\s*$$' $$log 2>/dev/null | tail -n 1); \
+	  counts=$$(sed -n 's/^BENCH reset contract errors \([0-9]*\) of \([0-9]*\)$$/\1 \2/p' $$log 2>/dev/null); \
+	  contract=$${counts% *}; all=$${counts#* }; \
+	  if [ ! -s $$log ] || [ -z "$$counts" ]; then \
+	    verdict=broken; \
+	  elif [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH ERROR\|BENCH FAIL\|%Error' $$log; then \
+	    verdict=pass; \
+	  elif grep -q '^BENCH FAIL' $$log && [ "$$contract" -gt 0 ] && [ "$$contract" -eq "$$all" ]; then \
+	    verdict=contract; \
+	  else \
+	    verdict=other; \
+	  fi; \
+	  echo "$$verdict $$seconds $${contract:-?} $${all:-?} $$log"; \
+	done
+endef
+
+reset-contract-sees-fix: $(foreach run,$(TB_CONTRACT_RUNS),$(TB_BUILD)/verilator/run.$(run).log) \
+                         $(foreach run,$(TB_CONTRACT_RUNS),$(TB_NEW_BUILD)/verilator/run.$(run).log)
+	@failed=0; \
+	while read verdict seconds contract all log; do \
+	  case "$$log" in \
+	    $(TB_NEW_BUILD)/*) \
+	      if [ $$verdict = pass ]; then \
+	        printf 'passes on 2.1  %6ss                            %s\n' $$seconds $$log; \
+	      else \
+	        printf 'FAILS ON 2.1   %6ss  %s, %s of %s errors contract  %s\n' $$seconds $$verdict $$contract $$all $$log; failed=1; \
+	      fi ;; \
+	    *mgmt_period_ns=80,*|*mgmt_period_ns=100,*) \
+	      if [ $$verdict = contract ]; then \
+	        printf 'fails on 2.0   %6ss  %3s contract errors alone     %s\n' $$seconds $$contract $$log; \
+	      else \
+	        printf 'NOT SEEN       %6ss  %s, %s of %s errors contract  %s\n' $$seconds $$verdict $$contract $$all $$log; failed=1; \
+	      fi ;; \
+	    *) \
+	      printf '2.0 at 4 ns    %6ss  %s, %s of %s errors contract  %s\n' $$seconds $$verdict $$contract $$all $$log ;; \
+	  esac; \
+	done < <($(call tb_contract_lines,$^)); \
+	if [ $$failed -eq 0 ]; then echo "the reset contract runs pass on 2.1's RTL and fail on 2.0's at a slow mgmt_clk"; fi; \
+	exit $$failed
+
+# Mutants of the mgmt side's wait after a fall of core_ready in 2.1's RTL:
+# back to waiting for the acknowledge without checking the ready level, RESET
+# without the refill, and a wait that never ends with RESET.
+TB_MUTANT_BUILD := $(TB_BUILD)/contract_mutant
+TB_MUTANTS := no_ready_check no_refill wait_forever
+TB_MUTANT_FILE := rtl/top/urr_mailbox_mgmt.sv
+tb_mutant_edit_no_ready_check := s/end else if (ready_sync) begin/end else begin/
+tb_mutant_edit_no_refill := /state <= WAIT_READY;/{n;s/fill_count <= '0;/fill_count <= fill_count;/}
+tb_mutant_edit_wait_forever := s/state == WAIT_READY && filled && !ready_sync/state == WAIT_READY \&\& 1'b0/
+
+$(TB_MUTANT_BUILD)/%/files.f: $(TB_NEW_BUILD)/files.f $(TB_NEW_SRC)/applied
+	rm -rf $(dir $@)rtl
+	mkdir -p $(dir $@)rtl/top
+	cp $(TB_NEW_SRC)/$(TB_MUTANT_FILE) $(dir $@)$(TB_MUTANT_FILE)
+	sed -i "$(tb_mutant_edit_$*)" $(dir $@)$(TB_MUTANT_FILE)
+	@! cmp -s $(TB_NEW_SRC)/$(TB_MUTANT_FILE) $(dir $@)$(TB_MUTANT_FILE) \
+	  || { echo "mutant $* left $(TB_MUTANT_FILE) unchanged" >&2; exit 1; }
+	@[ $$(diff $(TB_NEW_SRC)/$(TB_MUTANT_FILE) $(dir $@)$(TB_MUTANT_FILE) | grep -c '^>') -eq 1 ] \
+	  || { echo "mutant $* changed more than one line" >&2; exit 1; }
+	sed 's|^$(TB_NEW_SRC)/$(TB_MUTANT_FILE)$$|$(dir $@)$(TB_MUTANT_FILE)|' $< > $@
+	@grep -q '^$(dir $@)$(TB_MUTANT_FILE)$$' $@ || { echo "$@ does not name the mutant" >&2; exit 1; }
+
+.PRECIOUS: $(TB_MUTANT_BUILD)/%/files.f $(TB_MUTANT_BUILD)/%/verilator/urr_tb
+$(TB_MUTANT_BUILD)/%/verilator/urr_tb: $(TB_MUTANT_BUILD)/%/files.f $(TB_BENCH)
+	@mkdir -p $(dir $@)
+	$(TB_VERILATOR) -Mdir $(dir $@) -f $< $(TB_BENCH) > $(dir $@)build.log 2>&1 \
+	  || (tail -n 20 $(dir $@)build.log; exit 1)
+
+define tb_mutant_runs
+$(TB_MUTANT_BUILD)/$(1)/verilator/run.%.log: $(TB_MUTANT_BUILD)/$(1)/verilator/urr_tb FORCE
+	$$(call tb_timed,$$@,$$< $$(call tb_plusargs,$$*))
+endef
+$(foreach mutant,$(TB_MUTANTS),$(eval $(call tb_mutant_runs,$(mutant))))
+
+# Each mutant must fail at least one contract run.
+reset-contract-mutant: $(foreach mutant,$(TB_MUTANTS),$(foreach run,$(TB_CONTRACT_RUNS),$(TB_MUTANT_BUILD)/$(mutant)/verilator/run.$(run).log))
+	@failed=0; \
+	for mutant in $(TB_MUTANTS); do \
+	  caught=0; \
+	  while read verdict seconds contract all log; do \
+	    printf '%-14s %-8s %6ss  %s of %s errors contract  %s\n' $$mutant $$verdict $$seconds $$contract $$all $$log; \
+	    case $$verdict in contract|other) caught=1 ;; esac; \
+	  done < <($(call tb_contract_lines,$$(printf '%s\n' $^ | grep "^$(TB_MUTANT_BUILD)/$$mutant/"))); \
+	  if [ $$caught -eq 1 ]; then echo "mutant $$mutant caught"; else echo "MUTANT $$mutant SURVIVED"; failed=1; fi; \
+	done; \
+	exit $$failed
+
 FORCE:
+
+# Every run of the ECO's design file on 2.1's RTL, as its sign-off runs them
+TB_ECO_DESIGN := build/urr_top_eco/design.json
+TB_ECO_RUNS = $(shell python3 -c "import json; print(' '.join(r.replace('+', '').replace(' ', ',') for r in json.load(open('$(TB_ECO_DESIGN)'))['bench']['plusargs']))")
+
+.PHONY: bench-eco
+bench-eco: $(TB_ECO_DESIGN)
+	@$(MAKE) --no-print-directory tb-eco-verdict
+
+.PHONY: tb-eco-verdict
+tb-eco-verdict: $(foreach run,$(TB_ECO_RUNS),$(TB_NEW_BUILD)/verilator/run.$(run).log)
+	$(call tb_verdict,$^,BENCH PASS)

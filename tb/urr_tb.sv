@@ -23,6 +23,7 @@ module urr_tb;
   real mgmt_period_ns = 4.0;
   real mgmt_phase_ns = 0.0;
   bit trace = 1'b0;
+  bit reset_contract = 1'b0;
 
   // clocks and resets
   logic core_clk = 1'b0;
@@ -98,6 +99,7 @@ module urr_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("mgmt_period_ns=%f", mgmt_period_ns));
     trace = $test$plusargs("trace");
+    reset_contract = $test$plusargs("reset_contract");
     test_rng = new(seed);
     traffic_rng = new(seed * 7 + 3);
     junk_rng = new(seed * 13 + 5);
@@ -130,6 +132,10 @@ module urr_tb;
   bit core_up = 1'b0;
   bit wipe_pending = 1'b0;
   longint core_fall_cycle = -1000;
+  longint core_fall_ps = -1;
+  longint core_up_ps = -1;
+  longint core_ports_down_cycle = -1;
+  bit ports_down_pending = 1'b0;
   longint core_rise_cycle = -1000;
   longint core_change_cycle = 0;
   longint core_edge_ps = 0;
@@ -166,6 +172,7 @@ module urr_tb;
   bit record_log_cut[$];
   logic [15:0] record_log_number[$];
   int records_cut = 0;
+  record_c records_sent[$];
   int records_complete = 0;
   int expect_serial = 0;
 
@@ -191,6 +198,7 @@ module urr_tb;
   int access_serial = 0;
   longint access_request_cycle = 0;
   longint access_request_core = 0;
+  longint access_request_ps = 0;
   longint access_request_phase_ps = 0;
   longint access_end_core = 0;
   longint access_start_ps = 0;
@@ -390,8 +398,10 @@ module urr_tb;
         core_low = 1'b1;
         core_falls++;
         core_fall_cycle = core_cycle;
+        core_fall_ps = now;
         core_change_cycle = core_cycle;
         wipe_pending = 1'b1;
+        ports_down_pending = 1'b1;
       end
       core_up = 1'b0;
     end else if (core_low) begin
@@ -406,6 +416,11 @@ module urr_tb;
       core_reset_seen = 1'b1;
       flush_at_core_reset();
       core_wipes++;
+    end
+
+    if (ports_down_pending && evt_ready === 2'b00) begin
+      ports_down_pending = 1'b0;
+      core_ports_down_cycle = core_cycle;
     end
 
     // event handshakes
@@ -439,6 +454,7 @@ module urr_tb;
         core_up = 1'b1;
         core_ups++;
         core_change_cycle = core_cycle;
+        core_up_ps = now;
         check(core_cycle <= core_rise_cycle + 200,
               $sformatf("event ports ready %0d cycles after core_rst_n rose",
                         core_cycle - core_rise_cycle));
@@ -469,8 +485,11 @@ module urr_tb;
           if (open_record != null)
             close_record(1'b1);
           open_record = new;
-          open_record.core_resets = core_falls;
+          // A header seen before the reset has acted belongs to the time before it.
+          open_record.core_resets = wipe_pending ? core_falls - 1 : core_falls;
           open_record.number = model.next_record_number();
+          if (reset_contract)
+            records_sent.push_back(open_record);
         end
         if (open_record == null) begin
           fail("report beat outside a record (no header with rpt_tuser before it)");
@@ -594,6 +613,7 @@ module urr_tb;
         access_serial++;
         access_request_cycle = mgmt_cycle;
         access_request_core = core_cycle;
+        access_request_ps = now;
         access_request_phase_ps = now - core_edge_ps;
         access_start_ps = mgmt_prev_edge_ps;
         access_falls_start = core_falls;
@@ -615,6 +635,8 @@ module urr_tb;
     $display("BENCH checks %0d, snapshots checked %0d, records %0d complete and %0d cut, events %0d",
              checks, model.snapshots_checked, records_complete, records_cut,
              accepted[0] + accepted[1]);
+    if (reset_contract)
+      $display("BENCH reset contract errors %0d of %0d", contract_errors, errors);
     $display("FIGURE cycles %0d", core_cycle);
     if (errors > 0 || checks == 0)
       $display("BENCH FAIL test=%s seed=%0d: %0d errors", test_name, seed, errors);
@@ -624,6 +646,17 @@ module urr_tb;
   endtask
 
   longint mgmt_negedge_ps = -1;
+
+  // ------------------------------------------------------------------
+  // reset contract of the register port
+
+  int contract_errors = 0;
+
+  function automatic void contract_check(bit condition, string message);
+    if (!condition)
+      contract_errors++;
+    check(condition, {"reset contract: ", message});
+  endfunction
 
   always @(negedge mgmt_clk)
     mgmt_negedge_ps = time_ps();
@@ -654,6 +687,7 @@ module urr_tb;
     int outcome;
     bit reset_met;
     longint request_core;
+    longint request_ps;
     longint end_core;
     longint phase_ps;
   } access_t;
@@ -737,6 +771,7 @@ module urr_tb;
         result.outcome = access_outcome();
         result.reset_met = access_falls_end != access_falls_start || access_low_end;
         result.request_core = access_request_core;
+        result.request_ps = access_request_ps;
         result.end_core = access_end_core;
         result.phase_ps = access_request_phase_ps;
         if (result.acked && request.write)
@@ -796,6 +831,7 @@ module urr_tb;
     longint end_ps;
     bit reset_met;
     longint request_core;
+    longint request_ps;
     longint end_core;
     longint phase_ps;
   } command_t;
@@ -815,6 +851,7 @@ module urr_tb;
     outcome.end_ps = result.end_ps;
     outcome.reset_met = result.reset_met;
     outcome.request_core = result.request_core;
+    outcome.request_ps = result.request_ps;
     outcome.end_core = result.end_core;
     outcome.phase_ps = result.phase_ps;
     if (!result.acked)
@@ -2077,6 +2114,9 @@ module urr_tb;
     logic [27:0] cut_value;
     logic [27:0] next_value;
     string what;
+    bit cut_acked;
+    int records_start;
+    int cut_records;
 
     old_value = model.descriptor[session];
     cut_value = make_descriptor(100 + step, 2, 60 + step, 2);
@@ -2095,6 +2135,7 @@ module urr_tb;
       expected.push_back(request);
     end
 
+    records_start = records_sent.size();
     fork
       begin
         access_expect = request;
@@ -2116,6 +2157,7 @@ module urr_tb;
         mgmt_reset_pulse(4);
       end
     join
+    cut_acked = result.acked;
     what = $sformatf("%s of session %0d with a mgmt reset %0d mgmt cycles after its request",
                      command_name(opcode), session, offset);
     $display("mgmt reset step %0d: %s (mgmt edge %0d ps after the core edge): acked %0d",
@@ -2126,13 +2168,22 @@ module urr_tb;
     check(result.acked && result.latency == 1 && result.data == 32'd0,
           $sformatf("%s: first access after it acked %0d latency %0d ARG %h", what, result.acked,
                     result.latency, result.data));
+    if (reset_contract)
+      wait_core_idle(what);
 
+    // The cut command ran in the core once if the access was acknowledged,
+    // and at most once otherwise. A descriptor write run twice reads the same
+    // as one run once, so only a snapshot's records can show a second run.
     if (opcode == CMD_DESC_WRITE) begin
       command(CMD_DESC_READ, session, outcome);
       check(outcome.acked && outcome.status == STATUS_OK &&
             (outcome.data == old_value || outcome.data == cut_value),
             $sformatf("%s: DESC_READ status %0d descriptor %h, neither the old %h nor the cut command's %h",
                       what, outcome.status, outcome.data, old_value, cut_value));
+      if (reset_contract && cut_acked)
+        contract_check(outcome.acked && outcome.status == STATUS_OK && outcome.data == cut_value,
+                       $sformatf("%s: acknowledged, but the descriptor reads %h (status %0d), expected %h",
+                                 what, outcome.data, outcome.status, cut_value));
       if (outcome.acked && outcome.status == STATUS_OK)
         model.descriptor[session] = outcome.data;
       set_descriptor(session, next_value);
@@ -2151,6 +2202,396 @@ module urr_tb;
       check(outcome.acked && outcome.status == STATUS_OK,
             $sformatf("%s: the next snapshot ended with status %0d", what, outcome.status));
       drain();
+      if (reset_contract) begin
+        cut_records = 0;
+        for (int index = records_start; index < records_sent.size(); index++)
+          if (header_matches(request, records_sent[index]))
+            cut_records++;
+        contract_check(cut_records <= 1,
+                       $sformatf("%s: %0d records of it", what, cut_records));
+        if (cut_acked)
+          contract_check(cut_records == 1,
+                         $sformatf("%s: acknowledged, but %0d records of it", what, cut_records));
+      end
+    end
+  endtask
+
+  // STATUS until the core is ready and no longer busy, so that a command
+  // handed over before is over
+  task wait_core_idle(input string what);
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      tries++;
+    end while ((data[0] !== 1'b1 || data[1] !== 1'b0) && tries < 20);
+    contract_check(data[0] === 1'b1 && data[1] === 1'b0,
+                   $sformatf("%s: STATUS %h, the core not idle after 20 reads", what, data));
+  endtask
+
+  // A CMD access made in the cycles after a mgmt reset, with the core
+  // running, completes with OK and its data.
+  task contract_mgmt_before(input int step, input logic [2:0] opcode, input int session,
+                            input int gap);
+    command_t outcome;
+    expect_c request;
+    logic [27:0] value;
+    string what;
+
+    value = model.descriptor[session];
+    request = null;
+    if (is_snapshot(opcode)) begin
+      feed_session(session);
+      request = new;
+      request.session = session;
+      request.read_only = opcode == CMD_SNAP_READ;
+      request.descriptor = value;
+      request.id = expect_serial++;
+      expected.push_back(request);
+    end
+    mgmt_reset_pulse(4);
+    mgmt_cycles(gap);
+    access_expect = request;
+    command(opcode, session, outcome);
+    what = $sformatf("%s of session %0d %0d mgmt cycles after a mgmt reset", command_name(opcode),
+                     session, gap + MGMT_RELEASE_CYCLES);
+    $display("mgmt reset step %0d: %s: acked %0d status %0d", step, what, outcome.acked,
+             outcome.status);
+    if (request != null) begin
+      request.ended = outcome.acked;
+      request.closed = 1'b1;
+      request.status = outcome.status;
+      request.end_ps = outcome.end_ps;
+    end
+    contract_check(outcome.acked && outcome.status == STATUS_OK,
+                   $sformatf("%s: acked %0d status %0d, expected OK", what, outcome.acked,
+                             outcome.status));
+    if (outcome.acked && outcome.status == STATUS_OK)
+      contract_check(outcome.data == (is_snapshot(opcode) ? 28'(entry_count(value)) : value),
+                     $sformatf("%s: OK with data %h, expected %h", what, outcome.data,
+                               is_snapshot(opcode) ? 28'(entry_count(value)) : value));
+    drain();
+  endtask
+
+  // One command with a core reset falling about offset core cycles after its
+  // request edge, or before it when negative. The ports do not show when the
+  // core ran the command, only what it left behind: the status and data of
+  // the access, its records, and the descriptor read back afterwards. The
+  // reset clears every descriptor, so a command run after it finds its
+  // session empty, and a snapshot is then refused.
+  task contract_core_step(input int step, input logic [2:0] opcode, input int session,
+                          input int lead, input int offset);
+    command_t outcome;
+    command_t readback;
+    expect_c request;
+    record_c record;
+    logic [27:0] old_value;
+    logic [27:0] value;
+    int records_start;
+    int falls_start;
+    int records_before;
+    int records_after;
+    longint period_ps;
+    longint mgmt_period_ps;
+    longint latency_ps;
+    longint fall_ps;
+    longint last_ps;
+    bit early;
+    bit late;
+    int mgmt_wait;
+    string what;
+
+    value = make_descriptor(16 + step % 64, 1 + step % 3, 8 + step % 64, 1 + step % 2);
+    if (opcode == CMD_DESC_WRITE)
+      reg_write_value(REG_ARG, {4'd0, value});
+    else if (model.descriptor[session] == 28'd0)
+      set_descriptor(session, default_descriptor(session));
+    if (is_snapshot(opcode))
+      feed_session(session);
+    old_value = model.descriptor[session];
+    request = null;
+    if (is_snapshot(opcode)) begin
+      request = new;
+      request.session = session;
+      request.read_only = opcode == CMD_SNAP_READ;
+      request.descriptor = old_value;
+      request.optional = 1'b1;
+      request.id = expect_serial++;
+      expected.push_back(request);
+    end
+
+    // A reset before the request is timed from a falling mgmt edge, half a
+    // cycle before the request edge that follows the wait.
+    records_start = records_sent.size();
+    falls_start = core_falls;
+    mgmt_wait = offset < 0 ? 1 + int'(real'(-offset) * period_ns / mgmt_period_ns) : 0;
+    if (offset < 0)
+      @(negedge mgmt_clk);
+    fork
+      begin
+        mgmt_cycles(mgmt_wait);
+        access_expect = request;
+        command(opcode, session, outcome);
+      end
+      begin
+        if (offset >= 0) begin
+          wait (reg_req === 1'b1);
+          core_cycles(lead + offset);
+        end else begin
+          #(real'(mgmt_wait) * mgmt_period_ns + mgmt_period_ns / 2.0 + real'(offset) * period_ns);
+        end
+        core_reset_pulse(4);
+      end
+    join
+    if (request != null) begin
+      request.closed = 1'b1;
+      request.ended = outcome.acked;
+      request.status = outcome.status;
+      request.end_ps = outcome.end_ps;
+    end
+    what = $sformatf("%s of session %0d with a core reset %0d core cycles after its request",
+                     command_name(opcode), session, core_fall_cycle - outcome.request_core);
+
+    core_back(what);
+    wait_core_idle(what);
+    fall_ps = core_fall_ps;
+    period_ps = longint'(period_ns * 1000.0 + 0.5);
+    mgmt_period_ps = longint'(mgmt_period_ns * 1000.0 + 0.5);
+    latency_ps = CORE_RESET_LATENCY * period_ps;
+
+    // A command can have run before the reset only if its request came
+    // before the reset reached the mailbox, and after it only if its access
+    // ended once the core was ready again.
+    early = outcome.request_ps < fall_ps + latency_ps;
+    late = outcome.acked && outcome.end_ps > core_up_ps;
+
+    // records of the session before and after the reset
+    records_before = 0;
+    records_after = 0;
+    record = null;
+    for (int index = records_start; index < records_sent.size(); index++) begin
+      if (records_sent[index].beats[0][17:8] != 10'(session))
+        continue;
+      if (records_sent[index].core_resets == falls_start) begin
+        records_before++;
+        record = records_sent[index];
+      end else begin
+        records_after++;
+      end
+    end
+    $display("contract step %0d: %s (request %0d ns before the fall, end %0d ns after the core was ready, records %0d before and %0d after the reset, last beat %0d ns before the fall): acked %0d status %0d",
+             step, what, (fall_ps - outcome.request_ps) / 1000,
+             outcome.acked ? (outcome.end_ps - core_up_ps) / 1000 : -1, records_before,
+             records_after, record != null && record.complete ?
+             (fall_ps - record.beat_time_ps[record.beat_time_ps.size() - 1]) / 1000 : -1,
+             outcome.acked, outcome.status);
+
+    contract_check(outcome.acked, $sformatf("%s: the access never ended", what));
+    contract_check(records_after == 0,
+                   $sformatf("%s: ended with status %0d, and %0d records of it came after the reset",
+                             what, outcome.status, records_after));
+    contract_check(records_before <= 1,
+                   $sformatf("%s: %0d records of it before the reset", what, records_before));
+
+    // A snapshot finishes once its record is in the formatter, and the last
+    // beat leaves the port after that, but before the reset has reached the
+    // port, which the bench allows CORE_RESET_LATENCY cycles after the edge
+    // that first samples core_rst_n low. The reset reaches the mailbox after
+    // that edge, so a snapshot that finished less than one mgmt_clk period
+    // before the reset reached the mailbox has its last beat within one
+    // mgmt_clk period before that edge or the latency after it. A descriptor
+    // command leaves no trace of when it finished, so for DESC_WRITE,
+    // DESC_READ and DROP_COUNT this bound is not checked.
+    if (outcome.acked && outcome.status == STATUS_RESET && record != null && record.complete) begin
+      last_ps = record.beat_time_ps[record.beat_time_ps.size() - 1];
+      contract_check(last_ps > fall_ps - mgmt_period_ps && last_ps <= fall_ps + latency_ps,
+                     $sformatf("%s: ended RESET, though its record ended %0d ps before the fall of core_rst_n, outside the window from %0d ps before it to %0d ps after it",
+                               what, fall_ps - last_ps, mgmt_period_ps, latency_ps));
+    end
+
+    // completed commands, run once before the reset or after it
+    if (outcome.acked && outcome.status != STATUS_RESET) begin
+      if (opcode == CMD_DESC_WRITE)
+        contract_check(outcome.status == STATUS_OK && outcome.data == 28'd0,
+                       $sformatf("%s: ended with status %0d data %h, expected OK and zero", what,
+                                 outcome.status, outcome.data));
+      if (opcode == CMD_DESC_READ)
+        contract_check(outcome.status == STATUS_OK &&
+                       (outcome.data == old_value && early || outcome.data == 28'd0 && late),
+                       $sformatf("%s: ended with status %0d data %h, expected OK with %h run before the reset or zero after it (request before the reset %0d, end after it %0d)",
+                                 what, outcome.status, outcome.data, old_value, early, late));
+      if (is_snapshot(opcode) && outcome.status == STATUS_OK)
+        contract_check(early && record != null && record.complete &&
+                       outcome.data == 28'(entry_count(old_value)) &&
+                       int'(record.beats[0][7:0]) == entry_count(old_value),
+                       $sformatf("%s: ended OK with %0d entries, expected %0d and one complete record from before the reset (request before the reset %0d, records %0d, complete %0d)",
+                                 what, outcome.data, entry_count(old_value), early, records_before,
+                                 record != null && record.complete));
+      if (is_snapshot(opcode) && outcome.status != STATUS_OK)
+        contract_check(outcome.status == STATUS_REFUSED && late && records_before == 0,
+                       $sformatf("%s: ended with status %0d, expected REFUSED after the reset with no record (end after the reset %0d, records %0d)",
+                                 what, outcome.status, late, records_before));
+    end
+
+    // Only a descriptor write that ran after the reset sets the descriptor
+    // again.
+    command(CMD_DESC_READ, session, readback);
+    contract_check(readback.acked && readback.status == STATUS_OK,
+                   $sformatf("%s: the next DESC_READ ended with status %0d", what,
+                             readback.status));
+    if (readback.acked && readback.status == STATUS_OK) begin
+      if (opcode == CMD_DESC_WRITE && outcome.acked && outcome.status == STATUS_OK)
+        contract_check(readback.data == value && late || readback.data == 28'd0 && early,
+                       $sformatf("%s: ended OK, and the descriptor reads %h after the reset, expected %h run after it or zero before it (request before the reset %0d, end after it %0d)",
+                                 what, readback.data, value, early, late));
+      else
+        contract_check(readback.data == 28'd0,
+                       $sformatf("%s: ended with status %0d, and the descriptor reads %h after the reset, expected zero",
+                                 what, outcome.status, readback.data));
+      model.descriptor[session] = readback.data;
+    end
+    drain();
+  endtask
+
+  // Resets swept over every stretch of a command: core resets from before the
+  // request, through the wait for the core, the run and the acknowledge, to
+  // after it, and mgmt resets from before the request to after the access.
+  task contract_sweep(input int pool[$], input int lead, input int transfer_mgmt);
+    command_t outcome;
+    logic [2:0] kinds[4];
+    int finish[8];
+    int mgmt_core;
+    int latency;
+    int ready_again;
+    int step;
+    int first[6];
+    int last[6];
+    int draws[6];
+    int records_start[4];
+    longint request_ps[4];
+    longint end_ps[4];
+    longint period_ps;
+    longint return_ps;
+    longint last_ps;
+
+    watchdog_cycles = 400_000;
+    kinds = '{CMD_DESC_WRITE, CMD_DESC_READ, CMD_SNAP_RESET, CMD_SNAP_READ};
+    mgmt_core = int'(mgmt_period_ns / period_ns) + 1;
+
+    // Cycles from a request edge to the end of each kind in the core. Only a
+    // snapshot shows its end on the ports, by its record's last beat a cycle
+    // or two later. Every kind's acknowledge takes the same way back to
+    // reg_ack, so the other kinds end that long before their reg_ack.
+    foreach (kinds[index]) begin
+      records_start[index] = records_sent.size();
+      if (kinds[index] == CMD_DESC_WRITE)
+        reg_write_value(REG_ARG, {4'd0, default_descriptor(pool[index])});
+      if (is_snapshot(kinds[index]))
+        snapshot(pool[index], kinds[index] == CMD_SNAP_READ, outcome);
+      else
+        command(kinds[index], pool[index], outcome);
+      if (kinds[index] == CMD_DESC_WRITE)
+        void'(model.descriptor_write(pool[index], default_descriptor(pool[index])));
+      contract_check(outcome.acked && outcome.status == STATUS_OK,
+                     $sformatf("undisturbed %s: acked %0d status %0d", command_name(kinds[index]),
+                               outcome.acked, outcome.status));
+      request_ps[index] = outcome.request_ps;
+      end_ps[index] = outcome.end_ps;
+    end
+    drain();
+    period_ps = longint'(period_ns * 1000.0 + 0.5);
+    return_ps = -1;
+    foreach (kinds[index])
+      if (is_snapshot(kinds[index])) begin
+        bit seen;
+        seen = records_sent.size() > records_start[index] &&
+               records_sent[records_start[index]].complete &&
+               records_sent[records_start[index]].beats[0][17:8] == 10'(pool[index]);
+        contract_check(seen, $sformatf("undisturbed %s: no complete record of it",
+                                       command_name(kinds[index])));
+        if (seen) begin
+          record_c record;
+          record = records_sent[records_start[index]];
+          last_ps = record.beat_time_ps[record.beat_time_ps.size() - 1];
+          finish[kinds[index]] = int'((last_ps - request_ps[index]) / period_ps);
+          if (return_ps < 0 || end_ps[index] - last_ps < return_ps)
+            return_ps = end_ps[index] - last_ps;
+        end else begin
+          finish[kinds[index]] = 2 * mgmt_core;
+        end
+      end
+    foreach (kinds[index]) begin
+      if (!is_snapshot(kinds[index]))
+        finish[kinds[index]] = return_ps < 0 ? 2 * mgmt_core :
+            int'((end_ps[index] - return_ps - request_ps[index]) / period_ps);
+      $display("undisturbed %s: ends in the core about %0d core cycles after the request",
+               command_name(kinds[index]), finish[kinds[index]]);
+    end
+
+    // cycles from the fall of core_rst_n to the event ports going low
+    core_reset_pulse(4);
+    core_back("reset latency");
+    contract_check(core_ports_down_cycle >= core_fall_cycle,
+                   "the event ports stayed ready through a core reset");
+    latency = int'(core_ports_down_cycle - core_fall_cycle);
+    ready_again = int'(core_change_cycle - core_fall_cycle);
+    $display("core reset reaches the event ports %0d core cycles after core_rst_n falls, and the core is ready again after %0d",
+             latency, ready_again);
+    foreach (pool[index])
+      set_descriptor(pool[index], default_descriptor(pool[index]));
+
+    // mgmt resets
+    step = 0;
+    for (int gap = 0; gap < 3; gap++)
+      contract_mgmt_before(step++, gap == 0 ? CMD_SNAP_RESET : gap == 1 ? CMD_DESC_READ :
+                           CMD_SNAP_READ, pool[gap], gap);
+    for (int offset = 0; offset <= transfer_mgmt + 2; offset++)
+      slow_mgmt_step(step++, kinds[(offset + seed) % 4] == CMD_DESC_READ ? CMD_DESC_WRITE :
+                     kinds[(offset + seed) % 4], pool[offset % NUM_SLICES], offset);
+
+    // Core resets in six stretches, the finish depending on the opcode. The
+    // second is swept densely, since a request made on a stale ready level
+    // and launched once the core is ready again needs the reset to fall in a
+    // window of about one mgmt cycle before it.
+    draws = '{3, 8, 3, 3, 6, 3};
+    step = 0;
+    for (int stretch = 0; stretch < 6; stretch++)
+      for (int draw = 0; draw < draws[stretch]; draw++) begin
+        logic [2:0] opcode;
+        int done;
+        int offset;
+        opcode = kinds[(step + seed) % 4];
+        done = finish[opcode] - latency;
+        first = '{-(3 * mgmt_core + 400), -(ready_again + mgmt_core), -lead,
+                  mgmt_core + 3 - latency, done - mgmt_core, done + mgmt_core};
+        last = '{-(ready_again + mgmt_core), -lead < mgmt_core - ready_again ? -lead :
+                 mgmt_core - ready_again, mgmt_core + 3 - latency, done, done + mgmt_core,
+                 finish[opcode] + 3 * mgmt_core};
+        if (last[stretch] <= first[stretch])
+          last[stretch] = first[stretch] + 1;
+        offset = first[stretch] + (draw * (last[stretch] - first[stretch])) / draws[stretch] +
+                 test_rng.below((last[stretch] - first[stretch]) / draws[stretch] + 1);
+        contract_core_step(step, opcode, pool[step % NUM_SLICES], lead, offset);
+        step++;
+      end
+
+    // The core ready again within a few core cycles of the launch edge, one
+    // mgmt cycle after the request edge, core cycle by core cycle. Only then
+    // can the mgmt side see a stale fall for two cycles after the core has
+    // taken the request. Only a descriptor write shows a command that ran
+    // after the reset, so one is made at every offset as well.
+    for (int offset = -6; offset <= 6; offset++) begin
+      logic [2:0] opcode;
+      int delay;
+      opcode = kinds[(step + seed) % 4];
+      delay = int'(mgmt_period_ns / period_ns) - ready_again + offset;
+      contract_core_step(step, opcode, pool[step % NUM_SLICES], lead, delay);
+      step++;
+      if (opcode != CMD_DESC_WRITE) begin
+        contract_core_step(step, CMD_DESC_WRITE, pool[step % NUM_SLICES], lead, delay);
+        step++;
+      end
     end
   endtask
 
@@ -2186,6 +2627,12 @@ module urr_tb;
     lead = int'(mgmt_period_ns / 2.0 / period_ns);
     $display("undisturbed DESC_WRITE: %0d core cycles, %0d mgmt cycles", transfer_core,
              transfer_mgmt);
+
+    if (reset_contract) begin
+      contract_sweep(pool, lead, transfer_mgmt);
+      drain();
+      return;
+    end
 
     // mgmt reset over the mgmt cycles of the transfer
     mgmt_kinds = '{CMD_SNAP_RESET, CMD_DESC_WRITE, CMD_SNAP_READ};
