@@ -2,8 +2,9 @@
 # Landing checks: function at both levels, the flow at full size through
 # detailed routing and GDS, early sign-off on each placed level, equivalence
 # of the routed netlists, the proofs of the slice's surviving mutants, the
-# floorplan, scan, slack and spare-cell targets, and the bench's own tests of
-# the record sequence number and the register port on release 1.1's RTL.
+# floorplan, scan, slack and spare-cell targets, the metal-only ECO of release
+# 2.1 with its frozen figures, and the bench's own tests of the record
+# sequence number and the register port on the RTL of releases 1.1 and 2.0.
 set -u
 cd "$(dirname "$0")/.."
 out=build/ci
@@ -18,8 +19,12 @@ function_checks() {
   failed=0
   step function_slice signoff run signoff/urr_slice.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_slice"
   step function_top signoff run signoff/urr_top.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_top"
+  step function_top_eco make build/urr_top_eco/design.json
+  step function_top_eco_signoff signoff run signoff/urr_top_eco2.toml --only lock,design,bench,mutants -j 4 \
+    --out "$out/signoff_top_eco"
   step sequence_wrap make sequence-wrap sequence-wrap-bad-counter
   step register_port_1_1 make slow-mgmt-sees-fix
+  step register_port_2_1 make reset-contract-sees-fix reset-contract-mutant
   echo "$passed $failed" > "$out/function.counts"
 }
 
@@ -39,6 +44,12 @@ step early_slice signoff run signoff/urr_slice.toml --early build/pnr/urr_slice/
 step early_top signoff run signoff/urr_top.toml --early build/pnr/urr_top/3_place.def --out "$out/early_top"
 
 step spares make spare-check spare-check-too-few
+
+# release 2.1 on the routed top: the start is 2.0's signed-off layout, and
+# the ECO keeps every cell of it
+step eco_start sha256sum -c eco/start.sha256
+step eco make spare-eco spare-eco-too-far spare-check-eco eco-layers
+step eco_frozen signoff run signoff/urr_top_eco2.toml --only frozen --out "$out/eco_frozen"
 
 wait "$function_pid"
 cat "$out/function.txt"
