@@ -43,3 +43,18 @@ urr_top_eco1,setup_slack_ns,0.030853
 urr_top_eco1,synth_cells,17021
 urr_top_eco1,timed_endpoints,34792
 urr_top_eco1,wire_length_um,406494
+urr_top_eco2,bench_cycles,195009
+urr_top_eco2,bench_events_per_cycle,2
+urr_top_eco2,cell_area_um2,5159.63
+urr_top_eco2,core_area_um2,121780
+urr_top_eco2,die_area_um2,125244
+urr_top_eco2,excepted_endpoints,326
+urr_top_eco2,exceptions,9
+urr_top_eco2,hold_slack_ns,0.007456
+urr_top_eco2,max_delays_ns,0.74
+urr_top_eco2,period_ns,0.74
+urr_top_eco2,power_mw,188.953
+urr_top_eco2,setup_slack_ns,0.039815
+urr_top_eco2,synth_cells,17128
+urr_top_eco2,timed_endpoints,34796
+urr_top_eco2,wire_length_um,414523
