@@ -316,7 +316,7 @@ FORCE:
 
 # Every run of the ECO's design file on 2.1's RTL, as its sign-off runs them
 TB_ECO_DESIGN := build/urr_top_eco/design.json
-TB_ECO_RUNS = $(shell python3 -c "import json; print(' '.join(r.replace('+', '').replace(' ', ',') for r in json.load(open('$(TB_ECO_DESIGN)'))['bench']['plusargs']))")
+TB_ECO_RUNS = $(if $(wildcard $(TB_ECO_DESIGN)),$(shell python3 -c "import json; print(' '.join(r.replace('+', '').replace(' ', ',') for r in json.load(open('$(TB_ECO_DESIGN)'))['bench']['plusargs']))"))
 
 .PHONY: bench-eco
 bench-eco: $(TB_ECO_DESIGN)
@@ -324,4 +324,5 @@ bench-eco: $(TB_ECO_DESIGN)
 
 .PHONY: tb-eco-verdict
 tb-eco-verdict: $(foreach run,$(TB_ECO_RUNS),$(TB_NEW_BUILD)/verilator/run.$(run).log)
+	@[ -n "$(TB_ECO_RUNS)" ] || { echo "$(TB_ECO_DESIGN) names no bench run" >&2; exit 1; }
 	$(call tb_verdict,$^,BENCH PASS)
