@@ -17,6 +17,8 @@ HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 
 # Sources of each level: routed database, streamed layout and block views.
 # The top reads the slice's views, the slice nothing but its own database.
+HANDOFF_SPARES_urr_slice := build/spares/urr_slice/spares.rpt
+HANDOFF_SPARES_urr_top := build/spares/urr_top/spares.rpt
 HANDOFF_DB_urr_slice := build/pnr/urr_slice/6_finish.odb
 HANDOFF_GDS_urr_slice := build/urr_slice/final/urr_slice.gds
 HANDOFF_BLOCKS_urr_slice :=
@@ -59,7 +61,7 @@ HANDOFF_FILES_$(1) := $(HANDOFF)/$(1)/$(2).gds $(HANDOFF)/$(1)/$(2).lef \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(mode)_$(corner).sdc))
 
 # the spare cells of the routed level: name, cell and place of each
-$(HANDOFF)/$(1)/$(2)_spares.rpt: build/spares/$(1)/spares.rpt
+$(HANDOFF)/$(1)/$(2)_spares.rpt: $(HANDOFF_SPARES_$(1))
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
