@@ -54,6 +54,7 @@ own_checks() {
 
 # the ECO'd top's files for the own checks
 eco_top=(HANDOFF_DB_urr_top=build/pnr/urr_top_eco2/6_finish.odb HANDOFF_GDS_urr_top=build/urr_top_eco2/final/urr_top.gds
+  HANDOFF_SPARES_urr_top=build/spares/urr_top_eco2/spares.rpt
   SCAN_SHIFT_TOP_NETLIST=build/pnr/urr_top_eco2/6_finish.v SCAN_SHIFT_TOP_CHAINS=build/pnr/urr_top_eco2/scan_chains.txt
   MEASURE_TOP_DB=build/pnr/urr_top_eco2/6_finish.odb)
 
