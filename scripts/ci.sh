@@ -49,7 +49,7 @@ step spares make spare-check spare-check-too-few
 # the ECO keeps every cell of it
 step eco_start sha256sum -c eco/start.sha256
 step eco make spare-eco spare-eco-too-far spare-check-eco eco-layers
-step eco_frozen signoff run signoff/urr_top_eco2.toml --only frozen --out "$out/eco_frozen"
+step eco_frozen signoff run signoff/urr_top_eco2.toml --only frozen -v --out "$out/eco_frozen"
 
 wait "$function_pid"
 cat "$out/function.txt"
