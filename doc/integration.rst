@@ -13,10 +13,12 @@ Hand-off
 ``make handoff`` writes the views of both levels from their final routed
 databases into ``build/handoff/urr_slice/`` and ``build/handoff/urr_top/``,
 which are not committed. At the top the final database is the one after the
-routed repair stage. Each view of a timing corner or mode is written in a
-session of its own, so that no file carries another corner's delays. The
-views of release 2.0 are built from the layouts of run signoff-5 (see the
-table of runs in ``runs/`` and the releases, Release 2.0). The whole
+routed repair stage, and for release 2.1 the one after its metal-only ECO
+(``make signoff`` points the hand-off at it). Each view of a timing corner or
+mode is written in a session of its own, so that no file carries another
+corner's delays. The views of release 2.1 are built from the layouts of run
+signoff-6, and those of 2.0 from signoff-5 (see the table of runs in
+``runs/`` and the releases). The whole
 target takes about a minute at four threads once the layout is finished. A
 ``manifest.txt`` beside the views gives the size and checksum of each file and
 of the database it came from. Each view is written again when the content of
@@ -30,12 +32,21 @@ top's pin order with it. Nothing at the ports changes from 1.1, but the register
 slow ``mgmt_clk`` (housefly-urr interface, Resets). The views of 1.0 and 1.1
 are rebuilt from commit ``057866c``.
 
+Release 2.1 replaces 2.0 in place. Its top differs from 2.0's only in metal:
+the wires and vias of 20 nets on M1 to M6 and VIA12 to VIA56, where six spare
+cells of the west region now carry the register port's change. Every cell,
+the fill, the power grid, M7 to M9, the pins, the pin order and both outlines
+are 2.0's, and the slice is unchanged. At the ports only the register port's
+behaviour across a core reset changes (housefly-urr interface, Resets). The
+timing, power and drop figures equal 2.0's within 0.01 ps and 0.01 mW.
+
 Each level carries spare cells for a later metal-only change, tied low and
 unconnected at their outputs (housefly-urr specification, Floorplan, Spare
 cells). ``LEVEL_spares.rpt`` lists every spare with its cell and place. They
-appear in the netlists and the layout like any cell, take no part in the
-function and are on no scan chain, and the clocks of the spare flops are tied
-low.
+appear in the netlists and the layout like any cell. A free spare takes no
+part in the function and is on no scan chain, and the clocks of the spare
+flops are tied low. In 2.1 six of the top's spares carry logic, and the
+report lists them as used, with the nets that they drive.
 
 .. list-table:: Views of each level (``LEVEL`` is ``urr_slice`` or ``urr_top``)
    :header-rows: 1
