@@ -13,6 +13,17 @@ eight times, and the top `urr_top`.
 
 ## Status
 
+Release 2.1, a metal-only ECO of the 2.0 top on its spare cells that mends
+the register port's reset contract (housefly-urr interface, Resets), has
+landed: its RTL patch, edit list, ECO stage, sign-off configuration
+(`signoff/urr_top_eco2.toml`) and bench checks are on main, and `make ci`
+passed 20 of 20 on a clean clone of `448b1b8`. Its release run, signoff-6
+(`make signoff RELEASE=1` in a fresh clone of `129738e`), was still running
+when this was written: `SIGNOFF PASS urr_slice`, every own step passed, and
+the ECO'd top's run had passed every check that had finished (all but
+mutants, DRC, goals, record and levels). Until its verdict is recorded here,
+2.1 is not signed off.
+
 Release 2.0, the next base layout of both levels and a drop-in for 1.1, is
 signed off: signoff-5, `make signoff` in a fresh clone of `ee7af05`, ended
 `SIGNOFF PASS urr_slice` and `SIGNOFF PASS urr_top`, with all 15 of its
