@@ -33,7 +33,7 @@ slow ``mgmt_clk`` (housefly-urr interface, Resets). The views of 1.0 and 1.1
 are rebuilt from commit ``057866c``.
 
 Release 2.1 replaces 2.0 in place. Its top differs from 2.0's only in metal:
-the wires and vias of 20 nets on M1 to M6 and VIA12 to VIA56, where six spare
+the wires and vias of 19 nets on M1 to M6 and VIA12 to VIA56, where six spare
 cells of the west region now carry the register port's change. Every cell,
 the fill, the power grid, M7 to M9, the pins, the pin order and both outlines
 are 2.0's, and the slice is unchanged. At the ports only the register port's

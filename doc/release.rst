@@ -1,6 +1,112 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with one change to the register port, made as a
+metal-only ECO on the routed 2.0 top. Only metal and via layers change, and
+only spare cells take new logic. The slice, the ports, the pin order, both
+outlines, the power grid and every cell's place are those of 2.0.
+
+The change and its reason
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 2.0 a ``CMD`` access made while the core was in reset could be handed to
+the core once it was ready again, run once, and still end with ``RESET``,
+because the mgmt side sees ``core_ready`` two or three of its cycles late and
+ended the access at the first fall that it saw. A host could not read
+``RESET`` as "not run". In 2.1 the mgmt side keeps its request up for three
+more cycles after a fall, while its synchronizers refill, and ends the access
+with ``RESET`` only if ``core_ready`` stays low. If the level comes back, the
+core has taken the command after its reset, and the access waits for its
+acknowledge. The command of an access that ends with ``RESET`` now never runs
+once the core is ready again, and a completed command ends with ``OK``, but
+for the one case that the housefly-urr interface gives under Resets (a command
+that finished less than one ``mgmt_clk`` period before the reset reached the
+mailbox).
+
+The RTL change is ``eco/mailbox_ready_wait.patch`` (the mgmt side of the
+mailbox, a fourth code of its 2-bit state), applied to a copy of the frozen
+sources. 2.0's RTL and the scripts that build its databases are unchanged.
+``make reset-contract-sees-fix`` shows the contract's runs failing on 2.0's
+RTL and passing on 2.1's, and ``make reset-contract-mutant`` shows three
+faults of the new logic caught.
+
+Spares used and frozen figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gates are an edit list of 2.0's routed netlist,
+``eco/mailbox_ready_wait.edits``, which ``make spare-eco`` maps onto the
+nearest free spares of their kinds. All six come from cluster 05 of the west
+region, at most 9.8 um from the cells that they meet: two NOR2, one AOI22, two
+AO22 and one NAND2. Five pins of existing cells move to other nets. No spare
+register is used. The equivalence checker proves the routed ECO'd netlist
+equal to the patched RTL. The ECO and its pictures are in runs/eco-2.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - signoff-6
+   * - cells added, removed, moved, resized
+     - 0 each
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - recorded
+     - 19
+   * - base layers, pins, pin order, outline
+     - unchanged
+     - 0 changes each
+   * - spares left
+     -
+     - 606 of 612; 368 free within 50 um of the snapshot controller, where
+       a change the size of 1.1's still fits
+
+The layers that differ from 2.0 are M1 to M6 and the vias VIA12 to VIA56.
+
+Verdicts
+~~~~~~~~
+
+signoff-6 is ``make signoff RELEASE=1`` in a fresh clone of ``129738e``. It
+built both levels of 2.0 from the RTL, checked the top's DEF digest against
+signoff-5's, made the ECO, ran a whole sign-off run under the release bars on
+the slice and the ECO'd top, and ran our own checks beside them
+(runs/eco-2.rst)::
+
+    SIGNOFF PASS urr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS urr_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: 19 passed, 0 failed
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Both levels are signed off under the release bars, and signoff/pending
+  holds no item. The slice's run and the ECO'd top's run compared their
+  figures with runs/signoff.csv, which sign-off runs of the 2.1 top recorded
+  before (the top's in two parts, since the first run's power check could
+  not build a bench that still probed inside the design).
+* The landing checks (``make ci``) pass 20 of 20 on a clean clone of
+  ``448b1b8``, the ECO with its frozen check in 7.5 minutes of them.
+* Our own checks all passed in signoff-6: the start's digest, both
+  equivalence proofs of the ECO, the reach test, the spare checks after the
+  ECO, the changed layers, hand-off, pin order, scan shift of the ECO'd top,
+  reset-x on 2.1's RTL, mutant proofs, both levels' measurements, the
+  sequence number's wrap test, the slow ``mgmt_clk`` runs on 1.1's RTL and the
+  reset contract's runs and mutants.
+* The hand-off of signoff-6 carried the 2.0 top's spare report; ``make
+  signoff`` now hands off the ECO'd top's report.
+* The core port skew goal of 33 ps is missed by 0.6 ps by sign-off's
+  measure and met by our clock table's (29.7 ps).
+* The static drop of 2.0 stays; its cause and what the next base layout
+  should do about it are in runs/eco-2.rst.
+* The bench decides the contract from the ports, which cannot show when a
+  ``DESC_WRITE``, ``DESC_READ`` or ``DROP_COUNT`` finished in the core, so
+  the exception's bound is checked for snapshots only (runs/eco-2.rst).
+* No spare register was needed, so none joined a clock leaf or a scan chain.
+* The SRAMs are stand-ins with a typical view and no layout, as before.
+
 Release 2.0
 -----------
 
@@ -229,13 +335,15 @@ own checks:
    * - 2.0
      - ``ee7af05``
      - signoff-5
+   * - 2.1
+     - ``129738e``, with ``RELEASE=1``
+     - signoff-6
 
-Since 2.0, ``eco/`` holds no patch and ``make eco`` stops at once. The ECO
-stage's general parts (the netlist update with the database's scan
-structure, the held-wire route and the repair rounds) stay in
-``flow/urr_top/eco_*.tcl`` and ``scripts/eco_*.py`` for the next ECO. The
-files that the Release 1.1 section below names are those of commit
-``057866c``.
+The command is ``make signoff`` in each case; 2.1's also builds 2.0's base
+and checks that the top's DEF has signoff-5's digest before the ECO. The ECO
+stage of 1.1, which adds new cells (``make eco``), stays in
+``flow/urr_top/eco_*.tcl`` and ``scripts/eco_*.py``. The files that the
+Release 1.1 section below names are those of commit ``057866c``.
 
 Release 1.1
 -----------

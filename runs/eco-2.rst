@@ -6,14 +6,17 @@ Release 2.1 mends one weakness of the register port that 2.0 documented: a
 once it was ready again, run once, and still end with ``RESET``. The mend is
 a change of the mgmt side of the command mailbox, made as a metal-only ECO on
 the routed 2.0 top. Six spare cells of one cluster take the new logic, five
-pins of existing cells move to other nets, and 20 nets are routed again. No
+pins of existing cells move to other nets, and the wires of 19 nets change. No
 cell is added, removed, moved or resized, and the slice does not change.
 
 eco-2 is the ECO stage (``make spare-eco``) on the routed top of 2.0, rebuilt
 by the flow from committed files with the DEF digest of signoff-5
 (``be8091d6``). signoff-6 is ``make signoff RELEASE=1`` in a fresh clone of
 ``129738e``: both levels of 2.0 built, the ECO made, and sign-off run under
-the release bars on the slice and the ECO'd top.
+the release bars on the slice and the ECO'd top. It took 3 hours 19 minutes,
+from 07:27 to 10:47; the top's run took 2 hours 23 minutes, most of it the
+DRC deck on four threads, and the first 50 minutes shared the machine with a
+CI run.
 
 .. image:: images/urr_top_eco2_spares.png
 
@@ -235,11 +238,74 @@ top's DEF was the same too (``553e04e5``) before and after.
 2.0 against 2.1
 ---------------
 
-signoff-6 had not ended when this record was written; its figures and
-verdicts are added when it ends. In the flow, the ECO'd top reads setup
-+26.9 ps and hold +12.1 ps, as 2.0's, and sign-off runs of the same ECO'd
-DEF (553e04e5) recorded setup +39.8 ps, hold +7.5 ps and 188.95 mW in
-runs/signoff.csv, as signoff-5 did for 2.0.
+The 2.0 figures come from signoff-5, the 2.1 figures from signoff-6; the
+flat figures are our own (``make measure-top``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.0 (signoff-5)
+     - 2.1 (signoff-6)
+   * - sign-off setup, both modes (goal +20 ps)
+     - +39.8 ps
+     - +39.8 ps
+   * - sign-off hold, both modes (goal +5 ps)
+     - +7.5 ps
+     - +7.5 ps
+   * - clock-pin slew at TT (goal 54 ps)
+     - 47.4 ps
+     - 47.4 ps
+   * - core port skew, sign-off's item (limit 37 ps, goal 33 ps)
+     - 33.6 ps
+     - 33.6 ps
+   * - flat setup, hold, spine-to-slice hold (goal +5 ps)
+     - +24.3, +10.5, +60.6 ps
+     - +24.3, +10.5, +60.6 ps
+   * - static drop VDD / VSS (limit 1.5%)
+     - 1.198% / 1.332%
+     - 1.198% / 1.332%
+   * - cells added, removed, moved, resized
+     - the start
+     - 0, 0, 0, 0
+   * - base layers, pins, pin order, outline changed
+     - the start
+     - 0 changes each
+   * - nets rerouted
+     - the start
+     - 19
+   * - spares free of 612
+     - 612
+     - 606 (368 within 50 um of the snapshot controller)
+   * - mutants caught, all and control
+     - 100%, 100%
+     - 100%, 100%
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 100%, 100%
+
+Verdicts of signoff-6 (3 hours 19 minutes)::
+
+    SIGNOFF PASS urr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS urr_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: 19 passed, 0 failed
+
+From the ECO'd top's run::
+
+    slack    setup/func/SS                0.039815 ns (at least 0), rpt_tready to u_formatter.count[3]$_SDFFE_PP0P_/D
+    slack    hold/func/FF                 0.007456 ns (at least 0), u_ul_ingress.main_data_q[31]$_DFFE_PP_/QN to u_steering.g_slice[7].u_ul_fifo.g_entry[3].u_entry.q[31]$_DFF_P_/D
+    clocks   port_skew/func/SS/core_clk   0.033647 ns (at most 0.037), u_ul_ingress.main_data_q[18]$_DFFE_PP_/CLK at 0.5646, mean 0.5309; 0 of 341 port registers over
+    clocks   slew/func/TT                 47.393 ps (at most 60), u_formatter.g_slot[12].u_slot.q[126]$_DFF_P_/CLK; 0 of 8349 pins over
+    ir       drop/VDD                     1.1977 % (at most 1.5), 8.38 mV at clkbuf_leaf_33_clk_leaf_1_net (362.232, 113.67)
+    ir       drop/VSS                     1.3321 % (at most 1.5), 9.32 mV at clkbuf_leaf_35_clk_leaf_1_net (362.448, 113.4)
+    frozen   base_layers                  0 changes
+    frozen   pins                         0 changes
+    mutants  all                          100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
+    mutants  control                      100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    drc      deck                         ran 258 rules; markers in build/signoff/urr_top_eco2/drc/violations.txt
+    record   setup_slack_ns               0.039815, recorded as 0.039815 (within 0.0148)
+    figures: ... cells_added=0 cells_removed=0 cells_moved=0 cells_resized=0 nets_rerouted=19 power_mw=188.95278989475082 setup_slack_ns=0.039815 hold_slack_ns=0.007456 ...
+
 
 What failed or was not checked
 ------------------------------

@@ -311,6 +311,28 @@ top's figures are estimates.
      - 27,398
      - 5,160
      - release 2.0
+   * - eco-2
+     - urr_top
+     - metal-only ECO on the spares, routed
+     - +26.9 (flow)
+     - 0
+     - +12.1 (flow)
+     -
+     - 0
+     - 27,398
+     - 5,160
+     - release 2.1
+   * - signoff-6
+     - urr_top_eco2
+     - GDS, whole sign-off run under the release bars from a fresh clone
+     - +39.8 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     -
+     - 0
+     - 27,398
+     - 5,160
+     - release 2.1
 
 Every figure up to place-3 comes from commit ``8c84435`` or its parents,
 except place-3, which is the landing check's run on the commit that added it.
@@ -335,3 +357,9 @@ layout-2e is the first layout of the formatter's kept head slot, judged by
 sign-off's slack and clocks checks alone (runs/signoff-5.rst). signoff-5 is
 ``make signoff`` in a fresh clone of ``ee7af05`` (runs/signoff-5.rst); its
 top is layout-2f, made the same in the working tree before the run.
+
+eco-2 is the metal-only ECO stage on layout-2f, and signoff-6 is ``make
+signoff RELEASE=1`` in a fresh clone of ``129738e``, which rebuilt 2.0's
+base with signoff-5's DEF digest, made the ECO and ran sign-off on the slice
+and the ECO'd top (runs/eco-2.rst). The slice's figures in signoff-6 are
+those of signoff-5.

@@ -9,69 +9,67 @@ time on a 128-bit AXI4-Stream. It is built on ASAP7 with the core clock at
 1.35 GHz (0.740 ns), in two levels: the hardened slice `urr_slice`, placed
 eight times, and the top `urr_top`.
 
-![urr_top routed, release 2.0](runs/images/urr_top_routed_2_0.png)
+![urr_top routed, release 2.0, whose layout 2.1 keeps but for the wires of 19 nets](runs/images/urr_top_routed_2_0.png)
 
 ## Status
 
-Release 2.1, a metal-only ECO of the 2.0 top on its spare cells that mends
-the register port's reset contract (housefly-urr interface, Resets), has
-landed: its RTL patch, edit list, ECO stage, sign-off configuration
-(`signoff/urr_top_eco2.toml`) and bench checks are on main, and `make ci`
-passed 20 of 20 on a clean clone of `448b1b8`. Its release run, signoff-6
-(`make signoff RELEASE=1` in a fresh clone of `129738e`), was still running
-when this was written: `SIGNOFF PASS urr_slice`, every own step passed, and
-the ECO'd top's run had passed every check that had finished (all but
-mutants, DRC, goals, record and levels). Until its verdict is recorded here,
-2.1 is not signed off.
+Release 2.1 is signed off under the release bars: signoff-6, `make signoff
+RELEASE=1` in a fresh clone of `129738e`, built 2.0's base of both levels
+(the top with signoff-5's DEF digest), made the metal-only ECO of 2.1 on the
+top's spares and ended `SIGNOFF PASS urr_slice` and `SIGNOFF PASS
+urr_top_eco2`, with all 19 of its steps passing, in 3 hours 19 minutes
+(runs/eco-2.rst). The figures of 2.1 below come from that run at `129738e`;
+the commits after it change documents, the CI script's printout and the
+hand-off's spare report. 2.1 is 2.0 with
+one change to the register port: the command of a `CMD` access that ends with
+`RESET` never runs once the core is ready again (housefly-urr interface,
+Resets). The change uses six spare cells and changes metal and vias up to M6
+only; no cell is added, removed, moved or resized.
 
-Release 2.0, the next base layout of both levels and a drop-in for 1.1, is
-signed off: signoff-5, `make signoff` in a fresh clone of `ee7af05`, ended
-`SIGNOFF PASS urr_slice` and `SIGNOFF PASS urr_top`, with all 15 of its
-steps passing and every margin goal met (runs/signoff-5.rst). Its RTL is
-frozen at commit `e938356`: the record sequence number of 1.1 is in the RTL,
-and the register port works at any `mgmt_clk` from 10 MHz to 250 MHz across
-either reset (doc/release.rst). Both levels carry spare cells for a metal-only change, and
-the top keeps the outline and the pin order of 1.x.
-
-Releases 1.0 and 1.1 stay signed off by signoff-3 (`SIGNOFF PASS` for
-`urr_slice`, `urr_top` and `urr_top_eco1`, 19 of 19 steps) and are rebuilt by
-`make signoff` in a clone of commit `057866c`.
+Release 2.0, the base layout of both levels, stays signed off by signoff-5
+(`make signoff` in a fresh clone of `ee7af05`: `SIGNOFF PASS urr_slice` and
+`SIGNOFF PASS urr_top`, 15 of 15 steps, runs/signoff-5.rst). Its RTL is
+frozen at commit `e938356`. Releases 1.0 and 1.1 stay signed off by
+signoff-3 (`SIGNOFF PASS` for `urr_slice`, `urr_top` and `urr_top_eco1`, 19 of
+19 steps) and are rebuilt by `make signoff` in a clone of commit `057866c`.
 
 ## Targets and results
 
-The 2.0 figures come from signoff-5 (runs/signoff-5.rst, commit `ee7af05`).
+The 2.1 figures come from signoff-6 (runs/eco-2.rst, commit `129738e`), the
+2.0 figures from signoff-5 (runs/signoff-5.rst, commit `ee7af05`).
 The 1.x figures come from signoff-3 (runs/signoff-3.rst, commit `c2a8f9a`).
 The flat and clock figures are our own scripts' (`make measure-top`) in
 those runs.
 
-| target | specification | 1.x (slice; top of 1.1) | 2.0 (slice; top) | run |
-|---|---|---|---|---|
-| core clock | 0.740 ns at SS, 5% OCV, 20 ps setup uncertainty | sign-off setup +22.8 ps; +30.9 ps | +28.3 ps; +39.8 ps | signoff-3, signoff-5 |
-| hold at FF, 8 ps uncertainty | closed | +9.0 ps; +3.4 ps | +10.3 ps; +7.5 ps | signoff-3, signoff-5 |
-| flat timing across both levels | closed | hold +5.4 ps; setup +17.7 ps | hold +10.5 ps (spine to slice +60.6 ps); setup +24.3 ps | signoff-3, signoff-5 |
-| throughput | at least 1.98 events per cycle | 2.000 | 2.000 | bench, test=workload |
-| event to charge, farthest slice | at most 11 cycles | 9 cycles | 9 cycles | make latency |
-| slice starting utilization | 62% | 61.9% at floorplan | 61.9%, spares 0.42% of the core beside it | signoff-5 |
-| channels between slices | at most 12 um | 9.83 um | 9.83 um | signoff-5 |
-| clock insertion, skew (flat, slow) | 650 ps; 60 ps in a slice, 120 ps across | 580 ps; 26 ps; 106 ps | 574 ps; 26.5 ps; 91 ps | signoff-3, signoff-5 |
-| clock-pin slew at TT | 60 ps | 42.0 ps; 57.1 ps | 36.0 ps; 47.4 ps | signoff-3, signoff-5 |
-| core port skew at SS | 37 ps | 34.0 ps (top) | 33.6 ps (top; 29.7 ps by our clock table) | signoff-3, signoff-5 |
-| hold buffers, SLVT | under 7% of area; at most 35% | 5.3% and 12.9%; 2.2% and 9.8% | 5.7% and 11.3%; 2.8% and 9.0% (by count) | signoff-5 |
-| static IR drop (VDD / VSS) | 0.5% slice, 1.5% top | 0.209% / 0.224%; 1.03% / 1.07% | 0.300% / 0.317%; 1.198% / 1.332% | signoff-3, signoff-5 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | signoff-5 |
-| mutants caught | 85% (control 70%) | slice 90% (95%); top 100% (95%) | slice 90% (95%); top 100% (100%), the control mutant of 1.x caught | signoff-3, signoff-5 |
-| die area | 9,963 um2 slice, 125,245 um2 top | 9,962 and 125,244 um2 | 9,962 and 125,244 um2 | signoff-5 |
-| cells | about 265,000 planned | 118,420 at synthesis, about 154,000 routed | 118,049 at synthesis (8 x 12,615 + 17,129), 160,054 routed (8 x 16,582 + 27,398) | signoff-5 |
-| spare cells (own goal 1% to 2% of cell area) | | none | 289 (1.56%); 612 (1.58%), the 1.1 change fits within 50 um of the snapshot controller | signoff-5 |
+| target | specification | 1.x (slice; top of 1.1) | 2.0 (slice; top) | 2.1 (top) | run |
+|---|---|---|---|---|---|
+| core clock | 0.740 ns at SS, 5% OCV, 20 ps setup uncertainty | sign-off setup +22.8 ps; +30.9 ps | +28.3 ps; +39.8 ps | +39.8 ps (sign-off) | signoff-3, signoff-5, signoff-6 |
+| hold at FF, 8 ps uncertainty | closed | +9.0 ps; +3.4 ps | +10.3 ps; +7.5 ps | +7.5 ps | signoff-3, signoff-5, signoff-6 |
+| flat timing across both levels | closed | hold +5.4 ps; setup +17.7 ps | hold +10.5 ps (spine to slice +60.6 ps); setup +24.3 ps | hold +10.5 ps (spine to slice +60.6 ps); setup +24.3 ps | signoff-3, signoff-5, signoff-6 |
+| throughput | at least 1.98 events per cycle | 2.000 | 2.000 | 2.000 | bench, test=workload |
+| event to charge, farthest slice | at most 11 cycles | 9 cycles | 9 cycles | as 2.0 (RTL of the core unchanged) | make latency |
+| slice starting utilization | 62% | 61.9% at floorplan | 61.9%, spares 0.42% of the core beside it | slice of 2.0 | signoff-5 |
+| channels between slices | at most 12 um | 9.83 um | 9.83 um | as 2.0 | signoff-5 |
+| clock insertion, skew (flat, slow) | 650 ps; 60 ps in a slice, 120 ps across | 580 ps; 26 ps; 106 ps | 574 ps; 26.5 ps; 91 ps | 574 ps; 26.5 ps; 91 ps | signoff-3, signoff-5, signoff-6 |
+| clock-pin slew at TT | 60 ps | 42.0 ps; 57.1 ps | 36.0 ps; 47.4 ps | 47.4 ps | signoff-3, signoff-5, signoff-6 |
+| core port skew at SS | 37 ps | 34.0 ps (top) | 33.6 ps (top; 29.7 ps by our clock table) | 33.6 ps (29.7 ps by our clock table) | signoff-3, signoff-5, signoff-6 |
+| hold buffers, SLVT | under 7% of area; at most 35% | 5.3% and 12.9%; 2.2% and 9.8% | 5.7% and 11.3%; 2.8% and 9.0% (by count) | as 2.0 (no cell added) | signoff-5 |
+| static IR drop (VDD / VSS) | 0.5% slice, 1.5% top | 0.209% / 0.224%; 1.03% / 1.07% | 0.300% / 0.317%; 1.198% / 1.332% | 1.198% / 1.332% | signoff-3, signoff-5, signoff-6 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% | signoff-5, signoff-6 |
+| mutants caught | 85% (control 70%) | slice 90% (95%); top 100% (95%) | slice 90% (95%); top 100% (100%), the control mutant of 1.x caught | 100% (100%) | signoff-3, signoff-5, signoff-6 |
+| die area | 9,963 um2 slice, 125,245 um2 top | 9,962 and 125,244 um2 | 9,962 and 125,244 um2 | as 2.0 | signoff-5 |
+| cells | about 265,000 planned | 118,420 at synthesis, about 154,000 routed | 118,049 at synthesis (8 x 12,615 + 17,129), 160,054 routed (8 x 16,582 + 27,398) | as 2.0: 0 added, removed, moved or resized | signoff-5, signoff-6 |
+| spare cells (own goal 1% to 2% of cell area) | | none | 289 (1.56%); 612 (1.58%), the 1.1 change fits within 50 um of the snapshot controller | 6 used, 606 free; the 1.1 change still fits within 50 um | signoff-5, signoff-6 |
 
-Release 2.0's margins are the project's own goals inside the limits: setup
-at least +20 ps and hold at least +5 ps at sign-off at both levels, clock-pin
-slew at most 54 ps, core port skew at most 33 ps and flat hold on every
-spine-to-slice path at least +5 ps. All are met in signoff-5, each as the
-project measures it (the port skew goal by our clock table, 29.7 ps).
-Sign-off's own core-clock port skew item reads 33.6 ps, which would be
-0.6 ps over that goal: it counts from the port registers' mean, and our
-clock table from the spine's.
+The margins of 2.0 and 2.1 are the project's own goals inside the limits:
+setup at least +20 ps and hold at least +5 ps at sign-off at both levels,
+clock-pin slew at most 54 ps, core port skew at most 33 ps and flat hold on
+every spine-to-slice path at least +5 ps. The core port skew goal is missed
+by 0.6 ps by sign-off's measure: its core-clock port skew item reads 33.6 ps
+in signoff-5 (and 33.6 ps in signoff-6), within the 37 ps limit, because it counts from
+the port registers' mean arrival. Our clock table, which counts from the
+spine's mean, reads 29.7 ps and passes the goal. Every other margin goal is
+met in both runs.
 
 The plan estimated about 265,000 cells. That figure was an area budget, not a
 count of the function: the counters live in the 112 SRAMs, and the full
@@ -125,19 +123,52 @@ Closed, release 2.0:
   every margin goal met, and our own goal checks each seen failing once on a
   broken copy of a routed top (runs/signoff-5.rst).
 
+Closed, release 2.1:
+
+* The register port's contract across a core reset: the command of an access
+  that ends with `RESET` never runs once the core is ready again, and a
+  completed command ends with `OK`, but for one that finished less than one
+  `mgmt_clk` period before the reset (housefly-urr interface, Resets). The
+  bench checks it from the ports at 250 MHz, 80 ns and 10 MHz; `make
+  reset-contract-sees-fix` shows it failing on 2.0's RTL and passing on
+  2.1's, and `make reset-contract-mutant` shows three faults of the new logic
+  caught.
+* A metal-only ECO stage on the spares (`make spare-eco`): gates of an edit
+  list go onto the nearest free spare of their kind, pins move, and only the
+  changed nets are routed again. It stops when no spare is within 40 um (`make
+  spare-eco-too-far`). 2.1 uses six spares and moves five pins; the
+  equivalence checker proves the routed netlist equal to the patched RTL.
+* Sign-off's frozen check keeps 2.0's base layers, pins, pin order and outline,
+  with 0 cells added, removed, moved or resized (19 nets rerouted).
+* The spare report after the ECO, with the used spares and what remains, and
+  the near check on what remains (`make spare-check-eco`).
+* The layout tool's own commands of the flow sit behind hooks in tools/, and
+  the rebuilt 2.0 top keeps signoff-5's DEF digest.
+* The cause of the top's higher static drop in 2.0 (runs/eco-2.rst, Static
+  drop of the top).
+
 Open: signoff/pending holds no item.
 
 Noticed and left as they are:
 
-* A `CMD` access made while the core is in reset can be handed to the core
-  once it is ready again and run once, while the access ends with `RESET`,
-  because the mgmt side sees `core_ready` two or three of its cycles late.
-  The interface says so (its Resets section), and a host must not read
-  `RESET` as "not run". A stricter bench check of "never run" fails on the
-  2.0 RTL. The mend, ignoring a fall of `core_ready` for the synchronizers'
-  refill after a hand-over, is an RTL change for a later release.
-* The ECO stage (`make eco`) adds new cells; using the spares for a
-  metal-only change is not yet scripted, and the stage has not run since 1.1.
+* The core port skew goal of 33 ps is missed by 0.6 ps by sign-off's measure
+  (33.6 ps), and met by our clock table's (29.7 ps); see Targets and results.
+* The top's static drop of 2.0 stays in 2.1 (1.198% / 1.332%, limit 1.5%).
+  Its cause is leaf clock buffers stacked in the channel between slice
+  columns 1 and 2; the next base layout should keep them from stacking there
+  (runs/eco-2.rst).
+* The ports cannot show when a `DESC_WRITE`, `DESC_READ` or `DROP_COUNT`
+  finished in the core, so the bench checks the exception's one-period bound
+  for snapshots only, and the contract runs use one seed at each period.
+* No spare register was used by 2.1, so the ECO stage's handling of a new
+  register (its clock leaf and scan link, given in the edit list) has not run.
+* Some OpenROAD commands in the flow scripts carry options that only the
+  layout tool has (`extract_parasitics -for_timing`, `clock_tree_synthesis
+  -max_skew`, `set_opt_config -area_per_period`, `detailed_route
+  -no_timing`), and `scripts/flat_timing.tcl` uses one of its commands; they
+  were not moved behind tools/.
+* The hand-off of signoff-6 carried the 2.0 top's spare report beside the
+  ECO'd top's views; `make signoff` now hands off the ECO'd top's report.
 * The layout tool's timer, by default, times the inputs of a gate that carry
   one signal as switching together. In the flat top it applied that to one of
   eight identical slice copies only (runs/closure-hold.rst). Why the tool
@@ -147,10 +178,6 @@ Noticed and left as they are:
   (runs/closure-findings.rst).
 * The top's placement moves by tens of picoseconds with small changes of the
   spares' places or the slice's views (runs/signoff-4.rst).
-* The top's static drop rose from 0.756% / 0.809% in signoff-4 to 1.198% /
-  1.332% in signoff-5, within the 1.5% limit, with its worst points at two
-  leaf clock buffers beside the middle channel. The cause was not looked
-  into.
 * The top's routed repair now makes twelve rounds in its first pass, most of
   them undone, and takes about 15 minutes where it took 1 to 8. Its worst
   hold stays near -25 ps there, at the formatter's output word: `rpt_tready`
@@ -172,36 +199,45 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off function checks (lock, design, bench, mutants) at both
-levels, the record sequence number's wrap test and its bad counter, and the
-slow `mgmt_clk` runs on release 1.1's RTL (`make slow-mgmt-sees-fix`, which
-takes 1.1 from the history, so it needs a clone with its history) beside the
-flow at full size to GDS. After the flow it runs the equivalence proof of
-each routed netlist, the scan shift simulation, the mutant proofs, the
-floorplan and scan check, the placed and routed slack checks, `signoff run
---early` on each placed level and the spare-cell checks (`make spare-check
-spare-check-too-few`), and ends with `ci: N passed, N failed`. It passed 14 of 14 in 24 minutes (1,431 s)
-on a clean clone of `e360583` with an empty HOME; the commits after it change
-documents only.
+levels of 2.0 and on the 2.1 top, the record sequence number's wrap test and
+its bad counter, the slow `mgmt_clk` runs on release 1.1's RTL (`make
+slow-mgmt-sees-fix`, which takes 1.1 from the history, so it needs a clone
+with its history) and the reset contract's runs and mutants (`make
+reset-contract-sees-fix reset-contract-mutant`) beside the flow at full size
+to GDS. After the flow it runs the equivalence proof of each routed netlist,
+the scan shift simulation, the mutant proofs, the floorplan and scan check,
+the placed and routed slack checks, `signoff run --early` on each placed
+level, the spare-cell checks, and the 2.1 ECO: the start's digest, `make
+spare-eco spare-eco-too-far spare-check-eco eco-layers` and sign-off's frozen
+check on the ECO'd top. It ends with `ci: N passed, N failed`. It passed 20 of 20 in 46 minutes
+(2,746 s) on a clean clone of `448b1b8` with an empty HOME, beside the
+signoff-6 run on the same machine. The ECO's steps took 7.5 minutes of it:
+the digest 1 s, the ECO with its reach test, spare checks and layers 144 s,
+and the frozen check 305 s. The commits after `448b1b8` change documents,
+the hand-off's spare report and the frozen step's printout.
 
-`make signoff`, outside CI, builds both levels from the RTL to GDS, runs the
-placed and routed slack checks and the spare-cell checks, and then runs a
-whole `signoff run --record` on the slice and then the top (`RELEASE=1`
-applies the release bars). Beside those two runs it builds the hand-off views
-(`make handoff`, the spare-cell reports included), compares the committed pin
-order with the routed top's, and runs our own checks: `make scan-shift-slice
-scan-shift-top`, `make reset-x`, `make mutant-proofs`, `make measure-slice`,
-`make measure-top`, `make sequence-wrap sequence-wrap-bad-counter` and `make
-slow-mgmt-sees-fix`. It ends with `signoff: N passed, N failed` and the two
-verdict lines. On this machine it took 2 hours 33 minutes (signoff-5): 24
-minutes to build both levels, 25 for the slice's run and 104 for the
-top's, with our own checks (about 20 minutes) beside them.
-Releases 1.0 and 1.1 are rebuilt by `make signoff` in a clone of commit
-`057866c` (doc/release.rst, Rebuilding a release). Other targets: `make
-synth`, `make place`, `make finish`, `make handoff`, `make pin-order`, `make
-pin-order-check`, `make spare-report`, `make spare-pictures`, `make
-mutant-proofs`, `make bench` (both simulators), `make latency`, `make model`,
-and `make eco` for a future functional ECO of the top (it stops while `eco/`
-holds no patch).
+`make signoff`, outside CI, builds both levels of 2.0 from the RTL to GDS,
+checks that the top's DEF has signoff-5's digest, runs the placed and routed
+slack checks and the spare-cell checks, makes the 2.1 ECO with both
+equivalence proofs, the reach test, the spare checks and the changed layers,
+and then runs a whole `signoff run --record` on the slice and then the ECO'd
+top (`RELEASE=1` applies the release bars, under which the figures are
+compared with runs/signoff.csv). Beside those two runs it builds the hand-off
+views of the slice and the ECO'd top (`make handoff`, the spare-cell reports
+included), compares the committed pin order with the routed top's, and runs
+our own checks: `make scan-shift-slice scan-shift-top` and `make
+measure-top` on the ECO'd top, `make reset-x` on 2.1's RTL, `make
+mutant-proofs`, `make measure-slice`, `make sequence-wrap
+sequence-wrap-bad-counter`, `make slow-mgmt-sees-fix` and `make
+reset-contract-sees-fix reset-contract-mutant`. It ends with `signoff: N
+passed, N failed` and the two verdict lines. On this machine it took 3 hours 19 minutes (signoff-6, beside a CI run for its first 50 minutes). Each release is rebuilt
+by `make signoff` in a clone of its commit (doc/release.rst, Rebuilding a
+release). Other targets: `make synth`, `make place`, `make finish`, `make
+handoff`, `make pin-order`, `make pin-order-check`, `make spare-report`,
+`make spare-pictures`, `make spare-pictures-eco`, `make mutant-proofs`,
+`make bench` (both simulators), `make bench-eco` (every run of the 2.1 top's
+design file on its RTL), `make latency`, `make model`, and `make eco`, the
+1.1 ECO stage that adds new cells.
 
 The project needs the installed sign-off command `signoff`, OpenROAD, KLayout,
 Verilator, Python 3, git and patch (for release 1.1's RTL), Yosys with its ABC
@@ -216,8 +252,8 @@ Only SIGNOFF PASS signs a level off.
 | rtl/, macros/ | the RTL and the SRAM models |
 | tb/, tests/ | testbench, reference model, the slice's directed bench, the sequence number's wrap test, latency and reset checks, mutant proofs |
 | constraints/ | one SDC per level, both modes |
-| flow/, tools/ | layout scripts, spare cells and the ECO stage; everything that names a tool |
-| eco/ | the rule that applies a functional ECO's patches to a copy of the RTL (no patch since 2.0) |
+| flow/, tools/ | layout scripts, spare cells and the ECO stage; everything that names a tool, signoff-6 |
+| eco/ | release 2.1's RTL patch and edit list, the start's digest, and the rules that apply them to a copy |
 | signoff/ | sign-off configurations, locked limits and pending items |
 | doc/ | specification, interface, design review, constraints, integration, pin order, releases |
 | protocol/ | Murphi models |
