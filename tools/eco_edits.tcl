@@ -24,3 +24,8 @@ proc wire_shapes {} {
 proc count_wiring_faults {} {
   return [check_wiring]
 }
+
+# Detailed route of the changed nets, without timing-driven costs
+proc route_changed_nets {} {
+  detailed_route -no_timing
+}

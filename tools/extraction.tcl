@@ -4,3 +4,8 @@
 proc use_extraction_rules {rules} {
   set_extraction_rules_file $rules
 }
+
+# Parasitics of the routed wires, with the rules set above
+proc extract_routed_wires {} {
+  extract_parasitics -for_timing
+}

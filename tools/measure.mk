@@ -6,7 +6,7 @@ MEASURE_CORNERS := slow fast typical
 MEASURE_MODES := func shift
 MEASURE_SLICE_DB ?= build/pnr/urr_slice/6_finish.odb
 MEASURE_TOP_DB ?= build/pnr/urr_top/6_finish.odb
-MEASURE_SCRIPTS := scripts/flat_design.tcl flow/common/platform.tcl
+MEASURE_SCRIPTS := scripts/flat_design.tcl flow/common/platform.tcl tools/timing_model.tcl
 # slice constraints whose port budgets the clock table checks
 MEASURE_SLICE_SDC ?= constraints/urr_slice.sdc
 

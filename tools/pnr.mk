@@ -20,13 +20,14 @@ STAGE_SCRIPT_6_finish := finish
 
 # shared scripts that a stage reads besides its own
 STAGE_SHARED_3_place := flow/common/spares.tcl
-STAGE_SHARED_4_cts := flow/common/closing.tcl
+STAGE_SHARED_4_cts := flow/common/closing.tcl tools/clock_tree.tcl
 STAGE_SHARED_5_route := flow/common/closing.tcl tools/extraction.tcl
 STAGE_SHARED_5_eco := flow/common/closing.tcl tools/extraction.tcl tools/routed_repair.tcl
 STAGE_SHARED_6_finish := flow/common/closing.tcl flow/common/finish.tcl tools/extraction.tcl
 
 # scripts and plans that one level's stage reads besides its own
 urr_top_SHARED_1_floorplan := doc/pin_order.txt
+urr_top_SHARED_3_place := tools/repair_settings.tcl
 urr_top_SHARED_4_cts := flow/urr_top/clock_trunk.tcl
 
 # The top starts from views of the placed slice.
