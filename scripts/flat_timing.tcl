@@ -1,6 +1,7 @@
 # Flat setup and hold of a level at one corner and mode, with extracted parasitics
 
 source [file join [file dirname [info script]] flat_design.tcl]
+source [file join [file dirname [info script]] .. tools timing_model.tcl]
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -13,7 +14,7 @@ proc worst_path {delay args} {
 
 # Timing model
 # Sign-off times each input of a gate on its own, as OpenROAD's timer does.
-# laypnr by default also delays (late) or hastens (early) an arc where the
+# The layout tool by default also delays (late) or hastens (early) an arc where the
 # gate's other inputs carry the same signal and switch with it, and it does
 # so unevenly: in the routed top it slowed four gates of one path in slice
 # copy 0 by 4 to 15 ps, at equal arrivals, slews, loads and parasitics, and
@@ -42,17 +43,17 @@ proc worst_by_position {delay} {
 foreach {delay check} {max setup min hold} {
   set by_position [worst_by_position $delay]
   if {[dict size $by_position] == 0} {
-    say "note: with inputs that switch together (laypnr's default, not sign-off's), no $check slack under 50 ps"
+    say "note: with inputs that switch together (the layout tool's default, not sign-off's), no $check slack under 50 ps"
     continue
   }
   set parts {}
   foreach where [lsort [dict keys $by_position]] {
     lappend parts [format "%s %.1f" $where [dict get $by_position $where]]
   }
-  say "note: with inputs that switch together (laypnr's default, not sign-off's), worst $check slack under 50 ps by position, in ps: [join $parts {, }]"
+  say "note: with inputs that switch together (the layout tool's default, not sign-off's), worst $check slack under 50 ps by position, in ps: [join $parts {, }]"
 }
-set_joint_inputs 0
-say "timing model: each input of a gate on its own (set_joint_inputs 0), as sign-off times"
+time_gate_inputs_apart
+say "timing model: each input of a gate on its own, as sign-off times"
 say ""
 
 proc slack_of {path} {

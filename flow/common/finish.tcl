@@ -20,7 +20,7 @@ write_verilog $::env(RESULTS_DIR)/6_finish.v
 # before extraction, it put the top's rpt_tready paths 26 ps below
 # sign-off's figure.
 use_extraction_rules $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_routed_wires
 read_constraints func 1 0
 record_stage 6_finish [concat [list "drc $violations"] [clock_figures]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1

@@ -50,7 +50,7 @@ switch $::env(HANDOFF_VIEW) {
     # sign-off picks it, so the wires are extracted before the SDC is read.
     set ::clock_tree_built 1
     use_extraction_rules $platform_dir/rcx_patterns.rules
-    extract_parasitics -for_timing
+    extract_routed_wires
     set mode $::env(VIEW_MODE)
     read_constraints $mode 1 0
     set sdc $out_dir/${design}_${mode}_$corner.sdc

@@ -7,7 +7,7 @@ source $flow_dir/../tools/extraction.tcl
 set ::clock_tree_built 1
 read_constraints func 0
 use_extraction_rules $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_routed_wires
 
 set corner $::env(VIEW_CORNER)
 set design [[ord::get_db_block] getName]

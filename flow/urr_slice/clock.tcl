@@ -2,13 +2,14 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/closing.tcl
+source $flow_dir/../tools/clock_tree.tcl
 
 set_clock_wire_model
 estimate_parasitics -placement
 record_stage 4_0_placed
 
 # Tree
-clock_tree_synthesis -apply_ndr none -max_skew 40
+build_clock_tree 40 -apply_ndr none
 report_clock_latency -digits 1
 
 # Port budgets now count from the tree's mean arrival.

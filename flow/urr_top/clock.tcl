@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/closing.tcl
+source $flow_dir/../tools/clock_tree.tcl
 
 set_clock_wire_model
 set_upper_layer_rc
@@ -44,11 +45,11 @@ puts "leaf trees: [llength $root_nets] roots, [llength $gated_nets] nets behind 
 # of slew at the slow corner, against sign-off's 60 ps at the typical one,
 # and with 24 sinks within 30 um the formatter's leaf wires still gave 53 ps
 # at the typical corner, from leaf drivers at 18 ps.
-set tree_options {-apply_ndr none -max_skew 60 -max_slew 50 -max_sink_slew 55 -sink_clustering_size 20
+set tree_options {-apply_ndr none -max_slew 50 -max_sink_slew 55 -sink_clustering_size 20
   -sink_clustering_max_diameter 20
   -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}}
-clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
-clock_tree_synthesis -clk_nets $root_nets {*}$tree_options
+build_clock_tree 60 -clk_nets $gated_nets {*}$tree_options
+build_clock_tree 60 -clk_nets $root_nets {*}$tree_options
 report_clock_latency -digits 1
 
 # Builder nets

@@ -9,7 +9,7 @@ source $flow_dir/../tools/routed_repair.tcl
 set_clock_wire_model
 set_upper_layer_rc
 use_extraction_rules $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_routed_wires
 record_stage 5_eco_0_routed [clock_figures]
 
 # Each round resizes and buffers on extracted wires, routes the changed nets
@@ -36,19 +36,19 @@ repair_routed_clock 45 130
 # setup goal at sign-off, which the rpt_tready enables of the formatter
 # missed by 14 ps when this round aimed at 5.
 read_constraints func 1 0
-extract_parasitics -for_timing
+extract_routed_wires
 repair_routed_paths 25 12
 
 # The same in the shift mode, with the flow's port margin, since the rounds
 # above time the chains' first links from the func reference only (a scan
 # input's hold missed sign-off by 1.4 ps at the fast corner).
 read_constraints shift 1 1
-extract_parasitics -for_timing
+extract_routed_wires
 repair_routed_paths 5 12
 read_constraints func 1 0
 save_stage 5_eco
 
-extract_parasitics -for_timing
+extract_routed_wires
 set report $::env(RESULTS_DIR)/5_eco_drc.rpt
 drt::check_drc -output_file $report
 record_stage 5_eco [concat [list "drc [count_markers $report]"] [clock_figures]]

@@ -30,7 +30,7 @@ if {!$::env(REPAIR_FLAVOURS)} {
 set pins_before [pin_snapshot]
 
 use_extraction_rules $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_routed_wires
 record_stage 5_eco_$::env(REPAIR_ROUND)_in
 repair_timing {*}$::env(REPAIR_ARGS)
 detailed_placement

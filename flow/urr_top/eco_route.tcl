@@ -1,5 +1,7 @@
 # Routing of an ECO's unwired nets around the wires of the routed top
 
+source [file join [file dirname [info script]] .. .. tools eco_edits.tcl]
+
 # Changed nets
 # A net keeps its wires through an edit only where its pins, their cells'
 # layouts and places all stay. Threshold flavours share one layout, so a swap
@@ -550,7 +552,7 @@ proc pin_boxes {pins reach} {
 # pins that the router names are routed anew too, and the route tried again.
 proc route_in_detail {} {
   for {set try 1} {$try <= 8} {incr try} {
-    set failed [catch {with_output_to_variable text {detailed_route -no_timing}} message]
+    set failed [catch {with_output_to_variable text {route_changed_nets}} message]
     puts -nonewline $text
     if {!$failed} {
       return {}

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan/scan_stitch.tcl
+source $flow_dir/../tools/repair_settings.tcl
 
 set block [ord::get_db_block]
 set density 0.60
@@ -100,7 +101,7 @@ set_clock_latency 616 [get_pins -of_objects $clock_gates -filter "name == GCLK"]
 # setup repair may spend more area on speed than by default. With the default
 # price it stopped at -39 ps on the rpt_tready enables of the formatter. The
 # later stages keep the default price.
-set_opt_config -area_per_period 10
+set_repair_area_price 10
 
 # Timing-driven placement from the first one
 global_placement -timing_driven -density $density -skip_initial_place
@@ -113,7 +114,7 @@ detailed_placement
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement
-set_opt_config -area_per_period 1.2
+set_repair_area_price 1.2
 
 # Spare cells
 # At the top they go in once the logic is placed and repaired, and the

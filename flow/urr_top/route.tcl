@@ -47,7 +47,7 @@ if {$tracks > 50 || $worst < -50.0} {
   set violations [count_markers $::env(RESULTS_DIR)/5_route_drc.rpt]
   save_stage 5_route
 
-  extract_parasitics -for_timing
+  extract_routed_wires
   record_stage 5_route [concat [list "drc $violations"] [clock_figures]]
   report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
   report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
