@@ -39,3 +39,13 @@ eco-layers: $(SPARE_ECO_PNR)/6_finish.odb
 	python3 scripts/eco_layers.py --start $(SPARE_ECO_START:.odb=.def) --final $(SPARE_ECO_PNR)/6_finish.def \
 	  --mapping $(SPARE_ECO_PNR)/spare_mapping.txt > $(SPARE_ECO_PNR)/layers.txt
 	@cat $(SPARE_ECO_PNR)/layers.txt
+
+# Release 3.0's design file: the four-slice derivative on 2.1's RTL, with the
+# same contract checks in every bench run
+build/urr_top4/design.json: designs/urr_top4.json $(ECO_SRC)/applied scripts/eco_design.py
+	@mkdir -p $(dir $@)
+	python3 scripts/eco_design.py --design designs/urr_top4.json --source $(ECO_SRC) \
+	  --plusargs "$(ECO_BENCH_PLUSARGS)" --out $@
+
+.PHONY: design-top4
+design-top4: build/urr_top4/design.json
