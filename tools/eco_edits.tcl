@@ -26,6 +26,6 @@ proc count_wiring_faults {} {
 }
 
 # Detailed route of the changed nets, without timing-driven costs
-proc route_changed_nets {} {
+proc detailed_route_untimed {} {
   detailed_route -no_timing
 }
