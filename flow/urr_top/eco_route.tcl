@@ -552,7 +552,7 @@ proc pin_boxes {pins reach} {
 # pins that the router names are routed anew too, and the route tried again.
 proc route_in_detail {} {
   for {set try 1} {$try <= 8} {incr try} {
-    set failed [catch {with_output_to_variable text {route_changed_nets}} message]
+    set failed [catch {with_output_to_variable text {detailed_route_untimed}} message]
     puts -nonewline $text
     if {!$failed} {
       return {}
