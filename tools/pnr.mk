@@ -1,4 +1,4 @@
-# Layout (laypnr) of both levels, one database per stage
+# Layout (laypnr) of both levels and of the four-slice derivative, one database per stage
 
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
@@ -8,6 +8,7 @@ PNR := build/pnr
 
 urr_slice_STAGES := 1_floorplan 2_pdn 3_place 4_cts 5_route 6_finish
 urr_top_STAGES := 1_floorplan 2_pdn 3_place 4_cts 5_route 5_eco 6_finish
+urr_top4_STAGES := $(urr_top_STAGES)
 
 # script of each stage
 STAGE_SCRIPT_1_floorplan := floorplan
@@ -30,13 +31,25 @@ urr_top_SHARED_1_floorplan := doc/pin_order.txt
 urr_top_SHARED_3_place := tools/repair_settings.tcl
 urr_top_SHARED_4_cts := flow/urr_top/clock_trunk.tcl
 
+# The derivative reads its own pin plan and the slice's chain lengths, and
+# its routing, routed repair and finish are the eight-slice top's stages.
+urr_top4_SHARED_1_floorplan := doc/pin_order_top4.txt
+urr_top4_SHARED_3_place := tools/repair_settings.tcl $(PNR)/urr_slice/scan_chains.txt
+urr_top4_SHARED_4_cts := flow/urr_top/clock_trunk.tcl
+urr_top4_SHARED_5_route := flow/urr_top/setup.tcl flow/urr_top/route.tcl
+urr_top4_SHARED_5_eco := flow/urr_top/setup.tcl flow/urr_top/eco.tcl
+urr_top4_SHARED_6_finish := flow/urr_top/setup.tcl flow/urr_top/finish.tcl
+PNR_SDC_urr_top4 := constraints/urr_top.sdc
+
 # The top starts from views of the placed slice.
 SLICE_VIEWS := $(PNR)/urr_slice/views/urr_slice.lef $(PNR)/urr_slice/views/urr_slice_slow.lib \
   $(PNR)/urr_slice/views/urr_slice_fast.lib
 urr_slice_VIEWS :=
 urr_top_VIEWS := $(SLICE_VIEWS)
+urr_top4_VIEWS := $(SLICE_VIEWS)
 urr_slice_SCAN := flow/scan/scan_swap.tcl flow/scan/scan_stitch.tcl
 urr_top_SCAN := flow/scan/scan_swap.tcl flow/scan/scan_stitch.tcl
+urr_top4_SCAN := $(urr_top_SCAN)
 
 # Content stamps: a stage reruns when the content of its scripts, inputs or
 # tool version changes, never for a date alone.
@@ -50,13 +63,14 @@ endef
 define pnr_stage
 $(PNR)/$(1)/stamps/$(2).sha256: FORCE $(3) $$($(1)_VIEWS)
 	$$(call pnr_stamp,$$@,flow/common/platform.tcl $$(STAGE_SHARED_$(2)) $$($(1)_SHARED_$(2)) flow/$(1)/setup.tcl flow/$(1)/$$(STAGE_SCRIPT_$(2)).tcl \
-	  $$($(1)_SCAN) constraints/$(1).sdc $(3) $$($(1)_VIEWS),$$(LAYPNR_VERSION) threads $$(LAYPNR_THREADS))
+	  $$($(1)_SCAN) $(or $(PNR_SDC_$(1)),constraints/$(1).sdc) $(3) $$($(1)_VIEWS),$$(LAYPNR_VERSION) threads $$(LAYPNR_THREADS))
 
 $(PNR)/$(1)/$(2).odb: $(PNR)/$(1)/stamps/$(2).sha256
 	@mkdir -p $(PNR)/$(1)
 	@echo "layout of $(1): $(2)"
 	@start=$$$$(date +%s); \
-	RESULTS_DIR=$(PNR)/$(1) STAGE_INPUT=$(3) SDC=constraints/$(1).sdc SLICE_VIEWS="$$($(1)_VIEWS)" \
+	RESULTS_DIR=$(PNR)/$(1) STAGE_INPUT=$(3) SDC=$(or $(PNR_SDC_$(1)),constraints/$(1).sdc) SLICE_VIEWS="$$($(1)_VIEWS)" \
+	  SLICE_CHAINS=$(PNR)/urr_slice/scan_chains.txt \
 	  $$(LAYPNR) -threads $$(LAYPNR_THREADS) -no_splash -exit -log $(PNR)/$(1)/$(2).log \
 	  flow/$(1)/$$(STAGE_SCRIPT_$(2)).tcl > /dev/null 2>&1 \
 	  || { grep -E "ERROR|Error" $(PNR)/$(1)/$(2).log | tail -5; exit 1; }; \
@@ -79,6 +93,13 @@ $(eval $(call pnr_stage,urr_top,4_cts,$(PNR)/urr_top/3_place.odb))
 $(eval $(call pnr_stage,urr_top,5_route,$(PNR)/urr_top/4_cts.odb))
 $(eval $(call pnr_stage,urr_top,5_eco,$(PNR)/urr_top/5_route.odb))
 $(eval $(call pnr_stage,urr_top,6_finish,$(PNR)/urr_top/5_eco.odb))
+$(eval $(call pnr_stage,urr_top4,1_floorplan,build/urr_top4/synth/urr_top4.v))
+$(eval $(call pnr_stage,urr_top4,2_pdn,$(PNR)/urr_top4/1_floorplan.odb))
+$(eval $(call pnr_stage,urr_top4,3_place,$(PNR)/urr_top4/2_pdn.odb))
+$(eval $(call pnr_stage,urr_top4,4_cts,$(PNR)/urr_top4/3_place.odb))
+$(eval $(call pnr_stage,urr_top4,5_route,$(PNR)/urr_top4/4_cts.odb))
+$(eval $(call pnr_stage,urr_top4,5_eco,$(PNR)/urr_top4/5_route.odb))
+$(eval $(call pnr_stage,urr_top4,6_finish,$(PNR)/urr_top4/5_eco.odb))
 
 # Slice views: the abstract, and one timing view per corner, each written in a
 # session of its own from the routed slice and the SDC without driving cells.
@@ -113,6 +134,8 @@ urr_slice_BLOCK_LEFS :=
 urr_slice_BLOCK_GDS :=
 urr_top_BLOCK_LEFS := $(PNR)/urr_slice/views/urr_slice.lef
 urr_top_BLOCK_GDS := build/urr_slice/final/urr_slice.gds
+urr_top4_BLOCK_LEFS := $(urr_top_BLOCK_LEFS)
+urr_top4_BLOCK_GDS := $(urr_top_BLOCK_GDS)
 
 # $(call pnr_gds,LEVEL)
 define pnr_gds
@@ -135,17 +158,19 @@ endef
 
 $(eval $(call pnr_gds,urr_slice))
 $(eval $(call pnr_gds,urr_top))
+$(eval $(call pnr_gds,urr_top4))
 
 # Pictures and the floorplan check read the DEF in OpenROAD, which cannot
 # read the databases that the layout tool writes.
 $(PNR)/%.png: $(PNR)/%.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR)/$*.def PICTURE=$@ \
-	  BLOCK_LEFS="$(if $(filter urr_top/%,$*),$(PNR)/urr_slice/views/urr_slice.lef)" \
+	  BLOCK_LEFS="$(if $(filter urr_top/% urr_top4/%,$*),$(PNR)/urr_slice/views/urr_slice.lef)" \
 	  timeout 300 $(OPENROAD) -gui -no_splash flow/common/picture.tcl > $(PNR)/$*_picture.log 2>&1
 
 $(PNR)/%/check_floorplan.txt: $(PNR)/%/3_place.odb scripts/check_floorplan.tcl
 	LEVEL=$* CHECK_DEF=$(PNR)/$*/3_place.def FLOORPLAN_DEF=$(PNR)/$*/1_floorplan.def CHECK_REPORT=$@.new \
-	  BLOCK_LEFS="$(if $(filter urr_top,$*),$(PNR)/urr_slice/views/urr_slice.lef)" \
+	  $(if $(filter urr_top4,$*),SLICE_COUNT=4 INSTANCE_PREFIX=u_top.) \
+	  BLOCK_LEFS="$(if $(filter urr_top urr_top4,$*),$(PNR)/urr_slice/views/urr_slice.lef)" \
 	  timeout 600 $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(PNR)/$*/check_floorplan.log 2>&1 \
 	  || { cat $(PNR)/$*/check_floorplan.log | tail -30; exit 1; }
 	mv $@.new $@
@@ -166,6 +191,16 @@ place-top: $(PNR)/urr_top/3_place.odb
 views-slice: $(SLICE_VIEWS) $(SLICE_TYPICAL_VIEW)
 pictures: $(foreach level,urr_slice urr_top,$(PNR)/$(level)/3_place.png $(PNR)/$(level)/6_finish.png)
 check-floorplan: $(PNR)/urr_slice/check_floorplan.txt $(PNR)/urr_top/check_floorplan.txt
+check-floorplan-top4: $(PNR)/urr_top4/check_floorplan.txt
+
+.PHONY: check-floorplan-top4 floorplan-top4 place-top4 cts-top4 route-top4 eco-top4 finish-top4 pictures-top4
+floorplan-top4: $(PNR)/urr_top4/2_pdn.odb
+place-top4: $(PNR)/urr_top4/3_place.odb
+cts-top4: $(PNR)/urr_top4/4_cts.odb
+route-top4: $(PNR)/urr_top4/5_route.odb
+eco-top4: $(PNR)/urr_top4/5_eco.odb
+finish-top4: build/urr_top4/final/urr_top4.gds
+pictures-top4: $(PNR)/urr_top4/3_place.png $(PNR)/urr_top4/4_cts.png $(PNR)/urr_top4/6_finish.png
 
 floorplan: floorplan-slice floorplan-top
 place: place-slice place-top check-floorplan

@@ -1,4 +1,5 @@
-# Synthesis (gatesyn) and equivalence (eqcheck) of both levels
+# Synthesis (gatesyn) and equivalence (eqcheck) of both levels and of the
+# four-slice derivative
 
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
@@ -27,6 +28,16 @@ urr_top_CLOCKS := 'core_clk', 'mgmt_clk'
 # the sign-off crossings check.
 urr_top_EQCHECK_KEYS := control_rule: off
 
+# The derivative is the wrapper around 2.1's patched RTL, which the ECO's
+# rules copy and patch.
+TOP4_SOURCE := build/urr_top_eco/src
+urr_top4_RTL = $(addprefix $(TOP4_SOURCE)/,$(TOP_RTL) rtl/top4/urr_top4.sv)
+urr_top4_SDC := constraints/urr_top.sdc
+urr_top4_RESETS := $(urr_top_RESETS)
+urr_top4_BOXES := $(urr_top_BOXES)
+urr_top4_CLOCKS := $(urr_top_CLOCKS)
+urr_top4_EQCHECK_KEYS := $(urr_top_EQCHECK_KEYS)
+
 SYNTH_INPUTS = tools/synth.tcl $($(1)_SDC) $($(1)_RTL)
 EQCHECK_INPUTS = tools/eqcheck/job.yaml.in build/$(1)/synth/$(1).v $($(1)_RTL)
 
@@ -42,7 +53,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-LEVELS := urr_slice urr_top
+LEVELS := urr_slice urr_top urr_top4
 
 define level_rules
 build/$(1)/stamps/synth.sha256: FORCE
@@ -92,10 +103,13 @@ build/$(1)/eqcheck/PASS: build/$(1)/stamps/eqcheck.sha256
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+build/urr_top4/stamps/synth.sha256: $(TOP4_SOURCE)/applied
 
-.PHONY: synth-slice synth-top synth eqcheck-slice eqcheck-top eqcheck equivalence
+.PHONY: synth-slice synth-top synth eqcheck-slice eqcheck-top eqcheck equivalence synth-top4 eqcheck-top4
 synth-slice: build/urr_slice/synth/urr_slice.v
 synth-top: build/urr_top/synth/urr_top.v
+synth-top4: build/urr_top4/synth/urr_top4.v
+eqcheck-top4: build/urr_top4/eqcheck/PASS
 synth: synth-slice synth-top
 eqcheck-slice: build/urr_slice/eqcheck/PASS
 eqcheck-top: build/urr_top/eqcheck/PASS
