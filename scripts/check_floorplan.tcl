@@ -6,6 +6,9 @@ source $root/flow/common/platform.tcl
 source $root/flow/scan/scan_stitch.tcl
 
 set level $::env(LEVEL)
+# slice instances of a top, under the wrapper's instance where there is one
+set slices [expr {[info exists ::env(SLICE_COUNT)] ? $::env(SLICE_COUNT) : 8}]
+set prefix [expr {[info exists ::env(INSTANCE_PREFIX)] ? $::env(INSTANCE_PREFIX) : ""}]
 set report [open $::env(CHECK_REPORT) w]
 set failures 0
 
@@ -209,8 +212,8 @@ if {$level eq "urr_slice"} {
 } else {
   set problems {}
   set rows {}
-  for {set k 0} {$k < 8} {incr k} {
-    set slice [find_instance "g_slice\[$k\].u_slice"]
+  for {set k 0} {$k < $slices} {incr k} {
+    set slice [find_instance "${prefix}g_slice\[$k\].u_slice"]
     if {$slice eq "NULL"} {
       lappend problems "g_slice\[$k\] missing"
       continue
@@ -221,7 +224,7 @@ if {$level eq "urr_slice"} {
     }
     dict lappend rows [expr {$k % 2}] [list [[$slice getBBox] xMin] [[$slice getBBox] xMax] [[$slice getBBox] yMin] [[$slice getBBox] yMax]]
     if {$k % 2 == 1} {
-      set south [find_instance "g_slice\[[expr {$k - 1}]\].u_slice"]
+      set south [find_instance "${prefix}g_slice\[[expr {$k - 1}]\].u_slice"]
       if {$south ne "NULL" && [[$south getBBox] xMin] != [[$slice getBBox] xMin]} {
         lappend problems "g_slice\[$k\] not above g_slice\[[expr {$k - 1}]\]"
       }
@@ -264,7 +267,7 @@ proc pin_x {bterm} {
 }
 
 set misplaced {}
-set top_layer [dict get {urr_slice 6 urr_top 7} $level]
+set top_layer [dict get {urr_slice 6 urr_top 7 urr_top4 7} $level]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -447,12 +450,12 @@ foreach k $chains {
     }
     dict set seen [$flop getName] $k
   }
-  if {$level eq "urr_slice" || $k == 8} {
+  if {$level eq "urr_slice" || $k == 8 || $k >= $slices} {
     if {"scan_out\[$k\]" ni [load_names $end_loads]} {
       lappend problems "chain $k ends on [load_names $end_loads], not scan_out\[$k\]"
     }
   } else {
-    set slice "g_slice\[$k\].u_slice"
+    set slice "${prefix}g_slice\[$k\].u_slice"
     if {"$slice/scan_in\[0\]" ni [load_names $end_loads]} {
       lappend problems "chain $k ends on [load_names $end_loads], not $slice/scan_in\[0\]"
     }
@@ -465,7 +468,7 @@ foreach k $chains {
     }
   }
   lappend parities [expr {([llength $flops] + $inverters) % 2}]
-  if {$level eq "urr_top" && [llength $flops] > 0} {
+  if {$level ne "urr_slice" && [llength $flops] > 0} {
     set clock [expr {$k == 8 ? "mgmt_clk" : "core_clk"}]
     foreach flop $flops {
       if {[clock_root $flop] ne $clock} {
