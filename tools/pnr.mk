@@ -211,3 +211,10 @@ finish: finish-slice finish-top
 LAYOUT_STEPS_DONE += floorplan place views cts route finish
 
 FORCE:
+
+# Rounds of the routed repair, each with what it kept or undid
+$(PNR)/%/5_eco_rounds.txt: $(PNR)/%/5_eco.odb tools/repair_rounds.py
+	python3 tools/repair_rounds.py $(PNR)/$*/5_eco.log $@
+
+.PHONY: repair-rounds-top4
+repair-rounds-top4: $(PNR)/urr_top4/5_eco_rounds.txt
