@@ -41,6 +41,13 @@ urr_top4_SHARED_5_eco := flow/urr_top/setup.tcl flow/urr_top/eco.tcl
 urr_top4_SHARED_6_finish := flow/urr_top/setup.tcl flow/urr_top/finish.tcl
 PNR_SDC_urr_top4 := constraints/urr_top.sdc
 
+# The derivative is built around the released slice alone: its floorplan
+# stops unless the slice's DEF has release 2.0's digest.
+.PHONY: check-slice-digest
+check-slice-digest: $(PNR)/urr_slice/6_finish.odb
+	@sha256sum -c flow/urr_top4/slice.sha256 || { echo "urr_top4: the slice is not the released one" >&2; exit 1; }
+$(PNR)/urr_top4/stamps/1_floorplan.sha256: check-slice-digest
+
 # The top starts from views of the placed slice.
 SLICE_VIEWS := $(PNR)/urr_slice/views/urr_slice.lef $(PNR)/urr_slice/views/urr_slice_slow.lib \
   $(PNR)/urr_slice/views/urr_slice_fast.lib
