@@ -202,3 +202,114 @@ A second review of the fixed plan found five more cases.
        synchronizers have filled. After that, a ``CMD`` access that finds
        ``core_ready`` low completes at once with status ``RESET``.
      - ``test=mgmt_reset`` and ``test=core_reset``
+
+Four-slice derivative
+---------------------
+
+The plan of release 3.0, the four-slice top ``urr_top4``, was reviewed in two
+steps. The first worked the derivative through the existing plan and found
+D1 to D4. The derivative's sections of the specification were then given,
+with the requirements and its limits alone, to a reviewer who had no part in
+them, who found D5 to D9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Sign-off's design file sets no parameter and its bench may not
+       override one, so a sign-off of ``urr_top`` at four slices would build,
+       simulate and prove eight.
+     - serious
+     - A one-file wrapper ``urr_top4`` with ``urr_top``'s ports instantiates
+       ``urr_top`` at four slices and is the hand-off cell. The bench and the
+       reference model take the slice count and the module under test from
+       bench defines in the derivative's design file.
+     - sign-off's design, bench and gatesim of ``urr_top4``; the register
+       ``ID`` check (0x5552_0104)
+   * - D2
+     - At four slices each slice takes half an event per cycle, not a
+       quarter. The top's drop analysis loaded each slice with the 23 mW of
+       the eight-slice workload, of which about 19 mW is the SRAMs' assumed
+       power and the rest about doubles, so the top's drop would be read too
+       low and the slice's own 0.5% never checked at that load.
+     - serious
+     - The slice's power and drop are measured by a sign-off configuration
+       of the released slice whose bench is the four-slice top, and that
+       figure loads each slice in ``urr_top4``'s drop analysis.
+     - sign-off's power and ir of the slice at the derivative's activity,
+       and of ``urr_top4``
+   * - D3
+     - The eight-slice M5 strap pattern puts one strap pair of the
+       derivative's only channel (x = 185.44 to 195.26 um) into the west
+       slice's halo, so each channel rail is fed from its east end alone, up
+       to 5.0 um from a via stack against 2.7 um in the eight-slice top.
+       Scaled by the rail length, the top's drop of 2.0 would rise to about
+       2.2%.
+     - serious
+     - The M5 offset is taken from the channel, so that one pair stands just
+       outside each halo. Every channel rail is fed at both ends, at most
+       2.70 um from a via stack. The grid stage reports each rail and stops
+       on a rail fed from one end.
+     - the grid stage's channel report; sign-off's ir of ``urr_top4``
+   * - D4
+     - The latency bench watches ``g_slice[7]`` alone, which does not exist
+       at four slices, and a column stage missing from one slice would go
+       unseen at eight.
+     - moderate
+     - The latency bench watches every slice, at eight and at four slices.
+     - ``make latency`` at both slice counts
+   * - D5
+     - The first strap pair of the channel (x = 187.50 to 187.81 um) lies on
+       the M5 tracks of four event data pins of each edge, so their wires
+       cannot run straight down the channel on M5.
+     - minor
+     - None. The straps end at the core's edge, 2.1 um short of the pins, so
+       no pin shape meets a strap, and the router takes those wires off the
+       strap tracks, as it does for the same pins in the eight-slice top.
+     - routed DRC of ``urr_top4``; sign-off's routing and drc
+   * - D6
+     - The clock-pin slew limit is stated at the typical corner, while a
+       tree built only to that figure could exceed 60 ps at SS.
+     - minor
+     - The 60 ps limit is sign-off's clock check at the typical corner. The
+       tree is built to 50 ps (55 ps at the sinks) at the slow corner, and
+       the project's own slew check reads every clock pin at every corner and
+       mode. The specification now says so.
+     - ``make measure-top4`` (clock slew at each corner and mode)
+   * - D7
+     - The longest scan chain (3,019 flops) is 34% longer than an even split
+       of all 18,020 core flops over eight ports would give (2,253), and the
+       plan said that any split gives the same shift time.
+     - minor
+     - None in the design. The slice's two chains are joined into one port
+       by the eight-slice top's RTL, which release 3.0 keeps, so each of
+       chains 0 to 3 holds at least 3,018 flops. The sentence now says that
+       no split of the top's own flops can shorten them.
+     - the floorplan check's chain lengths; scan shift of ``urr_top4``
+   * - D8
+     - A snapshot request for a session from 512 to 1023 has no stated
+       outcome at four slices. If the local index were cut to 7 bits,
+       session 700 would read and clear session 188's counters.
+     - moderate
+     - The interface's status codes already refuse a session out of range
+       with an error and no table access. The derivative's section now
+       states it, and the bench asks for such a snapshot beside traffic on the
+       session with the same low bits.
+     - the bench's errors test at four slices
+   * - D9
+     - The outline's terms were rounded, so the width read 358.88 in the
+       specification, 358.89 in the limits and 358.884 in the pin plan, and
+       the channel's row span (5.828 um) that sets the straps' 0.116 um of
+       room could not be recomputed.
+     - minor
+     - The specification gives the exact terms: 22.896 um (53 steps of
+       0.432 um) for the first column, 172.368 um (399 steps) for the column
+       pitch, 162.54 um for the slice and 1.08 um, 358.884 um in all and
+       63,881.4 um2, within the limit's 63,883 um2.
+     - the floorplan stage's size report; sign-off's die area goal

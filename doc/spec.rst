@@ -1199,6 +1199,178 @@ only 9.8 um wide and lose 2 um of grid on each side to the slices' halo. The
 channel between columns 1 and 2 holds the middle of the clock tree, and the M5
 offset puts two straps of each supply into it.
 
+Four-slice derivative
+---------------------
+
+``urr_top4`` is housefly-urr at ``NUM_SLICES = 4``, for a chip with fewer
+subscribers per engine. It holds 512 sessions, keeps two events per cycle with
+sessions spread evenly and the 11-cycle charge latency, and has ``urr_top``'s
+ports, so that a chip can take either top. It is release 3.0. The eight-slice
+top stays release 2.1.
+
+Function and levels
+~~~~~~~~~~~~~~~~~~~
+
+The RTL is release 2.1's (the frozen 2.0 RTL with the mailbox patch, applied
+to a copy), at four slices. Sign-off sets no parameter, so the derivative's top
+is a one-file wrapper, ``urr_top4``, that instantiates ``urr_top`` at four
+slices as ``u_top``. Every instance name in its netlist starts with
+``u_top.``, and the slices are ``u_top.g_slice[0].u_slice`` to
+``u_top.g_slice[3].u_slice``. The slice is the released ``urr_slice``, with its
+layout and views unchanged.
+
+Slice ``k`` owns the sessions whose index modulo 4 is ``k``, and the local
+session is the index divided by 4. A session index from 512 to 1023 is in no
+slice: such an event is accepted, charges nothing and is counted in
+``DROP_COUNT``. At eight slices that path could not be reached. A snapshot or
+descriptor command for such a session ends with the error status for a
+session out of range, as at any slice count, and touches no table, so the
+session with the same low bits keeps its counters. The register ``ID`` reads
+0x5552_0104.
+
+With sessions spread evenly each slice is offered half an event per cycle,
+against a quarter at eight slices, and still grants one operation per cycle.
+The event path keeps its length, because every slice has its column register
+whatever its column: an event is charged 9 cycles after the port handshake
+without contention, as at eight slices.
+
+Floorplan
+~~~~~~~~~
+
+The strip keeps the eight-slice top's height, rows, spine and west region and
+drops two columns. Its width follows the eight-slice rule for two columns.
+
+.. list-table:: urr_top4 sizes
+   :header-rows: 1
+
+   * - figure
+     - arithmetic
+     - result
+   * - height
+     - fixed by the uplink and downlink pipelines
+     - 178 um
+   * - spine
+     - as in the eight-slice top
+     - 48.33 um
+   * - west region
+     - the eight-slice top's, whose units are the same
+     - 22 um
+   * - width
+     - 22.896 (first column, 53 x 0.432) + 172.368 (column pitch,
+       399 x 0.432) + 162.54 (slice) + 1.08 (east margin)
+     - 358.884 um
+   * - aspect
+     - 358.884 / 178
+     - 2.02
+   * - die area
+     - 358.884 x 178
+     - 63,881.4 um2
+   * - channel between the columns
+     - 22.896 + 162.54 to 22.896 + 172.368
+     - x = 185.436 to 195.264 um
+
+The even slices stand in the south row in R0 and the odd ones in the north row
+in MX, column ``c`` holding ``u_slice_2c`` and ``u_slice_2c+1``, as at eight
+slices. The west region holds the same units. The ingress, steering and
+arbiters are fenced in a 120 um band of the spine centred on the channel
+(x = 130.3 to 250.3 um), under the event pins.
+
+Pins
+~~~~
+
+The pins stand in the committed pin plan of the derivative
+(doc/pin_order_top4.txt), which the floorplan reads. It is generated from the
+eight-slice top's plan by scripts/derive_pin_order.py. The west edge is the
+same pin for pin, so the host side does not change. The event pins keep their
+order and their place at the two ends of the channel, which lies one column
+pitch further west. M5 pins move by 172.368 um, 3,591 M5 pitches. The column
+pitch is not a whole number of M7 pitches (0.064 um), so M7 pins move by
+172.352 um, 2,693 pitches, 16 nm less, which keeps every pin on its track and
+the order unchanged. The event pins then lie from x = 185.81 to 190.33 um, in
+the middle third (119.63 to 239.26 um).
+
+Scan chains
+~~~~~~~~~~~
+
+Every scan port carries a chain. Chains 0 to 3 run from ``scan_in[k]``
+through top flops into slice ``k``'s two chains and out at ``scan_out[k]``.
+Each slice's chains hold 3,018 flops, and the top's 5,948 core flops are
+fewer than the four slices' 12,072. The eight-slice top's RTL joins each
+slice's two chains into one port, and release 3.0 keeps that RTL, so each of
+chains 0 to 3 holds at least 3,018 flops and no split of the top's own flops
+can make the chains shorter. Chains 4 to 7 take the core flops in
+four equal parts of 1,486, each a run of the walk that keeps each clock gate's
+flops together, and chains 0 to 3 each take the one core flop nearest its
+slice's pin edge. Chain 8 holds the 161 mgmt flops. Shift time is set by the
+3,019-flop chains.
+
+Clock tree
+~~~~~~~~~~
+
+The trunk script of the eight-slice top draws the tree from the slice columns
+that it finds. At two columns the trunk runs from the west pin to the centre
+at x = 190.36 um, midway between the column centres 104.17 and 276.54 um, and
+one fork drives the two column taps. Each tap drives its two slice clock pins
+and a leaf buffer.
+
+Three changes come from the derivative's geometry. First, every top register
+hangs on the leaf of its nearest column, and the steering band's middle lies
+within 0.1 um of the midpoint between the columns, so the first leaf took the
+west region and nearly all of the steering unit: 5,627 registers, whose tree
+came out 72 ps after the slices' port registers. A leaf of more than 2,000
+registers, counted through its clock gates, is split by position into parts
+of about equal count, each with a leaf buffer of its own on the tap. Second,
+the leaf trees are still deeper than the slices' own insertion, so the two
+slice clock pins of each column get buffers on their tap, one round at a time,
+until the slices' port registers lie within 10 ps of the leaves' registers.
+Third, the eight-slice top's tree builder stacked leaf buffers in the channel
+rows at the spine's mouths, which set that top's static drop (26 buffers and
+352 uW in four rows). Every builder buffer that drives only clock pins goes to
+the middle of its loads before it is legalized, and the clock stage reports
+the densest four rows of clock buffer power in the channel's south and north
+rows and at the spine's two mouths into the channel.
+
+The limits are those of the eight-slice top: insertion at most 650 ps flat
+from the west pin, skew at most 60 ps in a slice and 120 ps across the block,
+core port skew at most 37 ps (own goal 33 ps), clock-pin slew at most 60 ps in
+sign-off's clock check at the typical corner (own goal 54 ps), flat hold of at
+least +5 ps on every spine-to-slice path, and hold buffers under 7% of cell
+area. The tree is built to 50 ps of slew (55 ps at the sinks) at the slow
+corner, and the project's own slew check reads every clock pin at every corner
+and mode.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the eight-slice top's: rails and M5 and M6 straps in the spine and
+west region, M7 straps over the whole die landing on the slices' M6 pins, and
+the M8 and M9 mesh. The M7 pitch is a sixteenth of the column pitch, so each
+slice sees the same straps, and the M9 pitch divides 50 um, as before.
+
+The M5 straps are placed from the channel. The channel's rows lie between the
+slices' 2 um halos, from x = 187.436 to 193.264 um (5.828 um), and two strap
+pairs of 0.312 um one pitch (5.4 um) apart fit in them with 0.116 um to
+spare. The offset puts the
+first pair's VDD strap at 187.556 um, so the pairs stand at 187.56 and
+192.96 um and every rail of the channel is fed at both ends, the longest run
+from a point of rail to a via stack being 2.70 um, as in the eight-slice
+top's channels. The eight-slice offset would have put one pair into the west
+halo here and fed each rail from its east end alone, up to 5.0 um away. The
+grid stage writes every channel rail's distances to its nearest via stacks
+and stops if a rail is fed from one end only.
+
+The slice's load doubles at four slices. Its own power is measured by a
+sign-off run of the released slice whose bench is the four-slice top, and
+that figure gives ``urr_top4``'s slice power for the drop analysis.
+
+Spare cells
+~~~~~~~~~~~
+
+The top's spares follow the eight-slice top's mix and rules, at 1.8% of the
+standard-cell area at placement: 26 clusters, 15 of them over the west region's
+control logic and one over the arbiters, and the near check asks that a
+1.1-size change fits within 50 um of the snapshot controller.
+
 Verification
 ------------
 
