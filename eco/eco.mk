@@ -49,3 +49,13 @@ build/urr_top4/design.json: designs/urr_top4.json $(ECO_SRC)/applied scripts/eco
 
 .PHONY: design-top4
 design-top4: build/urr_top4/design.json
+
+# The released slice at the derivative's activity: the slice's design file
+# with urr_top4's bench
+build/urr_slice_top4/design.json: designs/urr_slice_top4.json $(ECO_SRC)/applied scripts/eco_design.py
+	@mkdir -p $(dir $@)
+	python3 scripts/eco_design.py --design designs/urr_slice_top4.json --source $(ECO_SRC) \
+	  --plusargs "$(ECO_BENCH_PLUSARGS)" --out $@
+
+.PHONY: design-slice-top4
+design-slice-top4: build/urr_slice_top4/design.json

@@ -1,0 +1,101 @@
+{
+  "top": "urr_slice",
+  "files": [
+    "rtl/common/urr_pkg.sv",
+    "rtl/common/urr_clock_gate.sv",
+    "rtl/common/urr_sync.sv",
+    "rtl/slice/urr_desc_ram.sv",
+    "rtl/slice/urr_regfile.sv",
+    "rtl/slice/urr_slice.sv",
+    "rtl/slice/urr_slice_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.74,
+      "target_ns": 0.74
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "urr_tb",
+    "files": [
+      "rtl/common/urr_pkg.sv",
+      "rtl/common/urr_clock_gate.sv",
+      "rtl/common/urr_sync.sv",
+      "rtl/slice/urr_desc_ram.sv",
+      "rtl/slice/urr_regfile.sv",
+      "rtl/slice/urr_slice.sv",
+      "rtl/slice/urr_slice_lane.sv",
+      "rtl/top/urr_arbiter.sv",
+      "rtl/top/urr_core_reset.sv",
+      "rtl/top/urr_delay_line.sv",
+      "rtl/top/urr_drop_counter.sv",
+      "rtl/top/urr_fifo.sv",
+      "rtl/top/urr_formatter.sv",
+      "rtl/top/urr_gated_reg.sv",
+      "rtl/top/urr_ingress.sv",
+      "rtl/top/urr_mailbox_core.sv",
+      "rtl/top/urr_mailbox_mgmt.sv",
+      "rtl/top/urr_pipe_stage.sv",
+      "rtl/top/urr_ready_tracker.sv",
+      "rtl/top/urr_reg_block.sv",
+      "rtl/top/urr_reset_pipe.sv",
+      "rtl/top/urr_rsp_merge.sv",
+      "rtl/top/urr_shift_fifo.sv",
+      "rtl/top/urr_snapshot_ctrl.sv",
+      "rtl/top/urr_steering.sv",
+      "rtl/top/urr_top.sv",
+      "rtl/top4/urr_top4.sv",
+      "tb/urr_model.sv",
+      "tb/urr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_top.g_slice[3].u_slice",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=snapshots +seed=2",
+      "+test=hazards +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=errors +seed=5",
+      "+test=wrap +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=mgmt_reset +seed=8",
+      "+test=resets_min +seed=9",
+      "+test=cut_record +seed=10"
+    ],
+    "timescale": "1ns/1ps",
+    "defines": {
+      "URR_NUM_SLICES": "4",
+      "URR_DUT": "urr_top4"
+    }
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/urr_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/urr_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "macro_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
