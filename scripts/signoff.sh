@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Full sign-off of release 2.1: both levels of 2.0 built to GDS, the
-# metal-only ECO on the routed 2.0 top, a whole sign-off run on the slice and
-# the ECO'd top, and the project's own measurements and checks of each.
+# Full sign-off of release 3.0: the slice and the eight-slice tops of 2.0
+# and 2.1 rebuilt and held to their signed-off digests, the four-slice
+# derivative urr_top4 built to GDS, a whole sign-off run on the slice and on
+# urr_top4, and the project's own measurements and checks of each.
 # Failures are listed, not fatal, so that one run shows every miss.
 set -u
 cd "$(dirname "$0")/.."
@@ -10,20 +11,21 @@ rm -rf "$out"
 mkdir -p "$out"
 source scripts/steps.sh
 
-# layout of both levels of 2.0, the top's equal to the signed-off one
+# releases 2.0 and 2.1: both levels of 2.0 and the metal-only ECO of 2.1,
+# each equal to its signed-off layout
 step build make synth equivalence finish views pictures check-floorplan equivalence-layout
-step start_digest sha256sum -c eco/start.sha256
-step routed_figures python3 scripts/routed_figures.py signoff/pending \
-  urr_slice=build/pnr/urr_slice/stage_figures.txt urr_top=build/pnr/urr_top/stage_figures.txt
-step placed_slack python3 scripts/placed_slack.py signoff/pending 740 \
-  urr_slice=build/pnr/urr_slice/3_place_timing.rpt urr_top=build/pnr/urr_top/3_place_timing.rpt
-step spares make spare-check spare-check-too-few spare-pictures
-
-# release 2.1: the patched RTL synthesized and proved, the metal-only ECO on
-# the routed 2.0 top and the routed netlist proved, the mapping's reach test,
-# and the spares after the ECO
+step start_digest sha256sum -c eco/start.sha256 flow/urr_top4/slice.sha256
 step eco_build make build/urr_top_eco/design.json eqcheck-eco spare-eco eqcheck-layout-spare-eco spare-eco-too-far
-step eco_spares make spare-check-eco spare-pictures-eco eco-layers
+step eco_digest sha256sum -c eco/eco2.sha256
+
+# release 3.0: the derivative around the released slice
+step build_top4 make synth-top4 eqcheck-top4 finish-top4 pictures-top4 check-floorplan-top4 repair-rounds-top4 \
+  equivalence-layout-top4 build/urr_top4/design.json build/urr_slice_top4/design.json
+step routed_figures python3 scripts/routed_figures.py signoff/pending \
+  urr_slice=build/pnr/urr_slice/stage_figures.txt urr_top4=build/pnr/urr_top4/stage_figures.txt
+step placed_slack python3 scripts/placed_slack.py signoff/pending 740 \
+  urr_slice=build/pnr/urr_slice/3_place_timing.rpt urr_top4=build/pnr/urr_top4/3_place_timing.rpt
+step spares make spare-check-top4 spare-pictures-top4
 
 # The project's own checks run beside the sign-off runs, since they read the
 # finished build only and take a few cores.
@@ -31,32 +33,28 @@ own_checks() {
   passed=0
   failed=0
 
-  # hand-off views of the slice and the ECO'd top, and the committed pin
-  # order against the one just written
-  step handoff make handoff "${eco_top[@]}"
-  step pin_order cmp doc/pin_order.txt build/handoff/urr_top/pin_order.txt
+  # hand-off views of the slice and urr_top4, and the pin order against the
+  # derivative's committed plan
+  step handoff make handoff-top4
+  step pin_order make pin-order-check-top4
 
-  # own measurements, the top's on the ECO'd top
-  step scan_shift make scan-shift-slice scan-shift-top "${eco_top[@]}"
-  step reset_x make reset-x TB_DESIGN=build/urr_top_eco/design.json TB_BUILD=build/tb_eco
+  # own measurements and checks of urr_top4
+  step scan_shift make scan-shift-slice scan-shift-top4
   step mutant_proofs make mutant-proofs -j 4
   step measure_slice make measure-slice
-  step measure_top make measure-top "${eco_top[@]}"
+  step measure_top4 make measure-top4
 
-  # the bench's own tests: the record sequence number across its wrap, the
-  # slow mgmt_clk runs failing on release 1.1's RTL, and the reset contract
+  # the bench at four slices (every run on RTL in both simulators, latency,
+  # reset-x, the reset contract at three mgmt_clk periods), and the bench's
+  # own tests at eight: the record sequence number across its wrap, the slow
+  # mgmt_clk runs failing on release 1.1's RTL, and the reset contract
   # failing on 2.0's RTL and catching a fault in 2.1's change
+  step bench_top4 make bench-top4
   step sequence_wrap make sequence-wrap sequence-wrap-bad-counter
   step register_port_1_1 make slow-mgmt-sees-fix
   step register_port_2_1 make reset-contract-sees-fix reset-contract-mutant
   echo "$passed $failed" > "$out/own.counts"
 }
-
-# the ECO'd top's files for the own checks
-eco_top=(HANDOFF_DB_urr_top=build/pnr/urr_top_eco2/6_finish.odb HANDOFF_GDS_urr_top=build/urr_top_eco2/final/urr_top.gds
-  HANDOFF_SPARES_urr_top=build/spares/urr_top_eco2/spares.rpt
-  SCAN_SHIFT_TOP_NETLIST=build/pnr/urr_top_eco2/6_finish.v SCAN_SHIFT_TOP_CHAINS=build/pnr/urr_top_eco2/scan_chains.txt
-  MEASURE_TOP_DB=build/pnr/urr_top_eco2/6_finish.odb)
 
 own_checks > "$out/own.txt" 2>&1 &
 own_pid=$!
@@ -70,8 +68,8 @@ if [ "${RELEASE:-0}" = 1 ]; then
   bars=(--release)
 fi
 step signoff_slice signoff run signoff/urr_slice.toml -j 4 "${bars[@]}" --out build/signoff/urr_slice
-step signoff_top signoff run signoff/urr_top_eco2.toml -j 4 "${bars[@]}" --out build/signoff/urr_top_eco2
-grep -h "^SIGNOFF" "$out/signoff_slice.log" "$out/signoff_top.log"
+step signoff_top4 signoff run signoff/urr_top4.toml -j 4 "${bars[@]}" --out build/signoff/urr_top4
+grep -h "^SIGNOFF" "$out/signoff_slice.log" "$out/signoff_top4.log"
 
 wait "$own_pid"
 cat "$out/own.txt"
