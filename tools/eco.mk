@@ -115,21 +115,8 @@ $(ECO_PNR)/6_finish.odb: $(ECO_PNR)/stamps/6_finish.sha256
 	echo "6_finish $$(( $$(date +%s) - start )) s" > $(ECO_PNR)/runtimes.txt; \
 	cat $(ECO_PNR)/runtimes.txt
 
-# GDS, streamed as for the release, and the files that sign-off reads
-$(ECO_PNR)/6_finish.gds: $(ECO_PNR)/6_finish.odb build/urr_slice/final/urr_slice.gds
-	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(abspath $(PLATFORM_LEFS) $(urr_top_BLOCK_LEFS)),<lef-files>$(lef)</lef-files>)|' \
-	  $(PLATFORM)/KLayout/asap7.lyt > $(ECO_PNR)/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=urr_top -rd in_def=$(ECO_PNR)/6_finish.def \
-	  -rd in_files="$(PLATFORM_GDS) $(urr_top_BLOCK_GDS)" -rd seal_file= -rd out_file=$(ECO_PNR)/6_finish_new.gds \
-	  -rd tech_file=$(ECO_PNR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
-	  > $(ECO_PNR)/6_finish_gds.log 2>&1 || { tail -20 $(ECO_PNR)/6_finish_gds.log; exit 1; }
-	mv $(ECO_PNR)/6_finish_new.gds $@
-
-$(ECO_DIR)/final/urr_top.gds: $(ECO_PNR)/6_finish.gds
-	@mkdir -p $(ECO_DIR)/final
-	cp $(ECO_PNR)/6_finish.def $(ECO_DIR)/final/urr_top.def
-	cp $(ECO_PNR)/6_finish.v $(ECO_DIR)/final/urr_top.v
-	cp $< $@
+# GDS, streamed as for the release, and the files that sign-off reads: the
+# rule of tools/pnr.mk, made for both ECOs at the end of tools/spare_eco.mk
 
 $(ECO_PNR)/6_finish.png: $(ECO_PNR)/6_finish.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_PNR)/6_finish.def PICTURE=$@ BLOCK_LEFS=build/pnr/urr_slice/views/urr_slice.lef \

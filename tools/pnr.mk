@@ -144,28 +144,27 @@ urr_top_BLOCK_GDS := build/urr_slice/final/urr_slice.gds
 urr_top4_BLOCK_LEFS := $(urr_top_BLOCK_LEFS)
 urr_top4_BLOCK_GDS := $(urr_top_BLOCK_GDS)
 
-# $(call pnr_gds,LEVEL)
-define pnr_gds
-$(PNR)/$(1)/6_finish.gds: $(PNR)/$(1)/6_finish.odb $($(1)_BLOCK_GDS)
-	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(abspath $(PLATFORM_LEFS) $($(1)_BLOCK_LEFS)),<lef-files>$(lef)</lef-files>)|' \
-	  $(PLATFORM)/KLayout/asap7.lyt > $(PNR)/$(1)/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(PNR)/$(1)/6_finish.def \
-	  -rd in_files="$(PLATFORM_GDS) $($(1)_BLOCK_GDS)" -rd seal_file= -rd out_file=$(PNR)/$(1)/6_finish_new.gds \
-	  -rd tech_file=$(PNR)/$(1)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
-	  > $(PNR)/$(1)/6_finish_gds.log 2>&1 || { tail -20 $(PNR)/$(1)/6_finish_gds.log; exit 1; }
-	mv $(PNR)/$(1)/6_finish_new.gds $$@
+# One rule for every finished layout, the levels' and the ECOs':
+# $(call stream_gds,LAYOUT_DIR,FINAL_DIR,DESIGN,BLOCK_LEFS,BLOCK_GDS)
+define stream_gds
+$(1)/6_finish.gds: $(1)/6_finish.odb $(5)
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(abspath $(PLATFORM_LEFS) $(4)),<lef-files>$(lef)</lef-files>)|' \
+	  $(PLATFORM)/KLayout/asap7.lyt > $(1)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(3) -rd in_def=$(1)/6_finish.def \
+	  -rd in_files="$(PLATFORM_GDS) $(5)" -rd seal_file= -rd out_file=$(1)/6_finish_new.gds \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(1)/6_finish_gds.log 2>&1 || { tail -20 $(1)/6_finish_gds.log; exit 1; }
+	mv $(1)/6_finish_new.gds $$@
 
 # the files that sign-off reads
-build/$(1)/final/$(1).gds: $(PNR)/$(1)/6_finish.gds
-	@mkdir -p build/$(1)/final
-	cp $(PNR)/$(1)/6_finish.def build/$(1)/final/$(1).def
-	cp $(PNR)/$(1)/6_finish.v build/$(1)/final/$(1).v
+$(2)/$(3).gds: $(1)/6_finish.gds
+	@mkdir -p $(2)
+	cp $(1)/6_finish.def $(2)/$(3).def
+	cp $(1)/6_finish.v $(2)/$(3).v
 	cp $$< $$@
 endef
 
-$(eval $(call pnr_gds,urr_slice))
-$(eval $(call pnr_gds,urr_top))
-$(eval $(call pnr_gds,urr_top4))
+$(foreach level,urr_slice urr_top urr_top4,$(eval $(call stream_gds,$(PNR)/$(level),build/$(level)/final,$(level),$($(level)_BLOCK_LEFS),$($(level)_BLOCK_GDS))))
 
 # Pictures and the floorplan check read the DEF in OpenROAD, which cannot
 # read the databases that the layout tool writes.

@@ -45,21 +45,8 @@ $(SPARE_ECO_PNR)/6_finish.odb: $(SPARE_ECO_PNR)/stamps/6_finish.sha256
 	echo "6_finish $$(( $$(date +%s) - start )) s" > $(SPARE_ECO_PNR)/runtimes.txt; \
 	cat $(SPARE_ECO_PNR)/runtimes.txt
 
-# GDS, streamed as for the release, and the files that sign-off reads
-$(SPARE_ECO_PNR)/6_finish.gds: $(SPARE_ECO_PNR)/6_finish.odb build/urr_slice/final/urr_slice.gds
-	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(abspath $(PLATFORM_LEFS) $(urr_top_BLOCK_LEFS)),<lef-files>$(lef)</lef-files>)|' \
-	  $(PLATFORM)/KLayout/asap7.lyt > $(SPARE_ECO_PNR)/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=urr_top -rd in_def=$(SPARE_ECO_PNR)/6_finish.def \
-	  -rd in_files="$(PLATFORM_GDS) $(urr_top_BLOCK_GDS)" -rd seal_file= -rd out_file=$(SPARE_ECO_PNR)/6_finish_new.gds \
-	  -rd tech_file=$(SPARE_ECO_PNR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
-	  > $(SPARE_ECO_PNR)/6_finish_gds.log 2>&1 || { tail -20 $(SPARE_ECO_PNR)/6_finish_gds.log; exit 1; }
-	mv $(SPARE_ECO_PNR)/6_finish_new.gds $@
-
-$(SPARE_ECO_DIR)/final/urr_top.gds: $(SPARE_ECO_PNR)/6_finish.gds
-	@mkdir -p $(SPARE_ECO_DIR)/final
-	cp $(SPARE_ECO_PNR)/6_finish.def $(SPARE_ECO_DIR)/final/urr_top.def
-	cp $(SPARE_ECO_PNR)/6_finish.v $(SPARE_ECO_DIR)/final/urr_top.v
-	cp $< $@
+# GDS, streamed as for the release, and the files that sign-off reads: the
+# rule of tools/pnr.mk, made for both ECOs at the end of tools/spare_eco.mk
 
 # Equivalence of the routed netlist with the patched RTL
 $(SPARE_ECO_DIR)/stamps/eqcheck_layout.sha256: FORCE $(SPARE_ECO_PNR)/6_finish.odb
@@ -98,3 +85,7 @@ spare-eco-too-far: $(SPARE_ECO_TAKEN)/start.odb
 	@message=$$(grep -o 'spare eco: no free spare of kind .*' $(SPARE_ECO_TAKEN)/5_spare_edits.log | head -1); \
 	if [ -n "$$message" ]; then echo "stops as it should: $$message"; \
 	else echo "the ECO failed for another reason: $(SPARE_ECO_TAKEN)/5_spare_edits.log"; exit 1; fi
+
+# GDS of both ECOs, once the layout rules are read
+$(eval $(call stream_gds,$(ECO_PNR),$(ECO_DIR)/final,urr_top,$(urr_top_BLOCK_LEFS),$(urr_top_BLOCK_GDS)))
+$(eval $(call stream_gds,$(SPARE_ECO_PNR),$(SPARE_ECO_DIR)/final,urr_top,$(urr_top_BLOCK_LEFS),$(urr_top_BLOCK_GDS)))
