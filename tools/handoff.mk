@@ -19,13 +19,22 @@ HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 # The top reads the slice's views, the slice nothing but its own database.
 HANDOFF_SPARES_urr_slice := build/spares/urr_slice/spares.rpt
 HANDOFF_SPARES_urr_top := build/spares/urr_top/spares.rpt
+HANDOFF_SPARES_urr_top4 := build/spares/urr_top4/spares.rpt
 HANDOFF_DB_urr_slice := build/pnr/urr_slice/6_finish.odb
 HANDOFF_GDS_urr_slice := build/urr_slice/final/urr_slice.gds
 HANDOFF_BLOCKS_urr_slice :=
+HANDOFF_SDC_urr_slice := constraints/urr_slice.sdc
 
 HANDOFF_DB_urr_top := build/pnr/urr_top/6_finish.odb
 HANDOFF_GDS_urr_top := build/urr_top/final/urr_top.gds
 HANDOFF_BLOCKS_urr_top := $(HANDOFF_SLICE_VIEWS)
+HANDOFF_SDC_urr_top := constraints/urr_top.sdc
+
+# The four-slice derivative takes the top's constraints.
+HANDOFF_DB_urr_top4 := build/pnr/urr_top4/6_finish.odb
+HANDOFF_GDS_urr_top4 := build/urr_top4/final/urr_top4.gds
+HANDOFF_BLOCKS_urr_top4 := $(HANDOFF_SLICE_VIEWS)
+HANDOFF_SDC_urr_top4 := constraints/urr_top.sdc
 
 # Content stamps: a view is written again when the content of its inputs or
 # the tool version changes, never for a date alone. The stamp sums the
@@ -43,7 +52,7 @@ HANDOFF_STAMP_WORDS = $(LAYPNR_HANDOFF_VERSION) threads $(HANDOFF_THREADS)
 # $(call handoff_session,LEVEL,MODULE,NAME,VARIABLES,SCRIPT)
 define handoff_session
 start=$$(date +%s); \
-env LEVEL=$(2) STAGE_INPUT=$(HANDOFF_DB_$(1)) SDC=constraints/$(2).sdc SLICE_VIEWS="$(HANDOFF_BLOCKS_$(1))" \
+env LEVEL=$(2) STAGE_INPUT=$(HANDOFF_DB_$(1)) SDC=$(HANDOFF_SDC_$(1)) SLICE_VIEWS="$(HANDOFF_BLOCKS_$(1))" \
   RESULTS_DIR=$(HANDOFF)/$(1) $(4) $(LAYPNR) -threads $(HANDOFF_THREADS) -no_splash -exit \
   -log $(HANDOFF)/$(1)/logs/$(3).log $(5) > /dev/null 2>&1 \
   || { grep -E "ERROR|Error" $(HANDOFF)/$(1)/logs/$(3).log | tail -5; echo "$(1): $(3) failed" >&2; exit 1; }; \
@@ -94,7 +103,7 @@ $(HANDOFF)/$(1)/$(2).v $(HANDOFF)/$(1)/$(2)_physical.v &: $(HANDOFF)/$(1)/stamps
 	@$$(call handoff_session,$(1),$(2),netlist,HANDOFF_VIEW=netlist VIEW_CORNER=typical,flow/common/handoff_views.tcl)
 
 # constraints as sign-off reads them, a mode and a corner a session
-$(HANDOFF)/$(1)/stamps/sdc.sha256: FORCE $(HANDOFF_DB_$(1)) constraints/$(2).sdc $(HANDOFF_SDC_HELPER) $(HANDOFF_SCRIPTS) \
+$(HANDOFF)/$(1)/stamps/sdc.sha256: FORCE $(HANDOFF_DB_$(1)) $(HANDOFF_SDC_$(1)) $(HANDOFF_SDC_HELPER) $(HANDOFF_SCRIPTS) \
   flow/common/handoff_views.tcl $(HANDOFF_BLOCKS_$(1))
 	$$(call handoff_stamp,$$@,$$(HANDOFF_STAMP_WORDS))
 
@@ -126,7 +135,7 @@ endef
 define handoff_routed_views
 HANDOFF_TIMING_$(1) := $(HANDOFF)/$(1)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib)
 
-$(HANDOFF)/$(1)/stamps/timing.sha256: FORCE $(HANDOFF_DB_$(1)) constraints/$(2).sdc $(HANDOFF_SDC_HELPER) $(HANDOFF_SCRIPTS) \
+$(HANDOFF)/$(1)/stamps/timing.sha256: FORCE $(HANDOFF_DB_$(1)) $(HANDOFF_SDC_$(1)) $(HANDOFF_SDC_HELPER) $(HANDOFF_SCRIPTS) \
   flow/common/routed_views.tcl $(HANDOFF_BLOCKS_$(1))
 	$$(call handoff_stamp,$$@,$$(HANDOFF_STAMP_WORDS))
 
@@ -149,7 +158,7 @@ $(HANDOFF)/$(1)/stamps/pin_order.sha256: FORCE $(HANDOFF_DB_$(1)) scripts/pin_or
 
 $(HANDOFF)/$(1)/pin_order.txt: $(HANDOFF)/$(1)/stamps/pin_order.sha256
 	@mkdir -p $(HANDOFF)/$(1)/logs
-	@PIN_DB=$(HANDOFF_DB_$(1)) PIN_ORDER=$$@.new $(LAYPNR) -threads $(HANDOFF_THREADS) -no_splash -exit \
+	@PIN_DB=$(HANDOFF_DB_$(1)) PIN_LEVEL=$(1) PIN_ORDER=$$@.new $(LAYPNR) -threads $(HANDOFF_THREADS) -no_splash -exit \
 	  -log $(HANDOFF)/$(1)/logs/pin_order.log scripts/pin_order.tcl > /dev/null 2>&1 \
 	  || { rm -f $$@.new; grep -E "^FAIL|ERROR|Error" $(HANDOFF)/$(1)/logs/pin_order.log | head -20; \
 	       echo "pin order of $(1): check failed" >&2; exit 1; }
@@ -161,6 +170,9 @@ $(eval $(call handoff_level,urr_slice,urr_slice))
 $(eval $(call handoff_level,urr_top,urr_top))
 $(eval $(call handoff_routed_views,urr_top,urr_top))
 $(eval $(call handoff_pin_order,urr_top))
+$(eval $(call handoff_level,urr_top4,urr_top4))
+$(eval $(call handoff_routed_views,urr_top4,urr_top4))
+$(eval $(call handoff_pin_order,urr_top4))
 
 # The slice's abstract and timing views are those that the top is built
 # from, so they are copied, not written again.
@@ -185,3 +197,28 @@ pin-order-check: $(HANDOFF)/urr_top/pin_order.txt
 	  || { head -20 $(HANDOFF)/urr_top/pin_order.diff; \
 	       echo "pin order of urr_top differs from $(HANDOFF_PIN_ORDER_REFERENCE)" >&2; exit 1; }
 	@echo "PASS pin order of urr_top equals $(HANDOFF_PIN_ORDER_REFERENCE)"
+
+# Four-slice derivative
+# Its pin plan was derived from the eight-slice top's and lists the signal
+# pins alone, so the routed pin order is compared with it above its supply
+# pins, whose straps follow the layout. Comments and blank lines are left out.
+HANDOFF_PIN_ORDER_REFERENCE_urr_top4 := doc/pin_order_top4.txt
+
+# $(call handoff_signal_pins,PIN ORDER,OUTPUT,SUPPLY LINE NEEDED)
+define handoff_signal_pins
+	@awk -v needed=$(3) '/^supply pins/ { found = 1; exit } !/^#/ && NF { print } END { exit needed && !found }' \
+	  $(1) > $(2) || { echo "no supply pins line in $(1), so its signal pins cannot be told apart" >&2; exit 1; }
+	@grep -q '^ *[0-9][0-9]*  ' $(2) || { echo "no signal pins in $(1)" >&2; exit 1; }
+endef
+
+.PHONY: handoff-top4 pin-order-top4 pin-order-check-top4
+pin-order-top4: $(HANDOFF)/urr_top4/pin_order.txt
+handoff-top4: $(HANDOFF)/urr_top4/manifest.txt pin-order-top4
+
+pin-order-check-top4: $(HANDOFF)/urr_top4/pin_order.txt $(HANDOFF_PIN_ORDER_REFERENCE_urr_top4)
+	$(call handoff_signal_pins,$(HANDOFF_PIN_ORDER_REFERENCE_urr_top4),$(HANDOFF)/urr_top4/pin_order_plan.txt,0)
+	$(call handoff_signal_pins,$<,$(HANDOFF)/urr_top4/pin_order_signals.txt,1)
+	@diff $(HANDOFF)/urr_top4/pin_order_plan.txt $(HANDOFF)/urr_top4/pin_order_signals.txt > $(HANDOFF)/urr_top4/pin_order.diff \
+	  || { head -20 $(HANDOFF)/urr_top4/pin_order.diff; \
+	       echo "signal pins of urr_top4 differ from $(HANDOFF_PIN_ORDER_REFERENCE_urr_top4)" >&2; exit 1; }
+	@echo "PASS signal pins of urr_top4 equal $(HANDOFF_PIN_ORDER_REFERENCE_urr_top4), $$(grep -c '^ *[0-9][0-9]*  ' $(HANDOFF)/urr_top4/pin_order_signals.txt) pins"

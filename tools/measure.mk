@@ -6,6 +6,7 @@ MEASURE_CORNERS := slow fast typical
 MEASURE_MODES := func shift
 MEASURE_SLICE_DB ?= build/pnr/urr_slice/6_finish.odb
 MEASURE_TOP_DB ?= build/pnr/urr_top/6_finish.odb
+MEASURE_TOP4_DB ?= build/pnr/urr_top4/6_finish.odb
 MEASURE_SCRIPTS := scripts/flat_design.tcl flow/common/platform.tcl tools/timing_model.tcl
 # slice constraints whose port budgets the clock table checks
 MEASURE_SLICE_SDC ?= constraints/urr_slice.sdc
@@ -13,6 +14,11 @@ MEASURE_SLICE_SDC ?= constraints/urr_slice.sdc
 # Module of each level
 MEASURE_DESIGN_urr_slice := urr_slice
 MEASURE_DESIGN_urr_top := urr_top
+MEASURE_DESIGN_urr_top4 := urr_top4
+
+# The four-slice derivative wraps the top in u_top and takes the top's
+# constraints.
+MEASURE_SETTINGS_urr_top4 := SLICE_COUNT=4 INSTANCE_PREFIX=u_top. MEASURE_SDC=constraints/urr_top.sdc
 
 # Netlist and parasitics of a level, one corner a session. The stamp names
 # the database, so that pointing at another one extracts again, even an
@@ -40,6 +46,7 @@ endef
 
 $(eval $(call measure_extraction,urr_slice,$(MEASURE_SLICE_DB)))
 $(eval $(call measure_extraction,urr_top,$(MEASURE_TOP_DB)))
+$(eval $(call measure_extraction,urr_top4,$(MEASURE_TOP4_DB)))
 
 MEASURE_SLICE_EXTRACTED := $(MEASURE_EXTRACTED_urr_slice)
 MEASURE_TOP_EXTRACTED := $(MEASURE_EXTRACTED_urr_top)
@@ -51,7 +58,7 @@ define measure_check
 rm -f $(MEASURE)/$(1)/$(2).rpt; \
 if env MEASURE_LEVEL=$(1) MEASURE_DESIGN=$(MEASURE_DESIGN_$(1)) \
   SLICE_EXTRACTED=$(MEASURE)/urr_slice/extracted TOP_EXTRACTED=$(MEASURE)/$(1)/extracted \
-  REPORT=$(MEASURE)/$(1)/$(2).rpt $(4) $(LAYPNR) -threads $(MEASURE_THREADS) -no_splash -exit scripts/$(3).tcl \
+  REPORT=$(MEASURE)/$(1)/$(2).rpt $(MEASURE_SETTINGS_$(1)) $(4) $(LAYPNR) -threads $(MEASURE_THREADS) -no_splash -exit scripts/$(3).tcl \
   > $(MEASURE)/$(1)/$(2).log 2>&1; then echo "PASS $(2)"; \
 else echo "FAIL $(2): $$(grep -h -E '^FAIL|Error' $(MEASURE)/$(1)/$(2).log | head -3 | tr '\n' ' ')"; fi \
   | tee -a $(MEASURE)/$(1)/summary.txt;
@@ -71,11 +78,14 @@ define measure_level
 	@! grep -q '^FAIL' $(MEASURE)/$(1)/summary.txt || { echo "$(1): measurements failed, see $(MEASURE)/$(1)/" >&2; exit 1; }
 endef
 
-.PHONY: measure-slice measure-top measure
+.PHONY: measure-slice measure-top measure-top4 measure
 measure-slice: $(MEASURE_SLICE_EXTRACTED) $(MEASURE_SLICE_DB) $(MEASURE_SCRIPTS)
 	$(call measure_level,urr_slice,$(MEASURE_SLICE_DB))
 
 measure-top: $(MEASURE_SLICE_EXTRACTED) $(MEASURE_TOP_EXTRACTED) $(MEASURE_TOP_DB) $(MEASURE_SCRIPTS)
 	$(call measure_level,urr_top,$(MEASURE_TOP_DB))
+
+measure-top4: $(MEASURE_SLICE_EXTRACTED) $(MEASURE_EXTRACTED_urr_top4) $(MEASURE_TOP4_DB) $(MEASURE_SCRIPTS)
+	$(call measure_level,urr_top4,$(MEASURE_TOP4_DB))
 
 measure: measure-slice measure-top

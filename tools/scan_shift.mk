@@ -12,6 +12,8 @@ SCAN_SHIFT_SLICE_NETLIST ?= build/pnr/urr_slice/6_finish.v
 SCAN_SHIFT_TOP_NETLIST ?= build/pnr/urr_top/6_finish.v
 SCAN_SHIFT_SLICE_CHAINS ?= build/pnr/urr_slice/scan_chains.txt
 SCAN_SHIFT_TOP_CHAINS ?= build/pnr/urr_top/scan_chains.txt
+SCAN_SHIFT_TOP4_NETLIST ?= build/pnr/urr_top4/6_finish.v
+SCAN_SHIFT_TOP4_CHAINS ?= build/pnr/urr_top4/scan_chains.txt
 
 # Cell models
 # The kit models the RVT cells only. The LVT and SLVT cells have the same
@@ -51,7 +53,7 @@ define scan_shift_run
 	  --status $$status --started $$start --seed $(SCAN_SHIFT_SEED)
 endef
 
-.PHONY: scan-shift scan-shift-slice scan-shift-top
+.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-top4
 scan-shift: scan-shift-slice scan-shift-top
 
 scan-shift-slice: $(SCAN_SHIFT_FLAVORS)
@@ -73,3 +75,9 @@ scan-shift-top: $(SCAN_SHIFT_FLAVORS)
 	  DB=build/pnr/urr_top/$(SCAN_SHIFT_TOP_STAGE).odb OUT=$(scan_shift_top_netlist) \
 	  $(LAYPNR) -no_splash -exit tools/eqcheck/netlist_from_db.tcl > $(SCAN_SHIFT)/urr_top/netlist.log 2>&1)
 	$(call scan_shift_run,urr_top,$(scan_shift_top_netlist) $(SCAN_SHIFT_SLICE_NETLIST),urr_top=$(SCAN_SHIFT_TOP_CHAINS) urr_slice=$(SCAN_SHIFT_SLICE_CHAINS))
+
+# Four-slice derivative
+scan-shift-top4: $(SCAN_SHIFT_FLAVORS)
+	rm -rf $(SCAN_SHIFT)/urr_top4
+	mkdir -p $(SCAN_SHIFT)/urr_top4
+	$(call scan_shift_run,urr_top4,$(SCAN_SHIFT_TOP4_NETLIST) $(SCAN_SHIFT_SLICE_NETLIST),urr_top4=$(SCAN_SHIFT_TOP4_CHAINS) urr_slice=$(SCAN_SHIFT_SLICE_CHAINS))

@@ -1,15 +1,19 @@
 # Equivalence of each routed netlist with its RTL (laypnr writes the netlist, gatesyn the reference, eqcheck proves)
 
+# LAYOUT_EQUIVALENCE_DB_LEVEL puts another database in place of the level's
+# final one.
+layout_equivalence_db = $(or $(LAYOUT_EQUIVALENCE_DB_$(1)),build/pnr/$(1)/6_finish.odb)
+
 # $(call layout_equivalence,LEVEL)
 define layout_equivalence
-build/$(1)/stamps/eqcheck_layout.sha256: FORCE build/pnr/$(1)/6_finish.odb
-	$$(call content_stamp,$$@,tools/eqcheck/job.yaml.in tools/eqcheck/drop_ports.py tools/eqcheck/cut_box_scan.py build/pnr/$(1)/6_finish.odb $$($(1)_RTL),$$(GATESYN_VERSION) $$(EQCHECK_VERSION) $$(LAYPNR_VERSION) $$($(1)_CLOCKS) $$($(1)_EQCHECK_KEYS))
+build/$(1)/stamps/eqcheck_layout.sha256: FORCE $(call layout_equivalence_db,$(1))
+	$$(call content_stamp,$$@,tools/eqcheck/job.yaml.in tools/eqcheck/drop_ports.py tools/eqcheck/cut_box_scan.py $(call layout_equivalence_db,$(1)) $$($(1)_RTL),$$(GATESYN_VERSION) $$(EQCHECK_VERSION) $$(LAYPNR_VERSION) $$($(1)_CLOCKS) $$($(1)_EQCHECK_KEYS))
 
 build/$(1)/eqcheck_layout/PASS: build/$(1)/stamps/eqcheck_layout.sha256
 	rm -rf build/$(1)/eqcheck_layout
 	mkdir -p build/$(1)/eqcheck_layout/in
 	@echo "netlist of the routed $(1)"
-	@DB=build/pnr/$(1)/6_finish.odb OUT=build/$(1)/eqcheck_layout/routed.v \
+	@DB=$(call layout_equivalence_db,$(1)) OUT=build/$(1)/eqcheck_layout/routed.v \
 	  $$(LAYPNR) -no_splash -exit tools/eqcheck/netlist_from_db.tcl > build/$(1)/eqcheck_layout/netlist.log 2>&1 \
 	  || { tail -5 build/$(1)/eqcheck_layout/netlist.log; exit 1; }
 	@# scan outputs are tied low in the RTL and driven by the chains in the layout
@@ -41,3 +45,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_equivalence,$(level))))
 .PHONY: eqcheck-layout equivalence-layout
 eqcheck-layout: build/urr_slice/eqcheck_layout/PASS build/urr_top/eqcheck_layout/PASS
 equivalence-layout: eqcheck-layout
+
+.PHONY: eqcheck-layout-top4 equivalence-layout-top4
+eqcheck-layout-top4: build/urr_top4/eqcheck_layout/PASS
+equivalence-layout-top4: eqcheck-layout-top4
