@@ -175,7 +175,7 @@ for {set k 0} {$k < $slice_count} {incr k} {
       }
       set registers [port_registers $k $direction $patterns inside]
       lappend inside {*}$registers
-      if {$design eq "urr_top"} {
+      if {$top_level} {
         set registers [port_registers $k $direction $patterns outside]
         dict set spine_port_registers $k $group $registers
         lappend outside {*}$registers
@@ -184,7 +184,7 @@ for {set k 0} {$k < $slice_count} {incr k} {
     set inside [lsort -unique $inside]
     dict set slice_port_registers $k $direction $inside
     row $label "$direction port registers" $inside
-    if {$design eq "urr_top"} {
+    if {$top_level} {
       row $label "spine registers, ${direction}s" [lsort -unique $outside]
     }
   }
@@ -200,10 +200,10 @@ for {set k 0} {$k < $slice_count} {incr k} {
   row $label "all flops and macros" $sinks
   dict set slice_sinks $k $sinks
 }
-if {$design eq "urr_top"} {
+if {$top_level} {
   set spine {}
   dict for {cell pin} $flops {
-    if {![regexp {^g_slice\[\d+\]\.u_slice/} $pin]} {
+    if {[slice_of $pin] < 0} {
       lappend spine $pin
     }
   }
@@ -224,7 +224,7 @@ foreach corner $corners {
   set late_high [tcl::mathfunc::max {*}[lmap pin $all_pins {lindex [arrival_of $pin $corner] 1}]]
   verdict "insertion $corner" [expr {$high <= $insertion_limit}] \
     [format "%.1f ps to the latest flop or macro clock pin (at most %.0f), %.1f ps late" $high $insertion_limit $late_high]
-  if {$design eq "urr_top"} {
+  if {$top_level} {
     verdict "skew block $corner" [expr {$high - $low <= $block_skew_limit}] \
       [format "%.1f ps (at most %.0f)" [expr {$high - $low}] $block_skew_limit]
   }
@@ -234,7 +234,7 @@ foreach corner $corners {
 # The registers behind the top's core_clk ports, against the mean arrival of
 # the spine's flops, as sign-off measures port skew at the slow corner. The
 # project's own goal is 33 ps, inside the specification's 37 ps.
-if {$design eq "urr_top"} {
+if {$top_level} {
   set port_skew_goal 33.0
   set core_ports {
     input  {ul_evt_valid ul_evt_data* dl_evt_valid dl_evt_data* rpt_tready}
@@ -261,7 +261,7 @@ if {$design eq "urr_top"} {
       $worst $where $mean [llength $port_flops] $port_skew_goal]
 }
 
-if {$design ne "urr_top"} {
+if {!$top_level} {
   finish
 }
 

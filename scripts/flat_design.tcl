@@ -10,10 +10,28 @@ set design $level
 if {[info exists ::env(MEASURE_DESIGN)] && $::env(MEASURE_DESIGN) ne ""} {
   set design $::env(MEASURE_DESIGN)
 }
-if {$design ni {urr_slice urr_top}} {
-  error "unknown module '$design' of level $level, expected urr_slice or urr_top"
+if {$design ni {urr_slice urr_top urr_top4}} {
+  error "unknown module '$design' of level $level, expected urr_slice, urr_top or urr_top4"
 }
-set slice_count [expr {$design eq "urr_top" ? 8 : 1}]
+set top_level [expr {$design ne "urr_slice"}]
+
+# Slice copies of a top
+# SLICE_COUNT gives their number (eight unless given) and INSTANCE_PREFIX
+# what stands before g_slice in their names, which is u_top. in a wrapper.
+set slice_count 1
+set instance_prefix ""
+if {$top_level} {
+  set slice_count 8
+  if {[info exists ::env(SLICE_COUNT)] && $::env(SLICE_COUNT) ne ""} {
+    set slice_count $::env(SLICE_COUNT)
+  }
+  if {[info exists ::env(INSTANCE_PREFIX)]} {
+    set instance_prefix $::env(INSTANCE_PREFIX)
+  }
+}
+if {![string is integer -strict $slice_count] || $slice_count < 1} {
+  error "slice count '$slice_count' of level $level is no positive number"
+}
 
 proc required_file {path} {
   if {![file readable $path]} {
@@ -75,7 +93,19 @@ proc slice_prefix {k} {
   if {$::design eq "urr_slice"} {
     return ""
   }
-  return "g_slice\[$k\].u_slice/"
+  return "${::instance_prefix}g_slice\[$k\].u_slice/"
+}
+
+# The copy that a hierarchical name lies in, or -1 outside the copies
+proc slice_of {name} {
+  set length [string length $::instance_prefix]
+  if {![string equal -length $length $::instance_prefix $name]} {
+    return -1
+  }
+  if {![regexp {^g_slice\[(\d+)\]\.u_slice/} [string range $name $length end] -> k]} {
+    return -1
+  }
+  return $k
 }
 
 proc slice_label {k} {
@@ -90,26 +120,29 @@ proc slice_label {k} {
 # whose port budgets count from the clock's arrival, and the level's own file
 # again after it, since set_load on the ports would otherwise not be timed.
 proc read_flat_design {corners mode} {
-  global root design slice_count
+  global root design slice_count top_level
   set slice_dir $::env(SLICE_EXTRACTED)
   read_timing_views {} $corners
   read_verilog [required_file $slice_dir/urr_slice.v]
   set own_spef {}
-  if {$design eq "urr_top"} {
+  if {$top_level} {
     set top_dir $::env(TOP_EXTRACTED)
-    read_verilog [required_file $top_dir/urr_top.v]
+    read_verilog [required_file $top_dir/$design.v]
   }
   if {![link_design -no_black_boxes $design]} {
     error "$design does not link from the timing views"
   }
+  if {$top_level} {
+    check_slice_copies
+  }
 
   foreach corner $corners {
     set slice_spef [required_file $slice_dir/urr_slice_$corner.spef]
-    if {$design eq "urr_top"} {
+    if {$top_level} {
       for {set k 0} {$k < $slice_count} {incr k} {
-        read_spef -corner $corner -path "g_slice\[$k\].u_slice" $slice_spef
+        read_spef -corner $corner -path [string trimright [slice_prefix $k] /] $slice_spef
       }
-      lappend own_spef $corner [required_file $top_dir/urr_top_$corner.spef]
+      lappend own_spef $corner [required_file $top_dir/${design}_$corner.spef]
     } else {
       lappend own_spef $corner $slice_spef
     }
@@ -125,7 +158,7 @@ proc read_flat_design {corners mode} {
   }
   set ::env(SDC) [required_file $sdc]
   set ::clock_tree_built 1
-  if {$design eq "urr_top"} {
+  if {$top_level} {
     rename source ::measure_source
     proc source {args} {
       set result [uplevel 1 [list ::measure_source {*}$args]]
@@ -136,20 +169,35 @@ proc read_flat_design {corners mode} {
     }
   }
   set failed [catch {read_constraints $mode 1 0} message options]
-  if {$design eq "urr_top"} {
+  if {$top_level} {
     rename source {}
     rename ::measure_source source
   }
   if {$failed} {
     return -options $options $message
   }
-  if {$design eq "urr_top" && [info commands ::clock_arrival::all_sinks] eq ""} {
+  if {$top_level && [info commands ::clock_arrival::all_sinks] eq ""} {
     error "$sdc did not source /opt/signoff/sdc.tcl, so the top's port budgets cannot count from the spine alone"
   }
   foreach {corner spef} $own_spef {
     read_spef -corner $corner $spef
   }
   check_annotation
+}
+
+# The netlist must hold the slice copies that the level is measured with,
+# under the names that the copies' parasitics are read into.
+proc check_slice_copies {} {
+  set copies [get_cells -quiet -filter "ref_name == urr_slice" *]
+  if {[llength $copies] != $::slice_count} {
+    error "$::design holds [llength $copies] slice copies, measured with SLICE_COUNT $::slice_count"
+  }
+  for {set k 0} {$k < $::slice_count} {incr k} {
+    set name [string trimright [slice_prefix $k] /]
+    if {[llength [get_cells -quiet $name]] != 1} {
+      error "$::design has no slice copy $name (INSTANCE_PREFIX '$::instance_prefix')"
+    }
+  }
 }
 
 # Reference of the top's port budgets
@@ -166,7 +214,7 @@ proc spine_reference {} {
     set found {}
     dict for {corner pins} [::clock_arrival::all_sinks $clock] {
       dict for {pin time} $pins {
-        if {![regexp {^g_slice\[\d+\]\.u_slice/} [get_full_name $pin]]} {
+        if {[slice_of [get_full_name $pin]] < 0} {
           dict set found $corner $pin $time
         }
       }

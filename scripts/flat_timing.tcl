@@ -22,7 +22,8 @@ proc worst_path {delay args} {
 # sign-off's model; the reading with inputs switching together is reported
 # first, for each position, as a note.
 proc position_of {pin} {
-  if {[regexp {^g_slice\[(\d+)\]\.u_slice/} [get_full_name $pin] -> k]} {
+  set k [slice_of [get_full_name $pin]]
+  if {$k >= 0} {
     return "slice $k"
   }
   return [expr {$::design eq "urr_slice" ? "urr_slice" : "outside the slices"}]
@@ -105,7 +106,7 @@ foreach clock [all_clocks] {
     }
     set middle [expr {[tcl::mathop::+ {*}$arrival] / 2.0}]
     lappend all $middle
-    if {![regexp {^g_slice\[\d+\]\.u_slice/} [get_full_name $register]]} {
+    if {[slice_of [get_full_name $register]] < 0} {
       lappend own $middle
     }
   }
@@ -114,7 +115,7 @@ foreach clock [all_clocks] {
   }
   set line [format "%s budgets count from %s, mean arrival %.1f ps over %d flops" $clock_name \
     [expr {$pin eq "" ? "the clock edge" : [get_full_name $pin]}] [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] [llength $all]]
-  if {$design eq "urr_top" && [llength $own] > 0 && [llength $own] < [llength $all]} {
+  if {$top_level && [llength $own] > 0 && [llength $own] < [llength $all]} {
     append line [format ", %.1f ps over the %d outside the slices" [expr {[tcl::mathop::+ {*}$own] / [llength $own]}] [llength $own]]
   }
   say $line
@@ -136,10 +137,10 @@ foreach {name option ports} [list "from input ports" -from [all_inputs] "to outp
 # The project's own goal for hold on every spine-to-slice path
 set spine_hold_goal 5.0
 
-if {$design eq "urr_top"} {
+if {$top_level} {
   proc boundary_pins {k direction} {
     set pins {}
-    foreach pin [get_pins -of_objects [get_cells "g_slice\[$k\].u_slice"] -filter "direction == $direction"] {
+    foreach pin [get_pins -of_objects [get_cells [string trimright [slice_prefix $k] /]] -filter "direction == $direction"] {
       if {[file tail [get_full_name $pin]] ni {core_clk scan_en}} {
         lappend pins $pin
       }

@@ -18,6 +18,9 @@ NEEDED = [
     ("buffers", {"buffer"}, 4, "hold buffers on the new flops' short paths"),
 ]
 
+# Share of the spares in the standard-cell area, spares included, in percent
+SHARE_RANGE = (1.0, 2.0)
+
 KINDS = {"register", "xor", "nand", "nor", "aoi", "oai", "select", "inverter", "buffer", "tie", "other"}
 NUMBER = r"[-0-9.]+"
 PROBLEMS = (
@@ -42,7 +45,8 @@ def read_report(path, sums=True):
         lines = open(path).read().splitlines()
     except OSError as error:
         fail(f"{path}: {error.strerror}")
-    report = {"kinds": {}, "total": None, "problems": {}, "controller": None,
+    report = {"kinds": {}, "total": None, "area": None, "cell_area": None, "share": None,
+              "problems": {}, "controller": None, "controller_name": None,
               "used_count": None, "used": [], "spares": []}
     patterns = {
         "top": [
@@ -51,11 +55,11 @@ def read_report(path, sums=True):
         ],
         "kinds": [
             (rf"(\w+)\s+(\d+)\s+({NUMBER})\s+(\d+)\s+(\d+)$", "kind"),
-            (r"standard cells .*$", "wiring"),
+            (rf"standard cells ({NUMBER}) um2, spares ({NUMBER})% of them; .*$", "wiring"),
         ],
         "wiring": [
             (rf"({'|'.join(PROBLEMS)}): (\d+)\b.*$", "problem"),
-            (rf"controller u_snapshot_ctrl (\d+) cells box ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER})$",
+            (rf"controller (\S*u_snapshot_ctrl) (\d+) cells box ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER})$",
              "controller"),
             (r"used spares: (\d+)$", "used count"),
         ],
@@ -84,10 +88,14 @@ def read_report(path, sums=True):
             section = what
         if what == "header":
             report["level"] = match.group(1)
+        elif what == "wiring":
+            report["cell_area"] = float(match.group(1))
+            report["share"] = float(match.group(2))
         elif what == "kind":
-            kind, cells, _, used, free = match.groups()
+            kind, cells, area, used, free = match.groups()
             if kind == "all":
                 report["total"] = (int(cells), int(used), int(free))
+                report["area"] = float(area)
             elif kind in KINDS:
                 report["kinds"][kind] = (int(cells), int(used), int(free))
             else:
@@ -95,7 +103,8 @@ def read_report(path, sums=True):
         elif what == "problem":
             report["problems"][match.group(1)] = int(match.group(2))
         elif what == "controller":
-            report["controller"] = [float(value) for value in match.groups()[1:]]
+            report["controller_name"] = match.group(1)
+            report["controller"] = [float(value) for value in match.groups()[2:]]
         elif what == "used count":
             report["used_count"] = int(match.group(1))
         elif what == "use":
@@ -172,6 +181,24 @@ def check_report(path):
     failures += bool(missing)
     print(f"{'FAIL' if missing else 'PASS'} {report['level']}: every kind present {' '.join(missing)}")
     return failures
+
+
+# The spares' area against the standard cells', from the kind table's total,
+# which must agree with the share that the report states.
+def check_share(path):
+    report = read_report(path)
+    level = report["level"]
+    if not report["cell_area"]:
+        fail(f"{path}: no standard-cell area")
+    share = 100.0 * report["area"] / report["cell_area"]
+    if abs(share - report["share"]) > 0.01:
+        fail(f"{path}: spares of {report['area']:.2f} um2 are {share:.2f}% of the standard cells, "
+             f"the report says {report['share']:.2f}%")
+    low, high = SHARE_RANGE
+    ok = low <= share <= high
+    print(f"{'PASS' if ok else 'FAIL'} {level}: spares {report['area']:.2f} um2, {share:.2f}% of "
+          f"{report['cell_area']:.1f} um2 of standard cells ({low:.0f}% to {high:.0f}%)")
+    return 0 if ok else 1
 
 
 # A level after a metal-only ECO: some spares carry logic, with every input
@@ -259,6 +286,7 @@ def check_near(path):
     free = [spare for spare in report["spares"] if spare[5] == "free"]
     taken = {state: sum(1 for spare in report["spares"] if spare[5] == state) for state in ("used", "half")}
     near = [spare for spare in free if distance(spare[3], spare[4], box) <= NEAR_UM]
+    name = report["controller_name"]
     print(f"controller box {box[0]:.1f} {box[1]:.1f} {box[2]:.1f} {box[3]:.1f} um, "
           f"{len(near)} of {len(free)} free spares within {NEAR_UM:.0f} um "
           f"({taken['used']} used and {taken['half']} half-used left out)")
@@ -269,18 +297,18 @@ def check_near(path):
         failures += have < needed
         print(f"{label:18} {needed:6d} {have:6d}  {reason}")
     if failures:
-        print(f"FAIL near u_snapshot_ctrl: {failures} kinds short of the last change's need")
+        print(f"FAIL near {name}: {failures} kinds short of the last change's need")
     else:
-        print("PASS near u_snapshot_ctrl: the last change fits the free spares within "
+        print(f"PASS near {name}: the last change fits the free spares within "
               f"{NEAR_UM:.0f} um")
     return 1 if failures else 0
 
 
-USAGE = "usage: spare_check.py report REPORT | eco REPORT | kept PLACED_DEF ROUTED_DEF | near REPORT"
+USAGE = "usage: spare_check.py report REPORT | share REPORT | eco REPORT | kept PLACED_DEF ROUTED_DEF | near REPORT"
 
 
 def main():
-    if len(sys.argv) < 3 or sys.argv[1] not in ("report", "eco", "kept", "near"):
+    if len(sys.argv) < 3 or sys.argv[1] not in ("report", "share", "eco", "kept", "near"):
         print(USAGE)
         sys.exit(2)
     mode = sys.argv[1]
@@ -291,6 +319,8 @@ def main():
             print(USAGE)
             sys.exit(2)
         failures = check_kept(sys.argv[2], sys.argv[3])
+    elif mode == "share":
+        failures = check_share(sys.argv[2])
     elif mode == "eco":
         failures = check_eco(sys.argv[2])
     else:

@@ -4,6 +4,14 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/flow/common/platform.tcl
 
 set level $::env(LEVEL)
+
+# A wrapper's instances start with its prefix, u_top. in the four-slice top.
+set prefix ""
+if {[info exists ::env(INSTANCE_PREFIX)]} {
+  set prefix $::env(INSTANCE_PREFIX)
+}
+set controller_name ${prefix}u_snapshot_ctrl
+
 set extra_lefs {}
 if {[info exists ::env(BLOCK_LEFS)] && $::env(BLOCK_LEFS) ne ""} {
   set extra_lefs $::env(BLOCK_LEFS)
@@ -61,7 +69,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [area_of $master]}]
   if {[string match spare_* $name]} {
     lappend spares $inst
-  } elseif {[string match u_snapshot_ctrl.* $name] || [string match u_snapshot_ctrl/* $name]} {
+  } elseif {[string match $controller_name.* $name] || [string match $controller_name/* $name]} {
     lappend controller $inst
   }
 }
@@ -196,7 +204,7 @@ if {[llength $controller] > 0} {
     set x2 [expr {max($x2, [$box xMax] / $dbu)}]
     set y2 [expr {max($y2, [$box yMax] / $dbu)}]
   }
-  puts $out [format "controller u_snapshot_ctrl %d cells box %.3f %.3f %.3f %.3f" [llength $controller] $x1 $y1 $x2 $y2]
+  puts $out [format "controller %s %d cells box %.3f %.3f %.3f %.3f" $controller_name [llength $controller] $x1 $y1 $x2 $y2]
 }
 
 # Used spares

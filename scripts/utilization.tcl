@@ -42,11 +42,11 @@ say [format "%-22s %12s %8s" kind "area um2" share]
 say [format "%-22s %12.1f %7.1f%%" "standard cells" $cells [expr {100.0 * $cells / $core_area}]]
 say [format "%-22s %12.1f %7.1f%%" "spare cells" $spares [expr {100.0 * $spares / $core_area}]]
 say [format "%-22s %12.1f %7.1f%%" taps $taps [expr {100.0 * $taps / $core_area}]]
-say [format "%-22s %12.1f %7.1f%%" [expr {$design eq "urr_top" ? "slices" : "macros"}] $blocks [expr {100.0 * $blocks / $core_area}]]
+say [format "%-22s %12.1f %7.1f%%" [expr {$top_level ? "slices" : "macros"}] $blocks [expr {100.0 * $blocks / $core_area}]]
 say [format "%-22s %12.1f %7.1f%%" "core" $core_area 100.0]
 say ""
 
-if {$design eq "urr_slice"} {
+if {!$top_level} {
   say [format "utilization %.1f%% (the plan's starting value %.0f%%), spare cells %.2f%% of the core" \
     $utilization $planned_utilization [expr {100.0 * $spares / $core_area}]]
   finish
@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [string map {\\ ""} [$inst getName]] [$inst getOrient]]
 }
 set slices [llength [concat {*}[dict values $rows]]]
-verdict "slice rows" [expr {$slices == 8 && [dict size $rows] == 2}] "$slices slices in [dict size $rows] rows"
+verdict "slice rows" [expr {$slices == $slice_count && [dict size $rows] == 2}] "$slices slices in [dict size $rows] rows"
 
 say ""
 say [format "%-8s %-24s %-24s %10s" row west east "channel um"]
