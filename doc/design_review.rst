@@ -298,7 +298,7 @@ them, who found D5 to D9.
        session 700 would read and clear session 188's counters.
      - moderate
      - The interface's status codes already refuse a session out of range
-       with an error and no table access. The derivative's section now
+       (``REFUSED``, nothing changed). The derivative's section now
        states it, and the bench asks for such a snapshot beside traffic on the
        session with the same low bits.
      - the bench's errors test at four slices

@@ -11,6 +11,36 @@ is stated to be free.
 Numbers below assume ``NUM_SLICES = 8``. The parameter may lie between 4 and 8;
 the block then holds ``NUM_SLICES * 128`` sessions.
 
+Release 3.0 adds ``urr_top4``, the block at ``NUM_SLICES = 4``, as a top of its
+own with exactly ``urr_top``'s ports. The table below lists what differs at
+its ports and registers. Everything else in this document holds for it as
+written.
+
+.. list-table:: urr_top4 against urr_top
+   :header-rows: 1
+
+   * - item
+     - ``urr_top``
+     - ``urr_top4``
+   * - sessions held
+     - 0 to 1023
+     - 0 to 511
+   * - owning slice, local session
+     - index modulo 8, index divided by 8
+     - index modulo 4, index divided by 4
+   * - event for session 512 to 1023
+     - (every index is in range)
+     - accepted, charges nothing, counted in ``DROP_COUNT``
+   * - command for session 512 to 1023
+     - (every index is in range)
+     - ends with ``REFUSED``, touches no table
+   * - ``ID``
+     - 0x5552_0108
+     - 0x5552_0104
+   * - scan chains 4 to 7
+     - through slices 4 to 7
+     - through top flops only
+
 Clocks and ports
 ----------------
 

@@ -1223,8 +1223,8 @@ Slice ``k`` owns the sessions whose index modulo 4 is ``k``, and the local
 session is the index divided by 4. A session index from 512 to 1023 is in no
 slice: such an event is accepted, charges nothing and is counted in
 ``DROP_COUNT``. At eight slices that path could not be reached. A snapshot or
-descriptor command for such a session ends with the error status for a
-session out of range, as at any slice count, and touches no table, so the
+descriptor command for such a session is refused (status ``REFUSED``), as a
+session out of range is at any slice count, and touches no table, so the
 session with the same low bits keeps its counters. The register ``ID`` reads
 0x5552_0104.
 
