@@ -16,6 +16,9 @@ TB_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TB_DE
          $(wildcard macros/*.sv) $(TB_CELLS)
 TB_BENCH := tb/urr_model.sv tb/urr_tb.sv
 TB_RUNS := $(shell python3 -c "import json; print(' '.join(r.replace('+', '').replace(' ', ',') for r in json.load(open('$(TB_DESIGN)'))['bench']['plusargs']))")
+# A derivative gives its slice count and top module to the benches as
+# defines, which lead the file list so that every bench reads them.
+TB_DEFINES := $(shell python3 -c "import json; print(' '.join(f'+define+{name}={value}' for name, value in (json.load(open('$(TB_DESIGN)'))['bench'].get('defines') or {}).items()))")
 
 tb_comma := ,
 tb_plusargs = +$(subst $(tb_comma), +,$(1)) +period_ns=$(TB_PERIOD)
@@ -57,9 +60,12 @@ TB_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 
 bench: bench-verilator bench-four-state
 
-$(TB_BUILD)/files.f: $(TB_DESIGN) $(wildcard macros/*.sv)
+# The list is written again only when its content changes, so a build folder
+# that another design file used is not left with that design's list.
+$(TB_BUILD)/files.f: FORCE
 	@mkdir -p $(TB_BUILD)
-	printf '%s\n' $(TB_RTL) > $@
+	@printf '%s\n' $(TB_DEFINES) $(TB_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "file list of $(TB_DESIGN): $@"; fi
 
 # Verilator, as sign-off builds it
 $(TB_BUILD)/verilator/urr_tb: $(TB_BUILD)/files.f $(TB_BENCH) $(TB_RTL)
@@ -326,3 +332,97 @@ bench-eco: $(TB_ECO_DESIGN)
 tb-eco-verdict: $(foreach run,$(TB_ECO_RUNS),$(TB_NEW_BUILD)/verilator/run.$(run).log)
 	@[ -n "$(TB_ECO_RUNS)" ] || { echo "$(TB_ECO_DESIGN) names no bench run" >&2; exit 1; }
 	$(call tb_verdict,$^,BENCH PASS)
+
+# Release 3.0's derivative at four slices on 2.1's RTL: every bench run in
+# both simulators, latency, reset-x and the reset contract's runs
+TB_TOP4_DESIGN := build/urr_top4/design.json
+TB_TOP4_BUILD := build/tb_top4
+TB_TOP4_GOALS := bench-verilator bench-four-state latency reset-x tb-contract-passes
+
+.PHONY: bench-top4 reset-contract-top4 tb-contract-passes
+bench-top4: $(TB_TOP4_DESIGN)
+	@failed=0; \
+	for goal in $(TB_TOP4_GOALS); do \
+	  echo "four slices: $$goal"; \
+	  $(MAKE) --no-print-directory TB_DESIGN=$(TB_TOP4_DESIGN) TB_BUILD=$(TB_TOP4_BUILD) $$goal || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "every four-slice run passes"; else echo "FOUR-SLICE RUNS FAILED"; fi; \
+	exit $$failed
+
+reset-contract-top4: $(TB_TOP4_DESIGN)
+	@$(MAKE) --no-print-directory TB_DESIGN=$(TB_TOP4_DESIGN) TB_BUILD=$(TB_TOP4_BUILD) tb-contract-passes
+
+# Every contract run passes on the RTL of TB_DESIGN, which must be 2.1's
+# patched copy.
+tb-contract-passes: $(foreach run,$(TB_CONTRACT_RUNS),$(TB_BUILD)/verilator/run.$(run).log)
+	@failed=0; \
+	if grep -q '^rtl/' $(TB_BUILD)/files.f || ! grep -q '^$(TB_NEW_SRC)/rtl/' $(TB_BUILD)/files.f; then \
+	  echo "$(TB_BUILD)/files.f does not name 2.1's patched RTL alone"; failed=1; \
+	fi; \
+	while read verdict seconds contract all log; do \
+	  if [ $$verdict = pass ]; then \
+	    printf 'passes on 2.1  %6ss  %s\n' $$seconds $$log; \
+	  else \
+	    printf 'FAILS ON 2.1   %6ss  %s, %s of %s errors contract  %s\n' $$seconds $$verdict $$contract $$all $$log; failed=1; \
+	  fi; \
+	done < <($(call tb_contract_lines,$^)); \
+	exit $$failed
+
+# Mutants of the drop path at four slices, in a copy of 2.1's steering: an
+# uplink event in no slice charged to its look-alike and not counted, a
+# downlink drop not counted, and an uplink drop counted but charged as well.
+# Each must fail the errors run, which drives such events beside their
+# look-alikes, and that run must pass without a mutant.
+.PHONY: drop-mutant tb-drop-mutant
+drop-mutant: $(TB_TOP4_DESIGN)
+	@$(MAKE) --no-print-directory TB_DESIGN=$(TB_TOP4_DESIGN) TB_BUILD=$(TB_TOP4_BUILD) tb-drop-mutant
+
+TB_DROP_BUILD = $(TB_BUILD)/drop_mutant
+TB_DROP_MUTANTS := charged uncounted counted_and_charged
+TB_DROP_FILE := rtl/top/urr_steering.sv
+TB_DROP_RUN = $(filter test=errors%,$(TB_RUNS))
+tb_drop_edit_charged := s/assign ul_in_range = .*;/assign ul_in_range = 1'b1;/
+tb_drop_edit_uncounted := s/assign dl_drop = dl_valid && !dl_in_range;/assign dl_drop = 1'b0;/
+tb_drop_edit_counted_and_charged := s/assign ul_push\[k\] = ul_valid && ul_in_range && /assign ul_push[k] = ul_valid \&\& /
+
+$(TB_DROP_BUILD)/%/files.f: $(TB_BUILD)/files.f $(TB_NEW_SRC)/applied
+	rm -rf $(dir $@)rtl
+	mkdir -p $(dir $@)rtl/top
+	cp $(TB_NEW_SRC)/$(TB_DROP_FILE) $(dir $@)$(TB_DROP_FILE)
+	sed -i "$(tb_drop_edit_$*)" $(dir $@)$(TB_DROP_FILE)
+	@[ $$(diff $(TB_NEW_SRC)/$(TB_DROP_FILE) $(dir $@)$(TB_DROP_FILE) | grep -c '^>') -eq 1 ] \
+	  || { echo "mutant $* did not change exactly one line of $(TB_DROP_FILE)" >&2; exit 1; }
+	sed 's|^$(TB_NEW_SRC)/$(TB_DROP_FILE)$$|$(dir $@)$(TB_DROP_FILE)|' $< > $@
+	@grep -q '^$(dir $@)$(TB_DROP_FILE)$$' $@ || { echo "$@ does not name the mutant" >&2; exit 1; }
+
+.PRECIOUS: $(TB_DROP_BUILD)/%/files.f $(TB_DROP_BUILD)/%/verilator/urr_tb
+$(TB_DROP_BUILD)/%/verilator/urr_tb: $(TB_DROP_BUILD)/%/files.f $(TB_BENCH)
+	@mkdir -p $(dir $@)
+	$(TB_VERILATOR) -Mdir $(dir $@) -f $< $(TB_BENCH) > $(dir $@)build.log 2>&1 \
+	  || (tail -n 20 $(dir $@)build.log; exit 1)
+
+define tb_drop_runs
+$(TB_DROP_BUILD)/$(1)/verilator/run.%.log: $(TB_DROP_BUILD)/$(1)/verilator/urr_tb FORCE
+	$$(call tb_timed,$$@,$$< $$(call tb_plusargs,$$*))
+endef
+$(foreach mutant,$(TB_DROP_MUTANTS),$(eval $(call tb_drop_runs,$(mutant))))
+
+tb-drop-mutant: $(TB_BUILD)/verilator/run.$(TB_DROP_RUN).log \
+                $(foreach mutant,$(TB_DROP_MUTANTS),$(TB_DROP_BUILD)/$(mutant)/verilator/run.$(TB_DROP_RUN).log)
+	@failed=0; \
+	if [ -z "$(TB_DROP_RUN)" ]; then echo "$(TB_DESIGN) has no errors run"; exit 1; fi; \
+	log=$(TB_BUILD)/verilator/run.$(TB_DROP_RUN).log; \
+	if grep -q '^BENCH PASS' $$log && grep -q '^dropped events: ' $$log && ! grep -q 'BENCH ERROR\|BENCH FAIL\|%Error' $$log; then \
+	  echo "passes without a mutant  $$(grep '^dropped events: ' $$log)"; \
+	else \
+	  echo "FAILS WITHOUT A MUTANT, or drops no event: $$log"; failed=1; \
+	fi; \
+	for mutant in $(TB_DROP_MUTANTS); do \
+	  log=$(TB_DROP_BUILD)/$$mutant/verilator/run.$(TB_DROP_RUN).log; \
+	  if grep -q '^BENCH FAIL' $$log; then \
+	    printf 'mutant %-20s caught  %s\n' $$mutant "$$(grep -m 1 'BENCH ERROR' $$log)"; \
+	  else \
+	    printf 'MUTANT %-20s SURVIVED  %s\n' $$mutant $$log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed

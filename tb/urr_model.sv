@@ -2,12 +2,17 @@
 
 `timescale 1ns/1ps
 
+`ifndef URR_NUM_SLICES
+`define URR_NUM_SLICES 8
+`endif
+
 package urr_model;
 
   import urr_pkg::*;
 
-  localparam int NUM_SLICES = 8;
+  localparam int NUM_SLICES = `URR_NUM_SLICES;
   localparam int NUM_SESSIONS = NUM_SLICES * 128;
+  localparam int DROP_MAX = 2 ** 28 - 1;
   localparam int UPLINK = 0;
   localparam int DOWNLINK = 1;
 
@@ -195,7 +200,8 @@ package urr_model;
       int session;
       session = int'(data[47:38]);
       if (session >= NUM_SESSIONS) begin
-        drop_count++;
+        if (drop_count < DROP_MAX)
+          drop_count++;
         return;
       end
       item.data = data;
@@ -246,13 +252,15 @@ package urr_model;
 
     // commands
     function logic [1:0] descriptor_write(int session, logic [27:0] value);
-      if (!descriptor_fits(value))
+      if (session >= NUM_SESSIONS || !descriptor_fits(value))
         return STATUS_REFUSED;
       descriptor[session] = value;
       return STATUS_OK;
     endfunction
 
     function bit snapshot_refused(int session);
+      if (session >= NUM_SESSIONS)
+        return 1'b1;
       return !descriptor[session][27];
     endfunction
 

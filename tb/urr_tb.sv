@@ -2,6 +2,15 @@
 
 `timescale 1ns/1ps
 
+// A derivative names its slice count and its top module here, since sign-off
+// sets no parameter of the design.
+`ifndef URR_NUM_SLICES
+`define URR_NUM_SLICES 8
+`endif
+`ifndef URR_DUT
+`define URR_DUT urr_top
+`endif
+
 module urr_tb;
 
   import urr_pkg::*;
@@ -60,7 +69,7 @@ module urr_tb;
   logic [8:0] scan_in = 9'd0;
   wire [8:0] scan_out;
 
-  urr_top dut (
+  `URR_DUT dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .mgmt_clk(mgmt_clk),
@@ -86,6 +95,8 @@ module urr_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  typedef int int_queue_t[$];
 
   model_c model;
   random_c test_rng;
@@ -250,18 +261,17 @@ module urr_tb;
     return 22'd0;
   endfunction
 
-  function automatic logic [47:0] random_event(int stream);
-    int session;
+  // An index past the last session draws the fields of the session in range
+  // whose slice and local session bits it shares.
+  function automatic logic [47:0] session_event(int session, int stream);
+    int look_alike;
     int local_session;
     int flow;
     int rg;
     logic [27:0] descriptor;
-    if (traffic_pool.size() > 0)
-      session = traffic_pool[traffic_rng.below(traffic_pool.size())];
-    else
-      session = traffic_rng.below(NUM_SESSIONS);
-    local_session = session / NUM_SLICES;
-    descriptor = model.descriptor[session];
+    look_alike = session % NUM_SESSIONS;
+    local_session = look_alike / NUM_SLICES;
+    descriptor = model.descriptor[look_alike];
     if (descriptor[27]) begin
       flow = int'(descriptor[26:19]) + traffic_rng.below(int'(descriptor[18:13]) + 1);
       rg = int'(descriptor[12:6]) + traffic_rng.below(int'(descriptor[5:0]) + 1);
@@ -270,6 +280,12 @@ module urr_tb;
       rg = local_session;
     end
     return make_event(session, flow, rg, 1'(stream), random_length());
+  endfunction
+
+  function automatic logic [47:0] random_event(int stream);
+    if (traffic_pool.size() > 0)
+      return session_event(traffic_pool[traffic_rng.below(traffic_pool.size())], stream);
+    return session_event(traffic_rng.below(NUM_SESSIONS), stream);
   endfunction
 
   function automatic bit header_matches(expect_c request, record_c record);
@@ -887,7 +903,7 @@ module urr_tb;
     status = outcome.status;
     if (!outcome.acked)
       return;
-    normal = descriptor_fits(value) ? STATUS_OK : STATUS_REFUSED;
+    normal = session < NUM_SESSIONS && descriptor_fits(value) ? STATUS_OK : STATUS_REFUSED;
     check_status(outcome, normal, $sformatf("DESC_WRITE %h to session %0d", value, session));
     if (outcome.status == STATUS_OK)
       check(outcome.data == 28'd0, $sformatf("DESC_WRITE result data %h", outcome.data));
@@ -923,7 +939,7 @@ module urr_tb;
     bit refused;
     logic [27:0] used;
     refused = model.snapshot_refused(session);
-    used = model.descriptor[session];
+    used = refused ? 28'd0 : model.descriptor[session];
     request = null;
     if (!refused) begin
       request = new;
@@ -1211,6 +1227,7 @@ module urr_tb;
   task test_hazards();
     int session;
     int pool[$];
+    int busy_slice;
     longint start_cycle;
     longint start_count;
     start_up();
@@ -1229,8 +1246,9 @@ module urr_tb;
     snap(session, 1'b0);
 
     // both streams into one slice
+    busy_slice = NUM_SLICES - 2;
     for (int local_session = 0; local_session < 128; local_session++)
-      pool.push_back(local_session * NUM_SLICES + 6);
+      pool.push_back(local_session * NUM_SLICES + busy_slice);
     foreach (pool[index])
       set_descriptor(pool[index], default_descriptor(pool[index]));
     traffic_pool = pool;
@@ -1238,12 +1256,13 @@ module urr_tb;
     traffic_on = '{1'b1, 1'b1};
     core_cycles(100);
     start_cycle = core_cycle;
-    start_count = accepted_slice[6];
+    start_count = accepted_slice[busy_slice];
     core_cycles(3000);
-    check(accepted_slice[6] - start_count <= core_cycle - start_cycle + 8,
+    check(accepted_slice[busy_slice] - start_count <= core_cycle - start_cycle + 8,
           $sformatf("%0d events accepted for one slice in %0d cycles",
-                    accepted_slice[6] - start_count, core_cycle - start_cycle));
-    $display("one slice, both streams: %0d events in %0d cycles", accepted_slice[6] - start_count,
+                    accepted_slice[busy_slice] - start_count, core_cycle - start_cycle));
+    $display("one slice, both streams: %0d events in %0d cycles",
+             accepted_slice[busy_slice] - start_count,
              core_cycle - start_cycle);
 
     // A few sessions fill both FIFOs of the slice, so their events queue across each flip.
@@ -1475,6 +1494,8 @@ module urr_tb;
     check_status(outcome, STATUS_OK, "DROP_COUNT");
     check(outcome.data == 28'd0, $sformatf("DROP_COUNT %0d with every session in range",
                                            outcome.data));
+    if (NUM_SESSIONS < 1024)
+      dropped_events();
 
     // a request while an access is in progress is ignored
     set_descriptor(200, make_descriptor(192, 64, 64, 64));
@@ -1500,6 +1521,86 @@ module urr_tb;
     check(ignored_requests == 1, $sformatf("%0d ignored requests counted, expected 1",
                                            ignored_requests));
     expect_register(REG_ARG, 32'h0000_0055);
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
+  // events of sessions in no slice
+
+  // the indexes past the last session that share the slice and local session bits of one in range
+  function automatic int_queue_t ghosts_of(int session);
+    int_queue_t ghosts;
+    for (int ghost = session + NUM_SESSIONS; ghost < 1024; ghost += NUM_SESSIONS)
+      ghosts.push_back(ghost);
+    return ghosts;
+  endfunction
+
+  // With fewer than eight slices, events to a session in no slice come from
+  // both streams among those of their look-alikes in range, with the same
+  // flows and rating groups. A drop that charged anything would show in the
+  // look-alikes' records, and DROP_COUNT must give the number dropped.
+  task dropped_events();
+    int pool[$];
+    int ghosts[$];
+    command_t outcome;
+    logic [47:0] data;
+
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      int sessions[$];
+      sessions = '{test_rng.below(64) * NUM_SLICES + slice,
+                   (64 + test_rng.below(64)) * NUM_SLICES + slice};
+      layout_slice(sessions);
+      foreach (sessions[index]) begin
+        pool.push_back(sessions[index]);
+        ghosts = {ghosts, ghosts_of(sessions[index])};
+      end
+    end
+    check(ghosts.size() > 0, "no session index past the last session");
+
+    // commands to a session in no slice are refused and change nothing
+    reg_write_value(REG_ARG, {4'd0, make_descriptor(0, 1, 0, 1)});
+    command(CMD_DESC_WRITE, ghosts[0], outcome);
+    check_status(outcome, STATUS_REFUSED, $sformatf("DESC_WRITE to session %0d", ghosts[0]));
+    command(CMD_DESC_READ, ghosts[0], outcome);
+    check_status(outcome, STATUS_REFUSED, $sformatf("DESC_READ of session %0d", ghosts[0]));
+    snap(ghosts[1], 1'b0);
+    snap(ghosts[2], 1'b1);
+    expect_descriptor(ghosts[0] % NUM_SESSIONS);
+
+    // random traffic over both, and pairs of look-alike events in each stream
+    traffic_pool = {pool, ghosts};
+    traffic_percent = '{90, 90};
+    traffic_on = '{1'b1, 1'b1};
+    core_cycles(200);
+    for (int round = 0; round < 4; round++) begin
+      foreach (ghosts[index])
+        for (int stream = 0; stream < 2; stream++) begin
+          data = session_event(ghosts[index], stream);
+          directed[stream].push_back(data);
+          data[47:38] = 10'(ghosts[index] % NUM_SESSIONS);
+          directed[stream].push_back(data);
+        end
+      for (int index = 0; index < 6; index++)
+        snap(pool[test_rng.below(pool.size())], test_rng.chance(50));
+    end
+
+    // a count read in mid-traffic holds no drop accepted after its access
+    command(CMD_DROP_COUNT, 0, outcome);
+    check_status(outcome, STATUS_OK, "DROP_COUNT in mid-traffic");
+    check(outcome.data <= 28'(model.drop_count),
+          $sformatf("DROP_COUNT %0d in mid-traffic, but only %0d dropped by its end",
+                    outcome.data, model.drop_count));
+
+    quiet_streams();
+    traffic_pool.delete();
+    snapshot_all(pool, 1'b0);
+    command(CMD_DROP_COUNT, 0, outcome);
+    check_status(outcome, STATUS_OK, "DROP_COUNT");
+    check(outcome.data == 28'(model.drop_count),
+          $sformatf("DROP_COUNT %0d, expected %0d", outcome.data, model.drop_count));
+    check(model.drop_count > 100, $sformatf("only %0d events dropped", model.drop_count));
+    $display("dropped events: %0d of %0d accepted, DROP_COUNT %0d", model.drop_count,
+             accepted[0] + accepted[1], outcome.data);
     drain();
   endtask
 
@@ -1566,6 +1667,10 @@ module urr_tb;
       set_descriptor(pool[index], default_descriptor(pool[index]));
     traffic_pool = pool;
     traffic_pool.push_back(long_session);
+
+    // with fewer slices, drops before the reset too
+    for (int index = 0; index < 4; index++)
+      traffic_pool = {traffic_pool, ghosts_of(pool[index])};
     traffic_percent = '{100, 100};
     traffic_on = '{1'b1, 1'b1};
     core_cycles(200);
@@ -1617,7 +1722,9 @@ module urr_tb;
     quiet_streams();
     snapshot_all(pool, 1'b0);
     command(CMD_DROP_COUNT, 0, outcome);
-    check(outcome.status == STATUS_OK && outcome.data == 28'd0, "DROP_COUNT after core reset");
+    check(outcome.status == STATUS_OK && outcome.data == 28'(model.drop_count),
+          $sformatf("DROP_COUNT %0d after core reset, expected %0d", outcome.data,
+                    model.drop_count));
     drain();
   endtask
 
@@ -1633,7 +1740,7 @@ module urr_tb;
     bit waited;
     expect_c stalled;
     start_up();
-    long_session = 127 * NUM_SLICES + 4;
+    long_session = 127 * NUM_SLICES + 4 % NUM_SLICES;
     set_descriptor(long_session, make_descriptor(192, 64, 64, 64));
     for (int index = 0; index < 12; index++)
       pool.push_back(index * NUM_SLICES + (index + 3) % NUM_SLICES);
@@ -1750,7 +1857,7 @@ module urr_tb;
     logic [27:0] new_value;
     start_up();
     for (int index = 0; index < 16; index++)
-      pool.push_back(index * 64 + index % NUM_SLICES);
+      pool.push_back(index * (NUM_SESSIONS / 16) + index % NUM_SLICES);
     foreach (pool[index])
       set_descriptor(pool[index], default_descriptor(pool[index]));
     traffic_pool = pool;
@@ -2548,7 +2655,7 @@ module urr_tb;
                            CMD_SNAP_READ, pool[gap], gap);
     for (int offset = 0; offset <= transfer_mgmt + 2; offset++)
       slow_mgmt_step(step++, kinds[(offset + seed) % 4] == CMD_DESC_READ ? CMD_DESC_WRITE :
-                     kinds[(offset + seed) % 4], pool[offset % NUM_SLICES], offset);
+                     kinds[(offset + seed) % 4], pool[offset % pool.size()], offset);
 
     // Core resets in six stretches, the finish depending on the opcode. The
     // second is swept densely, since a request made on a stale ready level
@@ -2572,7 +2679,7 @@ module urr_tb;
           last[stretch] = first[stretch] + 1;
         offset = first[stretch] + (draw * (last[stretch] - first[stretch])) / draws[stretch] +
                  test_rng.below((last[stretch] - first[stretch]) / draws[stretch] + 1);
-        contract_core_step(step, opcode, pool[step % NUM_SLICES], lead, offset);
+        contract_core_step(step, opcode, pool[step % pool.size()], lead, offset);
         step++;
       end
 
@@ -2586,10 +2693,10 @@ module urr_tb;
       int delay;
       opcode = kinds[(step + seed) % 4];
       delay = int'(mgmt_period_ns / period_ns) - ready_again + offset;
-      contract_core_step(step, opcode, pool[step % NUM_SLICES], lead, delay);
+      contract_core_step(step, opcode, pool[step % pool.size()], lead, delay);
       step++;
       if (opcode != CMD_DESC_WRITE) begin
-        contract_core_step(step, CMD_DESC_WRITE, pool[step % NUM_SLICES], lead, delay);
+        contract_core_step(step, CMD_DESC_WRITE, pool[step % pool.size()], lead, delay);
         step++;
       end
     end
@@ -2611,8 +2718,8 @@ module urr_tb;
     watchdog_cycles = 250_000;
     core_after_mgmt = 1'b1;
     start_up();
-    for (int slice = 0; slice < NUM_SLICES; slice++)
-      pool.push_back((3 + 5 * slice) * NUM_SLICES + slice);
+    for (int index = 0; index < 8; index++)
+      pool.push_back((3 + 5 * index) * NUM_SLICES + index % NUM_SLICES);
     for (int index = 0; index < 6; index++)
       set_descriptor(pool[index], default_descriptor(pool[index]));
 
@@ -2648,7 +2755,7 @@ module urr_tb;
     span = lead + transfer_core;
     core_steps = 12;
     for (int step = 0; step < core_steps; step++)
-      slow_core_step(step, core_kinds[(step + seed) % 6], pool[step % NUM_SLICES], lead,
+      slow_core_step(step, core_kinds[(step + seed) % 6], pool[step % pool.size()], lead,
                      -lead + 1 + (step * span) / core_steps + test_rng.below(span / core_steps));
     drain();
   endtask
@@ -2890,9 +2997,19 @@ module urr_tb;
     set_descriptor(old_owner, old_before);
     set_descriptor(new_owner, new_before);
 
-    // one snapshot turns the old owner's live copy to B
+    // One snapshot turns the old owner's live copy to B. With fewer slices
+    // both sessions may have had snapshots before, so they get more until
+    // the copies are B and A.
     snap(old_owner, 1'b0);
     drain();
+    if (model.epoch[old_owner] != 1'b1) begin
+      snap(old_owner, 1'b0);
+      drain();
+    end
+    if (model.epoch[new_owner] != 1'b0) begin
+      snap(new_owner, 1'b0);
+      drain();
+    end
     check(model.epoch[old_owner] == 1'b1 && model.epoch[new_owner] == 1'b0,
           $sformatf("%s: live copies %0d and %0d, expected B and A", what,
                     model.epoch[old_owner], model.epoch[new_owner]));

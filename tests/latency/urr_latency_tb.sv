@@ -1,15 +1,27 @@
-// Event latency from the port handshake to the SRAM writes of the farthest slice
+// Event latency from the port handshake to the SRAM writes of every slice
 
 `timescale 1ns/1ps
 
+// A derivative wraps urr_top as u_top.
+`ifndef URR_NUM_SLICES
+`define URR_NUM_SLICES 8
+`endif
+`ifdef URR_DUT
+`define URR_CORE dut.u_top
+`else
+`define URR_DUT urr_top
+`define URR_CORE dut
+`endif
+
 module urr_latency_tb;
 
+  localparam int NUM_SLICES = `URR_NUM_SLICES;
   localparam int LANES = 12;
   localparam int BOUND = 11;
-  localparam int EVENTS = 8;
+  localparam int UNCONTENDED = 9;
+  localparam int EVENTS_PER_SLICE = 4;
 
   real period_ns = 0.740;
-  int target_slice = 7;
   int errors = 0;
 
   logic core_clk = 1'b0;
@@ -27,7 +39,7 @@ module urr_latency_tb;
   wire [31:0] reg_rdata;
   wire [8:0] scan_out;
 
-  urr_top dut (
+  `URR_DUT dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .mgmt_clk(mgmt_clk),
@@ -56,7 +68,6 @@ module urr_latency_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("slice=%d", target_slice));
     #(0.001);
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
@@ -66,26 +77,32 @@ module urr_latency_tb;
     forever #2.0 mgmt_clk = ~mgmt_clk;
   end
 
-  // core cycle count and the cycle of every write at a macro of the farthest slice
+  // core cycle count and the cycle of every write at a macro of each slice
   longint cycle = 0;
-  longint write_cycles[$];
+  longint write_cycles[NUM_SLICES][$];
+  int slowest[NUM_SLICES];
+  int fastest[NUM_SLICES];
 
   always @(posedge core_clk)
     cycle++;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_watch
-    // The gated write clock rises on the core edge that also counts the cycle,
-    // so we sample one step later to read the settled count.
-    always @(posedge dut.g_slice[7].u_slice.g_lane[lane].u_lane.u_regfile.u_macro.wclk)
-      if (dut.g_slice[7].u_slice.g_lane[lane].u_lane.u_regfile.u_macro.wen_in === 1'b1) begin
-        #(0.001);
-        write_cycles.push_back(cycle);
-      end
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_slice_watch
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_watch
+      // The gated write clock rises on the core edge that also counts the cycle,
+      // so we sample one step later to read the settled count.
+      always @(posedge `URR_CORE.g_slice[slice].u_slice.g_lane[lane].u_lane.u_regfile.u_macro.wclk)
+        if (`URR_CORE.g_slice[slice].u_slice.g_lane[lane].u_lane.u_regfile.u_macro.wen_in === 1'b1) begin
+          #(0.001);
+          write_cycles[slice].push_back(cycle);
+        end
+    end
   end
 
   task automatic send(input int stream, input int session, input int flow, input int rg);
     longint accepted;
+    int target;
     int latest;
+    target = session % NUM_SLICES;
     @(negedge core_clk);
     evt_valid[stream] = 1'b1;
     evt_data[stream] = {10'(session), 8'(flow), 7'(rg), 1'(stream), 22'(100 + flow)};
@@ -94,34 +111,62 @@ module urr_latency_tb;
     accepted = cycle;
     @(negedge core_clk);
     evt_valid[stream] = 1'b0;
-    write_cycles.delete();
+    foreach (write_cycles[slice])
+      write_cycles[slice].delete();
     repeat (40) @(posedge core_clk);
 
     latest = -1;
-    foreach (write_cycles[index])
-      if (int'(write_cycles[index] - accepted) > latest)
-        latest = int'(write_cycles[index] - accepted);
-    $display("event to session %0d (stream %0d): %0d macro writes, last %0d cycles after the handshake",
-             session, stream, write_cycles.size(), latest);
-    if (write_cycles.size() < 3) begin
-      $display("LATENCY ERROR: %0d macro writes at slice 7, expected flow, rating group and session",
-               write_cycles.size());
+    for (int index = 0; index < write_cycles[target].size(); index++)
+      if (int'(write_cycles[target][index] - accepted) > latest)
+        latest = int'(write_cycles[target][index] - accepted);
+    $display("event to session %0d (slice %0d, stream %0d): %0d macro writes, last %0d cycles after the handshake",
+             session, target, stream, write_cycles[target].size(), latest);
+    if (write_cycles[target].size() < 3) begin
+      $display("LATENCY ERROR: %0d macro writes at slice %0d, expected flow, rating group and session",
+               write_cycles[target].size(), target);
       errors++;
     end else if (latest > BOUND) begin
-      $display("LATENCY ERROR: written %0d cycles after the handshake, bound %0d", latest, BOUND);
+      $display("LATENCY ERROR: written at slice %0d %0d cycles after the handshake, bound %0d",
+               target, latest, BOUND);
       errors++;
     end
+    foreach (write_cycles[slice])
+      if (slice != target && write_cycles[slice].size() > 0) begin
+        $display("LATENCY ERROR: %0d macro writes at slice %0d for an event of slice %0d",
+                 write_cycles[slice].size(), slice, target);
+        errors++;
+      end
+    if (latest > slowest[target])
+      slowest[target] = latest;
+    if (latest >= 0 && (fastest[target] < 0 || latest < fastest[target]))
+      fastest[target] = latest;
   endtask
 
   initial begin
+    foreach (slowest[slice]) begin
+      slowest[slice] = -1;
+      fastest[slice] = -1;
+    end
     repeat (24) @(posedge core_clk);
     @(negedge core_clk);
     core_rst_n = 1'b1;
     mgmt_rst_n = 1'b1;
     repeat (400) @(posedge core_clk);
 
-    for (int index = 0; index < EVENTS; index++)
-      send(index % 2, (index * 16 + 1) * 8 + target_slice, index * 3, index);
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      for (int index = 0; index < EVENTS_PER_SLICE; index++)
+        send(index % 2, (index * 32 + slice + 1) * NUM_SLICES + slice, index * 3 + slice,
+             index + 2 * slice);
+
+    // Every slice must have been seen, since a probe that watches nothing writes nothing.
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      $display("slice %0d: written %0d to %0d cycles after the handshake (bound %0d, uncontended path %0d)",
+               slice, fastest[slice], slowest[slice], BOUND, UNCONTENDED);
+      if (slowest[slice] < 0) begin
+        $display("LATENCY ERROR: no event seen written at slice %0d", slice);
+        errors++;
+      end
+    end
 
     if (errors == 0)
       $display("LATENCY PASS");

@@ -2,6 +2,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef URR_DUT
+`define URR_DUT urr_top
+`endif
+
 module urr_reset_x_tb;
 
   // Cycles that a reset input is given to act, as in the top-level testbench
@@ -34,7 +38,7 @@ module urr_reset_x_tb;
   wire [8:0] scan_out;
   int records = 0;
 
-  urr_top dut (
+  `URR_DUT dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .mgmt_clk(mgmt_clk),
