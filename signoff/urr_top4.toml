@@ -8,10 +8,11 @@ def = "build/urr_top4/final/urr_top4.def"
 gds = "build/urr_top4/final/urr_top4.gds"
 
 # Each slice draws what the released slice's sign-off run reports at the
-# derivative's activity, its SRAMs at the specification's 1.5 mW and 0.5 mW
-# included. The slice's timing view carries no power.
+# derivative's activity (signoff/urr_slice_top4.toml: 24.96 mW, against
+# 23.0 mW at eight slices), its SRAMs at the specification's 1.5 mW and
+# 0.5 mW included. The slice's timing view carries no power.
 [power]
-macro_mw = { urr_slice = 23.0 }
+macro_mw = { urr_slice = 25.0 }
 
 [[macro]]
 name = "urr_slice"
