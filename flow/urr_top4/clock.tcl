@@ -142,7 +142,10 @@ puts "builder trunk nets: $trunks"
 # at the spine's mouths (26 buffers drawing 352 uW in four rows), which set
 # the top's static drop. Every builder buffer that drives only clock pins of
 # registers and gates goes to the middle of its loads, and the placer then
-# legalizes it there.
+# legalizes it there. A buffer whose loads lie mostly in a fenced region
+# joins that region: outside any group, the first derivative layout stacked
+# such buffers in columns along the fences' edges (x = 22 to 35 um and 127 to
+# 130 um).
 proc leaf_buffers {} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -176,6 +179,7 @@ proc leaf_buffers {} {
 }
 
 set moved 0
+set fenced 0
 set distance 0.0
 foreach leaf [leaf_buffers] {
   lassign $leaf inst loads
@@ -194,10 +198,25 @@ foreach leaf [leaf_buffers] {
   set distance [expr {$distance + (abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
   incr moved
+
+  set groups [dict create]
+  foreach iterm $loads {
+    set group [[$iterm getInst] getGroup]
+    if {$group ne "NULL"} {
+      dict incr groups [$group getName]
+    }
+  }
+  if {[dict size $groups] > 0 && [$inst getGroup] eq "NULL"} {
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $groups] 0]
+    if {2 * [dict get $groups $best] > [llength $loads]} {
+      [$block findGroup $best] addInst $inst
+      incr fenced
+    }
+  }
 }
 detailed_placement
-puts [format "leaf buffers: %d moved to the middle of their loads, %.1f um on average" $moved \
-  [expr {$moved ? $distance / $moved : 0.0}]]
+puts [format "leaf buffers: %d moved to the middle of their loads, %.1f um on average, %d into their loads' region" \
+  $moved [expr {$moved ? $distance / $moved : 0.0}] $fenced]
 
 # Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
