@@ -173,6 +173,13 @@ $(PNR)/%.png: $(PNR)/%.odb
 	  BLOCK_LEFS="$(if $(filter urr_top/% urr_top4/%,$*),$(PNR)/urr_slice/views/urr_slice.lef)" \
 	  timeout 300 $(OPENROAD) -gui -no_splash flow/common/picture.tcl > $(PNR)/$*_picture.log 2>&1
 
+# the clock tree's buffers over the placed cells, after the clock stage
+$(PNR)/%/4_cts_clock.png: $(PNR)/%/4_cts.odb scripts/clock_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR)/$*/4_cts.def PICTURE=$@ \
+	  BLOCK_LEFS="$(if $(filter urr_top urr_top4,$*),$(PNR)/urr_slice/views/urr_slice.lef)" \
+	  timeout 300 $(OPENROAD) -gui -no_splash scripts/clock_picture.tcl > $(PNR)/$*/4_cts_clock_picture.log 2>&1 \
+	  || { tail -5 $(PNR)/$*/4_cts_clock_picture.log; exit 1; }
+
 $(PNR)/%/check_floorplan.txt: $(PNR)/%/3_place.odb scripts/check_floorplan.tcl
 	LEVEL=$* CHECK_DEF=$(PNR)/$*/3_place.def FLOORPLAN_DEF=$(PNR)/$*/1_floorplan.def CHECK_REPORT=$@.new \
 	  $(if $(filter urr_top4,$*),SLICE_COUNT=4 INSTANCE_PREFIX=u_top.) \
@@ -206,7 +213,7 @@ cts-top4: $(PNR)/urr_top4/4_cts.odb
 route-top4: $(PNR)/urr_top4/5_route.odb
 eco-top4: $(PNR)/urr_top4/5_eco.odb
 finish-top4: build/urr_top4/final/urr_top4.gds
-pictures-top4: $(PNR)/urr_top4/3_place.png $(PNR)/urr_top4/4_cts.png $(PNR)/urr_top4/6_finish.png
+pictures-top4: $(PNR)/urr_top4/3_place.png $(PNR)/urr_top4/4_cts_clock.png $(PNR)/urr_top4/6_finish.png
 
 floorplan: floorplan-slice floorplan-top
 place: place-slice place-top check-floorplan
