@@ -11,14 +11,10 @@ rm -rf "$out"
 mkdir -p "$out"
 source scripts/steps.sh
 
-# releases 2.0 and 2.1: both levels of 2.0 and the metal-only ECO of 2.1,
-# each equal to its signed-off layout
-step build make synth equivalence finish views pictures check-floorplan equivalence-layout
-step start_digest sha256sum -c eco/start.sha256 flow/urr_top4/slice.sha256
-step eco_build make build/urr_top_eco/design.json eqcheck-eco spare-eco eqcheck-layout-spare-eco spare-eco-too-far
-step eco_digest sha256sum -c eco/eco2.sha256
-
-# release 3.0: the derivative around the released slice
+# the slice, equal to the released one, and release 3.0's derivative around it
+step build_slice make synth-slice eqcheck-slice finish-slice views-slice build/pnr/urr_slice/3_place.png \
+  build/pnr/urr_slice/6_finish.png build/pnr/urr_slice/check_floorplan.txt build/urr_slice/eqcheck_layout/PASS
+step slice_digest sha256sum -c flow/urr_top4/slice.sha256
 step build_top4 make synth-top4 eqcheck-top4 finish-top4 pictures-top4 check-floorplan-top4 repair-rounds-top4 \
   equivalence-layout-top4 build/urr_top4/design.json build/urr_slice_top4/design.json
 step routed_figures python3 scripts/routed_figures.py signoff/pending \
@@ -27,11 +23,19 @@ step placed_slack python3 scripts/placed_slack.py signoff/pending 740 \
   urr_slice=build/pnr/urr_slice/3_place_timing.rpt urr_top4=build/pnr/urr_top4/3_place_timing.rpt
 step spares make spare-check-top4 spare-pictures-top4
 
-# The project's own checks run beside the sign-off runs, since they read the
-# finished build only and take a few cores.
+# Releases 2.0 and 2.1 and the project's own checks run beside the sign-off
+# runs, since they take a few cores and sign-off reads none of their files.
 own_checks() {
   passed=0
   failed=0
+
+  # releases 2.0 and 2.1: the eight-slice top of 2.0 and the metal-only ECO
+  # of 2.1, each equal to its signed-off layout
+  step build_2_0 make synth-top eqcheck-top finish-top build/pnr/urr_top/check_floorplan.txt \
+    build/urr_top/eqcheck_layout/PASS
+  step digest_2_0 sha256sum -c eco/start.sha256
+  step build_2_1 make build/urr_top_eco/design.json eqcheck-eco spare-eco eqcheck-layout-spare-eco spare-eco-too-far
+  step digest_2_1 sha256sum -c eco/eco2.sha256
 
   # hand-off views of the slice and urr_top4, and the pin order against the
   # derivative's committed plan
