@@ -27,15 +27,15 @@ STAGE_SHARED_5_eco := flow/common/closing.tcl tools/extraction.tcl tools/routed_
 STAGE_SHARED_6_finish := flow/common/closing.tcl flow/common/finish.tcl tools/extraction.tcl
 
 # scripts and plans that one level's stage reads besides its own
-urr_top_SHARED_1_floorplan := doc/pin_order.txt
+urr_top_SHARED_1_floorplan := doc/pin_order.txt flow/common/pin_plan.tcl
 urr_top_SHARED_3_place := tools/repair_settings.tcl
-urr_top_SHARED_4_cts := flow/urr_top/clock_trunk.tcl
+urr_top_SHARED_4_cts := flow/urr_top/clock_trunk.tcl flow/common/clock_balance.tcl
 
 # The derivative reads its own pin plan and the slice's chain lengths, and
 # its routing, routed repair and finish are the eight-slice top's stages.
-urr_top4_SHARED_1_floorplan := doc/pin_order_top4.txt
+urr_top4_SHARED_1_floorplan := doc/pin_order_top4.txt flow/common/pin_plan.tcl
 urr_top4_SHARED_3_place := tools/repair_settings.tcl $(PNR)/urr_slice/scan_chains.txt
-urr_top4_SHARED_4_cts := flow/urr_top/clock_trunk.tcl
+urr_top4_SHARED_4_cts := flow/urr_top/clock_trunk.tcl flow/common/clock_balance.tcl
 urr_top4_SHARED_5_route := flow/urr_top/setup.tcl flow/urr_top/route.tcl
 urr_top4_SHARED_5_eco := flow/urr_top/setup.tcl flow/urr_top/eco.tcl
 urr_top4_SHARED_6_finish := flow/urr_top/setup.tcl flow/urr_top/finish.tcl
