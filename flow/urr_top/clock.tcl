@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/closing.tcl
+source $flow_dir/common/clock_balance.tcl
 source $flow_dir/../tools/clock_tree.tcl
 
 set_clock_wire_model
@@ -16,18 +17,6 @@ source [file join [file dirname [info script]] clock_trunk.tcl]
 # The builder makes trees only on the nets it is given, so every net behind a
 # clock gate is listed too. Left out, a gate's registers hang on its output
 # unbuffered.
-proc clock_nets_below {net} {
-  set nets [list $net]
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    foreach out [get_pins -of_objects [get_property $pin instance] -filter "direction == output"] {
-      if {[llength [get_property $out clocks]] > 0} {
-        lappend nets {*}[clock_nets_below [get_nets -of_objects $out]]
-      }
-    }
-  }
-  return $nets
-}
-
 set root_nets {}
 set gated_nets {}
 foreach net [concat [dict values $leaf_nets] [list [[$block findBTerm mgmt_clk] getNet]]] {
@@ -81,69 +70,6 @@ record_stage 4_1_tree [clock_figures]
 # slice pin, about 210 ps at the slow corner, and a leaf tree is much shallower.
 # Buffers after each leaf buffer, one a round, bring the mean of its registers
 # to within 10 ps of the mean of the slices' port registers.
-proc clock_tree_path {lib kind slew} {
-  set in [open $lib]
-  set text [read $in]
-  close $in
-  set start [string first {pin("core_clk")} $text]
-  set start [string first "timing_type : $kind;" $text $start]
-  if {$start < 0 || ![regexp -start $start {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
-    error "no $kind arc on core_clk in $lib"
-  }
-  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\s*\("([^"]*)"}]
-  if {![regexp $pattern $text -> index]} {
-    error "no template $template in $lib"
-  }
-  set slews [split [string map {" " ""} $index] ,]
-  set delays [split [string map {" " ""} $values] ,]
-  for {set i 1} {$i < [llength $slews] - 1 && [lindex $slews $i] < $slew} {incr i} {}
-  set s0 [lindex $slews $i-1]
-  set s1 [lindex $slews $i]
-  set d0 [lindex $delays $i-1]
-  set d1 [lindex $delays $i]
-  return [expr {$d0 + ($d1 - $d0) * (min(max($slew, $s0), $s1) - $s0) / ($s1 - $s0)}]
-}
-
-proc clock_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
-  if {![regexp {\((core_clk|mgmt_clk) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
-    return {}
-  }
-  return [list $clock [expr {($early + $late) / 2.0}]]
-}
-
-proc register_pins_below {net} {
-  set pins {}
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set outputs {}
-    foreach out [get_pins -of_objects [get_property $pin instance] -filter "direction == output"] {
-      if {[llength [get_property $out clocks]] > 0} {
-        lappend outputs $out
-      }
-    }
-    if {[llength $outputs] == 0} {
-      lappend pins $pin
-    }
-    foreach out $outputs {
-      lappend pins {*}[register_pins_below [get_nets -of_objects $out]]
-    }
-  }
-  return $pins
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  set count 0
-  foreach pin $pins {
-    set arrival [lindex [clock_arrival $pin] 1]
-    if {$arrival ne {}} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  return [expr {$count ? $sum / $count : 0.0}]
-}
-
 set slow_view [dict get $slice_libs slow]
 set slice_targets {}
 foreach cell [macro_cells] {
@@ -185,27 +111,6 @@ record_stage 4_1_tree_leaves [clock_figures]
 # 5 ps threshold the ingress registers came out 31 ps after the port
 # registers' mean (41 ps at sign-off, over the 37 ps port skew limit).
 set port_early_threshold 15.0
-proc port_register_clock_pins {} {
-  set cells {}
-  foreach path [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 5000 -endpoint_path_count 1] {
-    lappend cells [get_cells -of_objects [get_property $path endpoint]]
-  }
-  foreach path [find_timing_paths -to [all_outputs] -group_path_count 5000 -endpoint_path_count 1] {
-    set start [get_property $path startpoint]
-    if {![get_property $start is_port]} {
-      lappend cells [get_cells -of_objects $start]
-    }
-  }
-  set pins [dict create]
-  foreach cell $cells {
-    set pin [get_pins -quiet [get_full_name $cell]/CLK]
-    if {$pin ne ""} {
-      dict set pins [get_full_name $pin] $pin
-    }
-  }
-  return [dict values $pins]
-}
-
 set port_pins [port_register_clock_pins]
 for {set round 0} {$round < 6} {incr round} {
   set means [dict create core_clk [mean_clock_arrival core_clk slow] mgmt_clk [mean_clock_arrival mgmt_clk slow]]
@@ -232,7 +137,6 @@ for {set round 0} {$round < 6} {incr round} {
 read_constraints func
 estimate_parasitics -placement
 record_stage 4_2_ports [clock_figures]
-
 
 # Repair
 repair_timing -setup -setup_margin 5
