@@ -42,8 +42,8 @@ HANDOFF_SDC_urr_top4 := constraints/urr_top.sdc
 # $(call handoff_stamp,STAMP,WORDS)
 define handoff_stamp
 	@mkdir -p $(dir $(1))
-	@{ echo '$(subst ',,$(2))'; sha256sum $(filter-out FORCE,$^); } > $(1).new
-	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "inputs changed: $(1)"; fi
+	@{ echo '$(subst ',,$(2))'; sha256sum $(filter-out FORCE,$^); } > $(1).$$$$.new; \
+	  if cmp -s $(1).$$$$.new $(1); then rm -f $(1).$$$$.new; else mv -f $(1).$$$$.new $(1); echo "inputs changed: $(1)"; fi
 endef
 
 HANDOFF_STAMP_WORDS = $(LAYPNR_HANDOFF_VERSION) threads $(HANDOFF_THREADS)

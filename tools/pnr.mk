@@ -62,8 +62,8 @@ urr_top4_SCAN := $(urr_top_SCAN)
 # tool version changes, never for a date alone.
 define pnr_stamp
 	@mkdir -p $(dir $(1))
-	@{ echo '$(subst ',,$(3))'; sha256sum $(2); } > $(1).new
-	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "inputs changed: $(1)"; fi
+	@{ echo '$(subst ',,$(3))'; sha256sum $(2); } > $(1).$$$$.new; \
+	  if cmp -s $(1).$$$$.new $(1); then rm -f $(1).$$$$.new; else mv -f $(1).$$$$.new $(1); echo "inputs changed: $(1)"; fi
 endef
 
 # $(call pnr_stage,LEVEL,STAGE,INPUT)

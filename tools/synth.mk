@@ -46,8 +46,8 @@ EQCHECK_INPUTS = tools/eqcheck/job.yaml.in build/$(1)/synth/$(1).v $($(1)_RTL)
 # $(call content_stamp,STAMP,FILES,WORDS)
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ echo '$(subst ',,$(3))'; sha256sum $(2); } > $(1).new
-	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "inputs changed: $(1)"; fi
+	@{ echo '$(subst ',,$(3))'; sha256sum $(2); } > $(1).$$$$.new; \
+	  if cmp -s $(1).$$$$.new $(1); then rm -f $(1).$$$$.new; else mv -f $(1).$$$$.new $(1); echo "inputs changed: $(1)"; fi
 endef
 
 .PHONY: FORCE
