@@ -9,8 +9,8 @@ ECO_FROZEN_SOURCES = $(sort $(wildcard rtl/*/*.sv tb/*.sv tests/*.sv tests/*/*.s
 # The copy is made again when a patch or a frozen source changes content.
 build/$(ECO)/stamps/src.sha256: FORCE
 	@mkdir -p $(dir $@)
-	@sha256sum $(ECO_PATCHES) $(ECO_FROZEN_SOURCES) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+	@sha256sum $(ECO_PATCHES) $(ECO_FROZEN_SOURCES) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; echo "inputs changed: $@"; fi
 
 $(ECO_SRC)/applied: build/$(ECO)/stamps/src.sha256
 	@[ -n "$(ECO_PATCHES)" ] || { echo "no patch in eco/: there is no ECO to make" >&2; exit 1; }
