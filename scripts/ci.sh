@@ -32,6 +32,9 @@ function_checks() {
   echo "$passed $failed" > "$out/function.counts"
 }
 
+# The patched copy of the ECO's sources is made once, before the jobs that
+# read it start.
+step eco_sources make eco-src
 function_checks > "$out/function.txt" 2>&1 &
 function_pid=$!
 
@@ -49,7 +52,7 @@ layout_top4() {
 }
 
 step synthesis make synth equivalence synth-top4 eqcheck-top4
-step slice_digest make check-slice-digest views-slice
+step slice_digest make check-slice-digest views-slice finish-slice
 layout_top4 > "$out/top4.txt" 2>&1 &
 top4_pid=$!
 step layout make finish views check-floorplan
