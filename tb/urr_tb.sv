@@ -1307,7 +1307,55 @@ module urr_tb;
     move_entry(2, 1'b1, 1'b1);
     move_entry(4, 1'b0, 1'b0);
     move_entry(5, 1'b1, 1'b0);
+
+    // a flip between the grants of two streams, at every slice
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      flip_between_streams(slice);
     drain();
+  endtask
+
+  // Both streams send to one session from the same cycle on, after a quiet
+  // slice whose last grant was the controller's. Their FIFOs then never empty,
+  // so the round robin grants uplink, downlink and the controller in turn, the
+  // flip always follows a downlink grant, and the session entry of the record
+  // must hold as many uplink as downlink events. An uplink event granted right
+  // behind the flip that still charged the frozen copy would break the tie.
+  task flip_between_streams(input int slice);
+    int session;
+    int count;
+    record_c record;
+    logic [23:0] uplink;
+    logic [23:0] downlink;
+    session = 124 * NUM_SLICES + slice;
+    set_descriptor(session, default_descriptor(session));
+    quiet_streams();
+    snap(session, 1'b0);
+    drain();
+
+    for (int index = 0; index < 600; index++) begin
+      directed[0].push_back(make_event(session, 248, 124, 1'b0, 22'(index + 1)));
+      directed[1].push_back(make_event(session, 249, 124, 1'b1, 22'(index + 2)));
+    end
+    core_cycles(30);
+    count = records_complete;
+    snap(session, 1'b0);
+    check(directed[0].size() > 0 && directed[1].size() > 0,
+          $sformatf("slice %0d: the streams ran dry before the snapshot ended", slice));
+    drain();
+
+    record = last_record;
+    if (records_complete != count + 1 || record == null || record.beats.size() < 2 ||
+        record.beats[0][17:8] != 10'(session)) begin
+      fail($sformatf("slice %0d: no record of session %0d to check", slice, session));
+      return;
+    end
+    uplink = record.beats[1][87:64];
+    downlink = record.beats[1][23:0];
+    check(uplink == downlink && uplink > 0,
+          $sformatf("slice %0d: flip between two full streams covers %0d uplink and %0d downlink events",
+                    slice, uplink, downlink));
+    $display("flip between two full streams at slice %0d: %0d events of each stream covered",
+             slice, downlink);
   endtask
 
   // ------------------------------------------------------------------
