@@ -177,8 +177,8 @@ $(PNR)/%.png: $(PNR)/%.odb
 $(PNR)/%/4_cts_clock.png: $(PNR)/%/4_cts.odb scripts/clock_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR)/$*/4_cts.def PICTURE=$@ \
 	  BLOCK_LEFS="$(if $(filter urr_top urr_top4,$*),$(PNR)/urr_slice/views/urr_slice.lef)" \
-	  timeout 300 $(OPENROAD) -gui -no_splash scripts/clock_picture.tcl > $(PNR)/$*/4_cts_clock_picture.log 2>&1 \
-	  || { tail -5 $(PNR)/$*/4_cts_clock_picture.log; exit 1; }
+	  timeout 300 $(OPENROAD) -gui -no_splash scripts/clock_picture.tcl > $(PNR)/$*/4_cts_clock_picture.log 2>&1; \
+	  test -s $@ || { tail -5 $(PNR)/$*/4_cts_clock_picture.log; echo "no clock picture of $*" >&2; exit 1; }
 
 $(PNR)/%/check_floorplan.txt: $(PNR)/%/3_place.odb scripts/check_floorplan.tcl
 	LEVEL=$* CHECK_DEF=$(PNR)/$*/3_place.def FLOORPLAN_DEF=$(PNR)/$*/1_floorplan.def CHECK_REPORT=$@.new \
