@@ -46,8 +46,6 @@ layout_top4() {
   step layout_top4 make finish-top4 check-floorplan-top4 repair-rounds-top4
   step layout_equivalence_top4 make equivalence-layout-top4
   step early_top4 signoff run signoff/urr_top4.toml --early build/pnr/urr_top4/3_place.def --out "$out/early_top4"
-  step spares_top4 make spare-check-top4
-  step scan_shift_top4 make scan-shift-top4
   echo "$passed $failed" > "$out/top4.counts"
 }
 
@@ -86,6 +84,9 @@ else
 fi
 step placed_slack_top4 python3 scripts/placed_slack.py signoff/pending 740 urr_top4=build/pnr/urr_top4/3_place_timing.rpt
 step routed_figures_top4 python3 scripts/routed_figures.py signoff/pending urr_top4=build/pnr/urr_top4/stage_figures.txt
+# these share generated files with the eight-slice top's, so they wait for it
+step spares_top4 make spare-check-top4
+step scan_shift_top4 make scan-shift-top4
 
 wait "$function_pid"
 cat "$out/function.txt"
