@@ -1382,7 +1382,10 @@ checked against the prefix and 32-cycle rules of the interface, and events of
 other sessions that were accepted 32 cycles or more before the access began
 are booked into their own live copies first, so that a range moved between
 sessions is predicted too. The self-checking testbench works at the top and tests each slice
-where it stands. It is written by someone other than the RTL's author.
+where it stands. It is written by someone other than the RTL's author. The
+bench and the model take the slice count and the module under test from the
+bench defines ``URR_NUM_SLICES`` and ``URR_DUT`` (8 and ``urr_top`` when
+unset), which the derivative's design file sets to 4 and ``urr_top4``.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1402,18 +1405,23 @@ where it stands. It is written by someone other than the RTL's author.
      - a FIFO backlog across a flip, back-to-back events to one counter,
        overlapping ranges, a flow and a rating group moved between two sessions
        of one slice whose live copies differ, with and without the old owner's
-       snapshot
+       snapshot, and in each slice a snapshot of a session whose events fill
+       both streams
      - coverage by grant order, no event lost or counted twice while the host
-       rule for moving entries is kept, and the old owner's usage in the new
-       owner's record when it is broken
+       rule for moving entries is kept, the old owner's usage in the new
+       owner's record when it is broken, and equal uplink and downlink counts
+       in the record taken between two full streams
    * - ``test=backpressure``
      - ``rpt_tready`` low for long stretches and at random, two snapshots
        back to back
      - no beat lost or merged, events keep flowing
    * - ``test=errors``
      - descriptors past the end of a table, bad opcodes, out-of-range
-       sessions, snapshots without a valid descriptor
-     - ``REFUSED`` with nothing changed, ``DROP_COUNT``
+       sessions, snapshots without a valid descriptor; below eight slices,
+       events of sessions past the last one on both streams beside sessions of
+       the same low bits, and commands to them
+     - ``REFUSED`` with nothing changed, ``DROP_COUNT`` in mid-traffic and at
+       the end, every record of the look-alike sessions
    * - ``test=wrap``
      - counters driven close to the top of their fields
      - byte and packet fields wrap without carrying
@@ -1444,7 +1452,8 @@ counterexample they find becomes a testbench case.
 
 Checks of our own cover what the sign-off command does not measure.
 
-* ``make latency`` holds the 11-cycle bound on the farthest slice.
+* ``make latency`` holds the 11-cycle bound at every slice, at eight slices
+  and (``make bench-top4``) at four.
 * ``make reset-x`` is a short four-state simulation in which no control output
   is unknown after reset.
 * A scan shift simulation passes a pattern through every chain.
