@@ -8,7 +8,7 @@ PNR := build/pnr
 
 urr_slice_STAGES := 1_floorplan 2_pdn 3_place 4_cts 5_route 6_finish
 urr_top_STAGES := 1_floorplan 2_pdn 3_place 4_cts 5_route 5_eco 6_finish
-urr_top4_STAGES := $(urr_top_STAGES)
+urr_top4_STAGES := 1_floorplan 2_pdn 3_place 4_cts 5_route 5_eco 5_hold 6_finish
 
 # script of each stage
 STAGE_SCRIPT_1_floorplan := floorplan
@@ -17,6 +17,7 @@ STAGE_SCRIPT_3_place := place
 STAGE_SCRIPT_4_cts := clock
 STAGE_SCRIPT_5_route := route
 STAGE_SCRIPT_5_eco := eco
+STAGE_SCRIPT_5_hold := hold
 STAGE_SCRIPT_6_finish := finish
 
 # shared scripts that a stage reads besides its own
@@ -38,6 +39,7 @@ urr_top4_SHARED_3_place := tools/repair_settings.tcl $(PNR)/urr_slice/scan_chain
 urr_top4_SHARED_4_cts := flow/urr_top/clock_trunk.tcl flow/common/clock_balance.tcl
 urr_top4_SHARED_5_route := flow/urr_top/setup.tcl flow/urr_top/route.tcl
 urr_top4_SHARED_5_eco := flow/urr_top/setup.tcl flow/urr_top/eco.tcl
+urr_top4_SHARED_5_hold := flow/urr_top/setup.tcl flow/common/closing.tcl tools/extraction.tcl tools/routed_repair.tcl
 urr_top4_SHARED_6_finish := flow/urr_top/setup.tcl flow/urr_top/finish.tcl
 PNR_SDC_urr_top4 := constraints/urr_top.sdc
 
@@ -106,7 +108,8 @@ $(eval $(call pnr_stage,urr_top4,3_place,$(PNR)/urr_top4/2_pdn.odb))
 $(eval $(call pnr_stage,urr_top4,4_cts,$(PNR)/urr_top4/3_place.odb))
 $(eval $(call pnr_stage,urr_top4,5_route,$(PNR)/urr_top4/4_cts.odb))
 $(eval $(call pnr_stage,urr_top4,5_eco,$(PNR)/urr_top4/5_route.odb))
-$(eval $(call pnr_stage,urr_top4,6_finish,$(PNR)/urr_top4/5_eco.odb))
+$(eval $(call pnr_stage,urr_top4,5_hold,$(PNR)/urr_top4/5_eco.odb))
+$(eval $(call pnr_stage,urr_top4,6_finish,$(PNR)/urr_top4/5_hold.odb))
 
 # Slice views: the abstract, and one timing view per corner, each written in a
 # session of its own from the routed slice and the SDC without driving cells.
