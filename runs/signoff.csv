@@ -28,6 +28,21 @@ urr_top,setup_slack_ns,0.039808
 urr_top,synth_cells,17129
 urr_top,timed_endpoints,34796
 urr_top,wire_length_um,414425
+urr_top4,bench_cycles,109187
+urr_top4,bench_events_per_cycle,2
+urr_top4,cell_area_um2,3648.78
+urr_top4,core_area_um2,61930.9
+urr_top4,die_area_um2,63881.4
+urr_top4,excepted_endpoints,326
+urr_top4,exceptions,9
+urr_top4,hold_slack_ns,0.002917
+urr_top4,max_delays_ns,0.74
+urr_top4,period_ns,0.74
+urr_top4,power_mw,103.861
+urr_top4,setup_slack_ns,0.056365
+urr_top4,synth_cells,12613
+urr_top4,timed_endpoints,25336
+urr_top4,wire_length_um,219473
 urr_top_eco1,bench_cycles,195009
 urr_top_eco1,bench_events_per_cycle,2
 urr_top_eco1,cell_area_um2,5029.23
