@@ -333,6 +333,72 @@ top's figures are estimates.
      - 27,398
      - 5,160
      - release 2.1
+   * - top4-1a
+     - urr_top4
+     - detailed route
+     - -21.5
+     - -533.1
+     - -11.0
+     - 5 tracks
+     - 0
+     - 18,667
+     - 3,603
+     - first layout of the derivative, one leaf of 5,627 registers
+   * - top4-1b
+     - urr_top4
+     - GDS
+     - +26.0
+     - 0
+     - +12.1
+     - 1 track
+     - 0
+     - 18,096
+     - 3,657
+     - leaves split; port skew and slice hold budget missed
+   * - top4-1c
+     - urr_top4
+     - GDS, sign-off slack, clocks, power and ir
+     - +53.2 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 6 tracks
+     - 0
+     - 18,539
+     - 3,614
+     - slice clock pins delayed; drop 0.756% / 0.647%
+   * - top4-1d
+     - urr_top4
+     - GDS
+     - +58.6
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 18,353
+     - 3,649
+     - leaf buffers in their loads' regions
+   * - signoff-8
+     - urr_top4
+     - GDS, whole sign-off from a fresh clone
+     - +56.4 (sign-off)
+     - 0
+     - +2.9 (sign-off)
+     - 0
+     - 0
+     - 18,353
+     - 3,649
+     - top4-1d signed off but for the own hold goal (+5 ps)
+   * - top4-1e
+     - urr_top4
+     - GDS, sign-off slack and clocks
+     - +56.4 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 0
+     - 0
+     - 18,932
+     - 3,693
+     - hold stage on the routed database
 
 Every figure up to place-3 comes from commit ``8c84435`` or its parents,
 except place-3, which is the landing check's run on the commit that added it.
@@ -363,3 +429,14 @@ signoff RELEASE=1`` in a fresh clone of ``129738e``, which rebuilt 2.0's
 base with signoff-5's DEF digest, made the ECO and ran sign-off on the slice
 and the ECO'd top (runs/eco-2.rst). The slice's figures in signoff-6 are
 those of signoff-5.
+
+top4-1a to top4-1d are layouts of the four-slice derivative made in the
+working tree by ``make finish-top4``, each with the flow's own figures
+(runs/top4-1.rst); top4-1c was also judged by sign-off's slack, clocks, power
+and ir checks. signoff-8 is ``make signoff`` in a fresh clone of
+``c636a9a``, which rebuilt the slice, the 2.0 top and the 2.1 ECO with their
+digests, built top4-1d again (DEF digest ``25e5f060``) and ran sign-off on the
+slice and ``urr_top4``; the slice's figures in it are those of signoff-5.
+top4-1e is top4-1d with the hold stage, made in the working tree at
+``bc9a91d`` and judged by sign-off's slack, clocks, electrical, placement and
+routing checks alone (runs/top4-1.rst).
