@@ -326,3 +326,95 @@ that reason.
   sign-off times. With the layout tool's default, which times a gate's inputs
   that carry one signal as switching together, slice copy 0 alone reads
   -15.4 ps of setup, and the other seven copies and the slice alone +17.1 ps.
+
+Four-slice derivative
+---------------------
+
+Release 3.0 adds ``urr_top4``, housefly-urr at four slices (512 sessions), as
+a hardened block of its own for a chip with fewer subscribers per engine. It
+fills a strip of 358.884 by 178.00 um between the same two pipelines, has
+exactly ``urr_top``'s ports and west-edge pin order, and contains four placed
+copies of the released ``urr_slice``. What differs at its ports is listed at
+the start of the housefly-urr interface.
+
+``make handoff-top4`` writes its views into ``build/handoff/urr_top4/`` in the
+same set as ``urr_top``'s (GDS, LEF, Liberty by corner, netlist, SPEF, SDC by
+mode and corner, spare report and manifest), each timing view in a session of
+its own. The slice's views are the released ones.
+
+.. list-table:: urr_top4 pins
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - span along the edge
+   * - north (uplink pipeline)
+     - 50, ``ul_evt_*``
+     - M5 (data), M7 (valid and ready)
+     - x from 185.81 to 190.33 um
+   * - south (downlink pipeline)
+     - 50, ``dl_evt_*``
+     - M5 (data), M7 (valid and ready)
+     - x from 185.81 to 190.33 um
+   * - west (host)
+     - 234, as ``urr_top``
+     - M4 and M6
+     - as ``urr_top``, ``core_clk`` at 88.28 um
+
+The committed pin plan is doc/pin_order_top4.txt, and ``make
+pin-order-check-top4`` compares the routed block's pins with it. The middle
+third of the north and south edges runs from x = 119.63 to 239.26 um. The
+port budgets, clocks, resets and modes are those of ``urr_top`` (Port
+budgets above), and the block is constrained by the same SDC.
+
+.. list-table:: urr_top4 scan chains
+   :header-rows: 1
+
+   * - chain
+     - domain
+     - contents
+     - length (flops)
+   * - 0 to 3
+     - core
+     - one top flop, then both chains of ``u_slice_k``
+     - 3,019
+   * - 4 to 7
+     - core
+     - top flops only, a quarter of the core flops each
+     - 1,486
+   * - 8
+     - mgmt
+     - the register block and the mgmt side of the mailbox
+     - 161
+
+The slices' chains are joined in pairs inside ``urr_top``'s RTL, so chains 0
+to 3 cannot be shorter. Chains 4 to 7, whose outputs are tied low in the RTL,
+are stitched through the top's own flops in the layout.
+
+.. list-table:: urr_top4 power and drop
+   :header-rows: 1
+
+   * - figure
+     - ``urr_top4``
+     - each ``urr_slice`` in it
+   * - power at the typical corner on the workload
+     - 103.9 mW, of which 100 mW is the four slices (signoff-8)
+     - 24.96 mW at the derivative's activity
+   * - current into ``VDD`` and out of ``VSS`` at 0.7 V
+     - 148 mA
+     - 35.7 mA
+   * - static drop share (of 0.7 V)
+     - 1.5% (10.5 mV)
+     - 0.5% (3.5 mV)
+   * - static drop (VDD, VSS)
+     - 0.742%, 0.535% (signoff-8)
+     - 0.308%, 0.326%
+
+At four slices each slice takes half an event per cycle, so its power is
+measured on the derivative's workload by a sign-off run of the released
+slice whose bench is ``urr_top4``'s (``signoff/urr_slice_top4.toml``). The
+grid is ``urr_top``'s: M9 supply straps every 3.125 um from x = 5.08 um, M8
+straps every 5.4 um, and M7 pairs every 10.773 um landing on the slices' M6
+pins. The figures of the table are estimates, for the reasons given under
+Estimates.

@@ -1,6 +1,72 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 adds ``urr_top4``, housefly-urr at four slices, as a top of its
+own: 512 sessions, two events per cycle with sessions spread evenly, the
+same ports as ``urr_top``, and an outline of 358.884 by 178.00 um around four
+copies of the released slice. The eight-slice product stays release 2.1,
+which main still builds with its digests. The derivative's function is
+2.1's: the frozen 2.0 RTL with the mailbox patch, at ``NUM_SLICES = 4``,
+through the one-file wrapper ``urr_top4``.
+
+What it adds
+~~~~~~~~~~~~
+
+* The wrapper ``rtl/top4/urr_top4.sv`` and the derivative's design file, whose
+  bench defines give the bench and the reference model four slices and the
+  wrapper as the module under test. No RTL changed, so the eight-slice
+  netlists and the 2.0 and 2.1 layouts are those of their releases (slice DEF
+  ``29dc3647``, 2.0 top ``be8091d6``, 2.1 top ``553e04e5``, checked by
+  ``make signoff``).
+* The drop path, live at four slices: events of sessions 512 to 1023 are
+  accepted, charge nothing and are counted; commands to them are refused. The
+  bench drives them beside sessions of the same low bits on both streams.
+* The layout (``make finish-top4``, scripts in ``flow/urr_top4/``): the
+  two-column floorplan from the derived pin plan, M5 straps placed from the
+  channel, four chains through the slices and four through top flops, leaf
+  clock buffers kept by their registers, large leaves split, the slice clock
+  pins delayed to the leaves' mean, and a report of clock buffer power by
+  rows and of every channel rail's feed (runs/top4-1.rst).
+* The released slice's power and drop at the derivative's activity, by a
+  sign-off configuration whose bench is ``urr_top4``'s
+  (``signoff/urr_slice_top4.toml``): 24.96 mW and 0.308% / 0.326%.
+* The own checks of the derivative: hand-off, pin order, scan shift, flat
+  timing and clock table, clock slew, cell shares, spares, equivalence of
+  the routed netlist, the bench in both simulators with latency, reset-x and
+  the reset contract at four slices.
+
+Verdicts
+~~~~~~~~
+
+Release 3.0 is not signed off yet. signoff-8, ``make signoff`` in a fresh
+clone of ``c636a9a``, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS urr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL urr_top4 (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: 21 passed, 1 failed
+
+The one miss was the project's own hold goal: +2.9 ps at the fast corner
+against +5 ps, every limit being met. The hold stage added after it
+(top4-1e, ``bc9a91d``) reads +10.8 ps by sign-off's slack check. Its whole
+sign-off run and the run under the release bars have not been made.
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+signoff-8 ran every step of ``make signoff`` on top4-1d: both sign-off runs,
+the digests of the slice, the 2.0 top and the 2.1 ECO, the hand-off, the pin
+order against the plan, the scan shift through all nine chains, the mutant
+proofs, the measurements of the slice and of ``urr_top4``, the bench at four
+slices and the bench's own tests at eight. On top4-1e only sign-off's slack,
+clocks, electrical, placement and routing checks and our measurements were
+run (runs/top4-1.rst). No run under the release bars has been made for 3.0.
+
+
 Release 2.1
 -----------
 
@@ -338,9 +404,15 @@ own checks:
    * - 2.1
      - ``129738e``, with ``RELEASE=1``
      - signoff-6
+   * - 3.0
+     - not yet made; ``make signoff RELEASE=1`` at the commit that closes 3.0
+     - signoff-8 (``c636a9a``, without the release bars) came before the hold stage
 
 The command is ``make signoff`` in each case; 2.1's also builds 2.0's base
-and checks that the top's DEF has signoff-5's digest before the ECO. The ECO
+and checks that the top's DEF has signoff-5's digest before the ECO. 3.0's
+builds the slice, the 2.0 top and the 2.1 ECO and holds each to its
+release's DEF digest, then builds ``urr_top4`` and signs off the slice and
+``urr_top4``. The ECO
 stage of 1.1, which adds new cells (``make eco``), stays in
 ``flow/urr_top/eco_*.tcl`` and ``scripts/eco_*.py``. The files that the
 Release 1.1 section below names are those of commit ``057866c``.
