@@ -290,7 +290,9 @@ simulation, the mutant proofs, the floorplan and scan check, the placed and
 routed slack checks, `signoff run --early` on each placed level, the
 spare-cell checks, and the 2.1 ECO: the start's digest, `make spare-eco
 spare-eco-too-far spare-check-eco eco-layers` and sign-off's frozen check on
-the ECO'd top. It ends with `ci: N passed, N failed`. CI_TIME_PLACEHOLDER
+the ECO'd top. It ends with `ci: N passed, N failed`. Before release 3.0's
+steps were added it passed 20 of 20 in 46 minutes (2,746 s) on a clean clone
+of `448b1b8`, beside a sign-off run; with them it has not been timed yet.
 
 `make signoff`, outside CI, builds the slice from the RTL to GDS and checks
 its released digest, builds `urr_top4` around it, runs the placed and routed
