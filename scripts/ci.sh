@@ -32,9 +32,9 @@ function_checks() {
   echo "$passed $failed" > "$out/function.counts"
 }
 
-# The patched copy of the ECO's sources is made once, before the jobs that
-# read it start.
-step eco_sources make eco-src
+# The patched copy of the ECO's sources and the design files made from it
+# are written once, before the jobs that read them start.
+step eco_sources make eco-src build/urr_top_eco/design.json build/urr_top4/design.json
 function_checks > "$out/function.txt" 2>&1 &
 function_pid=$!
 
