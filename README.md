@@ -290,9 +290,17 @@ simulation, the mutant proofs, the floorplan and scan check, the placed and
 routed slack checks, `signoff run --early` on each placed level, the
 spare-cell checks, and the 2.1 ECO: the start's digest, `make spare-eco
 spare-eco-too-far spare-check-eco eco-layers` and sign-off's frozen check on
-the ECO'd top. It ends with `ci: N passed, N failed`. Before release 3.0's
-steps were added it passed 20 of 20 in 46 minutes (2,746 s) on a clean clone
-of `448b1b8`, beside a sign-off run; with them it has not been timed yet.
+the ECO'd top. It ends with `ci: N passed, N failed`. On a clean clone of
+`22b2e81` with an empty HOME and no other run on the machine it took 60
+minutes and passed 30 of 31 steps: `urr_top4`'s early sign-off ran before the
+function job had written its design file. The commit after it writes the
+design files before the jobs start, and that early run then passed by hand on
+the same clone; the whole CI was not timed again. The time is set by the
+function job, which runs seven sign-off and bench steps one after the other
+(slice 8, eight-slice top 10, 2.1 top 11, sequence wrap 12, register port 2
+and 10, `urr_top4` 8 minutes), over the 30-minute aim; the flow of both tops
+side by side took 30 minutes of it (the eight-slice top's layout 1,804 s, the
+derivative's 601 s beside it).
 
 `make signoff`, outside CI, builds the slice from the RTL to GDS and checks
 its released digest, builds `urr_top4` around it, runs the placed and routed
