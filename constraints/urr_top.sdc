@@ -145,8 +145,17 @@ if {$mode eq "func" && !$scan_en_free} {
 }
 
 # asynchronous resets
-# core_rst_n and mgmt_rst_n are synchronized inside, each in its own domain,
-# so they are bounded like a crossing and have no hold check.
+# core_rst_n and mgmt_rst_n are asynchronous. Each reaches only the
+# asynchronous clears of its domain's reset synchronizer (u_core_reset.u_sync,
+# u_mgmt_reset_sync), whose output falls with it; through that output the fall
+# reaches every register that the reset clears (in the core through the reset
+# pipelines' output gates, in mgmt directly), which resets on the next edge.
+# The bound of one core period, on the clears' recovery and on those paths
+# through the clear-to-output arcs, makes that edge the first or second one
+# after the fall in either domain. The rise is not timed against any edge
+# (no hold or removal check): it reaches only the clears, meta_q may go
+# metastable and has a cycle to settle, and sync_q takes the still-low meta_q,
+# so the release leaves the synchronizer on a clock edge.
 set_max_delay 740 -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
 

@@ -4,6 +4,7 @@
     "rtl/common/urr_pkg.sv",
     "rtl/common/urr_clock_gate.sv",
     "rtl/common/urr_sync.sv",
+    "rtl/common/urr_reset_sync.sv",
     "rtl/slice/urr_desc_ram.sv",
     "rtl/slice/urr_regfile.sv",
     "rtl/slice/urr_slice.sv",
@@ -64,18 +65,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=snapshots +seed=2",
-      "+test=hazards +seed=3",
-      "+test=backpressure +seed=4",
-      "+test=errors +seed=5",
-      "+test=wrap +seed=6",
-      "+test=core_reset +seed=7",
-      "+test=mgmt_reset +seed=8",
-      "+test=resets_min +seed=9",
-      "+test=cut_record +seed=10",
-      "+test=slow_mgmt +seed=11 +mgmt_period_ns=100",
-      "+test=slow_mgmt +seed=12 +mgmt_period_ns=80"
+      "+test=workload +seed=1 +reset_contract",
+      "+test=snapshots +seed=2 +reset_contract",
+      "+test=hazards +seed=3 +reset_contract",
+      "+test=backpressure +seed=4 +reset_contract",
+      "+test=errors +seed=5 +reset_contract",
+      "+test=wrap +seed=6 +reset_contract",
+      "+test=core_reset +seed=7 +reset_contract",
+      "+test=mgmt_reset +seed=8 +reset_contract",
+      "+test=resets_min +seed=9 +reset_contract",
+      "+test=cut_record +seed=10 +reset_contract",
+      "+test=slow_mgmt +seed=11 +mgmt_period_ns=100 +reset_contract",
+      "+test=slow_mgmt +seed=12 +mgmt_period_ns=80 +reset_contract"
     ],
     "timescale": "1ns/1ps",
     "defines": {

@@ -40,8 +40,8 @@ reason = "scan chains are stitched into the placed netlist, through the top flop
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mailbox_core.ack_q", "u_mailbox_core.busy_q", "u_mailbox_core.port_ready_q", "u_mailbox_mgmt.request_q"]
-gated_by = ["u_west_reset_pipe.stage_q[2]"]
-reason = "The mailbox request and acknowledge, the mailbox ready level (core_ready) and core_busy each enter a two-flop synchronizer of the other domain. The core side's request synchronizer is cleared by the west-end core reset."
+gated_by = ["u_west_reset_pipe.stage_q[2]", "u_core_reset.u_sync.sync_q"]
+reason = "The mailbox request and acknowledge, the mailbox ready level (core_ready) and core_busy each enter a two-flop synchronizer of the other domain. The core side's request synchronizer is cleared by the west-end core reset, the west reset pipeline's last stage gated by the core reset synchronizer's output."
 
 [[crossing]]
 scheme = "qualified"
@@ -53,8 +53,7 @@ reason = "The command and response words are held stable while the request is up
 scheme = "reset"
 from = ["core_rst_n", "mgmt_rst_n"]
 to = ["u_core_reset.u_sync.meta_q", "u_mgmt_reset_sync.meta_q"]
-modes = ["func"]
-reason = "Each asynchronous reset input enters its own domain's reset synchronizer."
+reason = "Each asynchronous reset input reaches only the asynchronous clears of its own domain's two-flop reset synchronizer, whose first stage takes a constant 1, in every mode: the synchronizers are not on the scan chains."
 
 [[allow]]
 what = "unread_input"

@@ -5,6 +5,7 @@ module urr_core_reset #(
 ) (
   input  logic clk,
   input  logic rst_in_n,
+  output logic hold_n,
   output logic reset_n
 );
 
@@ -15,15 +16,12 @@ module urr_core_reset #(
   logic [COUNT_W-1:0] stretch_count;
   logic               reset_n_q;
 
-  // The input is sampled like data, so the synchronizer itself has no reset.
-  urr_sync #(
-    .WIDTH(1),
-    .RESET_VALUE(1'b0)
-  ) u_sync (
+  // The synchronizer's output falls with the input, so that the reset
+  // pipelines hold every region in reset from the first edge after the fall.
+  urr_reset_sync u_sync (
     .clk(clk),
-    .rst_n(1'b1),
-    .d(rst_in_n),
-    .q(sampled_n)
+    .rst_in_n(rst_in_n),
+    .reset_n(sampled_n)
   );
 
   // stretch to the full length
@@ -39,6 +37,7 @@ module urr_core_reset #(
     end
   end
 
+  assign hold_n = sampled_n;
   assign reset_n = reset_n_q;
 
 endmodule

@@ -54,6 +54,7 @@ module urr_top
   localparam int CTRL_OP_W = NUM_SLICES + OP_KIND_W + OP_DATA_W;
 
   // resets
+  logic                  core_hold_n;
   logic                  core_reset_n;
   logic                  west_rst_n;
   logic                  spine_rst_n;
@@ -155,15 +156,19 @@ module urr_top
   urr_core_reset u_core_reset (
     .clk(core_clk),
     .rst_in_n(core_rst_n),
+    .hold_n(core_hold_n),
     .reset_n(core_reset_n)
   );
 
   // Every core region gets its reset through a pipeline of the same depth,
-  // so the spine and all slices leave reset in the same cycle.
+  // so the spine and all slices leave reset in the same cycle. Each region
+  // enters reset on the first edge after core_rst_n falls, through its
+  // pipeline's output gate.
   urr_reset_pipe #(
     .DEPTH(RESET_DEPTH)
   ) u_west_reset_pipe (
     .clk(core_clk),
+    .hold_n(core_hold_n),
     .reset_in_n(core_reset_n),
     .reset_out_n(west_rst_n)
   );
@@ -172,6 +177,7 @@ module urr_top
     .DEPTH(RESET_DEPTH)
   ) u_spine_reset_pipe (
     .clk(core_clk),
+    .hold_n(core_hold_n),
     .reset_in_n(core_reset_n),
     .reset_out_n(spine_rst_n)
   );
@@ -181,19 +187,18 @@ module urr_top
       .DEPTH(RESET_DEPTH)
     ) u_reset_pipe (
       .clk(core_clk),
-      .reset_in_n(core_reset_n),
+      .hold_n(core_hold_n),
+    .reset_in_n(core_reset_n),
       .reset_out_n(column_rst_n[c])
     );
   end
 
-  urr_sync #(
-    .WIDTH(1),
-    .RESET_VALUE(1'b0)
-  ) u_mgmt_reset_sync (
+  // The mgmt side's registers reset from the first edge after mgmt_rst_n
+  // falls, and leave reset on the second edge after it rises.
+  urr_reset_sync u_mgmt_reset_sync (
     .clk(mgmt_clk),
-    .rst_n(1'b1),
-    .d(mgmt_rst_n),
-    .q(mgmt_reset_n)
+    .rst_in_n(mgmt_rst_n),
+    .reset_n(mgmt_reset_n)
   );
 
   // Ingress and steering
@@ -370,7 +375,8 @@ module urr_top
       .DEPTH(RESET_DEPTH)
     ) u_reset_pipe (
       .clk(core_clk),
-      .reset_in_n(core_reset_n),
+      .hold_n(core_hold_n),
+    .reset_in_n(core_reset_n),
       .reset_out_n(slice_rst_n[k])
     );
 
