@@ -28,10 +28,8 @@ urr_top_CLOCKS := 'core_clk', 'mgmt_clk'
 # the sign-off crossings check.
 urr_top_EQCHECK_KEYS := control_rule: off
 
-# The derivative is the wrapper around 2.1's patched RTL, which the ECO's
-# rules copy and patch.
-TOP4_SOURCE := build/urr_top_eco/src
-urr_top4_RTL = $(addprefix $(TOP4_SOURCE)/,$(TOP_RTL) rtl/top4/urr_top4.sv)
+# The derivative is a wrapper around the same RTL.
+urr_top4_RTL = $(TOP_RTL) rtl/top4/urr_top4.sv
 urr_top4_SDC := constraints/urr_top.sdc
 urr_top4_RESETS := $(urr_top_RESETS)
 urr_top4_BOXES := $(urr_top_BOXES)
@@ -103,7 +101,6 @@ build/$(1)/eqcheck/PASS: build/$(1)/stamps/eqcheck.sha256
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-build/urr_top4/stamps/synth.sha256: $(TOP4_SOURCE)/applied
 
 .PHONY: synth-slice synth-top synth eqcheck-slice eqcheck-top eqcheck equivalence synth-top4 eqcheck-top4
 synth-slice: build/urr_slice/synth/urr_slice.v
