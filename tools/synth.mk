@@ -8,7 +8,8 @@ EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>&1)
 
 # sources
 COMMON_RTL := rtl/common/urr_pkg.sv $(filter-out rtl/common/urr_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-SLICE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
+# The slice has no reset synchronizer of its own.
+SLICE_RTL := $(filter-out rtl/common/urr_reset_sync.sv,$(COMMON_RTL)) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL := $(COMMON_RTL) rtl/slice/urr_slice.sv $(sort $(wildcard rtl/top/*.sv))
 
 # per level: sources, constraints, reset inputs, black boxes and clocks

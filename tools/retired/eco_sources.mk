@@ -1,3 +1,6 @@
+# Not included by the Makefile. With these rules, commit 3c2fb5c rebuilds
+# release 2.1; there they stand as eco/eco.mk.
+
 # A functional ECO's sources: the patches in eco/ applied to a copy of the
 # frozen ones. Release 1.1's patches are at its commit.
 

@@ -1,3 +1,6 @@
+# Not included by the Makefile. With these rules, commit 3c2fb5c rebuilds
+# release 2.1; there they stand as tools/spare_eco.mk and part of scripts/spares.mk.
+
 # A metal-only ECO of the routed urr_top on its spare cells (laypnr), from
 # the edit lists in eco/, and equivalence of its routed netlist with the
 # patched RTL (eqcheck). Release 2.1 is made with it.
@@ -89,3 +92,43 @@ spare-eco-too-far: $(SPARE_ECO_TAKEN)/start.odb
 # GDS of both ECOs, once the layout rules are read
 $(eval $(call stream_gds,$(ECO_PNR),$(ECO_DIR)/final,urr_top,$(urr_top_BLOCK_LEFS),$(urr_top_BLOCK_GDS)))
 $(eval $(call stream_gds,$(SPARE_ECO_PNR),$(SPARE_ECO_DIR)/final,urr_top,$(urr_top_BLOCK_LEFS),$(urr_top_BLOCK_GDS)))
+
+# Spare report, checks and pictures of the ECO'd top (from scripts/spares.mk)
+SPARE_ECO_LEVEL := urr_top_eco2
+$(eval $(call spare_report,$(SPARE_ECO_LEVEL)))
+
+# The top after its metal-only ECO
+SPARE_ECO_SPARES := $(SPARES)/$(SPARE_ECO_LEVEL)
+
+.PHONY: spare-report-eco spare-check-eco
+spare-report-eco: $(SPARE_ECO_SPARES)/spares.rpt
+	@sed -n '1p;/^kind/,/^controller/p;/^used spares/,/^$$/p' $<
+
+# The ECO's spares were placed with the 2.0 top, so the kept check compares
+# them with that placement.
+spare-check-eco: $(SPARE_ECO_SPARES)/spares.rpt
+	@failed=0; \
+	python3 scripts/spare_check.py eco $< || failed=1; \
+	python3 scripts/spare_check.py kept build/pnr/urr_top/3_place.def build/pnr/$(SPARE_ECO_LEVEL)/6_finish.def || failed=1; \
+	python3 scripts/spare_check.py near $< || failed=1; \
+	exit $$failed
+
+# Pictures of the ECO's corner with the used spares, the free ones and the
+# nets that lost their wires in the ECO
+SPARE_AREA_west := 0 30 80 110
+SPARE_AREA_used := 0 48 24 66
+
+$(SPARE_ECO_SPARES)/spares_%.png: build/pnr/$(SPARE_ECO_LEVEL)/6_finish.odb build/pnr/$(SPARE_ECO_LEVEL)/spare_mapping.txt \
+  scripts/spare_picture.tcl
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	@[ -n "$(SPARE_AREA_$*)" ] || { echo "no picture area named $*" >&2; exit 1; }
+	@nets=$$(sed -n '/^nets without wires/,$$ s/^  *//p' build/pnr/$(SPARE_ECO_LEVEL)/spare_mapping.txt); \
+	[ -n "$$nets" ] || { echo "no changed nets in build/pnr/$(SPARE_ECO_LEVEL)/spare_mapping.txt" >&2; exit 1; }; \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/pnr/$(SPARE_ECO_LEVEL)/6_finish.def PICTURE=$@ \
+	  PICTURE_AREA="$(SPARE_AREA_$*)" PICTURE_NETS="$$nets" BLOCK_LEFS=build/pnr/urr_slice/views/urr_slice.lef \
+	  timeout 300 $(OPENROAD) -gui -no_splash scripts/spare_picture.tcl > $(SPARE_ECO_SPARES)/picture_$*.log 2>&1; \
+	[ -s $@ ] || { tail -5 $(SPARE_ECO_SPARES)/picture_$*.log; echo "no picture written: $@" >&2; exit 1; }
+
+.PHONY: spare-pictures-eco
+spare-pictures-eco: $(SPARE_ECO_SPARES)/spares_west.png $(SPARE_ECO_SPARES)/spares_used.png

@@ -1,3 +1,6 @@
+# Not included by the Makefile. With these rules, commit 3c2fb5c rebuilds
+# release 2.1; there they stand as tools/eco.mk.
+
 # A functional ECO of urr_top: synthesis of the patched RTL (gatesyn), the
 # ECO on the routed top (laypnr), its GDS, and equivalence of both netlists
 # with the patched RTL (eqcheck). Release 1.1 was made with it.
