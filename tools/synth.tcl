@@ -44,16 +44,23 @@ flow_source $kit/setRC.tcl
 # cells
 # DFFHQx4 and the falling-edge flops have no scan twin, and no scan flop has
 # an asynchronous set or clear, so every register maps to an LVT DFFHQNx1 to
-# x3, which layout swaps for its SDFH twin. The reset synchronizers' flops,
-# the only ones with an asynchronous clear, map to the LVT DFFASRHQNx1 and
-# stay out of the chains. Scan cells and clock gates come only from the RTL,
-# latches never. The weakest sizes are barred as in the platform's own flow.
-set_dont_use {
+# x3, which layout swaps for its SDFH twin. Scan cells and clock gates come
+# only from the RTL, latches never. The weakest sizes are barred as in the
+# platform's own flow.
+set barred {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL*
   DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
   DFFASRHQN*_ASAP7_75t_R DFFASRHQN*_ASAP7_75t_SL
 }
+
+# The reset synchronizers' flops, the only ones with an asynchronous clear,
+# take the LVT DFFASRHQNx1 and stay out of the chains. A level without them
+# keeps the flop barred, so that its netlist does not change.
+if {[lsearch -glob $sources */urr_reset_sync.sv] < 0 && [lsearch -exact $sources urr_reset_sync.sv] < 0} {
+  lappend barred DFFASRHQN*
+}
+set_dont_use $barred
 
 # registers
 # Registers keep their names and are neither merged nor dropped when they
