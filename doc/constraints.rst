@@ -195,9 +195,14 @@ Each exception below also carries its reason in the constraint file.
    * - ``set_max_delay -ignore_clock_latency 740`` from ``core_rst_n`` and
        ``mgmt_rst_n``, with ``set_false_path -hold``
      - top
-     - Both resets are asynchronous inputs, synchronized inside in their own
-       domain. The bound keeps their wires to one core period, and a hold
-       check at a synchronizer's first stage protects nothing.
+     - Each reset input reaches only the asynchronous clears of its domain's
+       reset synchronizer (``u_core_reset.u_sync``, ``u_mgmt_reset_sync``),
+       whose output falls with it and puts every register of the domain into
+       reset on the next edge. The bound applies to the clears' recovery and,
+       through the clear-to-output arcs, to every register that the reset
+       clears, so that edge is the first or second one after the fall. The
+       rise reaches only the clears, and the synchronizer releases its output
+       on a clock edge, so no hold or removal check is needed.
    * - ``set_max_delay -ignore_clock_latency 740`` between ``core_clk`` and
        ``mgmt_clk``, both ways, with ``set_false_path -hold``
      - top

@@ -115,14 +115,17 @@ Clocks and resets
      - low for at least 4 ``mgmt_clk`` cycles with the clock running
 
 The two clocks are asynchronous, and no phase or frequency relation between
-them is assumed. Both resets are active low and may be asserted and released
-at any time relative to either clock, because each is synchronized inside the
-block in its own domain. Either may be applied alone. The event ports become
-ready within 200 ``core_clk`` cycles of ``core_rst_n`` rising. The views
-assume 20 ps of setup and 8 ps of hold uncertainty on both clocks. The block's
-own clock tree may take up to 650 ps from the west pin to any flop or macro
-clock pin, and took 574 ps in the 2.0 layout of signoff-5 (flat, slow
-corner).
+them is assumed. Both resets are active low and may be asserted and released at
+any time relative to either clock. Each goes only to the asynchronous clears of
+a two-flop reset synchronizer in its own domain, so the domain is in reset from
+the first or second clock edge after the input falls, and the release is
+synchronized inside. Because the clears act at once, a glitch shorter than the
+minimum low time can still reset a domain, and the reset nets must be free of
+glitches. Either reset may be applied alone. The event ports become ready
+within 200 ``core_clk`` cycles of ``core_rst_n`` rising. The views assume 20 ps
+of setup and 8 ps of hold uncertainty on both clocks. The block's own clock
+tree may take up to 650 ps from the west pin to any flop or macro clock pin,
+and took 574 ps in the 2.0 layout of signoff-5 (flat, slow corner).
 
 Port budgets
 ------------
@@ -275,7 +278,8 @@ Scan shifts at 100 MHz with ``scan_en`` high and both clocks at 10 ns. Every
 chain runs from QN to SI, so it inverts at each flop. The layout's scan stitch
 writes the chains into ``build/pnr/LEVEL/scan_chains.txt``, and the lengths
 below are those of the 2.0 layouts (signoff-5). The spare flops are on no
-chain.
+chain, and neither are the four flops of the reset synchronizers, which have
+an asynchronous clear and take no scan data.
 
 .. list-table::
    :header-rows: 1

@@ -140,6 +140,8 @@ Every accepted event adds its byte length and one packet:
 * to the uplink or downlink half of its rating-group entry;
 * to the same half of its session entry.
 
+The direction bit selects the half, whichever stream carries the event.
+
 All three go to the copy that the event's own session's epoch bit names at the
 moment the event is granted at its slice (see Snapshots). Byte fields are 40
 bits and packet fields 24 bits, and each wraps modulo its width without
@@ -343,7 +345,9 @@ bits 1:0 are ignored.
 
 Accesses to local registers end in the cycle after the request. A write to
 ``CMD`` is an access to core state: it ends when the command has finished in
-the core domain, or at once with status ``RESET`` when the core is not ready.
+the core domain. When the core is not ready, it ends with status ``RESET`` two
+``mgmt_clk`` cycles after the request, or in the cycle after the refill of the
+status synchronizers where Resets asks for one.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -377,11 +381,17 @@ the core domain, or at once with status ``RESET`` when the core is not ready.
      - reads zero, writes are ignored
      -
 
+Bits that the table does not list read as zero, and writes to them are
+ignored.
+
 ``STATUS`` bits 0 and 1 are the synchronized ``core_ready`` and ``core_busy``
 levels of the core's mailbox. ``core_ready`` is low while the core is in reset
 or initialization, and after a core reset also while a request that was
 pending across the reset is still up. Bit 8 is set whenever the mgmt side sees
-``core_ready`` fall, and is cleared by writing 1 to it or by a mgmt reset.
+``core_ready`` fall, and is cleared by writing 1 to it or by a mgmt reset. A
+fall seen in the cycle of a write of 1 leaves bit 8 set. After a mgmt reset,
+bit 8 is set only by a fall that follows a ready level seen since that reset,
+so it reads 0 after both resets at power-up.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -427,6 +437,10 @@ pending across the reset is still up. Bit 8 is set whenever the mgmt side sees
        what it did before the reset is cleared with the rest of the core
        (see Resets for the one case of a command that had finished)
 
+With ``REFUSED`` or ``RESET`` the result data is zero. ``DROP_COUNT`` counts
+every out-of-range event accepted 32 ``core_clk`` cycles or more before the
+``CMD`` access started, and none accepted after the access ended.
+
 Commands run one at a time, in the order written. A descriptor write cannot
 meet a snapshot of the same session, because the second command starts only
 after the first has finished.
@@ -436,27 +450,34 @@ Resets
 
 Each domain has its own active-low reset input. ``core_rst_n`` must stay low
 for at least 4 ``core_clk`` cycles and ``mgmt_rst_n`` for at least 4
-``mgmt_clk`` cycles, with the clock running. Each input is synchronized in its
-own domain; the core reset is then stretched to at least 16 cycles and reaches
-the spine and every slice through pipelines of one depth, so the whole core
-domain leaves reset in the same cycle.
+``mgmt_clk`` cycles, with the clock running. A reset takes hold at once. Its
+domain is in reset from the first edge of its clock that samples the input
+low, which is the first or second edge after the fall. The release is
+synchronized in the domain. The core reset is then stretched to at least 16
+cycles and reaches the spine and every slice through pipelines of one depth,
+so the whole core domain leaves reset in the same cycle.
 
 Core reset
 ~~~~~~~~~~
 
-While the core is in reset, ``ul_evt_ready``, ``dl_evt_ready`` and
-``rpt_tvalid`` are low. After the reset ends, every slice clears both copies of
-its tables, its descriptors and its epoch bits in a sweep of 128 cycles. The
-event ports become ready, and the controller takes commands, only after every
-slice has finished that sweep. This happens within 200 ``core_clk`` cycles of
+``ul_evt_ready``, ``dl_evt_ready`` and ``rpt_tvalid`` are low from the first
+``core_clk`` edge that samples ``core_rst_n`` low until the sweep after the
+reset has ended. That edge still completes a handshake whose valid and ready
+were both high in the cycle before it, and no event or report beat transfers
+on any later edge. After the reset ends, every slice clears both copies of its
+tables, its descriptors and its epoch bits in a sweep of 128 cycles. The event
+ports become ready, and the controller takes commands, only after every slice
+has finished that sweep. This happens within 200 ``core_clk`` cycles of
 ``core_rst_n`` rising.
 
-A core reset drops every event in flight and every counter. A record that was
-being sent is cut short without ``rpt_tlast``; the receiver finds the cut
-because the next beat has ``rpt_tuser`` high, or because fewer beats came than
-the header announced. The register port keeps running: a ``CMD`` access that
-is waiting for the core when the reset is seen ends with status ``RESET``,
-``STATUS`` bit 8 is set, and ``ARG`` keeps its value.
+A core reset drops every event in flight and every counter. A record still in
+the formatter's buffer or being sent when the core reset comes is cut or lost,
+whether its access ended with ``OK`` or ``RESET``. A cut record ends without
+``rpt_tlast``, and the receiver finds the cut because the next beat has
+``rpt_tuser`` high, or because fewer beats came than the header announced.
+The register port keeps running: a ``CMD`` access that is waiting for the core
+when the reset is seen ends with status ``RESET``, ``STATUS`` bit 8 is set,
+and ``ARG`` keeps its value.
 
 The command of an access that ends with ``RESET`` never runs once the core
 is ready again. If the reset cut it, what it had done is cleared with the
@@ -465,10 +486,9 @@ and its data, unless a mgmt reset cuts the access. There is one exception: a
 command that finished in the core less than one ``mgmt_clk`` period before
 the reset reached the mailbox can end with ``RESET``, because the core reset
 clears the acknowledge before the mgmt side has sampled it. Its descriptor
-changes are then cleared by the reset, but a snapshot's record has been sent
-in full. The core keeps its response registers through the reset, so such an
-access ends either with ``OK`` and the right data or with ``RESET``, never
-with ``OK`` and wrong data.
+changes are then cleared by the reset. The core keeps its response registers
+through the reset, so such an access ends either with ``OK`` and the right
+data or with ``RESET``, never with ``OK`` and wrong data.
 
 This holds at every ``mgmt_clk`` from 10 MHz to 250 MHz. The core takes a
 request only after it has seen the request low while it was ready, so a
@@ -486,33 +506,32 @@ command after its reset, and the access waits for its acknowledge. Otherwise
 the access ends with ``RESET`` and the request drops, and the core never
 takes it.
 
-Without a pending access, ``core_ready`` is low for at least 148
-``core_clk`` cycles (about 110 ns) after a reset begins, longer than one
-period of the slowest ``mgmt_clk``, so bit 8 is set after every core reset.
-After an access has ended with ``RESET``, the next ``CMD`` access waits until
-the mgmt side's synchronizers have refilled, three ``mgmt_clk`` cycles, and
-then starts normally or ends with ``RESET`` if the core is still not ready.
-
-In release 2.0 the mgmt side ended the access at the first fall of
-``core_ready`` that it saw. A ``CMD`` access made while the core was in
-reset could then be handed to the core once it was ready again, run once,
-and still end with ``RESET`` when the old fall was seen after the hand-over.
+Without a pending access, ``core_ready`` is low for at least 156
+``core_clk`` cycles (about 115 ns) after a reset begins, longer than one
+period of the slowest ``mgmt_clk``, so bit 8 is set after every core reset
+that begins while the mgmt side sees the core ready. After an access has
+ended with ``RESET``, the next ``CMD`` access waits until the mgmt side's
+synchronizers have refilled, three ``mgmt_clk`` cycles, and then starts
+normally or ends with ``RESET`` if the core is still not ready.
 
 Management reset
 ~~~~~~~~~~~~~~~~
 
-While ``mgmt_rst_n`` is low, ``reg_ack`` is low and requests are ignored. A
-mgmt reset clears ``ARG``, ``RESULT``, ``CMD`` and ``STATUS`` bit 8, and leaves
-the core running: a command already handed to the core completes there, and
-its record is sent. A ``CMD`` access that the mgmt reset cuts gets no
-acknowledge. Its command runs in the core once if the core saw the request
-before it dropped, and not at all otherwise; the host can tell which from the
-records or from a ``DESC_READ``. After the reset ends, a ``CMD`` access waits until the
-status synchronizers have filled and the core is no longer busy with the old
-command, and then starts normally. The mgmt reset is synchronized inside, so
-requests sampled on the first two ``mgmt_clk`` edges after ``mgmt_rst_n``
-rises are ignored. The host may make its first request in the third cycle
-after the rise, and local registers answer it in the next cycle.
+The register block and the mailbox's mgmt side are in reset from the first
+``mgmt_clk`` edge that samples ``mgmt_rst_n`` low. An acknowledge already high
+in the cycle before that edge still completes its access, and ``reg_ack`` is
+low after it. Requests sampled from that edge until the release are ignored,
+``CMD`` writes included. A mgmt reset clears ``ARG``, ``RESULT``, ``CMD`` and
+``STATUS`` bit 8, and leaves the core running: a command already handed to the
+core completes there, and its record is sent. A ``CMD`` access that the mgmt
+reset cuts gets no acknowledge. Its command runs in the core once if the core
+saw the request before it dropped, and not at all otherwise; the host can tell
+which from the records or from a ``DESC_READ``. After the reset ends, a
+``CMD`` access waits until the status synchronizers have filled and the core
+is no longer busy with the old command, and then starts normally. The release
+is synchronized, so requests sampled on the first two ``mgmt_clk`` edges after
+``mgmt_rst_n`` rises are ignored. The host may make its first request in the
+third cycle after the rise, and local registers answer it in the next cycle.
 
 Slice partition
 ---------------

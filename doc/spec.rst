@@ -307,8 +307,8 @@ The register block runs on ``mgmt_clk`` and answers its local registers in the
 cycle after the request. A write to ``CMD`` goes through the mailbox to the
 snapshot controller with a four-phase handshake.
 
-#. If the mgmt side sees ``core_ready`` low, the access ends at once with
-   status ``RESET``. Otherwise the mgmt side waits until ``core_busy`` and the
+#. If the mgmt side sees ``core_ready`` low, the access ends with status
+   ``RESET``. Otherwise the mgmt side waits until ``core_busy`` and the
    acknowledge are low, and then raises the request with the opcode, session and
    ``ARG`` held beside it.
 #. The core side synchronizes the request, runs the command, loads its response
@@ -328,11 +328,16 @@ reset to the values that hold the mgmt side off (not ready and busy).
 Resets
 ------
 
-Each domain has its own active-low reset input, synchronized in its own domain.
-Every flop resets synchronously, because ASAP7 has no scan flop with an
-asynchronous reset. A register behind a clock gate has its reset in the gate's
-enable, so that it sees a clock edge during reset. The mailbox's core-side
-response registers are the one exception (see below).
+Each domain has its own active-low reset input, which goes only to the
+asynchronous clears of a two-flop reset synchronizer in that domain
+(``u_core_reset.u_sync`` and ``u_mgmt_reset_sync``). The input clears both
+flops at once and the first flop takes a constant 1, so the synchronizer's
+output falls with the input and rises on the second clock edge after the input
+has risen. These four flops are the only ones with an asynchronous clear (see
+Scan). Every other flop that has a reset resets synchronously, from the
+synchronizer's output. A register behind a clock gate has its reset in the
+gate's enable, so that it sees a clock edge during reset. The mailbox's
+core-side response registers are the one exception (see below).
 
 .. list-table:: Reset inputs
    :header-rows: 1
@@ -342,40 +347,53 @@ response registers are the one exception (see below).
      - inside the block
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles, clock running
-     - synchronized, stretched to at least 16 cycles, and sent to the spine and
-       to each slice through register pipelines of one depth
+     - The synchronizer's output empties every reset pipeline and gates its
+       output. The release is stretched to at least 16 cycles and sent to the
+       spine and to each slice through register pipelines of one depth.
    * - ``mgmt_rst_n``
      - 4 ``mgmt_clk`` cycles, clock running
-     - synchronized
+     - The synchronizer's output is the reset of the register block and the
+       mailbox's mgmt side.
 
-Four cycles let the synchronizer catch the pulse whatever its phase, with a
-cycle to spare, and the registers behind it reset on the first edge that sees
-it. The core reset is stretched so that its length no longer depends on the
-input pulse. It lasts longer than any pipeline it must flush, and since the
-pipelines to the spine and to the slices have one depth, the whole core domain
-leaves reset in the same cycle. The spine cannot run ahead of a slice
-that is still in reset.
+Every register that a reset clears is in reset from the first edge that samples
+the reset input low. The input is bounded to one core period through the
+synchronizer's clear-to-output arc (Timing constraints, Exceptions), so that
+edge is the first or second one after the fall. In the core, the gate at each
+pipeline's output puts the west region, the spine and every slice into reset on
+that same edge, without waiting for the pipelines.
+
+The release is synchronous. The core reset is stretched so that its length no
+longer depends on the input pulse. It lasts longer than any pipeline it must
+flush, and since the pipelines to the spine and to the slices have one depth,
+the whole core domain leaves reset in the same cycle. The spine cannot run
+ahead of a slice that is still in reset.
 
 After the core reset ends, each slice runs its sweep of 128 cycles and raises
 ``init_done``. The event ports become ready, and the controller takes commands,
-only when all slices have raised ``init_done`` after that release. By our count
-this is about 150 cycles after ``core_rst_n`` rises (synchronizer, the rest of
-the stretch, one pipeline stage, the sweep and the ready register), inside the
-200 cycles that the interface promises.
+only when all slices have raised ``init_done`` after that release. The event
+ports' ready rises on the 152nd ``core_clk`` edge after ``core_rst_n`` rises
+(2 edges for the synchronizer, 16 for the stretch, 3 for the pipeline, 128 for
+the sweep, and 3 for the ready tracker and the ports' ready registers). This
+is inside the 200 cycles that the interface promises.
 
 A core reset alone
-   The event ports and ``rpt_tvalid`` go low and stay low until the sweep ends.
-   Events in flight, counters, descriptors and epoch bits are lost. A record
-   being sent is cut without ``rpt_tlast``, and the next header beat shows the
-   cut with ``rpt_tuser``. The register port keeps running. When the mgmt side
-   sees ``core_ready`` fall, it sets ``STATUS`` bit 8 and ends a ``CMD`` access
-   that is waiting for the core with status ``RESET``. ``ARG`` keeps its value.
+   The event ports and ``rpt_tvalid`` go low on the first edge that samples
+   ``core_rst_n`` low and stay low until the sweep ends. Events in flight,
+   counters, descriptors and epoch bits are lost. A record in the formatter is
+   lost, or cut without ``rpt_tlast`` if it was being sent, and the next
+   header beat shows the cut with ``rpt_tuser``. The register port keeps
+   running. When the mgmt side sees ``core_ready`` fall, it sets ``STATUS``
+   bit 8, and a ``CMD`` access that is waiting for the core ends with status
+   ``RESET`` unless the core took it after the reset (housefly-urr interface,
+   Core reset). ``ARG`` keeps its value.
 
 A mgmt reset alone
-   ``reg_ack`` stays low and requests are ignored while ``mgmt_rst_n`` is low.
-   ``ARG``, ``RESULT``, ``CMD`` and ``STATUS`` bit 8 are cleared. The core goes
-   on running, and a command already handed to it completes there and sends its
-   record. Local registers answer from the first cycle after the reset.
+   ``reg_ack`` is low and requests are ignored from the first edge that
+   samples ``mgmt_rst_n`` low. ``ARG``, ``RESULT``, ``CMD`` and ``STATUS`` bit
+   8 are cleared. The core goes on running, and a command already handed to it
+   completes there and sends its record. After the release the register port
+   takes requests by the rule in the housefly-urr interface, section
+   Management reset.
 
 Both together
    Each domain behaves as above. The mgmt side starts with its status
@@ -386,7 +404,7 @@ Two rules keep the mailbox correct across resets.
 
 After a mgmt reset, a ``CMD`` access waits until the status synchronizers have
 filled, since until then they show their reset values and not the core. If it
-then finds ``core_ready`` low, it completes at once with status ``RESET``. If
+then finds ``core_ready`` low, it completes with status ``RESET``. If
 the core is still busy with the command from before the reset, the access waits
 until ``core_busy`` falls, so it cannot receive the old command's response.
 An acknowledge that arrives while no request is outstanding is ignored.
@@ -399,17 +417,22 @@ the right data. These registers hold an unknown value from power-up until the
 first command loads them, which is harmless because the mgmt side reads them
 only on an acknowledge.
 
-The core stays not ready for at least 144 cycles after a reset (16 of reset and
-128 of sweep), which is about 107 ns. The mgmt side sees ``core_ready`` fall and
-drops a waiting request within a few ``mgmt_clk`` cycles, long before the core
-could take that request again. A command met by a core reset is therefore not
-repeated.
+The core's ready level is low from the first edge that samples ``core_rst_n``
+low until the 154th edge after ``core_rst_n`` rises. After a reset of the minimum
+length, whose fall may be sampled only on the second edge, that is at least
+156 cycles, about 115 ns, longer than one period of the slowest ``mgmt_clk``,
+so the mgmt side sees every fall that begins while it sees the core ready.
+The core takes a request only after it has seen the request low while it was
+ready, so a request from before the reset is never taken, and a command met
+by a core reset is not repeated.
 
 Scan
 ----
 
-The design has full scan. Every flop is a scan flop, and every clock gate is an
-ICG whose test enable (SE) is ``scan_en``. The chains are stitched into the
+The design has full scan. Every flop but the four of the reset synchronizers is
+a scan flop, and every clock gate is an ICG whose test enable (SE) is
+``scan_en``. The reset synchronizers' flops have an asynchronous clear, which
+no ASAP7 scan flop has, and are on no chain. The chains are stitched into the
 netlist during layout, by placement.
 
 Each slice has 2 chains, balanced in length. The top has 9. Chains 0 to 7 hold
@@ -691,13 +714,14 @@ cells below.
      - holds every input of the cluster low
 
 The registers are the scan flop that the scan swap puts in for every register
-of the design, in LVT, the only flavour that synthesis gives flops. The gates
-are RVT like most of the slice's logic and 110 of the 137 cells that the 1.1
-ECO added. One NAND, NOR and inverter of each cluster are LVT, for a path with
-little slack, because a change in the metal layers cannot change a cell's
-flavour. The kit has no multiplexer, so ``AO22`` is the select. The thin cells
-(``xp`` drives) are left out, since the flow keeps them from repair and a
-change should use cells that repair may resize. A cluster covers 2.26 um2.
+of the design but the reset synchronizers', in LVT, the only flavour that
+synthesis gives flops. The gates are RVT like most of the slice's logic and 110
+of the 137 cells that the 1.1 ECO added. One NAND, NOR and inverter of each
+cluster are LVT, for a path with little slack, because a change in the metal
+layers cannot change a cell's flavour. The kit has no multiplexer, so ``AO22``
+is the select. The thin cells (``xp`` drives) are left out, since the flow
+keeps them from repair and a change should use cells that repair may resize. A
+cluster covers 2.26 um2.
 
 Density and pattern
 ^^^^^^^^^^^^^^^^^^^
