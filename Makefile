@@ -12,9 +12,9 @@ LAYOUT_STEPS_DONE :=
 include $(sort $(wildcard tools/*.mk))
 -include tb/tb.mk
 include protocol/model.mk
-include $(sort $(wildcard eco/*.mk))
 include tests/mutant_proofs/proofs.mk
 include scripts/spares.mk
+include scripts/routed_figures.mk
 
 .PHONY: all $(LAYOUT_STEPS)
 all: synth equivalence $(LAYOUT_STEPS_DONE)

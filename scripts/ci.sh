@@ -3,9 +3,9 @@
 # detailed routing and GDS for the slice, the eight-slice top and the
 # four-slice derivative, early sign-off on each placed level, equivalence of
 # the routed netlists, the proofs of the slice's surviving mutants, the
-# floorplan, scan, slack and spare-cell targets, the metal-only ECO of release
-# 2.1 with its frozen figures, and the bench's own tests of the record
-# sequence number and the register port on the RTL of releases 1.1 and 2.0.
+# floorplan, scan, slack and spare-cell targets, and the bench's own tests of
+# the record sequence number and the register port on the RTL of releases 1.1
+# and 2.0.
 set -u
 cd "$(dirname "$0")/.."
 out=build/ci
@@ -20,21 +20,14 @@ function_checks() {
   failed=0
   step function_slice signoff run signoff/urr_slice.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_slice"
   step function_top signoff run signoff/urr_top.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_top"
-  step function_top_eco make build/urr_top_eco/design.json
-  step function_top_eco_signoff signoff run signoff/urr_top_eco2.toml --only lock,design,bench,mutants -j 4 \
-    --out "$out/signoff_top_eco"
   step sequence_wrap make sequence-wrap sequence-wrap-bad-counter
   step register_port_1_1 make slow-mgmt-sees-fix
   step register_port_2_1 make reset-contract-sees-fix reset-contract-mutant
-  step function_top4 make build/urr_top4/design.json
   step function_top4_signoff signoff run signoff/urr_top4.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out "$out/signoff_top4"
   echo "$passed $failed" > "$out/function.counts"
 }
 
-# The patched copy of the ECO's sources and the design files made from it
-# are written once, before the jobs that read them start.
-step eco_sources make eco-src build/urr_top_eco/design.json build/urr_top4/design.json
 function_checks > "$out/function.txt" 2>&1 &
 function_pid=$!
 
@@ -61,16 +54,11 @@ step placed_slack python3 scripts/placed_slack.py signoff/pending 740 \
   urr_slice=build/pnr/urr_slice/3_place_timing.rpt urr_top=build/pnr/urr_top/3_place_timing.rpt
 step routed_figures python3 scripts/routed_figures.py signoff/pending \
   urr_slice=build/pnr/urr_slice/stage_figures.txt urr_top=build/pnr/urr_top/stage_figures.txt
+step routed_figures_bad make routed-figures-bad
 step early_slice signoff run signoff/urr_slice.toml --early build/pnr/urr_slice/3_place.def --out "$out/early_slice"
 step early_top signoff run signoff/urr_top.toml --early build/pnr/urr_top/3_place.def --out "$out/early_top"
 
 step spares make spare-check spare-check-too-few
-
-# release 2.1 on the routed top: the start is 2.0's signed-off layout, and
-# the ECO keeps every cell of it
-step eco_start sha256sum -c eco/start.sha256
-step eco make spare-eco spare-eco-too-far spare-check-eco eco-layers
-step eco_frozen signoff run signoff/urr_top_eco2.toml --only frozen -v --out "$out/eco_frozen"
 
 wait "$top4_pid"
 cat "$out/top4.txt"

@@ -3,7 +3,6 @@
 OPENROAD ?= openroad
 SPARES := build/spares
 SPARE_LEVELS := urr_slice urr_top
-SPARE_ECO_LEVEL := urr_top_eco2
 SPARE_TOP4 := urr_top4
 
 # The four-slice derivative's instances stand in its wrapper u_top.
@@ -19,7 +18,7 @@ $(SPARES)/$(1)/spares.rpt: build/pnr/$(1)/6_finish.odb scripts/spare_report.tcl 
 	  || { tail -20 $(SPARES)/$(1)/report.log; exit 1; }
 	mv $$@.new $$@
 endef
-$(foreach level,$(SPARE_LEVELS) $(SPARE_ECO_LEVEL) $(SPARE_TOP4),$(eval $(call spare_report,$(level))))
+$(foreach level,$(SPARE_LEVELS) $(SPARE_TOP4),$(eval $(call spare_report,$(level))))
 
 .PHONY: spare-report spare-check spare-check-too-few
 spare-report: $(foreach level,$(SPARE_LEVELS),$(SPARES)/$(level)/spares.rpt)
@@ -87,39 +86,3 @@ $(SPARES)/$(SPARE_TOP4)/spares.png: build/pnr/$(SPARE_TOP4)/6_finish.odb scripts
 	  timeout 300 $(OPENROAD) -gui -no_splash scripts/spare_picture.tcl > $(SPARES)/$(SPARE_TOP4)/picture.log 2>&1 \
 	  || { tail -5 $(SPARES)/$(SPARE_TOP4)/picture.log; echo "picture of $(SPARE_TOP4) failed" >&2; exit 1; }
 	@[ -s $@ ] || { tail -5 $(SPARES)/$(SPARE_TOP4)/picture.log; echo "no picture written: $@" >&2; exit 1; }
-
-# The top after its metal-only ECO
-SPARE_ECO_SPARES := $(SPARES)/$(SPARE_ECO_LEVEL)
-
-.PHONY: spare-report-eco spare-check-eco
-spare-report-eco: $(SPARE_ECO_SPARES)/spares.rpt
-	@sed -n '1p;/^kind/,/^controller/p;/^used spares/,/^$$/p' $<
-
-# The ECO's spares were placed with the 2.0 top, so the kept check compares
-# them with that placement.
-spare-check-eco: $(SPARE_ECO_SPARES)/spares.rpt
-	@failed=0; \
-	python3 scripts/spare_check.py eco $< || failed=1; \
-	python3 scripts/spare_check.py kept build/pnr/urr_top/3_place.def build/pnr/$(SPARE_ECO_LEVEL)/6_finish.def || failed=1; \
-	python3 scripts/spare_check.py near $< || failed=1; \
-	exit $$failed
-
-# Pictures of the ECO's corner with the used spares, the free ones and the
-# nets that lost their wires in the ECO
-SPARE_AREA_west := 0 30 80 110
-SPARE_AREA_used := 0 48 24 66
-
-$(SPARE_ECO_SPARES)/spares_%.png: build/pnr/$(SPARE_ECO_LEVEL)/6_finish.odb build/pnr/$(SPARE_ECO_LEVEL)/spare_mapping.txt \
-  scripts/spare_picture.tcl
-	@mkdir -p $(dir $@)
-	@rm -f $@
-	@[ -n "$(SPARE_AREA_$*)" ] || { echo "no picture area named $*" >&2; exit 1; }
-	@nets=$$(sed -n '/^nets without wires/,$$ s/^  *//p' build/pnr/$(SPARE_ECO_LEVEL)/spare_mapping.txt); \
-	[ -n "$$nets" ] || { echo "no changed nets in build/pnr/$(SPARE_ECO_LEVEL)/spare_mapping.txt" >&2; exit 1; }; \
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/pnr/$(SPARE_ECO_LEVEL)/6_finish.def PICTURE=$@ \
-	  PICTURE_AREA="$(SPARE_AREA_$*)" PICTURE_NETS="$$nets" BLOCK_LEFS=build/pnr/urr_slice/views/urr_slice.lef \
-	  timeout 300 $(OPENROAD) -gui -no_splash scripts/spare_picture.tcl > $(SPARE_ECO_SPARES)/picture_$*.log 2>&1; \
-	[ -s $@ ] || { tail -5 $(SPARE_ECO_SPARES)/picture_$*.log; echo "no picture written: $@" >&2; exit 1; }
-
-.PHONY: spare-pictures-eco
-spare-pictures-eco: $(SPARE_ECO_SPARES)/spares_west.png $(SPARE_ECO_SPARES)/spares_used.png

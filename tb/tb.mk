@@ -160,9 +160,20 @@ $(TB_OLD_BUILD)/src/applied:
 	$(if $(TB_OLD_PATCH),patch -p1 -s -d $(dir $@) --no-backup-if-mismatch < $(dir $@)$(TB_OLD_PATCH))
 	touch $@
 
-$(TB_OLD_BUILD)/files.f: $(TB_BUILD)/files.f $(TB_OLD_BUILD)/src/applied
-	sed 's|^rtl/|$(TB_OLD_BUILD)/src/rtl/|' $< > $@
+# An old RTL lacks files added since; the list keeps those that it has.
+define tb_old_files
+	while read -r file; do \
+	  case "$$file" in \
+	    rtl/*) [ ! -f $(2)/$$file ] || echo $(2)/$$file ;; \
+	    *) echo "$$file" ;; \
+	  esac; \
+	done < $(1) > $@
 	@! grep -q '^rtl/' $@ || { echo "$@ still names the current RTL" >&2; exit 1; }
+	@grep -q '^$(2)/rtl/top/urr_top.sv$$' $@ || { echo "$@ names no old urr_top" >&2; exit 1; }
+endef
+
+$(TB_OLD_BUILD)/files.f: $(TB_BUILD)/files.f $(TB_OLD_BUILD)/src/applied
+	$(call tb_old_files,$<,$(TB_OLD_BUILD)/src)
 
 $(TB_OLD_BUILD)/verilator/urr_tb: $(TB_OLD_BUILD)/files.f $(TB_BENCH)
 	@mkdir -p $(dir $@)
@@ -201,28 +212,32 @@ slow-mgmt-sees-fix: $(foreach run,$(TB_SLOW_RUNS),$(TB_BUILD)/verilator/run.$(ru
 	if [ $$failed -eq 0 ]; then echo "the slow mgmt_clk runs pass on the RTL and fail on release 1.1's"; fi; \
 	exit $$failed
 
-# Release 2.1's reset contract for a CMD access, checked by the slow mgmt_clk
-# sweep with the contract flag at 250 MHz, 80 ns and 10 MHz. The runs are
-# kept out of design.json, since release 2.0's RTL fails them at a slow
-# mgmt_clk by design.
+# The reset contract for a CMD access, checked by the slow mgmt_clk sweep
+# with the contract flag at 250 MHz, 80 ns and 10 MHz, on the RTL and on
+# release 2.0's, which fails it at a slow mgmt_clk by design. Release 2.0's
+# RTL is that of commit e938356, taken from the history.
 TB_CONTRACT_FAST := test=slow_mgmt,seed=21,reset_contract
 TB_CONTRACT_SLOW := test=slow_mgmt,seed=22,mgmt_period_ns=80,reset_contract \
                     test=slow_mgmt,seed=23,mgmt_period_ns=100,reset_contract
 TB_CONTRACT_RUNS := $(TB_CONTRACT_FAST) $(TB_CONTRACT_SLOW)
-TB_NEW_SRC := build/urr_top_eco/src
-TB_NEW_BUILD := $(TB_BUILD)/release_2_1
+TB_2_0_COMMIT := e938356
+TB_2_0_BUILD := $(TB_BUILD)/release_2_0
 
-$(TB_NEW_BUILD)/files.f: $(TB_BUILD)/files.f $(TB_NEW_SRC)/applied
-	@mkdir -p $(dir $@)
-	sed 's|^rtl/|$(TB_NEW_SRC)/rtl/|' $< > $@
-	@! grep -q '^rtl/' $@ || { echo "$@ still names the RTL of release 2.0" >&2; exit 1; }
+$(TB_2_0_BUILD)/src/applied:
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	git archive $(TB_2_0_COMMIT) rtl | tar -x -C $(dir $@)
+	touch $@
 
-$(TB_NEW_BUILD)/verilator/urr_tb: $(TB_NEW_BUILD)/files.f $(TB_BENCH)
+$(TB_2_0_BUILD)/files.f: $(TB_BUILD)/files.f $(TB_2_0_BUILD)/src/applied
+	$(call tb_old_files,$<,$(TB_2_0_BUILD)/src)
+
+$(TB_2_0_BUILD)/verilator/urr_tb: $(TB_2_0_BUILD)/files.f $(TB_BENCH)
 	@mkdir -p $(dir $@)
 	$(TB_VERILATOR) -Mdir $(dir $@) -f $< $(TB_BENCH) > $(dir $@)build.log 2>&1 \
 	  || (tail -n 20 $(dir $@)build.log; exit 1)
 
-$(TB_NEW_BUILD)/verilator/run.%.log: $(TB_NEW_BUILD)/verilator/urr_tb FORCE
+$(TB_2_0_BUILD)/verilator/run.%.log: $(TB_2_0_BUILD)/verilator/urr_tb FORCE
 	$(call tb_timed,$@,$< $(call tb_plusargs,$*))
 
 # A contract run passes when its last line is the pass word with no error
@@ -248,15 +263,15 @@ define tb_contract_lines
 endef
 
 reset-contract-sees-fix: $(foreach run,$(TB_CONTRACT_RUNS),$(TB_BUILD)/verilator/run.$(run).log) \
-                         $(foreach run,$(TB_CONTRACT_RUNS),$(TB_NEW_BUILD)/verilator/run.$(run).log)
+                         $(foreach run,$(TB_CONTRACT_RUNS),$(TB_2_0_BUILD)/verilator/run.$(run).log)
 	@failed=0; \
 	while read verdict seconds contract all log; do \
 	  case "$$log" in \
-	    $(TB_NEW_BUILD)/*) \
+	    $(TB_BUILD)/verilator/*) \
 	      if [ $$verdict = pass ]; then \
-	        printf 'passes on 2.1  %6ss                            %s\n' $$seconds $$log; \
+	        printf 'passes on the RTL  %6ss                            %s\n' $$seconds $$log; \
 	      else \
-	        printf 'FAILS ON 2.1   %6ss  %s, %s of %s errors contract  %s\n' $$seconds $$verdict $$contract $$all $$log; failed=1; \
+	        printf 'FAILS ON THE RTL   %6ss  %s, %s of %s errors contract  %s\n' $$seconds $$verdict $$contract $$all $$log; failed=1; \
 	      fi ;; \
 	    *mgmt_period_ns=80,*|*mgmt_period_ns=100,*) \
 	      if [ $$verdict = contract ]; then \
@@ -268,10 +283,10 @@ reset-contract-sees-fix: $(foreach run,$(TB_CONTRACT_RUNS),$(TB_BUILD)/verilator
 	      printf '2.0 at 4 ns    %6ss  %s, %s of %s errors contract  %s\n' $$seconds $$verdict $$contract $$all $$log ;; \
 	  esac; \
 	done < <($(call tb_contract_lines,$^)); \
-	if [ $$failed -eq 0 ]; then echo "the reset contract runs pass on 2.1's RTL and fail on 2.0's at a slow mgmt_clk"; fi; \
+	if [ $$failed -eq 0 ]; then echo "the reset contract runs pass on the RTL and fail on 2.0's at a slow mgmt_clk"; fi; \
 	exit $$failed
 
-# Mutants of the mgmt side's wait after a fall of core_ready in 2.1's RTL:
+# Mutants of the mgmt side's wait after a fall of core_ready:
 # back to waiting for the acknowledge without checking the ready level, RESET
 # without the refill, and a wait that never ends with RESET.
 TB_MUTANT_BUILD := $(TB_BUILD)/contract_mutant
@@ -281,16 +296,16 @@ tb_mutant_edit_no_ready_check := s/end else if (ready_sync) begin/end else begin
 tb_mutant_edit_no_refill := /state <= WAIT_READY;/{n;s/fill_count <= '0;/fill_count <= fill_count;/}
 tb_mutant_edit_wait_forever := s/state == WAIT_READY && filled && !ready_sync/state == WAIT_READY \&\& 1'b0/
 
-$(TB_MUTANT_BUILD)/%/files.f: $(TB_NEW_BUILD)/files.f $(TB_NEW_SRC)/applied
+$(TB_MUTANT_BUILD)/%/files.f: $(TB_BUILD)/files.f $(TB_MUTANT_FILE)
 	rm -rf $(dir $@)rtl
 	mkdir -p $(dir $@)rtl/top
-	cp $(TB_NEW_SRC)/$(TB_MUTANT_FILE) $(dir $@)$(TB_MUTANT_FILE)
+	cp $(TB_MUTANT_FILE) $(dir $@)$(TB_MUTANT_FILE)
 	sed -i "$(tb_mutant_edit_$*)" $(dir $@)$(TB_MUTANT_FILE)
-	@! cmp -s $(TB_NEW_SRC)/$(TB_MUTANT_FILE) $(dir $@)$(TB_MUTANT_FILE) \
+	@! cmp -s $(TB_MUTANT_FILE) $(dir $@)$(TB_MUTANT_FILE) \
 	  || { echo "mutant $* left $(TB_MUTANT_FILE) unchanged" >&2; exit 1; }
-	@[ $$(diff $(TB_NEW_SRC)/$(TB_MUTANT_FILE) $(dir $@)$(TB_MUTANT_FILE) | grep -c '^>') -eq 1 ] \
+	@[ $$(diff $(TB_MUTANT_FILE) $(dir $@)$(TB_MUTANT_FILE) | grep -c '^>') -eq 1 ] \
 	  || { echo "mutant $* changed more than one line" >&2; exit 1; }
-	sed 's|^$(TB_NEW_SRC)/$(TB_MUTANT_FILE)$$|$(dir $@)$(TB_MUTANT_FILE)|' $< > $@
+	sed 's|^$(TB_MUTANT_FILE)$$|$(dir $@)$(TB_MUTANT_FILE)|' $< > $@
 	@grep -q '^$(dir $@)$(TB_MUTANT_FILE)$$' $@ || { echo "$@ does not name the mutant" >&2; exit 1; }
 
 .PRECIOUS: $(TB_MUTANT_BUILD)/%/files.f $(TB_MUTANT_BUILD)/%/verilator/urr_tb
@@ -320,22 +335,9 @@ reset-contract-mutant: $(foreach mutant,$(TB_MUTANTS),$(foreach run,$(TB_CONTRAC
 
 FORCE:
 
-# Every run of the ECO's design file on 2.1's RTL, as its sign-off runs them
-TB_ECO_DESIGN := build/urr_top_eco/design.json
-TB_ECO_RUNS = $(if $(wildcard $(TB_ECO_DESIGN)),$(shell python3 -c "import json; print(' '.join(r.replace('+', '').replace(' ', ',') for r in json.load(open('$(TB_ECO_DESIGN)'))['bench']['plusargs']))"))
-
-.PHONY: bench-eco
-bench-eco: $(TB_ECO_DESIGN)
-	@$(MAKE) --no-print-directory tb-eco-verdict
-
-.PHONY: tb-eco-verdict
-tb-eco-verdict: $(foreach run,$(TB_ECO_RUNS),$(TB_NEW_BUILD)/verilator/run.$(run).log)
-	@[ -n "$(TB_ECO_RUNS)" ] || { echo "$(TB_ECO_DESIGN) names no bench run" >&2; exit 1; }
-	$(call tb_verdict,$^,BENCH PASS)
-
-# Release 3.0's derivative at four slices on 2.1's RTL: every bench run in
-# both simulators, latency, reset-x and the reset contract's runs
-TB_TOP4_DESIGN := build/urr_top4/design.json
+# The four-slice derivative: every bench run in both simulators, latency,
+# reset-x and the reset contract's runs
+TB_TOP4_DESIGN := designs/urr_top4.json
 TB_TOP4_BUILD := build/tb_top4
 TB_TOP4_GOALS := bench-verilator bench-four-state latency reset-x tb-contract-passes
 
@@ -352,23 +354,19 @@ bench-top4: $(TB_TOP4_DESIGN)
 reset-contract-top4: $(TB_TOP4_DESIGN)
 	@$(MAKE) --no-print-directory TB_DESIGN=$(TB_TOP4_DESIGN) TB_BUILD=$(TB_TOP4_BUILD) tb-contract-passes
 
-# Every contract run passes on the RTL of TB_DESIGN, which must be 2.1's
-# patched copy.
+# Every contract run passes on the RTL of TB_DESIGN.
 tb-contract-passes: $(foreach run,$(TB_CONTRACT_RUNS),$(TB_BUILD)/verilator/run.$(run).log)
 	@failed=0; \
-	if grep -q '^rtl/' $(TB_BUILD)/files.f || ! grep -q '^$(TB_NEW_SRC)/rtl/' $(TB_BUILD)/files.f; then \
-	  echo "$(TB_BUILD)/files.f does not name 2.1's patched RTL alone"; failed=1; \
-	fi; \
 	while read verdict seconds contract all log; do \
 	  if [ $$verdict = pass ]; then \
-	    printf 'passes on 2.1  %6ss  %s\n' $$seconds $$log; \
+	    printf 'passes on the RTL  %6ss  %s\n' $$seconds $$log; \
 	  else \
-	    printf 'FAILS ON 2.1   %6ss  %s, %s of %s errors contract  %s\n' $$seconds $$verdict $$contract $$all $$log; failed=1; \
+	    printf 'FAILS ON THE RTL   %6ss  %s, %s of %s errors contract  %s\n' $$seconds $$verdict $$contract $$all $$log; failed=1; \
 	  fi; \
 	done < <($(call tb_contract_lines,$^)); \
 	exit $$failed
 
-# Mutants of the drop path at four slices, in a copy of 2.1's steering: an
+# Mutants of the drop path at four slices, in a copy of the steering: an
 # uplink event in no slice charged to its look-alike and not counted, a
 # downlink drop not counted, and an uplink drop counted but charged as well.
 # Each must fail the errors run, which drives such events beside their
@@ -385,14 +383,14 @@ tb_drop_edit_charged := s/assign ul_in_range = .*;/assign ul_in_range = 1'b1;/
 tb_drop_edit_uncounted := s/assign dl_drop = dl_valid && !dl_in_range;/assign dl_drop = 1'b0;/
 tb_drop_edit_counted_and_charged := s/assign ul_push\[k\] = ul_valid && ul_in_range && /assign ul_push[k] = ul_valid \&\& /
 
-$(TB_DROP_BUILD)/%/files.f: $(TB_BUILD)/files.f $(TB_NEW_SRC)/applied
+$(TB_DROP_BUILD)/%/files.f: $(TB_BUILD)/files.f $(TB_DROP_FILE)
 	rm -rf $(dir $@)rtl
 	mkdir -p $(dir $@)rtl/top
-	cp $(TB_NEW_SRC)/$(TB_DROP_FILE) $(dir $@)$(TB_DROP_FILE)
+	cp $(TB_DROP_FILE) $(dir $@)$(TB_DROP_FILE)
 	sed -i "$(tb_drop_edit_$*)" $(dir $@)$(TB_DROP_FILE)
-	@[ $$(diff $(TB_NEW_SRC)/$(TB_DROP_FILE) $(dir $@)$(TB_DROP_FILE) | grep -c '^>') -eq 1 ] \
+	@[ $$(diff $(TB_DROP_FILE) $(dir $@)$(TB_DROP_FILE) | grep -c '^>') -eq 1 ] \
 	  || { echo "mutant $* did not change exactly one line of $(TB_DROP_FILE)" >&2; exit 1; }
-	sed 's|^$(TB_NEW_SRC)/$(TB_DROP_FILE)$$|$(dir $@)$(TB_DROP_FILE)|' $< > $@
+	sed 's|^$(TB_DROP_FILE)$$|$(dir $@)$(TB_DROP_FILE)|' $< > $@
 	@grep -q '^$(dir $@)$(TB_DROP_FILE)$$' $@ || { echo "$@ does not name the mutant" >&2; exit 1; }
 
 .PRECIOUS: $(TB_DROP_BUILD)/%/files.f $(TB_DROP_BUILD)/%/verilator/urr_tb
