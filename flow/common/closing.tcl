@@ -139,6 +139,21 @@ proc record_stage {stage {extra {}}} {
   close $out
 }
 
+# Scan shift figures of a stage, as a line of their own ("STAGE shift:"),
+# under sign-off's shift constraints. Call it after the stage's last write
+# and last func report. The first set_mode drops the func constraints, since
+# read_sdc only adds to them and func's false paths on the scan ports would
+# hide the chains' first links. The parasitics stay.
+proc record_shift_stage {stage} {
+  set_mode shift
+  if {[llength [all_clocks]] > 0} {
+    error "record_shift_stage: func constraints still in force at $stage"
+  }
+  read_constraints shift 1 0
+  record_stage "$stage shift"
+  report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
+}
+
 # Clock figures at the slow corner: insertion range at registers and macros
 proc clock_figures {} {
   set figures {}

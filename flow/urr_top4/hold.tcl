@@ -26,3 +26,5 @@ set report $::env(RESULTS_DIR)/5_hold_drc.rpt
 drt::check_drc -output_file $report
 record_stage 5_hold [concat [list "drc [count_markers $report]"] [clock_figures]]
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
+
+record_shift_stage 5_hold
