@@ -13,6 +13,7 @@ include $(sort $(wildcard tools/*.mk))
 -include tb/tb.mk
 include protocol/model.mk
 include tests/mutant_proofs/proofs.mk
+include tests/reset_release/reset_release.mk
 include scripts/spares.mk
 include scripts/routed_figures.mk
 

@@ -151,13 +151,28 @@ if {$mode eq "func" && !$scan_en_free} {
 # reaches every register that the reset clears (in the core through the reset
 # pipelines' output gates, in mgmt directly), which resets on the next edge.
 # The bound of one core period, on the clears' recovery and on those paths
-# through the clear-to-output arcs, makes that edge the first or second one
-# after the fall in either domain. The rise is not timed against any edge
-# (no hold or removal check): it reaches only the clears, meta_q may go
-# metastable and has a cycle to settle, and sync_q takes the still-low meta_q,
-# so the release leaves the synchronizer on a clock edge.
+# through the clear-to-output arcs (which the timer follows only when told
+# to), makes that edge the first or second one after the fall in either
+# domain. The rise is not timed against any edge (no hold or removal check):
+# it reaches only the clears, meta_q may go metastable and has a cycle to
+# settle, and sync_q takes the still-low meta_q, so the release leaves the
+# synchronizer on a clock edge.
+set ::sta_preset_clear_arcs_enabled 1
 set_max_delay 740 -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
+
+# The core reset synchronizer's output crosses the whole strip to the reset
+# pipelines and their output gates. Its only clocked change is the release,
+# which comes while every pipeline is empty and the stretched reset is low,
+# so a rise up to three cycles late changes no register (formal proof: make
+# reset-release-proof). Those paths get four cycles. The stretch counter
+# starts on the rise and keeps one.
+set reset_release [get_cells *u_core_reset.u_sync.sync_q*]
+set reset_stretch [get_cells {*u_core_reset.stretch_count* *u_core_reset.reset_n_q*}]
+set_multicycle_path 4 -setup -from $reset_release
+set_multicycle_path 3 -hold -from $reset_release
+set_multicycle_path 1 -setup -from $reset_release -to $reset_stretch
+set_multicycle_path 0 -hold -from $reset_release -to $reset_stretch
 
 # clock domain crossings
 # core_clk and mgmt_clk are asynchronous. They meet only at the mailbox (its

@@ -41,10 +41,14 @@ repair_routed_paths 25 12
 
 # The same in the shift mode, with the flow's port margin, since the rounds
 # above time the chains' first links from the func reference only (a scan
-# input's hold missed sign-off by 1.4 ps at the fast corner).
+# input's hold missed sign-off by 1.4 ps at the fast corner). Each mode
+# starts empty, because read_sdc only adds: read over func, shift kept
+# scan_en at 0 and func's false paths on the scan ports.
+set_mode shift
 read_constraints shift 1 1
 extract_routed_wires
 repair_routed_paths 5 12
+set_mode func
 read_constraints func 1 0
 save_stage 5_eco
 
@@ -54,3 +58,5 @@ drt::check_drc -output_file $report
 record_stage 5_eco [concat [list "drc [count_markers $report]"] [clock_figures]]
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
+
+record_shift_stage 5_eco
