@@ -23,6 +23,7 @@ function_checks() {
   step sequence_wrap make sequence-wrap sequence-wrap-bad-counter
   step register_port_1_1 make slow-mgmt-sees-fix
   step register_port_2_1 make reset-contract-sees-fix reset-contract-mutant
+  step reset_release_proof make reset-release-proof
   step function_top4_signoff signoff run signoff/urr_top4.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out "$out/signoff_top4"
   echo "$passed $failed" > "$out/function.counts"

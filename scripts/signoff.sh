@@ -55,6 +55,7 @@ own_checks() {
   step sequence_wrap make sequence-wrap sequence-wrap-bad-counter
   step register_port_1_1 make slow-mgmt-sees-fix
   step register_port_2_1 make reset-contract-sees-fix reset-contract-mutant
+  step reset_release_proof make reset-release-proof
   echo "$passed $failed" > "$out/own.counts"
 }
 
