@@ -56,7 +56,7 @@ TB_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 
 .PHONY: bench bench-verilator bench-four-state bench-random latency reset-x
 .PHONY: sequence-wrap sequence-wrap-bad-counter slow-mgmt-sees-fix
-.PHONY: reset-contract-sees-fix reset-contract-mutant
+.PHONY: reset-contract-sees-fix reset-contract-mutant reset-edges-sees-fix
 
 bench: bench-verilator bench-four-state
 
@@ -284,6 +284,64 @@ reset-contract-sees-fix: $(foreach run,$(TB_CONTRACT_RUNS),$(TB_BUILD)/verilator
 	  esac; \
 	done < <($(call tb_contract_lines,$^)); \
 	if [ $$failed -eq 0 ]; then echo "the reset contract runs pass on the RTL and fail on 2.0's at a slow mgmt_clk"; fi; \
+	exit $$failed
+
+# The reset edges of the resets_min run, on the RTL and on the three reset
+# files of commit 3c2fb5c with the rest of the RTL as it is. There both resets
+# were sampled like data and acted several edges late. Like the release 1.1
+# target, this needs a clone with its history.
+TB_LATE_COMMIT := 3c2fb5c
+TB_LATE_FILES := rtl/top/urr_top.sv rtl/top/urr_core_reset.sv rtl/top/urr_reset_pipe.sv
+TB_LATE_BUILD := $(TB_BUILD)/late_resets
+TB_EDGE_RUNS := $(filter test=resets_min%,$(TB_RUNS))
+
+$(TB_LATE_BUILD)/files.f: $(TB_BUILD)/files.f
+	rm -rf $(dir $@)rtl
+	mkdir -p $(dir $@)
+	git archive $(TB_LATE_COMMIT) $(TB_LATE_FILES) | tar -x -C $(dir $@)
+	sed -e '/^rtl\/common\/urr_reset_sync.sv$$/d' \
+	  $(foreach file,$(TB_LATE_FILES),-e 's|^$(file)$$|$(dir $@)$(file)|') $< > $@
+	@[ $$(grep -c '^$(dir $@)rtl/' $@) -eq 3 ] && ! grep -q 'urr_reset_sync' $@ \
+	  || { echo "$@ does not name the three reset files of $(TB_LATE_COMMIT) alone" >&2; exit 1; }
+
+$(TB_LATE_BUILD)/verilator/urr_tb: $(TB_LATE_BUILD)/files.f $(TB_BENCH)
+	@mkdir -p $(dir $@)
+	$(TB_VERILATOR) -Mdir $(dir $@) -f $< $(TB_BENCH) > $(dir $@)build.log 2>&1 \
+	  || (tail -n 20 $(dir $@)build.log; exit 1)
+
+$(TB_LATE_BUILD)/verilator/run.%.log: $(TB_LATE_BUILD)/verilator/urr_tb FORCE
+	$(call tb_timed,$@,$< $(call tb_plusargs,$*))
+
+# The run passes on the RTL. On the late resets it fails, with errors of both
+# edge checks and of no other check.
+reset-edges-sees-fix: $(foreach run,$(TB_EDGE_RUNS),$(TB_BUILD)/verilator/run.$(run).log) \
+                      $(foreach run,$(TB_EDGE_RUNS),$(TB_LATE_BUILD)/verilator/run.$(run).log)
+	@failed=0; \
+	if [ -z "$(TB_EDGE_RUNS)" ]; then echo "$(TB_DESIGN) has no resets_min run"; exit 1; fi; \
+	for log in $^; do \
+	  seconds=$$(cat $${log%.log}.seconds 2>/dev/null || echo '?'); \
+	  last=$$(grep -v '^- \|^\s*$$' $$log | tail -n 1); \
+	  counts=$$(sed -n 's/^BENCH reset edge errors core \([0-9]*\) mgmt \([0-9]*\) of \([0-9]*\)$$/\1 \2 \3/p' $$log); \
+	  read core mgmt all <<< "$${counts:-x x x}"; \
+	  case $$log in \
+	    $(TB_LATE_BUILD)/*) \
+	      if grep -q '^BENCH FAIL' $$log && [ "$$last" != "BENCH PASS" ] && [ -n "$$counts" ] && \
+	         [ $$core -gt 0 ] && [ $$mgmt -gt 0 ] && [ $$((core + mgmt)) -eq $$all ]; then \
+	        printf 'fails on late resets  %6ss  %3s core and %3s mgmt edge errors alone  %s\n' $$seconds $$core $$mgmt $$log; \
+	      else \
+	        printf 'NOT SEEN              %6ss  core %s mgmt %s of %s errors, last line "%s"  %s\n' $$seconds $$core $$mgmt $$all "$$last" $$log; \
+	        failed=1; \
+	      fi ;; \
+	    *) \
+	      if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH ERROR\|BENCH FAIL\|%Error' $$log && [ "$$counts" = "0 0 0" ]; then \
+	        printf 'passes on the RTL     %6ss  %s\n' $$seconds $$log; \
+	      else \
+	        printf 'FAILS ON THE RTL      %6ss  core %s mgmt %s of %s errors, last line "%s"  %s\n' $$seconds $$core $$mgmt $$all "$$last" $$log; \
+	        failed=1; \
+	      fi ;; \
+	  esac; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "the reset edge checks pass on the RTL and fail on the late resets of $(TB_LATE_COMMIT)"; fi; \
 	exit $$failed
 
 # Mutants of the mgmt side's wait after a fall of core_ready:

@@ -151,6 +151,13 @@ module urr_tb;
   longint core_change_cycle = 0;
   longint core_edge_ps = 0;
 
+  // edge-exact check of one core reset, armed by a test
+  bit core_edge_check = 1'b0;
+  int core_edges_checked = 0;
+  int core_edges_offered = 0;
+  longint core_edges_back = 0;
+  logic [2:0] core_fall_offer = '0;
+
   // traffic generator
   bit traffic_on[2] = '{1'b0, 1'b0};
   int traffic_percent[2] = '{100, 100};
@@ -202,6 +209,25 @@ module urr_tb;
   longint mgmt_fall_cycle = -1000;
   longint mgmt_rise_cycle = -1000;
   longint mgmt_prev_edge_ps = 0;
+
+  // edge-exact check of one mgmt reset, armed by a test
+  bit mgmt_edge_check = 1'b0;
+  string mgmt_edge_what = "";
+  int mgmt_edges_checked = 0;
+
+  // records of one session, counted at the port
+  int probe_session = -1;
+  int probe_records = 0;
+
+  // errors of the edge checks, core and mgmt
+  bit edge_phases = 1'b0;
+  int edge_errors[2] = '{0, 0};
+
+  function automatic void edge_check(int side, bit condition, string message);
+    if (!condition)
+      edge_errors[side]++;
+    check(condition, {"reset edge: ", message});
+  endfunction
 
   bit access_open = 1'b0;
   bit access_acked = 1'b0;
@@ -439,6 +465,41 @@ module urr_tb;
       core_ports_down_cycle = core_cycle;
     end
 
+    // A handshake on the first edge that samples the reset low must have been
+    // offered before the fall. From the next edge until the event ports come
+    // back after the sweep, none may pass. The ports cannot come back within
+    // 128 edges of the rise.
+    if (core_edge_check && core_cycle >= core_fall_cycle) begin
+      longint after_fall;
+      after_fall = core_cycle - core_fall_cycle;
+      if (!core_low && core_cycle >= core_rise_cycle + 128 &&
+          (evt_ready[0] === 1'b1 || evt_ready[1] === 1'b1 || core_cycle > core_rise_cycle + 200)) begin
+        core_edge_check = 1'b0;
+        core_edges_back = after_fall;
+      end else begin
+        bit taken[3];
+        string port[3];
+        string level;
+        taken[0] = evt_valid[0] && ul_evt_ready === 1'b1;
+        taken[1] = evt_valid[1] && dl_evt_ready === 1'b1;
+        taken[2] = rpt_tvalid === 1'b1 && rpt_tready === 1'b1;
+        port = '{"ul_evt_ready high with ul_evt_valid", "dl_evt_ready high with dl_evt_valid",
+                 "rpt_tvalid high with rpt_tready"};
+        level = "low";
+        if (!core_low)
+          level = "high again";
+        if (after_fall > 0) begin
+          core_edges_checked++;
+          if (evt_valid === 2'b11 && rpt_tready === 1'b1)
+            core_edges_offered++;
+        end
+        for (int index = 0; index < 3; index++)
+          edge_check(0, !taken[index] || (after_fall == 0 && core_fall_offer[index]),
+                     $sformatf("core edge %0d after the fall (core_rst_n %s): %s, a transfer",
+                               after_fall, level, port[index]));
+      end
+    end
+
     // event handshakes
     for (int stream = 0; stream < 2; stream++) begin
       took[stream] = 1'b0;
@@ -498,6 +559,8 @@ module urr_tb;
         if (report_hold && report_allow > 0)
           report_allow--;
         if (rpt_tuser === 1'b1) begin
+          if (int'(rpt_tdata[17:8]) == probe_session)
+            probe_records++;
           if (open_record != null)
             close_record(1'b1);
           open_record = new;
@@ -560,6 +623,7 @@ module urr_tb;
   always @(posedge mgmt_clk) begin
     longint now;
     bit acting;
+    bit edge_ack;
     mgmt_cycle++;
     now = time_ps();
 
@@ -593,10 +657,24 @@ module urr_tb;
       end
     end
 
+    // From the edge after the first low sample until the first request that
+    // the release allows, reg_ack must stay low. An acknowledge seen here is
+    // reported once, by this check.
+    edge_ack = 1'b0;
+    if (mgmt_edge_check && mgmt_cycle > mgmt_fall_cycle) begin
+      mgmt_edges_checked++;
+      edge_ack = reg_ack === 1'b1;
+      edge_check(1, !edge_ack,
+                 $sformatf("mgmt edge E+%0d: reg_ack high, mgmt_rst_n first sampled low at edge E (%s)",
+                           mgmt_cycle - mgmt_fall_cycle, mgmt_edge_what));
+      if (!mgmt_low && mgmt_cycle >= mgmt_rise_cycle + MGMT_RELEASE_CYCLES)
+        mgmt_edge_check = 1'b0;
+    end
+
     if (mgmt_reset_seen) begin
       if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
         fail("reg_ack is unknown");
-      if (reg_ack === 1'b1) begin
+      if (reg_ack === 1'b1 && !edge_ack) begin
         if (acting)
           fail("reg_ack high while mgmt_rst_n is low");
         if (!access_open) begin
@@ -653,6 +731,9 @@ module urr_tb;
              accepted[0] + accepted[1]);
     if (reset_contract)
       $display("BENCH reset contract errors %0d of %0d", contract_errors, errors);
+    if (edge_phases)
+      $display("BENCH reset edge errors core %0d mgmt %0d of %0d", edge_errors[0], edge_errors[1],
+               errors);
     $display("FIGURE cycles %0d", core_cycle);
     if (errors > 0 || checks == 0)
       $display("BENCH FAIL test=%s seed=%0d: %0d errors", test_name, seed, errors);
@@ -1893,6 +1974,122 @@ module urr_tb;
       void'(expected.pop_front());
   endtask
 
+  // Both streams offer an event in every cycle and a record is leaving with
+  // rpt_tready high when core_rst_n falls for the minimum 4 cycles.
+  task reset_edges_core(input int pool[$]);
+    int long_session;
+    int waited;
+    bit streaming;
+    command_t outcome;
+    long_session = 126 * NUM_SLICES + 3;
+    foreach (pool[index])
+      set_descriptor(pool[index], default_descriptor(pool[index]));
+    set_descriptor(long_session, make_descriptor(242, 12, 121, 6));
+    traffic_percent = '{100, 100};
+    report_percent = 100;
+    core_cycles(20);
+    edge_phases = 1'b1;
+    core_edges_checked = 0;
+    core_edges_offered = 0;
+    streaming = 1'b0;
+    fork
+      snapshot(long_session, 1'b1, outcome);
+      begin
+        waited = 0;
+        while (!(open_record != null && open_record.beats[0][17:8] == 10'(long_session) &&
+                 open_record.beats.size() >= 3) && waited < 2000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        @(negedge core_clk);
+        streaming = open_record != null && !open_record.complete &&
+                    open_record.beats[0][17:8] == 10'(long_session);
+        core_fall_offer = {rpt_tvalid === 1'b1, dl_evt_ready === 1'b1, ul_evt_ready === 1'b1};
+        core_edge_check = 1'b1;
+        core_rst_n = 1'b0;
+        core_cycles(4);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+    join
+    check(streaming, $sformatf("no record of session %0d leaving when core_rst_n fell",
+                               long_session));
+    after_core_reset();
+    check(!core_edge_check && core_edges_checked >= 4 + 128 &&
+          core_edges_offered == core_edges_checked,
+          $sformatf("core reset edges: %0d checked, %0d with every port offered, window open %0d",
+                    core_edges_checked, core_edges_offered, core_edge_check));
+    $display("core reset edges 1 to %0d checked, event ports back at edge %0d",
+             core_edges_checked, core_edges_back);
+    traffic_percent = '{70, 70};
+  endtask
+
+  // Drives a CMD write whose request is sampled at edge E - lead and the
+  // first low sample of mgmt_rst_n at edge E, with an ID read at E or E + 1,
+  // and holds the reset for the minimum 4 cycles.
+  task mgmt_edge_pulse(input logic [31:0] command_word, input int lead, input string what);
+    int read_at;
+    read_at = lead % 2 == 1 ? 0 : 1;
+    mgmt_edge_what = $sformatf("%s requested at E-%0d, ID read at E+%0d", what, lead, read_at);
+    for (int step = 0; step <= lead + 4; step++) begin
+      @(negedge mgmt_clk);
+      if (step == lead) begin
+        mgmt_edge_check = 1'b1;
+        mgmt_rst_n = 1'b0;
+      end
+      if (step == lead + 4)
+        mgmt_rst_n = 1'b1;
+      reg_req = step == 0 || step == lead + read_at;
+      reg_write = step == 0;
+      reg_addr = step == 0 ? REG_CMD : REG_ID;
+      reg_wdata = step == 0 ? command_word : 32'd0;
+    end
+    wait (!mgmt_edge_check);
+  endtask
+
+  // A SNAP_RESET sampled at E must not run, and no access in progress may
+  // be acknowledged after E.
+  task reset_edges_mgmt(input int pool[$]);
+    int probe;
+    int session;
+    expect_c request;
+    probe = NUM_SESSIONS - 1;
+    foreach (pool[index])
+      set_descriptor(pool[index], default_descriptor(pool[index]));
+    set_descriptor(probe, default_descriptor(probe));
+    edge_phases = 1'b1;
+    mgmt_edges_checked = 0;
+
+    // SNAP_RESET at E
+    request = new;
+    request.session = probe;
+    request.read_only = 1'b0;
+    request.descriptor = model.descriptor[probe];
+    request.id = expect_serial++;
+    request.start_ps = time_ps();
+    request.closed = 1'b1;
+    request.optional = 1'b1;
+    expected.push_back(request);
+    probe_session = probe;
+    probe_records = 0;
+    mgmt_edge_pulse({6'd0, 10'(probe), 13'd0, CMD_SNAP_RESET}, 0, "SNAP_RESET");
+    expect_descriptor(probe);
+    settle_optional();
+    edge_check(1, probe_records == 0,
+               $sformatf("mgmt edge E: SNAP_RESET of session %0d written to CMD with mgmt_rst_n low ran, %0d record headers on rpt_tdata",
+                         probe, probe_records));
+    probe_session = -1;
+
+    // DESC_READ in progress, the reset 0 to 11 cycles after its request
+    for (int lead = 0; lead <= 11; lead++) begin
+      session = pool[8 + lead % 8];
+      mgmt_edge_pulse({6'd0, 10'(session), 13'd0, CMD_DESC_READ}, lead, "DESC_READ");
+      expect_descriptor(session);
+    end
+    $display("mgmt reset edges: SNAP_RESET at E, DESC_READ at E-0 to E-11, %0d edges checked",
+             mgmt_edges_checked);
+  endtask
+
   task test_resets_min();
     int pool[$];
     int session;
@@ -2063,6 +2260,10 @@ module urr_tb;
     expect_descriptor(session);
     snapshot(session, 1'b0, outcome);
     check(outcome.status == STATUS_REFUSED, "a command from the reset was carried out later");
+
+    // every register resets on the first edge that samples its reset low
+    reset_edges_core(pool);
+    reset_edges_mgmt(pool);
 
     foreach (pool[index])
       set_descriptor(pool[index], default_descriptor(pool[index]));
