@@ -413,13 +413,25 @@ proc load_names {loads} {
   return [lmap load $loads {lindex $load 0}]
 }
 
+# The reset synchronizers' four flops (in the tops) have an asynchronous
+# clear, which no scan flop has, and are the only flops allowed off the scan
+# cells.
+set synchronizers_expected [expr {$level eq "urr_slice" ? 0 : 4}]
 set plain 0
+set synchronizer 0
 foreach inst $cells {
-  if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+  if {![regexp {^DFF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[regexp {^DFFASRHQN} [[$inst getMaster] getName]]
+      && [regexp {(^|\.)(u_core_reset\.u_sync|u_mgmt_reset_sync)\.(meta_q|sync_q)} [plain_name $inst]]} {
+    incr synchronizer
+  } else {
     incr plain
   }
 }
-result scan_swap [expr {$plain == 0}] "$plain flops without scan"
+result scan_swap [expr {$plain == 0 && $synchronizer == $synchronizers_expected}] \
+  "$plain flops without scan, $synchronizer reset synchronizer flops ($synchronizers_expected expected)"
 
 # Spare flops stay off the chains, so that a change can use them without
 # cutting a chain; they are counted apart.

@@ -39,16 +39,16 @@ read_constraints func 1 0
 extract_routed_wires
 repair_routed_paths 25 12
 
-# The same in the shift mode, with the flow's port margin, since the rounds
-# above time the chains' first links from the func reference only (a scan
-# input's hold missed sign-off by 1.4 ps at the fast corner). Each mode
-# starts empty, because read_sdc only adds: read over func, shift kept
-# scan_en at 0 and func's false paths on the scan ports.
-set_mode shift
-read_constraints shift 1 1
+# The same in the shift mode, as sign-off times it, since the rounds above
+# time the chains' first links from the func reference only (a scan input's
+# hold missed sign-off by 1.4 ps at the fast corner). read_sdc only adds, so
+# func's false paths on the scan ports are taken off first; the shift file
+# sets scan_en to 1 over func's 0.
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+unset_path_exceptions -to [get_ports {scan_out[*]}]
+read_constraints shift 1 0
 extract_routed_wires
 repair_routed_paths 5 12
-set_mode func
 read_constraints func 1 0
 save_stage 5_eco
 
