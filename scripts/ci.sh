@@ -24,6 +24,7 @@ function_checks() {
   step register_port_1_1 make slow-mgmt-sees-fix
   step register_port_2_1 make reset-contract-sees-fix reset-contract-mutant
   step reset_release_proof make reset-release-proof
+  step reset_edges make reset-edges-sees-fix
   step function_top4_signoff signoff run signoff/urr_top4.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out "$out/signoff_top4"
   echo "$passed $failed" > "$out/function.counts"

@@ -56,6 +56,7 @@ own_checks() {
   step register_port_1_1 make slow-mgmt-sees-fix
   step register_port_2_1 make reset-contract-sees-fix reset-contract-mutant
   step reset_release_proof make reset-release-proof
+  step reset_edges make reset-edges-sees-fix
   echo "$passed $failed" > "$out/own.counts"
 }
 
