@@ -52,8 +52,8 @@ reason = "The command and response words are held stable while the request is up
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "mgmt_rst_n"]
-to = ["u_core_reset.u_sync.meta_q", "u_mgmt_reset_sync.meta_q"]
-reason = "Each asynchronous reset input reaches only the asynchronous clears of its own domain's two-flop reset synchronizer, whose first stage takes a constant 1, in every mode: the synchronizers are not on the scan chains."
+to = ["u_core_reset.u_sync.meta_q", "u_core_reset.u_sync.sync_q", "u_mgmt_reset_sync.meta_q", "u_mgmt_reset_sync.sync_q"]
+reason = "Each asynchronous reset input reaches only the asynchronous clears of both flops of its own domain's two-flop reset synchronizer, whose first stage takes a constant 1, in every mode: the synchronizers are not on the scan chains."
 
 [[allow]]
 what = "unread_input"
