@@ -45,13 +45,13 @@
   "reset": {
     "port": "core_rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "more_resets": [
     {
       "port": "mgmt_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
