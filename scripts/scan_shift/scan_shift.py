@@ -13,6 +13,8 @@ import re
 import sys
 import time
 
+RESET_SYNCHRONIZER = re.compile(r"(^|[./])(u_core_reset\.u_sync|u_mgmt_reset_sync)\.(meta_q|sync_q)")
+
 SCAN_IN = "scan_in"
 SCAN_OUT = "scan_out"
 SCAN_ENABLE = "scan_en"
@@ -605,11 +607,21 @@ def prepare(arguments):
         # Spare flops stay off the chains by design, so that a metal-only
         # change can use one without cutting a chain; one on a chain fails.
         spares = [flop for flop in every_flop if flop.split("/")[-1].startswith("spare_")]
-        off = [flop for flop in every_flop if flop not in on_chains and flop not in spares]
+        # So do the reset synchronizers' flops, which have an asynchronous
+        # clear that no scan flop has; the tops have four.
+        synchronizers = [flop for flop in every_flop if RESET_SYNCHRONIZER.search(flop)]
+        off = [flop for flop in every_flop
+               if flop not in on_chains and flop not in spares and flop not in synchronizers]
         record["flops"] = len(every_flop)
         record["spare_flops"] = len(spares)
+        record["reset_synchronizer_flops"] = len(synchronizers)
         if off:
             record["problems"].append(f"{len(off)} flops are on no chain, first {off[0]}")
+        if len(synchronizers) not in (0, 4):
+            record["problems"].append(f"{len(synchronizers)} reset synchronizer flops, 4 or none expected")
+        chained_synchronizers = [flop for flop in synchronizers if flop in on_chains]
+        if chained_synchronizers:
+            record["problems"].append(f"{len(chained_synchronizers)} reset synchronizer flops are on a chain")
         chained_spares = [flop for flop in spares if flop in on_chains]
         if chained_spares:
             record["problems"].append(f"{len(chained_spares)} spare flops are on a chain, first {chained_spares[0]}")
