@@ -175,13 +175,18 @@ endef
 $(TB_OLD_BUILD)/files.f: $(TB_BUILD)/files.f $(TB_OLD_BUILD)/src/applied
 	$(call tb_old_files,$<,$(TB_OLD_BUILD)/src)
 
-$(TB_OLD_BUILD)/verilator/urr_tb: $(TB_OLD_BUILD)/files.f $(TB_BENCH)
-	@mkdir -p $(dir $@)
-	$(TB_VERILATOR) -Mdir $(dir $@) -f $< $(TB_BENCH) > $(dir $@)build.log 2>&1 \
-	  || (tail -n 20 $(dir $@)build.log; exit 1)
+# The bench and its runs on a file list of another RTL: $(call tb_bench_rules,BUILD)
+define tb_bench_rules
+$(1)/verilator/urr_tb: $(1)/files.f $$(TB_BENCH)
+	@mkdir -p $$(dir $$@)
+	$$(TB_VERILATOR) -Mdir $$(dir $$@) -f $$< $$(TB_BENCH) > $$(dir $$@)build.log 2>&1 \
+	  || (tail -n 20 $$(dir $$@)build.log; exit 1)
 
-$(TB_OLD_BUILD)/verilator/run.%.log: $(TB_OLD_BUILD)/verilator/urr_tb FORCE
-	$(call tb_timed,$@,$< $(call tb_plusargs,$*))
+$(1)/verilator/run.%.log: $(1)/verilator/urr_tb FORCE
+	$$(call tb_timed,$$@,$$< $$(call tb_plusargs,$$*))
+endef
+
+$(eval $(call tb_bench_rules,$(TB_OLD_BUILD)))
 
 # The slow mgmt_clk runs pass on the RTL and fail on release 1.1's, and every
 # error that they show there is one of a command met by a reset, so that a
@@ -232,13 +237,7 @@ $(TB_2_0_BUILD)/src/applied:
 $(TB_2_0_BUILD)/files.f: $(TB_BUILD)/files.f $(TB_2_0_BUILD)/src/applied
 	$(call tb_old_files,$<,$(TB_2_0_BUILD)/src)
 
-$(TB_2_0_BUILD)/verilator/urr_tb: $(TB_2_0_BUILD)/files.f $(TB_BENCH)
-	@mkdir -p $(dir $@)
-	$(TB_VERILATOR) -Mdir $(dir $@) -f $< $(TB_BENCH) > $(dir $@)build.log 2>&1 \
-	  || (tail -n 20 $(dir $@)build.log; exit 1)
-
-$(TB_2_0_BUILD)/verilator/run.%.log: $(TB_2_0_BUILD)/verilator/urr_tb FORCE
-	$(call tb_timed,$@,$< $(call tb_plusargs,$*))
+$(eval $(call tb_bench_rules,$(TB_2_0_BUILD)))
 
 # A contract run passes when its last line is the pass word with no error
 # before it. It fails on the contract alone when the bench fails and every
@@ -304,13 +303,7 @@ $(TB_LATE_BUILD)/files.f: $(TB_BUILD)/files.f
 	@[ $$(grep -c '^$(dir $@)rtl/' $@) -eq 3 ] && ! grep -q 'urr_reset_sync' $@ \
 	  || { echo "$@ does not name the three reset files of $(TB_LATE_COMMIT) alone" >&2; exit 1; }
 
-$(TB_LATE_BUILD)/verilator/urr_tb: $(TB_LATE_BUILD)/files.f $(TB_BENCH)
-	@mkdir -p $(dir $@)
-	$(TB_VERILATOR) -Mdir $(dir $@) -f $< $(TB_BENCH) > $(dir $@)build.log 2>&1 \
-	  || (tail -n 20 $(dir $@)build.log; exit 1)
-
-$(TB_LATE_BUILD)/verilator/run.%.log: $(TB_LATE_BUILD)/verilator/urr_tb FORCE
-	$(call tb_timed,$@,$< $(call tb_plusargs,$*))
+$(eval $(call tb_bench_rules,$(TB_LATE_BUILD)))
 
 # The run passes on the RTL. On the late resets it fails, with errors of both
 # edge checks and of no other check.
