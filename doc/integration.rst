@@ -277,7 +277,7 @@ Scan chains
 Scan shifts at 100 MHz with ``scan_en`` high and both clocks at 10 ns. Every
 chain runs from QN to SI, so it inverts at each flop. The layout's scan stitch
 writes the chains into ``build/pnr/LEVEL/scan_chains.txt``, and the lengths
-below are those of the 2.0 layouts (signoff-5). The spare flops are on no
+below are those of the 2.2 layout of ``urr_top`` (reset-1). The spare flops are on no
 chain, and neither are the four flops of the reset synchronizers, which have
 an asynchronous clear and take no scan data.
 
@@ -294,16 +294,16 @@ an asynchronous clear and take no scan data.
      - 4,144
    * - 6
      - core
-     - 704 top flops, then both chains of ``u_slice_6``
-     - 3,722
+     - 751 top flops, then both chains of ``u_slice_6``
+     - 3,769
    * - 7
      - core
-     - 728 top flops, then both chains of ``u_slice_7``
-     - 3,746
+     - 679 top flops, then both chains of ``u_slice_7``
+     - 3,697
    * - 8
      - mgmt
      - the register block and the mgmt side of the mailbox
-     - 161
+     - 159
    * - slice chains 0 and 1
      - core
      - ``urr_slice`` alone
@@ -386,11 +386,11 @@ budgets above), and the block is constrained by the same SDC.
    * - 4 to 7
      - core
      - top flops only, a quarter of the core flops each
-     - 1,486
+     - 1,486 (chain 7: 1,484)
    * - 8
      - mgmt
      - the register block and the mgmt side of the mailbox
-     - 161
+     - 159
 
 The slices' chains are joined in pairs inside ``urr_top``'s RTL, so chains 0
 to 3 cannot be shorter. Chains 4 to 7, whose outputs are tied low in the RTL,
