@@ -150,6 +150,8 @@ if {$mode eq "func" && !$scan_en_free} {
 # u_mgmt_reset_sync), whose output falls with it; through that output the fall
 # reaches every register that the reset clears (in the core through the reset
 # pipelines' output gates, in mgmt directly), which resets on the next edge.
+# The slices' pipelines are not gated: the fall reaches their stages, and the
+# slices reset an edge later from the last stage.
 # The bound of one core period, on the clears' recovery and on those paths
 # through the clear-to-output arcs (which the timer follows only when told
 # to), makes that edge the first or second one after the fall in either

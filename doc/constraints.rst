@@ -197,12 +197,24 @@ Each exception below also carries its reason in the constraint file.
      - top
      - Each reset input reaches only the asynchronous clears of its domain's
        reset synchronizer (``u_core_reset.u_sync``, ``u_mgmt_reset_sync``),
-       whose output falls with it and puts every register of the domain into
-       reset on the next edge. The bound applies to the clears' recovery and,
-       through the clear-to-output arcs, to every register that the reset
-       clears, so that edge is the first or second one after the fall. The
-       rise reaches only the clears, and the synchronizer releases its output
-       on a clock edge, so no hold or removal check is needed.
+       whose output falls with it and puts every register of the top into
+       reset on the next edge (the slices one edge later, from their
+       pipelines' last stages). The bound applies to the clears' recovery
+       and, through the clear-to-output arcs, to every register that the
+       fall reaches, so that edge is the first or second one after the fall.
+       The rise reaches only the clears, and the synchronizer releases its
+       output on a clock edge, so no hold or removal check is needed.
+   * - ``set_multicycle_path 4`` (setup) and ``3`` (hold) from
+       ``u_core_reset.u_sync.sync_q``, kept at one cycle to the stretch
+       counter
+     - top
+     - The synchronizer's output runs from the west region to every reset
+       pipeline and its output gate. It changes on a clock edge only when it
+       rises, and then every pipeline is empty and the stretched reset is low
+       for 16 cycles, so a rise that arrives up to three cycles late changes
+       no register. An SBY k-induction proves this on the RTL (``make
+       reset-release-proof``) and finds a counterexample with a stretch of 2
+       cycles. The stretch counter starts on the rise and keeps one cycle.
    * - ``set_max_delay -ignore_clock_latency 740`` between ``core_clk`` and
        ``mgmt_clk``, both ways, with ``set_false_path -hold``
      - top

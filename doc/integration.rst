@@ -117,8 +117,9 @@ Clocks and resets
 The two clocks are asynchronous, and no phase or frequency relation between
 them is assumed. Both resets are active low and may be asserted and released at
 any time relative to either clock. Each goes only to the asynchronous clears of
-a two-flop reset synchronizer in its own domain, so the domain is in reset from
-the first or second clock edge after the input falls, and the release is
+a two-flop reset synchronizer in its own domain, so the domain's ports and top
+registers are in reset from the first or second clock edge after the input
+falls (the slices a cycle later), and the release is
 synchronized inside. Because the clears act at once, a glitch shorter than the
 minimum low time can still reset a domain, and the reset nets must be free of
 glitches. Either reset may be applied alone. The event ports become ready

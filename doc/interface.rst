@@ -450,9 +450,10 @@ Resets
 
 Each domain has its own active-low reset input. ``core_rst_n`` must stay low
 for at least 4 ``core_clk`` cycles and ``mgmt_rst_n`` for at least 4
-``mgmt_clk`` cycles, with the clock running. A reset takes hold at once. Its
-domain is in reset from the first edge of its clock that samples the input
-low, which is the first or second edge after the fall. The release is
+``mgmt_clk`` cycles, with the clock running. A reset takes hold at once. The
+ports and registers of its domain are in reset from the first edge of its
+clock that samples the input low, which is the first or second edge after the
+fall (the slices' own state a cycle later). The release is
 synchronized in the domain. The core reset is then stretched to at least 16
 cycles and reaches the spine and every slice through pipelines of one depth,
 so the whole core domain leaves reset in the same cycle.

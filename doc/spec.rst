@@ -347,20 +347,25 @@ core-side response registers are the one exception (see below).
      - inside the block
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles, clock running
-     - The synchronizer's output empties every reset pipeline and gates its
-       output. The release is stretched to at least 16 cycles and sent to the
-       spine and to each slice through register pipelines of one depth.
+     - The synchronizer's output empties every reset pipeline and gates the
+       output of those to the west region, the spine and the columns. The
+       release is stretched to at least 16 cycles and sent to the spine and to
+       each slice through register pipelines of one depth.
    * - ``mgmt_rst_n``
      - 4 ``mgmt_clk`` cycles, clock running
      - The synchronizer's output is the reset of the register block and the
        mailbox's mgmt side.
 
-Every register that a reset clears is in reset from the first edge that samples
-the reset input low. The input is bounded to one core period through the
-synchronizer's clear-to-output arc (Timing constraints, Exceptions), so that
-edge is the first or second one after the fall. In the core, the gate at each
-pipeline's output puts the west region, the spine and every slice into reset on
-that same edge, without waiting for the pipelines.
+Every register of the top that a reset clears is in reset from the first edge
+that samples the reset input low. The input is bounded to one core period
+through the synchronizer's clear-to-output arc (Timing constraints,
+Exceptions), so that edge is the first or second one after the fall. In the
+core, the gate at each pipeline's output puts the west region, the spine and
+the columns into reset on that same edge, without waiting for the pipelines.
+The slices' pipelines are emptied on that edge but not gated, so every slice
+enters reset on the next edge from its pipeline's last stage. No port reaches
+a slice but through the spine, which is in reset by then, and the reset's way
+across a slice's own distribution stays a registered path.
 
 The release is synchronous. The core reset is stretched so that its length no
 longer depends on the input pulse. It lasts longer than any pipeline it must

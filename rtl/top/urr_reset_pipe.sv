@@ -1,7 +1,8 @@
 // Registered reset distribution to one region
 
 module urr_reset_pipe #(
-  parameter int DEPTH = 3
+  parameter int DEPTH = 3,
+  parameter bit GATED = 1'b1
 ) (
   input  logic clk,
   input  logic hold_n,
@@ -12,8 +13,11 @@ module urr_reset_pipe #(
   logic [DEPTH-1:0] stage_q;
 
   // hold_n is the core reset synchronizer's output, which falls with
-  // core_rst_n. It empties the pipeline and holds the region in reset at
-  // once; the release still comes DEPTH edges after the stretched reset's.
+  // core_rst_n. It empties the pipeline, and a gated pipeline's output falls
+  // with it at once. An ungated one, for a region that no port reaches
+  // directly, falls on the next edge from its last stage, so that the reset
+  // reaches that region's registers from a register. Either releases DEPTH
+  // edges after the stretched reset.
   always_ff @(posedge clk) begin
     if (!hold_n) begin
       stage_q <= '0;
@@ -22,6 +26,6 @@ module urr_reset_pipe #(
     end
   end
 
-  assign reset_out_n = stage_q[DEPTH-1] & hold_n;
+  assign reset_out_n = GATED ? (stage_q[DEPTH-1] & hold_n) : stage_q[DEPTH-1];
 
 endmodule

@@ -371,12 +371,17 @@ module urr_top
       .out_data({slice_op_kind[k], slice_op_data[k]})
     );
 
+    // The slice's reset comes from a register, a cycle after the ports'.
+    // No port reaches into a slice but through the spine, which is in reset
+    // by then, and the reset input's fall need not cross the slice's own
+    // distribution in the same cycle.
     urr_reset_pipe #(
-      .DEPTH(RESET_DEPTH)
+      .DEPTH(RESET_DEPTH),
+      .GATED(1'b0)
     ) u_reset_pipe (
       .clk(core_clk),
       .hold_n(core_hold_n),
-    .reset_in_n(core_reset_n),
+      .reset_in_n(core_reset_n),
       .reset_out_n(slice_rst_n[k])
     );
 

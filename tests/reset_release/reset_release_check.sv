@@ -1,6 +1,7 @@
-// Two reset pipelines behind the core reset synchronizer, one of them fed
-// with the synchronizer's rise three cycles late, give the same region reset
-// in every cycle. A rise that takes up to four cycles to arrive therefore
+// Two reset pipelines of each kind (gated, and ungated as for the slices)
+// behind the core reset synchronizer, one of each pair fed with the
+// synchronizer's rise three cycles late, give the same region reset in every
+// cycle. A rise that takes up to four cycles to arrive therefore
 // changes no register, which the multicycle path from the synchronizer in
 // the top's constraints relies on.
 
@@ -17,6 +18,8 @@ module reset_release_check #(
   logic hold_late_n;
   logic region_n;
   logic region_late_n;
+  logic slice_n;
+  logic slice_late_n;
   logic first = 1'b1;
 
   urr_core_reset #(
@@ -49,6 +52,24 @@ module reset_release_check #(
     .reset_out_n(region_late_n)
   );
 
+  urr_reset_pipe #(
+    .GATED(1'b0)
+  ) u_slice_pipe (
+    .clk(clk),
+    .hold_n(hold_n),
+    .reset_in_n(reset_n),
+    .reset_out_n(slice_n)
+  );
+
+  urr_reset_pipe #(
+    .GATED(1'b0)
+  ) u_slice_pipe_late (
+    .clk(clk),
+    .hold_n(hold_late_n),
+    .reset_in_n(reset_n),
+    .reset_out_n(slice_late_n)
+  );
+
   // the reset input is low in the first cycle
   always_ff @(posedge clk) begin
     first <= 1'b0;
@@ -63,6 +84,7 @@ module reset_release_check #(
   always_comb begin
     if (!first) begin
       assert (region_late_n == region_n);
+      assert (slice_late_n == slice_n);
     end
   end
 
