@@ -49,7 +49,13 @@ unset_path_exceptions -to [get_ports {scan_out[*]}]
 read_constraints shift 1 0
 extract_routed_wires
 repair_routed_paths 5 12
+
+# The shift round judges its changes in shift alone: hold buffers that it put
+# on the formatter's rpt_tready paths took 22 ps of func setup (2.2's first
+# layout). A last func round under sign-off's budgets wins it back.
 read_constraints func 1 0
+extract_routed_wires
+repair_routed_paths 25 12
 save_stage 5_eco
 
 extract_routed_wires
