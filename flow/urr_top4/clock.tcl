@@ -295,14 +295,32 @@ record_stage 4_1_tree_leaves [clock_figures]
 # about 28 ps, so only a pin more than half of that early gets one: at a
 # 5 ps threshold the ingress registers came out 31 ps after the port
 # registers' mean (41 ps at sign-off, over the 37 ps port skew limit).
+# The downlink ingress registers came out 37.2 ps before the mean at the
+# fast corner in sign-off (top4-2), over the limit, while within the
+# threshold at the slow one, so a pin early at either corner gets a buffer.
 set port_early_threshold 15.0
 set port_pins [port_register_clock_pins]
+
+proc fast_clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene fast -digits 3 $pin]
+  if {![regexp {\((core_clk|mgmt_clk) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    return {}
+  }
+  return [list $clock [expr {($early + $late) / 2.0}]]
+}
+
 for {set round 0} {$round < 6} {incr round} {
   set means [dict create core_clk [mean_clock_arrival core_clk slow] mgmt_clk [mean_clock_arrival mgmt_clk slow]]
+  set fast_means [dict create core_clk [mean_clock_arrival core_clk fast] mgmt_clk [mean_clock_arrival mgmt_clk fast]]
   set early_pins [dict create]
   foreach pin $port_pins {
     lassign [clock_arrival $pin] clock arrival
-    if {$clock ne {} && $arrival < [dict get $means $clock] - $port_early_threshold} {
+    lassign [fast_clock_arrival $pin] fast_clock fast_arrival
+    set early [expr {$clock ne {} && $arrival < [dict get $means $clock] - $port_early_threshold}]
+    if {$fast_clock ne {} && $fast_arrival < [dict get $fast_means $fast_clock] - $port_early_threshold} {
+      set early 1
+    }
+    if {$early} {
       dict lappend early_pins [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
