@@ -19,6 +19,9 @@ module urr_tb;
   // Cycles that the bench allows a reset input to take effect after it falls.
   // The interface gives no number for the synchronizers, so these are our own.
   localparam int CORE_RESET_LATENCY = 8;
+  // the event ports are ready again on this edge after core_rst_n rises
+  // (specification, Resets)
+  localparam int CORE_READY_EDGES = 152;
   localparam int MGMT_RESET_LATENCY = 4;
 
   localparam int NORMAL = 0;
@@ -535,6 +538,9 @@ module urr_tb;
         check(core_cycle <= core_rise_cycle + 200,
               $sformatf("event ports ready %0d cycles after core_rst_n rose",
                         core_cycle - core_rise_cycle));
+        check(core_cycle == core_rise_cycle + CORE_READY_EDGES,
+              $sformatf("event ports ready on edge %0d after core_rst_n rose, not %0d",
+                        core_cycle - core_rise_cycle, CORE_READY_EDGES));
       end
       if (!core_low && !core_up && core_cycle == core_rise_cycle + 201)
         fail("event ports not ready 200 cycles after core_rst_n rose");
