@@ -1,26 +1,79 @@
 Releases
 ========
 
+Release 2.2
+-----------
+
+Release 2.2 is the eight-slice top with resets that take hold at once, as a
+new layout on the released slice. Each reset input clears its two-flop
+synchronizer asynchronously, and every register of the top is in reset from
+the first edge that samples the input low (each slice from the next edge);
+the release is unchanged. Before, the ports kept transferring for up to seven
+core edges after ``core_rst_n`` fell, and the register port for two mgmt
+edges after ``mgmt_rst_n`` fell (housefly-urr interface, Resets). The RTL
+also holds 2.1's register-port change, which 2.1 made as a patch and a
+metal-only ECO, so 2.2 is not a drop-in layout of 2.1: same ports, pin order,
+outline and slice, new top placement and routing.
+
+What it changes
+~~~~~~~~~~~~~~~
+
+* ``rtl/common/urr_reset_sync.sv``: the reset synchronizer with asynchronous
+  assertion, the only flops with an asynchronous clear, kept off the scan
+  chains. ``urr_core_reset`` and the mgmt side use it, and the reset
+  pipelines are emptied by its output and, but for the slices', gated by it.
+* Constraints: the reset inputs' bound reaches through the synchronizers'
+  clear arcs to every register that the fall reaches; the synchronizer's
+  release gets four cycles across the strip, proved by ``make
+  reset-release-proof``.
+* The bench's ``resets_min`` run checks the ports at the reset edges, and
+  fails on the late resets of ``3c2fb5c`` (``make reset-edges-sees-fix``).
+* The layout (reset-1e, runs/reset-1.rst) and the routed figures of both
+  modes for every routed stage, with CI's routed gate failing on either.
+* The design files call both top resets asynchronous, and sign-off's reset
+  crossing names both flops of each synchronizer.
+
+Verdicts
+~~~~~~~~
+
+Release 2.2 is signed off by signoff-9, ``make signoff`` in a fresh clone of
+``d8fbfc3`` (runs/reset-1.rst), which rebuilt the slice with its released DEF
+digest and the top as reset-1e (DEF digest ``9da16185``):
+
+.. code-block:: text
+
+   SIGNOFF PASS urr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS urr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Sign-off's figures of the top: setup +25.3 ps at the slow corner and hold
++9.0 ps at the fast one in func (shift +46.9 / +9.0 ps), clock-pin slew 48.9
+ps at the typical corner, core port skew 23.2 ps, static drop 0.852% / 0.954%,
+power 189.7 mW, mutants 100% (control 100%), coverage 100% of lines and
+branches. Every own margin goal is met, the core port skew goal of 33 ps too.
+
+Our own checks in the same run passed but one: the clock table of ``make
+measure-top`` finds the slices' output hold budget (``-min -60`` ps on the
+response ports) broken at slices 4 and 5, where the layout allows -93.8 ps;
+the flat hold on those paths is +34.3 ps (runs/reset-1.rst, What was not
+met). No run under the release bars has been made for 2.2.
+
 Release 3.0
 -----------
 
 Release 3.0 adds ``urr_top4``, housefly-urr at four slices, as a top of its
 own: 512 sessions, two events per cycle with sessions spread evenly, the
 same ports as ``urr_top``, and an outline of 358.884 by 178.00 um around four
-copies of the released slice. The eight-slice product stays release 2.1,
-which main still builds with its digests. The derivative's function is
-2.1's: the frozen 2.0 RTL with the mailbox patch, at ``NUM_SLICES = 4``,
-through the one-file wrapper ``urr_top4``.
+copies of the released slice. Its function is 2.2's, at ``NUM_SLICES =
+4``, through the one-file wrapper ``urr_top4``; its layout is top4-2
+(runs/reset-1.rst), made again with 2.2's resets.
 
 What it adds
 ~~~~~~~~~~~~
 
 * The wrapper ``rtl/top4/urr_top4.sv`` and the derivative's design file, whose
   bench defines give the bench and the reference model four slices and the
-  wrapper as the module under test. No RTL changed, so the eight-slice
-  netlists and the 2.0 and 2.1 layouts are those of their releases (slice DEF
-  ``29dc3647``, 2.0 top ``be8091d6``, 2.1 top ``553e04e5``, checked by
-  ``make signoff``).
+  wrapper as the module under test. The slice is the released one (DEF
+  ``29dc3647``, checked by ``make signoff``).
 * The drop path, live at four slices: events of sessions 512 to 1023 are
   accepted, charge nothing and are counted; commands to them are refused. The
   bench drives them beside sessions of the same low bits on both streams.
@@ -41,30 +94,35 @@ What it adds
 Verdicts
 ~~~~~~~~
 
-Release 3.0 is not signed off yet. signoff-8, ``make signoff`` in a fresh
-clone of ``c636a9a``, gave:
+Release 3.0 is signed off on layout top4-3 (DEF digest ``f2d30c98``), by
+its own whole run in the clone of signoff-9 at ``f424346``:
 
 .. code-block:: text
 
-   SIGNOFF PASS urr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF FAIL urr_top4 (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults, record
-   signoff: 21 passed, 1 failed
+   SIGNOFF PASS urr_top4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The one miss was the project's own hold goal: +2.9 ps at the fast corner
-against +5 ps, every limit being met. The hold stage added after it
-(top4-1e, ``bc9a91d``) reads +10.8 ps by sign-off's slack check. Its whole
-sign-off run and the run under the release bars have not been made.
+Sign-off's figures: setup +22.2 ps and hold +17.6 ps in func (shift +89.3 /
++17.6 ps), clock-pin slew 23.8 ps, core port skew 20.1 ps at the slow corner
+and 24.7 ps at the fast one, static drop 0.769% / 0.640%, power 104.3 mW,
+coverage 100% and 100%, mutants 86.7% (control 85%). Every own margin goal
+is met. The first run, on top4-2, failed the fast corner's core port skew by
+0.18 ps (runs/reset-1.rst).
 
 What was run and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-signoff-8 ran every step of ``make signoff`` on top4-1d: both sign-off runs,
-the digests of the slice, the 2.0 top and the 2.1 ECO, the hand-off, the pin
-order against the plan, the scan shift through all nine chains, the mutant
-proofs, the measurements of the slice and of ``urr_top4``, the bench at four
-slices and the bench's own tests at eight. On top4-1e only sign-off's slack,
-clocks, electrical, placement and routing checks and our measurements were
-run (runs/top4-1.rst). No run under the release bars has been made for 3.0.
+signoff-9 ran every step of ``make signoff`` at ``d8fbfc3``: the three
+levels' builds, the slice's digest, the routed and placed slack checks, the
+spare checks, the sign-off runs of the slice and the eight-slice top, and our
+own checks (hand-off, pin orders, scan shift of every chain, mutant proofs,
+the measurements of the slice and both tops, the bench at four slices, reset-x,
+the bench's own tests, the reset release proof and the reset edge test). Its
+run of ``urr_top4`` on top4-2 failed the fast corner's port skew and was
+stopped. At ``f424346``, in the same clone, top4-3 was built, signed off by a
+whole run, and given the derivative's own checks again (measurements, scan
+shift, spares and their pictures, hand-off, pin order, routed and placed
+slack). No run under the release bars has been made for 3.0.
+
 
 
 Release 2.1
@@ -404,15 +462,18 @@ own checks:
    * - 2.1
      - ``129738e``, with ``RELEASE=1``
      - signoff-6
+   * - 2.2
+     - ``d8fbfc3``
+     - signoff-9
    * - 3.0
-     - not yet made; ``make signoff RELEASE=1`` at the commit that closes 3.0
-     - signoff-8 (``c636a9a``, without the release bars) came before the hold stage
+     - ``f424346``
+     - signoff-9 (its ``urr_top4`` run made again at ``f424346``)
 
 The command is ``make signoff`` in each case; 2.1's also builds 2.0's base
-and checks that the top's DEF has signoff-5's digest before the ECO. 3.0's
-builds the slice, the 2.0 top and the 2.1 ECO and holds each to its
-release's DEF digest, then builds ``urr_top4`` and signs off the slice and
-``urr_top4``. The ECO
+and checks that the top's DEF has signoff-5's digest before the ECO. From
+2.2 on it builds the slice (held to its released digest), the eight-slice top
+and ``urr_top4``, and signs off all three. Main no longer builds the 2.0 and
+2.1 tops; ``make signoff`` at ``3c2fb5c`` rebuilds both with their digests. The ECO
 stage of 1.1, which adds new cells (``make eco``), stays in
 ``flow/urr_top/eco_*.tcl`` and ``scripts/eco_*.py``. The files that the
 Release 1.1 section below names are those of commit ``057866c``.

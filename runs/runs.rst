@@ -399,6 +399,105 @@ top's figures are estimates.
      - 18,932
      - 3,693
      - hold stage on the routed database
+   * - reset-1a
+     - urr_top
+     - clock tree (stopped)
+     - -154.4
+     - -4,104.7
+     - +5.8
+     - 
+     - 
+     - 25,652
+     - 5,037
+     - resets assert at once; release path across the strip in one cycle
+   * - reset-1b
+     - urr_top
+     - GDS
+     - +29.0
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 27,029
+     - 5,118
+     - release path four cycles (proved); flat fall into slice 6 -43.0
+   * - reset-1c
+     - urr_top
+     - GDS
+     - +33.8
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 27,051
+     - 5,164
+     - flow bound at slice pins; slices' output hold budget broken
+   * - reset-1d
+     - urr_top
+     - GDS
+     - -22.2
+     - -819.0
+     - +12.0
+     - 0
+     - 0
+     - 27,349
+     - 5,149
+     - slices' pipelines ungated; shift round cost func setup
+   * - reset-1e
+     - urr_top
+     - GDS
+     - +27.0
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 27,352
+     - 5,149
+     - last func round after the shift round (release 2.2)
+   * - top4-2
+     - urr_top4
+     - GDS
+     - +45.2
+     - 0
+     - +20.0
+     - 0
+     - 0
+     - 19,694
+     - 3,723
+     - the same RTL and scripts at four slices
+   * - top4-3
+     - urr_top4
+     - GDS
+     - +22.0
+     - 0
+     - +20.0
+     - 0
+     - 0
+     - 19,738
+     - 3,733
+     - port registers judged at both corners (release 3.0)
+   * - signoff-9
+     - urr_top
+     - GDS, whole sign-off from a fresh clone
+     - +25.3 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0
+     - 27,352
+     - 5,149
+     - reset-1e signed off
+   * - signoff-9
+     - urr_top4
+     - GDS, whole sign-off from a fresh clone
+     - +22.2 (sign-off)
+     - 0
+     - +17.6 (sign-off)
+     - 0
+     - 0
+     - 19,738
+     - 3,733
+     - top4-3 signed off (its own run at ``f424346``)
 
 Every figure up to place-3 comes from commit ``8c84435`` or its parents,
 except place-3, which is the landing check's run on the commit that added it.
@@ -440,3 +539,17 @@ slice and ``urr_top4``; the slice's figures in it are those of signoff-5.
 top4-1e is top4-1d with the hold stage, made in the working tree at
 ``bc9a91d`` and judged by sign-off's slack, clocks, electrical, placement and
 routing checks alone (runs/top4-1.rst).
+
+reset-1a to reset-1e are layouts of the eight-slice top with the reset mend,
+and top4-2 the four-slice derivative's, made in the working tree by ``make
+finish-top`` and ``make finish-top4`` with each one's flow figures
+(runs/reset-1.rst); reset-1b was also judged by our flat timing and clock
+table. reset-1e and top4-2 come from commit ``d8fbfc3``. top4-3 is top4-2 with the
+port registers judged at both corners, from commit ``f424346``. signoff-9 is
+``make signoff`` in a fresh clone of ``d8fbfc3``, which rebuilt the slice
+with its released digest, reset-1e and top4-2 (DEF digests ``9da16185`` and
+``6dc2df1b``) and signed off the slice and the eight-slice top; its run of
+top4-2 failed the fast corner's port skew by 0.18 ps and was stopped. In the
+same clone at ``f424346`` top4-3 was built again (``f2d30c98``), signed off
+with a whole run of its own and given our own checks (runs/reset-1.rst). The
+slice's figures in signoff-9 equal signoff-5's.
