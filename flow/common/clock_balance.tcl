@@ -97,3 +97,46 @@ proc port_register_clock_pins {} {
   }
   return [dict values $pins]
 }
+
+# Leaf delays
+# Buffers after a leaf buffer, one a round, bring the mean arrival of the
+# leaf's registers at the slow corner to within 10 ps of a target. A round
+# takes a BUFx4f; where that steps past the target by more than 10 ps, the
+# new buffer is swapped for a stronger one, as far as the strongest. With
+# BUFx4f alone, column 2's leaf went from below the target to 57 ps after it
+# in one step, since the delay buffer drives the leaf's wire to its tree.
+proc delay_leaf {leaf_name target} {
+  set block [ord::get_db_block]
+  set pins [register_pins_below [get_nets $leaf_name]]
+  if {[llength $pins] == 0} {
+    error "leaf $leaf_name clocks no register"
+  }
+  set cells {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+  set steps {}
+  for {set round 0} {$round < 16} {incr round} {
+    set mean [mean_arrival $pins]
+    if {$mean >= $target - 10.0} {
+      break
+    }
+    insert_buffer -buffer_cell [lindex $cells 0] -net [get_nets $leaf_name] \
+      -buffer_name ${leaf_name}_delay -net_name ${leaf_name}_delayed
+    set drivers [lmap iterm [[$block findNet $leaf_name] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+    set buffer [lindex $drivers 0]
+    if {[llength $drivers] != 1 || [[$buffer getMaster] getName] ne [lindex $cells 0]} {
+      error "leaf $leaf_name: no delay buffer drives it"
+    }
+    estimate_parasitics -placement
+    set after [mean_arrival $pins]
+    foreach cell [lrange $cells 1 end] {
+      if {$after <= $target + 10.0} {
+        break
+      }
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set after [mean_arrival $pins]
+    }
+    lappend steps [format "%s %.1f" [[$buffer getMaster] getName] [expr {$after - $mean}]]
+  }
+  puts [format "%s: %d registers, mean arrival %.1f ps (target %.1f) after %d delay buffers: %s" $leaf_name \
+    [llength $pins] [mean_arrival $pins] $target [llength $steps] [join $steps {, }]]
+}

@@ -68,8 +68,8 @@ record_stage 4_1_tree [clock_figures]
 # Leaf delays
 # The slices' port registers are clocked the view's own insertion after the
 # slice pin, about 210 ps at the slow corner, and a leaf tree is much shallower.
-# Buffers after each leaf buffer, one a round, bring the mean of its registers
-# to within 10 ps of the mean of the slices' port registers.
+# Buffers after each leaf buffer bring the mean of its registers to within
+# 10 ps of the mean of the slices' port registers (delay_leaf).
 set slow_view [dict get $slice_libs slow]
 set slice_targets {}
 foreach cell [macro_cells] {
@@ -83,19 +83,7 @@ set leaf_target [expr {[tcl::mathop::+ {*}$slice_targets] / [llength $slice_targ
 puts [format "slice port registers: mean arrival %.1f ps at the slow corner" $leaf_target]
 
 dict for {x net} $leaf_nets {
-  set leaf_name [$net getName]
-  set pins [register_pins_below [get_nets $leaf_name]]
-  for {set round 0} {$round < 16} {incr round} {
-    set mean [mean_arrival $pins]
-    if {$mean >= $leaf_target - 10.0} {
-      break
-    }
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets $leaf_name] \
-      -buffer_name ${leaf_name}_delay -net_name ${leaf_name}_delayed
-    estimate_parasitics -placement
-  }
-  puts [format "%s: %d registers, mean arrival %.1f ps after %d delay buffers" $leaf_name [llength $pins] \
-    [mean_arrival $pins] $round]
+  delay_leaf [$net getName] $leaf_target
 }
 estimate_parasitics -placement
 record_stage 4_1_tree_leaves [clock_figures]

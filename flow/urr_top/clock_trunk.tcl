@@ -183,6 +183,95 @@ foreach iterm $sinks {
   $iterm connect [dict get $leaf_nets $nearest]
 }
 
+# Response leaves
+# The slices share one hold budget on their responses (rsp_* and init_done):
+# a spine register that captures one may be clocked at most 60 ps after the
+# slice's own port registers. On the column's leaf such a register is as
+# late as the leaf tree makes it: column 2's response merge, behind its
+# clock gate and spread over 135 um, came out 94 ps after slices 4 and 5 at
+# the fast corner. Each column's capture registers therefore hang on a leaf
+# of their own on the tap, beside the column's leaf; a register behind a
+# clock gate takes the gate with it. Their tree is small, and the leaf
+# delays below bring it up to the slices' port registers, as every leaf.
+proc name_of {odb_name} {
+  return [string map {\\ {}} $odb_name]
+}
+set leaf_sinks [dict create]
+foreach {x net} $leaf_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set leaf_sinks [name_of [[$iterm getInst] getName]] $iterm
+    }
+  }
+}
+set response_sinks [dict create]
+set index 0
+foreach {x tap} $column_nets {
+  set captured {}
+  foreach pin [dict get $columns $x] {
+    set slice [get_cells [[[lindex $pin 0] getInst] getName]]
+    set outputs {}
+    foreach out [get_pins -of_objects $slice -filter "direction == output"] {
+      set port [get_property $out lib_pin_name]
+      if {[string match rsp_* $port] || $port eq "init_done"} {
+        lappend outputs $out
+      }
+    }
+    if {[llength $outputs] == 0} {
+      error "clock trunk: slice [get_full_name $slice] has no response outputs"
+    }
+    foreach end [get_fanout -from $outputs -flat -endpoints_only] {
+      set cell [get_property $end instance]
+      set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+      if {$clock_pin eq ""} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+      set sink [get_full_name $cell]
+      if {$driver ne "" && [string match ICG* [get_property [get_property $driver instance] ref_name]]} {
+        set sink [get_full_name [get_property $driver instance]]
+      }
+      if {![dict exists $leaf_sinks $sink]} {
+        error "clock trunk: $sink, which captures [get_full_name $slice]'s responses, is on no leaf"
+      }
+      lappend captured $sink
+    }
+  }
+  set captured [lsort -unique $captured]
+  set leaf [clock_buffer clk_response_$index $leaf_cell $x [expr {$spine_y - $row_height}] $tap]
+  dict set leaf_nets $x/response $leaf
+  set moved 0
+  foreach sink $captured {
+    if {[dict exists $response_sinks $sink]} {
+      puts "clock trunk: $sink captures responses of two columns; it stays on the first"
+      continue
+    }
+    set iterm [dict get $leaf_sinks $sink]
+    $iterm disconnect
+    $iterm connect $leaf
+    dict set response_sinks $sink $index
+    incr moved
+  }
+  puts [format "clock trunk: column at x = %s um, %d response capture sinks on %s" $x $moved [$leaf getName]]
+  incr index
+}
+
+# A column leaf left without sinks goes: in the eight-slice top, the last
+# column's leaf held only its response merge.
+foreach {x net} $leaf_nets {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] > 0} {
+    continue
+  }
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  puts "clock trunk: [$driver getName] drives no sink and is removed"
+  set drawn_insts [lsearch -all -inline -not -exact $drawn_insts $driver]
+  set drawn_nets [lsearch -all -inline -not -exact $drawn_nets $net]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  dict unset leaf_nets $x
+}
+
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach net $drawn_nets {
   if {[llength [$net getITerms]] > 0} {
