@@ -140,3 +140,43 @@ proc delay_leaf {leaf_name target} {
   puts [format "%s: %d registers, mean arrival %.1f ps (target %.1f) after %d delay buffers: %s" $leaf_name \
     [llength $pins] [mean_arrival $pins] $target [llength $steps] [join $steps {, }]]
 }
+
+# Port buffers
+# Placement buffers every input port, and sign-off wants a buffer between
+# each port and its logic. Setup repair may take such a buffer out: in the
+# four-slice top's clock stage it removed mgmt_rst_n's, so the port drove
+# the two synchronizer flops' clears directly. An input of the core whose
+# loads are not all buffers gets a new buffer in front of them. The clock
+# inputs are the trunk's, and stay as they are.
+proc restore_input_buffers {} {
+  set block [ord::get_db_block]
+  set restored {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk mgmt_clk}} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set bare 1
+        }
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set port [$bterm getName]
+    set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_R -load_pins $pins -buffer_name port_buffer_$port -net_name ${port}_buffered
+    lappend restored $port
+  }
+  puts "input ports given their buffer again: [llength $restored] [join $restored {, }]"
+  return $restored
+}

@@ -331,6 +331,9 @@ record_stage 4_2_ports [clock_figures]
 
 # Repair
 repair_timing -setup -setup_margin 5
+if {[llength [restore_input_buffers]] > 0} {
+  estimate_parasitics -placement
+}
 repair_timing -hold -hold_margin 6
 detailed_placement
 check_placement
