@@ -16,9 +16,9 @@ which are not committed. At the top the final database is the one after the
 routed repair stage, and for release 2.1 the one after its metal-only ECO
 (``make signoff`` points the hand-off at it). Each view of a timing corner or
 mode is written in a session of its own, so that no file carries another
-corner's delays. The views of release 2.1 are built from the layouts of run
-signoff-6, and those of 2.0 from signoff-5 (see the table of runs in
-``runs/`` and the releases). The whole
+corner's delays. The views of releases 2.2 and 3.0 are built from the
+layouts of run signoff-10, those of 2.1 from signoff-6 and those of 2.0 from
+signoff-5 (see the table of runs in ``runs/`` and the releases). The whole
 target takes about a minute at four threads once the layout is finished. A
 ``manifest.txt`` beside the views gives the size and checksum of each file and
 of the database it came from. Each view is written again when the content of
@@ -126,7 +126,7 @@ glitches. Either reset may be applied alone. The event ports become ready
 within 200 ``core_clk`` cycles of ``core_rst_n`` rising. The views assume 20 ps
 of setup and 8 ps of hold uncertainty on both clocks. The block's own clock
 tree may take up to 650 ps from the west pin to any flop or macro clock pin,
-and took 574 ps in the 2.0 layout of signoff-5 (flat, slow corner).
+and takes 556.7 ps in the 2.2 layout resp-1 (signoff-10, flat, slow corner).
 
 Port budgets
 ------------
@@ -176,32 +176,43 @@ needs.
      - mode
      - setup side (-max)
      - hold side (-min)
-     - the 2.0 layout allows (signoff-5)
+     - urr_top allows (resp-1)
+     - urr_top4 allows (top4-4)
    * - ``rst_n``, ``op_*`` (inputs)
      - func, shift
      - 370 ps, 5 ns
      - 0
-     - +18.0 ps (``op_*``), +36.2 ps (``rst_n``)
+     - +20.0 ps (``op_*``), +33.5 ps (``rst_n``)
+     - +35.6 ps (``op_*``), +36.3 ps (``rst_n``)
    * - ``scan_in`` (inputs)
      - func, shift
      - 370 ps, 5 ns
      - 0
      - +30.7 ps
+     - +18.9 ps
    * - ``rsp_*``, ``init_done`` (outputs)
      - func, shift
      - 370 ps, 5 ns
      - -60 ps
-     - -42.1 ps; -42.5 ps in release-1
+     - -44.2 ps
+     - -22.8 ps
    * - ``scan_out`` (outputs)
      - func, shift
      - 370 ps, 5 ns
      - -10 ps
      - +0.7 ps
+     - +0.7 ps
+
+The last two columns are the delivered layouts' figures, from ``make
+measure-top`` and ``make measure-top4`` in signoff-10.
 
 An output's -60 ps means that a response must stay 60 ps past the slice's
-reference, because the column registers that take it are clocked later than
-the slice's mean. The inputs keep 0, the bound that the slice's sign-off
-allows, since the spine registers' own clock-to-output covers their skew.
+reference, because the registers that take it may be clocked later than the
+slice's mean. Each column's response capture registers hang on a leaf of
+their own on the column's clock tap, delayed to the slices' mean, so that
+the top keeps within the budget at every position. The inputs keep 0, the
+bound that the slice's sign-off allows, since the spine registers' own
+clock-to-output covers their skew.
 
 Pin order
 ---------
@@ -257,16 +268,16 @@ power derives the grid from its current.
      - ``urr_top``
      - ``urr_slice``
    * - power at the typical corner on the workload
-     - 189.0 mW, of which 184 mW is the eight slices (signoff-5)
-     - 23.0 mW (signoff-5)
+     - 189.2 mW, of which 184 mW is the eight slices (signoff-10)
+     - 23.0 mW (signoff-10)
    * - current into ``VDD`` and out of ``VSS`` at 0.7 V
      - 270 mA
      - 32.9 mA
    * - static drop share (of 0.7 V)
      - 1.5% (10.5 mV)
      - 0.5% (3.5 mV)
-   * - static drop, signoff-5 (VDD, VSS)
-     - 1.198%, 1.332%
+   * - static drop, signoff-10 (VDD, VSS)
+     - 0.779%, 0.848%
      - 0.300%, 0.317%
 
 The two shares add up to the block's 2%, counted from the bumps. Any drop ahead
@@ -278,9 +289,10 @@ Scan chains
 Scan shifts at 100 MHz with ``scan_en`` high and both clocks at 10 ns. Every
 chain runs from QN to SI, so it inverts at each flop. The layout's scan stitch
 writes the chains into ``build/pnr/LEVEL/scan_chains.txt``, and the lengths
-below are those of the 2.2 layout of ``urr_top`` (reset-1). The spare flops are on no
-chain, and neither are the four flops of the reset synchronizers, which have
-an asynchronous clear and take no scan data.
+below are those of the 2.2 layout of ``urr_top`` (resp-1, whose placement and
+chains are reset-1's). The spare flops are on no chain, and neither are the
+four flops of the reset synchronizers, which have an asynchronous clear and
+take no scan data.
 
 .. list-table::
    :header-rows: 1
@@ -326,11 +338,11 @@ that reason.
   stop at their outlines.
 * At the top, sign-off times each slice by its timing view and loads it with
   the slice's own 23.0 mW. Our flat timing of the same layout across both
-  levels (signoff-2) passes setup (+17.3 ps at the slow corner) and hold
-  (+5.4 ps at the fast corner) with each input of a gate timed on its own, as
-  sign-off times. With the layout tool's default, which times a gate's inputs
-  that carry one signal as switching together, slice copy 0 alone reads
-  -15.4 ps of setup, and the other seven copies and the slice alone +17.1 ps.
+  levels (resp-1, signoff-10) passes setup (+24.3 ps at the slow corner) and
+  hold (+10.5 ps at the fast corner) with each input of a gate timed on its
+  own, as sign-off times. With the layout tool's default, which times a
+  gate's inputs that carry one signal as switching together, slice copy 0
+  alone reads +19.2 ps of setup, and the other seven copies +24.0 ps.
 
 Four-slice derivative
 ---------------------
@@ -404,7 +416,7 @@ are stitched through the top's own flops in the layout.
      - ``urr_top4``
      - each ``urr_slice`` in it
    * - power at the typical corner on the workload
-     - 103.9 mW, of which 100 mW is the four slices (signoff-8)
+     - 104.3 mW, of which 100 mW is the four slices (signoff-10)
      - 24.96 mW at the derivative's activity
    * - current into ``VDD`` and out of ``VSS`` at 0.7 V
      - 148 mA
@@ -413,7 +425,7 @@ are stitched through the top's own flops in the layout.
      - 1.5% (10.5 mV)
      - 0.5% (3.5 mV)
    * - static drop (VDD, VSS)
-     - 0.742%, 0.535% (signoff-8)
+     - 0.490%, 0.517% (signoff-10)
      - 0.308%, 0.326%
 
 At four slices each slice takes half an event per cycle, so its power is

@@ -28,34 +28,37 @@ What it changes
   reset-release-proof``.
 * The bench's ``resets_min`` run checks the ports at the reset edges, and
   fails on the late resets of ``3c2fb5c`` (``make reset-edges-sees-fix``).
-* The layout (reset-1e, runs/reset-1.rst) and the routed figures of both
-  modes for every routed stage, with CI's routed gate failing on either.
+* The layout (resp-1): the reset mend's placement (runs/reset-1.rst) and a
+  clock tree in which each column's response capture registers hang on a
+  leaf of their own, so that the slices' shared output hold budget holds at
+  every position (runs/resp-1.rst); the routed figures of both modes for
+  every routed stage, with CI's routed gate failing on either.
 * The design files call both top resets asynchronous, and sign-off's reset
   crossing names both flops of each synchronizer.
 
 Verdicts
 ~~~~~~~~
 
-Release 2.2 is signed off by signoff-9, ``make signoff`` in a fresh clone of
-``d8fbfc3`` (runs/reset-1.rst), which rebuilt the slice with its released DEF
-digest and the top as reset-1e (DEF digest ``9da16185``):
+Release 2.2 is signed off by signoff-10, ``make signoff`` in a fresh clone of
+``22c09dc`` (runs/resp-1.rst), which rebuilt the slice with its released DEF
+digest and the top as resp-1 (DEF digest ``f1569358``):
 
 .. code-block:: text
 
    SIGNOFF PASS urr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS urr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Sign-off's figures of the top: setup +25.3 ps at the slow corner and hold
-+9.0 ps at the fast one in func (shift +46.9 / +9.0 ps), clock-pin slew 48.9
-ps at the typical corner, core port skew 23.2 ps, static drop 0.852% / 0.954%,
-power 189.7 mW, mutants 100% (control 100%), coverage 100% of lines and
-branches. Every own margin goal is met, the core port skew goal of 33 ps too.
+Sign-off's figures of the top: setup +28.6 ps at the slow corner and hold
++5.8 ps at the fast one in func (shift +81.0 / +5.8 ps), clock-pin slew 43.3
+ps at the typical corner, core port skew 10.5 ps (10.7 ps at the fast
+corner), static drop 0.779% / 0.848%, power 189.2 mW, mutants 100% (control
+100%), coverage 100% of lines and branches. Every own margin goal is met:
+hold by 0.8 ps over its goal of +5 ps.
 
-Our own checks in the same run passed but one: the clock table of ``make
-measure-top`` finds the slices' output hold budget (``-min -60`` ps on the
-response ports) broken at slices 4 and 5, where the layout allows -93.8 ps;
-the flat hold on those paths is +34.3 ps (runs/reset-1.rst, What was not
-met). No run under the release bars has been made for 2.2.
+Every own check of the same run passed, the clock table of ``make
+measure-top`` among them: the layout allows the slices' response outputs
+-44.2 ps, within their ``-min -60`` ps. No run under the release bars has
+been made for 2.2.
 
 Release 3.0
 -----------
@@ -64,8 +67,8 @@ Release 3.0 adds ``urr_top4``, housefly-urr at four slices, as a top of its
 own: 512 sessions, two events per cycle with sessions spread evenly, the
 same ports as ``urr_top``, and an outline of 358.884 by 178.00 um around four
 copies of the released slice. Its function is 2.2's, at ``NUM_SLICES =
-4``, through the one-file wrapper ``urr_top4``; its layout is top4-2
-(runs/reset-1.rst), made again with 2.2's resets.
+4``, through the one-file wrapper ``urr_top4``; its layout is top4-4
+(runs/resp-1.rst), with 2.2's resets and clock tree.
 
 What it adds
 ~~~~~~~~~~~~
@@ -94,34 +97,31 @@ What it adds
 Verdicts
 ~~~~~~~~
 
-Release 3.0 is signed off on layout top4-3 (DEF digest ``f2d30c98``), by
-its own whole run in the clone of signoff-9 at ``f424346``:
+Release 3.0 is signed off by signoff-10, the same ``make signoff`` in a
+fresh clone of ``22c09dc`` as 2.2's, which built ``urr_top4`` as top4-4
+(DEF digest ``7998244e``) around the released slice:
 
 .. code-block:: text
 
    SIGNOFF PASS urr_top4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Sign-off's figures: setup +22.2 ps and hold +17.6 ps in func (shift +89.3 /
-+17.6 ps), clock-pin slew 23.8 ps, core port skew 20.1 ps at the slow corner
-and 24.7 ps at the fast one, static drop 0.769% / 0.640%, power 104.3 mW,
-coverage 100% and 100%, mutants 86.7% (control 85%). Every own margin goal
-is met. The first run, on top4-2, failed the fast corner's core port skew by
-0.18 ps (runs/reset-1.rst).
+Sign-off's figures: setup +81.5 ps and hold +16.4 ps in func (shift +150.8 /
++16.4 ps), clock-pin slew 25.0 ps, core port skew 27.6 ps at the slow corner
+and 30.3 ps at the fast one, static drop 0.490% / 0.517%, power 104.3 mW,
+coverage 100% and 100%, mutants 90% (control 85%). Every own margin goal is
+met.
 
 What was run and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-signoff-9 ran every step of ``make signoff`` at ``d8fbfc3``: the three
-levels' builds, the slice's digest, the routed and placed slack checks, the
-spare checks, the sign-off runs of the slice and the eight-slice top, and our
-own checks (hand-off, pin orders, scan shift of every chain, mutant proofs,
-the measurements of the slice and both tops, the bench at four slices, reset-x,
-the bench's own tests, the reset release proof and the reset edge test). Its
-run of ``urr_top4`` on top4-2 failed the fast corner's port skew and was
-stopped. At ``f424346``, in the same clone, top4-3 was built, signed off by a
-whole run, and given the derivative's own checks again (measurements, scan
-shift, spares and their pictures, hand-off, pin order, routed and placed
-slack). No run under the release bars has been made for 3.0.
+signoff-10 ran every step of ``make signoff`` at ``22c09dc``, and every step
+passed: the three levels' builds, the slice's digest, the routed and placed
+slack checks, the spare checks, the whole sign-off runs of the slice, the
+eight-slice top and ``urr_top4``, and our own checks (hand-off, pin orders,
+scan shift of every chain, mutant proofs, the measurements of the slice and
+both tops, the bench at four slices, reset-x, the bench's own tests, the
+reset release proof and the reset edge test). No run under the release bars
+has been made for 2.2 or 3.0.
 
 
 
@@ -463,11 +463,11 @@ own checks:
      - ``129738e``, with ``RELEASE=1``
      - signoff-6
    * - 2.2
-     - ``d8fbfc3``
-     - signoff-9
+     - ``22c09dc``
+     - signoff-10
    * - 3.0
-     - ``f424346``
-     - signoff-9 (its ``urr_top4`` run made again at ``f424346``)
+     - ``22c09dc``
+     - signoff-10
 
 The command is ``make signoff`` in each case; 2.1's also builds 2.0's base
 and checks that the top's DEF has signoff-5's digest before the ECO. From

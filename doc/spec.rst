@@ -899,11 +899,16 @@ columns 1 and 2. From there a balanced tree forks twice, first to the middle
 of each half of the strip and then to the centre of each column. The last
 buffer of each branch is the column's tap. It sits in the spine midway between
 the column's two slice clock pins, so the north and the south slice are each
-25 um of wire from it, and it drives both pins and one leaf buffer. The leaf
-buffer takes every top register and clock gate nearest to that column, the
-west region's with the first column, and the tree builder makes the leaf trees
-below it. The trunk, the forks and the taps are drawn by the layout script from
-the floorplan, and the builder is given only the leaf nets and the nets behind
+25 um of wire from it, and it drives both pins and two leaf buffers. The
+response leaf buffer takes the registers that capture the column's two slices'
+responses (``rsp_*`` and ``init_done``), with the clock gates in front of
+them: the column's response merge and its ``init_done`` registers in the
+ready tracker. The column leaf buffer takes every other top register and
+clock gate nearest to that column, the west region's with the first column.
+A column leaf left with nothing is removed; in the eight-slice top that is
+the last column's. The tree builder makes the leaf trees below both. The trunk, the forks,
+the taps and the leaf buffers are drawn by the layout script from the
+floorplan, and the builder is given only the leaf nets and the nets behind
 the clock gates. Drawn nets use double width and double spacing on M6 and M7.
 
 The buffer positions follow from the floorplan. The slice clock pins lie at
@@ -937,6 +942,9 @@ trunk's 361 um then takes four stages of 90 um, each fork's 172 um two of
    * - leaf buffers
      - BUFx12f (LVT)
      - one row north of each tap
+   * - response leaf buffers
+     - BUFx12f (LVT)
+     - one row south of each tap
 
 The buffers stand on the spine's middle row, fixed before the placed cells
 are legalized around them, and a buffer that would cover a tap cell moves to
@@ -951,7 +959,13 @@ the slice pin, about 210 ps at the slow corner (the view's min and max clock
 tree path, averaged). A leaf tree is shallower than that, so the layout script
 puts buffers after a leaf buffer, one a round, until the mean arrival at its
 registers is within 10 ps of the mean arrival at the slices' port registers.
-The eastern leaf, with 128 registers, took four. The builder builds the gated
+A round takes a BUFx4f, or a stronger buffer where the BUFx4f would make the
+mean more than 10 ps late. The response leaves, of 133 registers each, took
+one to three. The response leaves keep the response capture registers close
+to the slices' port registers, as the slices' shared output hold budget
+needs (Slice port budgets, below): on the column leaf, column 2's response
+merge sat behind its clock gate at the end of the leaf's deepest branch,
+94 ps after slices 4 and 5 at the fast corner. The builder builds the gated
 nets' trees first and the leaf trees after them, so that a leaf tree is
 balanced against the time behind its gates. Last, a buffer goes in front of
 the clock pins of each group of the top's port registers that is more than
@@ -974,24 +988,25 @@ delay from the flops. The arrival table lists each macro class separately.
    * - insertion, west pin to any flop or macro clock pin, flat
      - 650 ps
      - 250 trunk + 150 column + 180 slice = 580
-     - 179 trunk + 132 column (late) + 210 slice (mid), latest 559 (mid), slow corner
+     - latest 556.7 (mid), 598.6 (late), slow corner
    * - skew within a slice
      - 60 ps
      -
-     - 27 ps, slow corner
+     - 26.5 ps, slow corner
    * - skew across the block
      - 120 ps
      -
-     - 79 ps, slow corner
+     - 69.2 ps, slow corner
    * - clock pin slew, typical corner
      - 60 ps
      -
-     - 56 ps
+     - 42.7 ps
 
-The measured figures come from the flat routed database, as a table of clock
-arrival at every slice's port registers and at each macro class, in all eight
-positions, and a table of clock pin slew at every corner and mode. Both are
-written by the own measurements of the routed top.
+The measured figures come from the flat routed database of layout resp-1
+(``make measure-top`` in signoff-10), as a table of clock arrival at every
+slice's port registers and at each macro class, in all eight positions, and
+a table of clock pin slew at every corner and mode. Both are written by the
+own measurements of the routed top.
 
 Slice port budgets
 ------------------
@@ -1011,27 +1026,27 @@ through the slice's timing view.
      - mode
      - setup side (-max)
      - hold side (-min)
-     - allowed by the layout
+     - allowed by layout resp-1
    * - ``rst_n``, ``op_*``
      - func, shift
      - 370, 5000
      - 0
-     - +21.9 (``op_*``, slice 0, FF)
+     - +20.0 (``op_*``, slice 0, FF); +33.5 (``rst_n``, slice 1, FF)
    * - ``scan_in``
      - func, shift
      - 370, 5000
      - 0
-     - +26.9 (slice 7, FF)
+     - +30.7 (slice 0, FF)
    * - ``rsp_*``, ``init_done``
      - func, shift
      - 370, 5000
      - -60
-     - -42.5 (slice 1, SS); -50.4 on an earlier layout
+     - -44.2 (slice 5, FF)
    * - ``scan_out``
      - func, shift
      - 370, 5000
      - -10
-     - -1.1 (slice 0, SS)
+     - +0.7 (slice 0, FF)
 
 The hold side comes from the flat layout. A spine register and the slice
 share the top's tree down to a branch point. Below it the timer takes the
@@ -1056,16 +1071,19 @@ ps, and an input's -min stays at most 0, the limit on the slice's input
 minimum delays. The responses needed -38.1 to -50.4 ps on the layouts of the
 closure work, so they get -60.
 
-For example, slice 1's ``init_done`` goes to ``u_ready_tracker.init_seen_q[1]``,
-whose clock leaves the slice's at ``clk_tree_west_2`` (233.7 ps early, 267.5
-ps late at SS). The register is clocked at 577.7 ps late, the slice's clock
-pin at 276.9 ps early and 317.2 ps late, and the slice's mean at 541.8 ps
-late. The response must stay (577.7 - 267.5) - (276.9 - 233.7) - (541.8 -
-317.2) = 42.4 ps past the slice's reference. The column registers are
-delayed to the slices' mean, but the derates below the branch point, which
-lies above both the slice's own tree and the column's leaf, take about 45 ps
-over the two. For the inputs, the spine registers' own clock-to-output
-covers that, and the closest case allows +21.9 ps.
+For example, slice 5's responses go to column 2's response merge, whose
+register ``g_column[2].u_rsp_merge.u_data.q[82]`` is clocked from the
+column's response leaf; its clock leaves the slice's at
+``clk_tree_east_west_1``, the column's tap (179.3 ps early, 205.4 ps late at
+FF). The register is clocked at 379.2 ps late, the slice's clock pin at
+183.7 ps early and 210.8 ps late, and the slice's mean at 336.1 ps late. The
+response must stay (379.2 - 205.4) - (183.7 - 179.3) - (336.1 - 210.8) =
+44.1 ps past the slice's reference (44.2 ps from the unrounded arrivals),
+within the 60 ps that the slice holds. The response leaves are delayed to the slices' mean, but the
+derates below the tap take about 45 ps over the two branches. For the
+inputs, the spine registers' own clock-to-output covers that, and the closest
+case allows +20.0 ps. The figures are layout resp-1's (``make measure-top``
+in signoff-10).
 
 The figures are measured again on every layout. ``make measure-top`` prints
 the derivation for each group, position and corner with the clock table, and

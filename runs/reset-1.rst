@@ -222,7 +222,8 @@ response merge sit behind a clock gate on a leaf that the tree clocks late,
 allows at most -93.8 ps. The flat hold on those paths, timed with the slices'
 own netlists, is +34.3 ps. The flow does not yet place the slices' capture
 registers on the tree; reset-1b met the budget (-54.2 ps) with the same
-scripts by the tree's clustering alone.
+scripts by the tree's clustering alone. The layouts that replaced reset-1e
+and top4-3 mend it (runs/resp-1.rst).
 
 Sign-off
 --------

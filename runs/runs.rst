@@ -498,7 +498,61 @@ top's figures are estimates.
      - 19,738
      - 3,733
      - top4-3 signed off (its own run at ``f424346``)
-
+   * - resp-1
+     - urr_top
+     - GDS
+     - +25.5
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 26,640
+     - 5,151
+     - response capture leaves (release 2.2)
+   * - top4-4a
+     - urr_top4
+     - GDS
+     - +72.5
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 19,760
+     - 3,736
+     - the same at four slices; mgmt_rst_n's port buffer taken out
+   * - top4-4
+     - urr_top4
+     - GDS
+     - +78.0
+     - 0
+     - +19.6
+     - 0
+     - 0
+     - 19,630
+     - 3,725
+     - input port buffers restored (release 3.0)
+   * - signoff-10
+     - urr_top
+     - GDS, whole sign-off from a fresh clone
+     - +28.6 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 26,640
+     - 5,151
+     - resp-1 signed off
+   * - signoff-10
+     - urr_top4
+     - GDS, whole sign-off from a fresh clone
+     - +81.5 (sign-off)
+     - 0
+     - +16.4 (sign-off)
+     - 0
+     - 0
+     - 19,630
+     - 3,725
+     - top4-4 signed off
 Every figure up to place-3 comes from commit ``8c84435`` or its parents,
 except place-3, which is the landing check's run on the commit that added it.
 route-1 and route-2 come from the layout scripts of commits ``f625bd1`` and
@@ -553,3 +607,13 @@ top4-2 failed the fast corner's port skew by 0.18 ps and was stopped. In the
 same clone at ``f424346`` top4-3 was built again (``f2d30c98``), signed off
 with a whole run of its own and given our own checks (runs/reset-1.rst). The
 slice's figures in signoff-9 equal signoff-5's.
+
+resp-1, top4-4a and top4-4 are layouts of both tops with the response
+capture leaves, made in the working tree by ``make finish-top`` and ``make
+finish-top4`` (runs/resp-1.rst): resp-1 and top4-4a at ``e911601``, top4-4
+at ``22c09dc``, which leaves resp-1 as it was. top4-4a was judged by our flat
+measurements and by sign-off's timing group alone. signoff-10 is ``make
+signoff`` in a fresh clone of ``22c09dc``, which rebuilt the slice with its
+released digest, resp-1 and top4-4 (DEF digests ``f1569358`` and
+``7998244e``) and signed off all three levels, with every own check passing
+(runs/resp-1.rst). The slice's figures in signoff-10 equal signoff-5's.

@@ -9,7 +9,7 @@ time on a 128-bit AXI4-Stream. It is built on ASAP7 with the core clock at
 1.35 GHz (0.740 ns), in two levels: the hardened slice `urr_slice`, placed
 eight times, and the top `urr_top`.
 
-![urr_top routed, release 2.2 (layout reset-1e)](runs/images/urr_top_routed_2_2.png)
+![urr_top routed, release 2.2 (layout resp-1)](runs/images/urr_top_routed_resp_1.png)
 
 Release 2.2 is the eight-slice product: release 2.1's function with resets
 that take hold at once (each reset input clears its synchronizer
@@ -22,39 +22,27 @@ sessions spread evenly, the same ports and west-edge pins as `urr_top`, in a
 one-file wrapper that instantiates `urr_top` at `NUM_SLICES = 4`, on 2.2's
 RTL.
 
-![urr_top4 routed (layout top4-3)](runs/images/urr_top4_routed_reset.png)
+![urr_top4 routed, release 3.0 (layout top4-4)](runs/images/urr_top4_routed_top4_4.png)
 
 ## Status
 
-Release 2.2 (`urr_top`) is signed off: signoff-9, `make signoff` in a fresh
-clone of `d8fbfc3` (runs/reset-1.rst), rebuilt the slice with its released
-DEF digest (`29dc3647`) and the top as layout reset-1e (`9da16185`), and
-gave:
+Releases 2.2 (`urr_top`) and 3.0 (`urr_top4`) are signed off by
+signoff-10, one `make signoff` in a fresh clone of `22c09dc`
+(runs/resp-1.rst). It rebuilt the slice with its released DEF digest
+(`29dc3647`), the eight-slice top as layout resp-1 (`f1569358`) and
+`urr_top4` as layout top4-4 (`7998244e`), and gave:
 
     SIGNOFF PASS urr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS urr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-
-Every own margin goal of 2.2 is met. Of our own checks in that run, one
-failed: the clock table finds the slices' output hold budget (`-min -60` ps)
-broken at slices 4 and 5, where the layout allows -93.8 ps; the flat hold on
-those paths is +34.3 ps (Closed and open, below).
-
-Release 3.0 (`urr_top4`) is signed off on layout top4-3: its first run in
-signoff-9 (top4-2) failed the fast corner's core port skew by 0.18 ps, the
-clock stage now judges the port registers at both corners, and at
-`f424346`, in the same clone, top4-3 was built (`f2d30c98`), given a whole
-run of its own and our derivative's checks again, which all passed:
-
     SIGNOFF PASS urr_top4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: 25 passed, 0 failed
 
-One mutant of that run's draw survived that the mend brought in (the core
-reset synchronizer's first stage never cleared, which readies the ports one
-edge early); the bench now checks that the event ports come back exactly on
-the 152nd edge after `core_rst_n` rises, and catches it. That check came
-after signoff-9, whose bench, gatesim and mutant checks ran without it.
-
-No run under the release bars (`RELEASE=1`) has been made for 2.2 or 3.0.
-
+Every own check of that run passed, `make measure-top`'s clock table among
+them: the slices' shared output hold budget (`-min -60` ps on
+the response ports) holds at every position of both tops, which allow -44.2
+and -22.8 ps. Every own margin goal of both releases is met; the eight-slice
+top's sign-off hold, +5.8 ps, is 0.8 ps over its goal. No run under the
+release bars (`RELEASE=1`) has been made for 2.2 or 3.0.
 
 Releases 2.1 and 2.0 stay signed off by signoff-6 (`make signoff RELEASE=1`
 in a fresh clone of `129738e`, `SIGNOFF PASS urr_slice` and `SIGNOFF PASS
@@ -70,9 +58,8 @@ of commit `057866c`.
 
 ## Targets and results
 
-The 2.2 figures come from signoff-9 (runs/reset-1.rst, `make signoff` in a
-fresh clone of commit `d8fbfc3`), the 3.0 figures from the run of
-`urr_top4`'s top4-3 in the same clone at `f424346`, the 2.1 figures from
+The 2.2 and 3.0 figures come from signoff-10 (runs/resp-1.rst, `make
+signoff` in a fresh clone of commit `22c09dc`), the 2.1 figures from
 signoff-6 (runs/eco-2.rst, commit `129738e`), the 2.0 figures from signoff-5
 (runs/signoff-5.rst, commit `ee7af05`), the 1.x figures from signoff-3
 (runs/signoff-3.rst, commit `c2a8f9a`). The flat and clock figures are our
@@ -80,23 +67,23 @@ own scripts' (`make measure-top`, `make measure-top4`) in those runs.
 
 | target | specification | 1.x (slice; top of 1.1) | 2.0 (slice; top) | 2.1 (top) | 2.2 (top) | 3.0 (`urr_top4`) | run |
 |---|---|---|---|---|---|---|---|
-| core clock | 0.740 ns at SS, 5% OCV, 20 ps setup uncertainty | sign-off setup +22.8 ps; +30.9 ps | +28.3 ps; +39.8 ps | +39.8 ps (sign-off) | +25.3 ps (shift +46.9 ps) | +22.2 ps (shift +89.3 ps) | signoff-3, -5, -6, -9 |
-| hold at FF, 8 ps uncertainty | closed | +9.0 ps; +3.4 ps | +10.3 ps; +7.5 ps | +7.5 ps | +9.0 ps | +17.6 ps | signoff-3, -5, -6, -9 |
-| flat timing across both levels | closed | hold +5.4 ps; setup +17.7 ps | hold +10.5 ps (spine to slice +60.6 ps); setup +24.3 ps | as 2.0 | hold +10.5 ps (spine to slice +53.1 ps); setup +24.3 ps | hold +10.5 ps (spine to slice +45.4 ps); setup +23.1 ps | signoff-3, -5, -6, -9 |
+| core clock | 0.740 ns at SS, 5% OCV, 20 ps setup uncertainty | sign-off setup +22.8 ps; +30.9 ps | +28.3 ps; +39.8 ps | +39.8 ps (sign-off) | +28.6 ps (shift +81.0 ps) | +81.5 ps (shift +150.8 ps) | signoff-3, -5, -6, -10 |
+| hold at FF, 8 ps uncertainty | closed | +9.0 ps; +3.4 ps | +10.3 ps; +7.5 ps | +7.5 ps | +5.8 ps | +16.4 ps | signoff-3, -5, -6, -10 |
+| flat timing across both levels | closed | hold +5.4 ps; setup +17.7 ps | hold +10.5 ps (spine to slice +60.6 ps); setup +24.3 ps | as 2.0 | hold +10.5 ps (spine to slice +52.0 ps); setup +24.3 ps | hold +10.5 ps (spine to slice +61.4 ps); setup +24.3 ps | signoff-3, -5, -6, -10 |
 | throughput | at least 1.98 events per cycle | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 over 512 sessions | bench, test=workload |
 | event to charge, farthest slice | at most 11 cycles | 9 cycles | 9 cycles | as 2.0 | as 2.0 (event path unchanged) | 9 cycles at every slice | make latency |
-| slice starting utilization | 62% | 61.9% at floorplan | 61.9%, spares 0.42% of the core beside it | slice of 2.0 | slice of 2.0 | slice of 2.0 | signoff-5, -9 |
-| channels between slices | at most 12 um | 9.83 um | 9.83 um | as 2.0 | 9.83 um | 9.83 um | signoff-5, -9 |
-| clock insertion, skew (flat, slow) | 650 ps; 60 ps in a slice, 120 ps across | 580 ps; 26 ps; 106 ps | 574 ps; 26.5 ps; 91 ps | 574 ps; 26.5 ps; 91 ps | 592 ps; 26.5 ps; 106.4 ps | 438 ps; 26.5 ps; 93.3 ps | signoff-3, -5, -6, -9 |
-| clock-pin slew at TT | 60 ps | 42.0 ps; 57.1 ps | 36.0 ps; 47.4 ps | 47.4 ps | 48.9 ps (48.2 ps by our check) | 23.8 ps (36.7 ps by our check) | signoff-3, -5, -6, -9 |
-| core port skew at SS | 37 ps | 34.0 ps (top) | 33.6 ps (top; 29.7 ps by our clock table) | 33.6 ps (29.7 ps by our clock table) | 23.2 ps (22.5 ps by our clock table) | 20.1 ps; 24.7 ps at FF (20.6 ps by our clock table) | signoff-3, -5, -6, -9 |
-| hold buffers, SLVT | under 7% of area; at most 35% | 5.3% and 12.9%; 2.2% and 9.8% | 5.7% and 11.3%; 2.8% and 9.0% (by count) | as 2.0 (no cell added) | 3.0% and 7.5% | 4.4% and 11.3% | signoff-5, -9 |
-| static IR drop (VDD / VSS) | 0.5% slice, 1.5% top | 0.209% / 0.224%; 1.03% / 1.07% | 0.300% / 0.317%; 1.198% / 1.332% | 1.198% / 1.332% | 0.852% / 0.954% | 0.769% / 0.640% | signoff-3, -5, -6, -9 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% | 100% and 100% | 100% and 100% | signoff-5, -6, -9 |
-| mutants caught | 85% (control 70%) | slice 90% (95%); top 100% (95%) | slice 90% (95%); top 100% (100%) | 100% (100%) | 100% (100%) | 86.7% (85%); the one survivor of the mend caught by a later bench check | signoff-3, -5, -6, -9 |
-| die area | 9,963 um2 slice, 125,245 um2 top | 9,962 and 125,244 um2 | 9,962 and 125,244 um2 | as 2.0 | 125,244 um2 | 63,881 um2 (limit 63,883) | signoff-5, -9 |
-| cells | about 265,000 planned | 118,420 at synthesis, about 154,000 routed | 118,049 at synthesis (8 x 12,615 + 17,129), 160,054 routed (8 x 16,582 + 27,398) | as 2.0: 0 added, removed, moved or resized | 118,091 at synthesis (8 x 12,615 + 17,171), 160,008 routed (8 x 16,582 + 27,352) | 12,604 at synthesis (wrapper and top logic), 19,738 routed at the top | signoff-5, -6, -9 |
-| spare cells (own goal 1% to 2% of cell area) |  | none | 289 (1.56%); 612 (1.58%), the 1.1 change fits within 50 um of the snapshot controller | 6 used, 606 free | 629 (1.62%), the 1.1 change fits within 50 um of the snapshot controller | 442 (1.57%), the same | signoff-5, -6, -9 |
+| slice starting utilization | 62% | 61.9% at floorplan | 61.9%, spares 0.42% of the core beside it | slice of 2.0 | slice of 2.0 | slice of 2.0 | signoff-5, -10 |
+| channels between slices | at most 12 um | 9.83 um | 9.83 um | as 2.0 | 9.83 um | 9.83 um | signoff-5, -10 |
+| clock insertion, skew (flat, slow) | 650 ps; 60 ps in a slice, 120 ps across | 580 ps; 26 ps; 106 ps | 574 ps; 26.5 ps; 91 ps | 574 ps; 26.5 ps; 91 ps | 557 ps; 26.5 ps; 69.2 ps | 409 ps; 26.5 ps; 66.7 ps | signoff-3, -5, -6, -10 |
+| clock-pin slew at TT | 60 ps | 42.0 ps; 57.1 ps | 36.0 ps; 47.4 ps | 47.4 ps | 43.3 ps (42.7 ps by our check) | 25.0 ps (36.7 ps by our check) | signoff-3, -5, -6, -10 |
+| core port skew at SS | 37 ps | 34.0 ps (top) | 33.6 ps (top; 29.7 ps by our clock table) | 33.6 ps (29.7 ps by our clock table) | 10.5 ps; 10.7 ps at FF (9.2 ps by our clock table) | 27.6 ps; 30.3 ps at FF (23.3 ps by our clock table) | signoff-3, -5, -6, -10 |
+| hold buffers, SLVT | under 7% of area; at most 35% | 5.3% and 12.9%; 2.2% and 9.8% | 5.7% and 11.3%; 2.8% and 9.0% (by count) | as 2.0 (no cell added) | 2.5% and 9.5% | 4.2% and 9.2% | signoff-5, -10 |
+| static IR drop (VDD / VSS) | 0.5% slice, 1.5% top | 0.209% / 0.224%; 1.03% / 1.07% | 0.300% / 0.317%; 1.198% / 1.332% | 1.198% / 1.332% | 0.779% / 0.848% | 0.490% / 0.517% | signoff-3, -5, -6, -10 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% | 100% and 100% | 100% and 100% | signoff-5, -6, -10 |
+| mutants caught | 85% (control 70%) | slice 90% (95%); top 100% (95%) | slice 90% (95%); top 100% (100%) | 100% (100%) | 100% (100%) | 90% (85%) | signoff-3, -5, -6, -10 |
+| die area | 9,963 um2 slice, 125,245 um2 top | 9,962 and 125,244 um2 | 9,962 and 125,244 um2 | as 2.0 | 125,244 um2 | 63,881 um2 (limit 63,883) | signoff-5, -10 |
+| cells | about 265,000 planned | 118,420 at synthesis, about 154,000 routed | 118,049 at synthesis (8 x 12,615 + 17,129), 160,054 routed (8 x 16,582 + 27,398) | as 2.0: 0 added, removed, moved or resized | 118,091 at synthesis (8 x 12,615 + 17,171), 159,296 routed (8 x 16,582 + 26,640) | 12,604 at synthesis (wrapper and top logic), 19,630 routed at the top | signoff-5, -6, -10 |
+| spare cells (own goal 1% to 2% of cell area) |  | none | 289 (1.56%); 612 (1.58%), the 1.1 change fits within 50 um of the snapshot controller | 6 used, 606 free | 629 (1.62%), the 1.1 change fits within 50 um of the snapshot controller | 442 (1.58%), the same | signoff-5, -6, -10 |
 
 The margins are the project's own goals inside the limits: setup at least
 +20 ps and hold at least +5 ps at sign-off at every level, clock-pin slew at
@@ -240,17 +227,18 @@ Closed, release 2.2 (and the same in `urr_top4`):
   write of 1, a finished record in the formatter at a core reset, zero result
   data with `REFUSED` or `RESET`, the `RESET` end two cycles after the
   request, the first access after a mgmt reset).
+* The slices' shared output hold budget (`-min -60` ps on the response ports
+  and `init_done`) kept at every position of both tops: each column's
+  response capture registers hang on a leaf of their own on the column's
+  clock tap, delayed to the slices' mean (runs/resp-1.rst). Our clock table
+  finds -44.2 ps allowed in the eight-slice top (-93.8 ps before, at slices 4
+  and 5) and -22.8 ps in `urr_top4`; the integration notes give the
+  delivered layouts' figures.
+* One whole `make signoff` (signoff-10, at `22c09dc`) passed every level and
+  every own check, with both tops' layouts made again.
 
 Open:
 
-* Our clock table finds the slices' output hold budget (`-min -60` ps on the
-  response ports and `init_done`) broken in 2.2's layout at slices 4 and 5,
-  where the layout allows -93.8 ps: column 2's response-merge capture
-  registers sit behind a clock gate on a leaf that the tree clocks late. The
-  flat hold on those paths, timed with the slices' own netlists, is +34.3
-  ps, and sign-off passes; the flow does not yet place the slices' capture
-  registers on the tree (runs/reset-1.rst, What was not met). `make
-  signoff`'s `measure_top` step fails on it.
 * No run under the release bars has been made for 2.2 or 3.0.
 * signoff/pending holds no item.
 
@@ -258,8 +246,9 @@ Noticed and left as they are:
 
 * The top's static drop of 2.0 and 2.1 (1.198% / 1.332%, limit 1.5%) came
   from leaf clock buffers stacked in the channel between slice columns 1 and
-  2 (runs/eco-2.rst). 2.2's layout reads 0.852% / 0.954%; the flow still
-  does not keep the leaf buffers from stacking.
+  2 (runs/eco-2.rst). 2.2's layout reads 0.779% / 0.848%; the flow still
+  does not keep the leaf buffers from stacking (runs/resp-1.rst, the clock
+  picture).
 * Synthesis first warned (SV-265) that the gated reset at each slice's
   `rst_n` meets two registers switching on one clock edge; the reset release
   proof shows that no reachable state gives a pulse there. The slices'
@@ -286,15 +275,15 @@ Noticed and left as they are:
   for snapshots only, and the contract runs use one seed at each period.
 * No spare register was used by 2.1, so the ECO stage's handling of a new
   register (its clock leaf and scan link, given in the edit list) has not run.
-* Four mutants of `urr_top4`'s draw in signoff-9 survived (26 of 30, 17 of
-  20 control): an SRAM read gate stuck enabled (extra reads that nothing
-  uses), a bit of the drop count's saturation value (2^28 drops), the flip's
-  epoch term inverted in one slice (it swaps copies A and B alike for every
-  operation, so every record is the same), and the core reset
-  synchronizer's first stage never cleared, which the bench now catches by
-  the exact release edge (added after the run). signoff-8's draw had left
-  six, among them a flow lane's merge match, the core mailbox taking a
-  request while executing and the response gate's reset term.
+* Six mutants of `urr_top4`'s draw in signoff-10 survived (27 of 30 and 17
+  of 20 control caught, 2 of each proved equivalent): an SRAM read gate
+  stuck enabled (extra reads that nothing uses), a bit of the drop count's
+  saturation value (2^28 drops), the flip's epoch term inverted in one slice
+  (it swaps copies A and B alike for every operation, so every record is the
+  same), and among the controls a flow lane's merge match stuck at 1, the
+  core mailbox taking a request while executing, and the response gate's
+  reset term. The bench has no test yet that catches them; signoff-8's draw
+  had left six, these three controls among them.
 * Chains 0 to 3 of `urr_top4` hold 3,019 flops and chains 4 to 7 1,486 (1,484),
   because the RTL joins each slice's two chains into one port; shift time
   is set by the longer chains.
@@ -317,18 +306,24 @@ Noticed and left as they are:
 * The top's placement moves by tens of picoseconds with small changes of the
   spares' places or the slice's views (runs/signoff-4.rst).
 * The top's routed repair makes many rounds in its first pass, most of them
-  undone (reset-1e: 15 rounds in 4 calls, 4 kept, about 5 minutes): under
-  the flow's port margin, which asks more hold at the ports than sign-off
-  does, setup and hold fight over the formatter's output word. The later
-  rounds under sign-off's budgets end at +27.0 ps of setup and +12.0 ps of
-  hold, and sign-off reads +25.3 / +9.0 ps.
+  undone (resp-1: 9 rounds, 4 kept, about 3 minutes): under the flow's port
+  margin, which asks more hold at the ports than sign-off does, setup and
+  hold fight over the formatter's output word. The later rounds under
+  sign-off's budgets end at +25.5 ps of setup and +12.0 ps of hold, and
+  sign-off reads +28.6 / +5.8 ps: its hold is 6.2 ps under the flow's, on
+  the uplink ingress registers to the steering FIFO of slice 1, whose clocks
+  part at the trunk's centre (reset-1e: 3.0 ps under).
+* The response leaves' delay buffers step in units of about 20 to 50 ps, so
+  a leaf ends within 10 ps under the slices' mean or up to one step over it
+  (column 2's column leaf: 13.6 ps over at the slow corner).
 
 RTL freeze: the RTL of 1.0 was frozen at commit `f5cd852`, and release 1.1
 changed it only through its ECO patch. The RTL of 2.0 was first frozen at
 commit `7187a52`, and again at `e938356` after the formatter's kept head
 slot, a change of structure that the equivalence checker proved equal to the
-netlist of `7187a52`. The RTL of 2.2 and 3.0 is that of `d8fbfc3` (2.1's change and
-the reset mend); only the bench changed after it.
+netlist of `7187a52`. The RTL of 2.2 and 3.0 is that of `d8fbfc3` (2.1's
+change and the reset mend); only the bench and the layout scripts changed
+after it.
 
 ## Use
 
@@ -354,12 +349,13 @@ routed slack checks (the routed one in func and scan shift, with `make
 routed-figures-bad` showing it fail on a shift hold miss and on a missing
 shift line), `signoff run --early` on each placed level and the spare-cell
 checks. It ends with `ci: N passed, N failed`. On a clean clone of
-`d8fbfc3` with an empty HOME, beside the sign-off run signoff-9, it passed
-27 of 27 steps in 38 minutes. The function job sets the time: its eight
-steps run one after the other (slice 5, eight-slice top 8, sequence wrap 5,
-register port 3 and 9, `urr_top4` 8 minutes), over the 30-minute aim,
+`22c09dc` with an empty HOME, beside the sign-off run signoff-10, it passed
+27 of 27 steps in 35 minutes. The function job sets the time: its eight
+steps run one after the other (slice 280 s, eight-slice top 439 s,
+sequence wrap 270 s, register port 134 s and 510 s, `urr_top4` 448 s), over
+the 30-minute aim,
 while the flow of all three levels took 15 minutes (the eight-slice top's
-layout 735 s, the derivative's 268 s beside it).
+layout 484 s, the derivative's 323 s beside it).
 
 `make signoff`, outside CI, builds the slice from the RTL to GDS and checks
 its released digest, builds the eight-slice top and `urr_top4` around it,
@@ -375,9 +371,10 @@ both simulators, latency, reset-x and the reset contract), `make reset-x`,
 `make sequence-wrap sequence-wrap-bad-counter`, `make slow-mgmt-sees-fix`,
 `make reset-contract-sees-fix reset-contract-mutant`, `make
 reset-release-proof` and `make reset-edges-sees-fix`. It ends with `signoff:
-N passed, N failed` and the three verdict lines. signoff-9 ran from 04:38
-to 07:47 on this machine: the top's sign-off run took 84 minutes, most of it
-the DRC deck on 256 of 1,278 windows, and `urr_top4`'s run was made twice. Each release
+N passed, N failed` and the three verdict lines. signoff-10 ran from 10:15
+to 12:49 on this machine: the slice's sign-off run took 17 minutes, the
+top's 74, most of it the DRC deck on 256 of 1,278 windows, and `urr_top4`'s
+47. Each release
 is rebuilt by `make signoff` in a clone of its commit (doc/release.rst,
 Rebuilding a release). Other targets: `make synth`, `make place`, `make
 finish`, `make finish-top4`, `make handoff`, `make handoff-top4`, `make
